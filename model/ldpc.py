@@ -101,6 +101,22 @@ RECORD_MAX = 2
 MAGNITUDE_CAP = 8
 
 
+def smallest_two(size, absent):
+    """First and second smallest size over the entries (axis 1).
+
+    A 3/15 sub-layer can keep a single entry, the degree-1 parity of rows
+    whose information entries are all padded, once additional parity fills
+    those punctured parity bits. The missing second size then counts as
+    absent, as in the lanes, so the lone entry gets the largest message (7).
+    """
+    missing = 2 - size.shape[1]
+    if missing > 0:
+        filler = np.full((size.shape[0], missing, size.shape[2]), absent, dtype=size.dtype)
+        size = np.concatenate([size, filler], axis=1)
+    two = np.partition(size, 1, axis=1)
+    return two[:, 0, :], two[:, 1, :]
+
+
 def check_update(read, record, valid):
     """One sub-layer: read (frames x entries x lanes), record (frames x lanes).
 
@@ -112,8 +128,7 @@ def check_update(read, record, valid):
     negative = (extrinsic < 0) & valid
     size = np.where(valid, np.minimum(np.abs(extrinsic), MAGNITUDE_CAP), MAGNITUDE_CAP)
     product = np.bitwise_xor.reduce(negative, axis=1)
-    two = np.partition(size, 1, axis=1)
-    first, second = two[:, 0, :], two[:, 1, :]
+    first, second = smallest_two(size, MAGNITUDE_CAP)
     chosen = np.where(size == first[:, None, :], second[:, None, :], first[:, None, :])
     magnitude = np.maximum(chosen - 1, 0)
     new = np.where(product[:, None, :] ^ negative, -magnitude, magnitude)

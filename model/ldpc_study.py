@@ -91,8 +91,7 @@ def variant(posterior, layout, rule, max_iterations):
             negative = (extrinsic < 0) & valid
             size = np.where(valid, np.minimum(np.abs(extrinsic), message_max + 1), message_max + 1)
             product = np.bitwise_xor.reduce(negative, axis=1)
-            two = np.partition(size, 1, axis=1)
-            first, second = two[:, 0, :], two[:, 1, :]
+            first, second = ldpc.smallest_two(size, message_max + 1)
             chosen = np.where(size == first[:, None, :], second[:, None, :], first[:, None, :])
             magnitude = np.minimum(np.maximum(chosen - offset, 0), message_max)
             new = np.where(valid, np.where(product[:, None, :] ^ negative, -magnitude, magnitude), 0)
@@ -357,23 +356,25 @@ def capacity_tables():
                       "Largest K_sig within 1,400"), rows)
     out.append("")
 
+    # one segment per frame, so the announced count is N_AP
     rows = []
     for mode in range(1, 8):
         top = l1fec.MODES[(1, mode)]["segment"]
         for k in (1, 2):
             n_ap = additional_parity(1, mode, top, k)
             p = l1fec.parameters(1, mode, top, ap_k=k)
+            stored = min(n_ap, 2 * SPARE_VALUES)
             filled = np.zeros(tables.N_LDPC, dtype=bool)
-            filled[l1fec.additional_parity_positions(p)[:SPARE_VALUES]] = True
+            filled[l1fec.additional_parity_positions(p)[:stored]] = True
             kept, blocks = rows_kept(1, mode, top, filled)
-            rows.append((mode, k, top, n_ap, min(n_ap, SPARE_VALUES), max(n_ap - SPARE_VALUES, 0),
-                         min(n_ap, 2 * SPARE_VALUES), kept, 80 * blocks))
-    out.append("The additional parity of one largest segment is compared below with the spare "
-               "words (4,280 values of 4 bits, or 8,560 of 2 bits), together with the rows and "
-               "record bits kept when the stored values fill punctured positions.")
+            rows.append((mode, k, top, n_ap, "4-bit" if n_ap <= SPARE_VALUES else "2-bit", stored,
+                         n_ap - stored, kept, 80 * blocks))
+    out.append("The additional parity of one largest segment, sent as a frame of one segment, is "
+               "compared below with the spare words (4,280 values of 4 bits, or 8,560 of 2 bits), "
+               "together with the rows and record bits kept when the stored values are combined.")
     out.append("")
-    out += rst_table(("Mode", "K", "K_sig", "N_AP", "Stored 4-bit", "Dropped 4-bit",
-                      "Stored 2-bit", "Rows kept", "Record bits"), rows)
+    out += rst_table(("Mode", "K", "K_sig", "N_AP", "Format", "Stored", "Dropped", "Rows kept",
+                      "Record bits"), rows)
     out.append("")
     return out
 

@@ -56,6 +56,8 @@ Port                     Dir   Width  Meaning
 ``ldpc_done``            in    1      decoder ``done``
 ``ldpc_converged``       in    1      decoder ``converged``
 ``ldpc_iterations``      in    6      decoder ``iterations``
+``ldpc_ap_capture``      out   1      to decoder ``ap_capture`` (final revision)
+``ldpc_ap_values``       out   16     to ``cfg_ap_values`` (final revision)
 ``bch_start``            out   1      to BCH ``start``
 ``bch_code``             out   1      to BCH ``cfg_code``, 1 for rate 6/15
 ``info_valid``           in    1      BCH information stream
@@ -81,7 +83,8 @@ Port                     Dir   Width  Meaning
 ======================== ===== ====== ===================================================================
 
 The equalizer input ``cfg_modulation`` is tied to 0 in the top level, because only QPSK
-codewords are started.
+codewords are started. The two ``ldpc_ap_*`` ports exist only in the final revision, built with
+the define ``TAKIN_FINAL``. There the decoder's ``ap_frame`` is ``bootstrap_found`` itself.
 
 3 Sequencing
 ============
@@ -103,17 +106,20 @@ A frame runs through the steps below.
    word is sent and the equalizer's end position is kept as the start of the next segment.
 7. After L1-Basic, its fields give the L1-Detail size, FEC mode and segments, and steps 4 to
    6 repeat for each segment.
+8. In the final revision, when every segment has been decoded without failure and
+   L1B_L1_Detail_additional_parity_mode is 1 or 2, the additional parity for the next frame is
+   captured (section 6). No record is sent for it.
 
-The frame ends after the last segment, after any failed codeword, after a codeword that is
-not decoded, or when L1-Detail is empty or has a reserved FEC type (7). The L1-Basic
-codeword is received as its symbol first arrives, and every L1-Detail segment from the
-preamble symbol in which it starts, sent again. ``cmd_redecode`` asks for symbol 8 again for
-L1-Basic as well.
+The frame ends after the last segment or the capture that follows it, after any failed
+codeword, after a codeword that is not decoded, or when L1-Detail is empty or has a reserved
+FEC type (7). The L1-Basic codeword is received as its symbol first arrives, and every
+L1-Detail segment from the preamble symbol in which it starts, sent again. ``cmd_redecode``
+asks for symbol 8 again for L1-Basic as well.
 
 4 Preamble parameters
 =====================
 
-The pilot spacing, the pilot decimation (``doc/spec/preamble.rst``, section 3.2) and the
+The pilot spacing, the pilot decimation (Preamble equalizer specification, section 3.2) and the
 reference states are set once per frame. The reference state for symbol tag 8 is that of
 Cred_coeff 4, and for the other symbols that of L1B_preamble_reduced_carriers. The states,
 given by ``model/preamble.py`` ``reference_seed()``, are listed below.
@@ -146,17 +152,17 @@ FEC mode     L1-Basic cells      Decoded
 The descrambled L1-Basic (ATSC A/322 section 9.2) is sent whole in its record. The fields
 below are taken from it. Bit 0 is the first bit of L1-Basic.
 
-=================================== ======== ======= ============================
-Field                               Bits     Width   ``basic_summary`` bits
-=================================== ======== ======= ============================
-L1B_preamble_num_symbols            42-44    3       [25:23]
-L1B_preamble_reduced_carriers       45-47    3       [22:20]
-L1B_L1_Detail_size_bytes            50-62    13      [14:2]
-L1B_L1_Detail_fec_type              63-65    3       [17:15]
-L1B_L1_Detail_additional_parity     66-67    2       [19:18]
-L1-Basic FEC mode (from bootstrap)           3       [28:26]
-FFT size (0 8K, 1 16K, 2 32K)                2       [1:0]
-=================================== ======== ======= ============================
+==================================== ======== ======= ============================
+Field                                Bits     Width   ``basic_summary`` bits
+==================================== ======== ======= ============================
+L1B_preamble_num_symbols             42-44    3       [25:23]
+L1B_preamble_reduced_carriers        45-47    3       [22:20]
+L1B_L1_Detail_size_bytes             50-62    13      [14:2]
+L1B_L1_Detail_fec_type               63-65    3       [17:15]
+L1B_L1_Detail_additional_parity_mode 66-67    2       [19:18]
+L1-Basic FEC mode (from bootstrap)            3       [28:26]
+FFT size (0 8K, 1 16K, 2 32K)                 2       [1:0]
+==================================== ======== ======= ============================
 
 The L1-Basic CRC is not checked by the block. A record carries it for the host.
 
@@ -172,13 +178,26 @@ end (ATSC A/322 section 6.5).
 K_seg is 2,352 for mode 1, 3,072 for mode 2 and 6,312 for modes 3 to 7. Segment j starts
 at the cell after the last cell of segment j - 1, and segment 0 after the last L1-Basic
 cell. The decoder is started with K_sig, the BCH decoder with rate 3/15 for modes 1 and 2
-and 6/15 otherwise. Only modes 1 to 3 are decoded. Additional parity
-(L1B_L1_Detail_additional_parity_mode) is reported and not used in this revision.
+and 6/15 otherwise. Only modes 1 to 3 are decoded.
+
+The base revision only reports L1B_L1_Detail_additional_parity_mode (P) in ``basic_summary``.
+The final revision captures the additional parity that frame n carries for the L1-Detail of frame
+n + 1, and the LDPC decoder keeps it and combines it (LDPC decoder specification, sections 8 and
+9). After the last segment, with P of 1 or 2, the parity count of every segment, P times its cell
+count C, is summed over the N segments, one segment per cycle. ``ldpc_ap_capture`` is then
+pulsed with the sum on ``ldpc_ap_values``, saturated at 65,535, and one cycle later the equalizer
+is started on ceil(N P C / 2) cells from the cell after the last segment, from a repeated symbol
+like every L1-Detail segment. The frame ends once the equalizer is idle again. Totals above
+65,534 values are not supported (LDPC decoder specification, section 9.7). With every later
+``ldpc_start`` of an L1-Detail segment, ``ldpc_ap_values`` gives the decoder that segment's
+share, P' C values with P' the P of the last capture, and it is 0 for L1-Basic. The decoder
+combines the share only when the capture belongs to the preceding frame. P = 3 (reserved)
+captures nothing.
 
 When the preamble has more than one symbol, ATSC A/322 section 7.2.5 interleaves the
 L1-Detail cells across the preamble symbols. The equalizer receives each segment as one run
 of consecutive cells, so frames with L1B_preamble_num_symbols above 0 give wrong L1-Detail
-LLRs and their segments fail. This is a limitation of the base revision.
+LLRs and their segments fail. This is a limitation of both revisions.
 
 7 Descrambling
 ==============
@@ -243,13 +262,17 @@ Event                                            Outcome
 ``bootstrap_found`` with ``cfg_frame_enable`` 0  ignored (counted as a bootstrap only)
 ``preamble_structure`` 160 or above              bootstrap record with ``tuser[2]`` set, the frame ends
 L1-Basic fails or is not decoded                 its record is failed, the frame ends without L1-Detail
-L1-Detail segment fails or is not decoded        its record is failed, the later segments are not decoded
+L1-Detail segment fails or is not decoded        its record is failed, the later segments are not decoded and no
+                                                 additional parity is captured
 long stream back-pressure                        decoding stops where it is and resumes when words are taken,
                                                  bootstraps meanwhile are dropped and counted
 ``cmd_redecode`` while idle after a frame        the last frame is decoded again, L1-Basic from a repeated
                                                  symbol 8, under a new frame number
 ``cmd_redecode`` while busy or before any frame  rejected, event 6
 equalizer overrun                                the codeword fails (trailer bit 28), event 7
+``bootstrap_found`` during the parity capture    the new frame is dropped and counted, the decoder abandons the
+                                                 capture (``ap_discarded``), the frame in work ends when the
+                                                 equalizer is idle (final revision)
 reset                                            the frame in work is abandoned, the stream output and its second
                                                  register are emptied, a record in progress is lost
 ================================================ ================================================================
@@ -285,11 +308,14 @@ segment_sizes            six frames at the segment size limits of FEC modes 1 to
 ======================== =========================================================================
 
 The codeword sizes of ``model/l1.py`` agree with ``model/l1fec.py`` for every FEC mode and
-every K_sig in steps of 8. The RTL arithmetic is checked only at the sizes of the cases
-above. The full chain with the real decoders is left to the top-level
-testbench. Synthesis with Yosys (``read_slang``, ``synth``) gives 2,585 generic cells, and
-mapped to sky130hd at the typical corner 2,076 cells, 444 of them registers, and 22,300 um2.
-These are estimates before layout and above the 1,000 cells planned.
+every K_sig in steps of 8. The RTL arithmetic is checked only at the sizes of the cases above.
+The full chain with the real decoders is left to the top-level testbench. The bench builds the
+base revision, and its frames carry no additional parity, so the capture of the final revision
+(section 6) has been linted and not simulated. Synthesis with Yosys (``read_slang``, ``synth``)
+gives 2,585 generic cells, and mapped to sky130hd at the typical corner 2,076 cells, 444 of
+them registers, and 22,300 um2. These are estimates before layout and above the 1,000 cells
+estimated before the RTL. The final revision's frame control maps to 2,371 cells (LDPC decoder
+specification, section 9.8).
 
 Static timing of the netlist mapped at ss, 1.60 V, 100 C, with ideal clocks, 0.4 ns
 uncertainty and no wires, leaves 2.3 ns of slack at 13.333 ns with prefix adders. With

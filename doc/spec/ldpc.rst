@@ -437,47 +437,51 @@ L1-Detail mode  Code  Largest K_sig  Cycles at largest K_sig  Largest K_sig with
 7               6/15  6312           1299                     6312                      
 ==============  ====  =============  =======================  ==========================
 
-The additional parity of one largest segment is compared below with the spare words (4,280 values of 4 bits, or 8,560 of 2 bits), together with the rows and record bits kept when the stored values fill punctured positions.
+The additional parity of one largest segment, sent as a frame of one segment, is compared below with the spare words (4,280 values of 4 bits, or 8,560 of 2 bits), together with the rows and record bits kept when the stored values are combined.
 
-====  =  =====  =====  ============  =============  ============  =========  ===========
-Mode  K  K_sig  N_AP   Stored 4-bit  Dropped 4-bit  Stored 2-bit  Rows kept  Record bits
-====  =  =====  =====  ============  =============  ============  =========  ===========
-1     1  2352   15833  4280          11553          8560          12960      25920      
-1     2  2352   31666  4280          27386          8560          12960      25920      
-2     1  3072   5082   4280          802            5082          11204      23040      
-2     2  3072   10164  4280          5884           8560          11204      23040      
-3     1  6312   5774   4280          1494           5774          9720       19440      
-3     2  6312   11548  4280          7268           8560          9720       19440      
-4     1  6312   6500   4280          2220           6500          9720       19440      
-4     2  6312   13000  4280          8720           8560          9720       19440      
-5     1  6312   5958   4280          1678           5958          9720       19440      
-5     2  6312   11916  4280          7636           8560          9720       19440      
-6     1  6312   5652   4280          1372           5652          9720       19440      
-6     2  6312   11304  4280          7024           8560          9720       19440      
-7     1  6312   3980   3980          0              3980          9720       19440      
-7     2  6312   7960   4280          3680           7960          9720       19440      
-====  =  =====  =====  ============  =============  ============  =========  ===========
+====  =  =====  =====  ======  ======  =======  =========  ===========
+Mode  K  K_sig  N_AP   Format  Stored  Dropped  Rows kept  Record bits
+====  =  =====  =====  ======  ======  =======  =========  ===========
+1     1  2352   15833  2-bit   8560    7273     12960      25920      
+1     2  2352   31666  2-bit   8560    23106    12960      25920      
+2     1  3072   5082   2-bit   5082    0        12006      24480      
+2     2  3072   10164  2-bit   8560    1604     12960      25920      
+3     1  6312   5774   2-bit   5774    0        9720       19440      
+3     2  6312   11548  2-bit   8560    2988     9720       19440      
+4     1  6312   6500   2-bit   6500    0        9720       19440      
+4     2  6312   13000  2-bit   8560    4440     9720       19440      
+5     1  6312   5958   2-bit   5958    0        9720       19440      
+5     2  6312   11916  2-bit   8560    3356     9720       19440      
+6     1  6312   5652   2-bit   5652    0        9720       19440      
+6     2  6312   11304  2-bit   8560    2744     9720       19440      
+7     1  6312   3980   4-bit   3980    0        9720       19440      
+7     2  6312   7960   2-bit   7960    0        9720       19440      
+====  =  =====  =====  ======  ======  =======  =========  ===========
 
 
 .. tables written by model/ldpc_study.py end
 
-8 Additional parity store
-=========================
+8 Additional parity
+===================
 
-The additional parity of L1-Detail for frame n + 1 is sent in frame n. It is kept in the 107
-spare words of the posterior memory, 40 values per word. Capture of the parity for frame n + 1
-starts only after the last L1-Detail segment of frame n has been loaded, so that one frame's
-parity is live at a time. Captured LLRs are gathered in a 40-value register and written as one
-word on port 0, and the decoder's step that would write in that cycle stalls for one cycle.
-When a frame carries at most 4,280 parity values they are stored as 4-bit LLRs. Above that
-they are stored as 2-bit values (sign and one magnitude bit, magnitude 2 below 4 and 6 from 4
-up), 8,560 at most, and the values beyond 8,560 are dropped, the last ones of the parity order
-first. At load, a stored value is added with saturation to the position it protects, so a
-punctured position starts from the parity value and a sent one from the sum. The bits are taken
-from the punctured parity first and then from the start of the sent parity (an assumption of
-the model that has not been checked against the standard's text). At 3/15, every
-punctured identity parity position that receives a value brings its check row back, and the
-record memory holds all rows in every case.
+The additional parity of L1-Detail protects the segments of frame n + 1 and is sent in frame n.
+Each segment gets K (N_FEC + N_repeat) / 2 values, K being L1B_L1_Detail_additional_parity_mode
+(1 or 2). The values are taken from the permuted parity sequence of section 3.2, the punctured
+bits first and then from the start of the sent parity. This count and this order are assumptions
+of the model (``model/l1fec.py``) that have not been checked against the standard's text.
+
+A value is combined at load by adding it with saturation to the initial posterior of the position
+it protects (section 3.3), so a punctured position starts from the value and a sent one from the
+sum. Nothing else in the decoding changes. At 3/15 every punctured identity parity position that
+receives a value brings its check row back. When every information entry of such a layer lies on
+a padded group, its sub-layers keep the identity parity entry alone, and each row sends it +7
+(section 6.1), as the zero padding requires. With 2-bit records all 12,960 check rows of 3/15
+take 324 record blocks of the 409, so the check-node memory holds every amount of additional
+parity.
+
+The base revision has no store and decodes without additional parity. The final revision keeps
+the parity of one frame in the spare words of the posterior memory and combines it as described
+in section 9.
 
 9 Additional parity (final revision)
 ====================================
@@ -512,7 +516,9 @@ Port              Dir   Width  Meaning
 ================= ===== ====== ==================================================================
 
 ``ap_capture`` is taken under the same condition as ``cfg_start`` (decoder idle and no hard
-decisions streaming) and never in the same cycle as it. ``busy`` stays high during a capture.
+decisions streaming). It is ignored during a capture and in a cycle with ``cfg_start`` or
+``ap_frame``. ``busy`` stays high during a capture, and a ``cfg_start`` in that time is not
+taken.
 
 9.3 Capture
 -----------
@@ -543,13 +549,13 @@ equalizer's rate for QPSK cells. A faster sustained stream overflows the queue, 
 
 The store is in one of four states. The events that change it are given below, with the
 ``ap_discarded`` pulse. A reset empties the store without a pulse, and the spare words keep their
-contents but are never read again.
+contents, which are not read before a new capture overwrites them.
 
 ================ =============================== ================================================
 State            Event                           Result
 ================ =============================== ================================================
-any              ``ap_capture``                  capturing, pulse when captured or active with
-                                                 values not yet combined
+empty, captured, ``ap_capture``                  capturing, pulse when captured or active with
+active                                           values not yet combined
 capturing        end of the stream               captured
 capturing        ``ap_frame``                    empty, pulse (the capture is abandoned)
 captured         ``ap_frame``                    active, nothing consumed yet
@@ -597,14 +603,15 @@ replace it. A read and a write of the same address in one cycle therefore cannot
 In the final revision frame control ``l1c_top`` drives the new ports, and ``ap_frame`` is the
 bootstrap detector's ``bootstrap_found``. After the last L1-Detail segment of a frame has been
 decoded without failure, and when L1B_L1_Detail_additional_parity_mode (K) is 1 or 2, frame control
-announces ``S K C`` values (S segments of C cells each, QPSK), starts the capture, and asks the
-equalizer for ``ceil(S K C / 2)`` cells from the cell after the last segment, taken from a repeated
-symbol like every L1-Detail segment. Each later L1-Detail decode asks for a share of ``K' C``
-values, K' being the K of the last capture. Two assumptions, not checked against the standard's
-text, underlie this: the parity of frame n + 1 has ``K (N_FEC + N_repeat) / 2`` values per segment
-computed from frame n's L1-Detail (``model/l1fec.py``), and it follows frame n's last L1-Detail
-cell directly. In this revision the ``ap_discarded`` pulse is not connected to the register
-interface, so discarded frames are not counted outside the decoder.
+announces ``S K C`` values (S segments of C cells each, QPSK, the count of section 8), starts the
+capture, and asks the equalizer for ``ceil(S K C / 2)`` cells from the cell after the last
+segment, taken from a repeated symbol like every L1-Detail segment. That the parity follows the
+last L1-Detail cell directly is a further assumption that has not been checked against the
+standard's text. Each later L1-Detail decode asks for a share of ``K' C`` values, K' being the K
+of the last capture and C the cell count of the segment decoded. A total above 65,534 values is
+not supported, because ``cfg_cells`` of the equalizer holds at most 32,767 cells. The announced
+count then saturates at 65,535 while the cell request is wrong. The ``ap_discarded`` pulse is not
+connected to the register interface, so discarded frames are not counted outside the decoder.
 
 9.8 Verification
 ----------------
@@ -632,9 +639,10 @@ two captures in one frame          the second replaces the first (one pulse), 3,
 reset between the frames           nothing combined after the reset
 ================================== ===================================================================
 
-The decoder bench ``tests/unit/ldpc_tb.sv`` and the nine runs of the top-level testbench give the
-same output with and without the define. The frames of the top-level cases carry no additional
-parity, so the capture by frame control (section 9.7) has been linted and not simulated.
+No decode of the script keeps a single entry in a sub-layer (section 8). The decoder bench
+``tests/unit/ldpc_tb.sv`` and the nine runs of the top-level testbench give the same output with
+and without the define. The frames of the top-level cases carry no additional parity, so the
+capture by frame control (section 9.7) has been linted and not simulated.
 
 The cell counts below come from Yosys (``read_slang``, ``synth -flatten``, then mapping to
 sky130hd at the typical corner with ``dfflibmap`` and ``abc``). They are estimates before layout.
