@@ -265,3 +265,95 @@ tracks each, and the figure moves with every synthesis. Detailed routing was not
 the 3:2 outline no change of channel widths, regions or placement settings that was tried
 removed it (runs r02 to r22). A taller band needs a larger die. Less traffic needs a change
 in the decoder or in the order of the macro columns.
+
+10 Revision identity
+====================
+
+Both revisions are delivered in one outline. The final revision keeps the die area, pins,
+macro placement and power grid of the base revision, and only its standard cells, regions
+and clock tree are implemented again. ``scripts/check_revisions.py`` compares the final
+DEFs of the two revisions and reads the clock reports of both. The items compared are given
+below.
+
+==================== ===========================================================================
+Item                 Held equal between the revisions
+==================== ===========================================================================
+Units                database units per micron
+Die area             every point of ``DIEAREA``
+Pins                 set of names, and for each pin its direction, the layer and rectangle of
+                     every shape of every port, its placement point and its orientation
+Pin order            names in order along each edge, supply pins excluded
+Macros               every component of master ``sky130_sram_2kbyte_1rw1r_32x512_8``, with its
+                     instance name, status, location and orientation
+Power grid           every line of the special wiring of each supply net, in the order written
+==================== ===========================================================================
+
+Each revision must also hold exactly one macro for each of the ten units of section 2. The
+placement status of a pin (placed or fixed) is not compared, because it does not change the
+layout. A grid that is written in another order fails, although its shapes are the same.
+
+The clock part reads ``check_clock_slow.rpt``, ``check_clock_typical.rpt`` and
+``check_clock_fast.rpt`` of each revision, as written by the clock check of the routed
+database. Each report must name extracted wires and the corner of its file, and must hold
+exactly one insertion delay line and one skew line for ``clk`` and for ``axil_clk``. Their
+figures are compared by the script with the specification's 3.6 ns and 0.7 ns, whatever
+word or limit the report itself gives, so a report written with a relaxed limit still fails.
+
+A check that cannot run fails. A missing file, a DEF without ``END DESIGN`` or with a
+section whose count differs from the statements read, a missing or duplicated report line
+and a figure that cannot be read all give a failing line, and every comparison that depends
+on them fails as not run. The script prints one line per check with its figure and limit,
+then a summary, and exits with 1 on any failure.
+
+The DEFs are read line by line, and the nets, which make up most of a routed DEF, are
+passed over by a search for the end of their section. Two routed DEFs of 188 MB each were
+compared in 1.9 to 2.9 s of wall time with 21 MB of memory, with the files in the page cache.
+
+The self-test (``scripts/check_revisions.py --self-test``) runs the script on small DEFs and
+reports in ``tests/cases/revisions``. Each case must end with the exit status given below and
+fail exactly the checks listed.
+
+========================== ========================================== ===========================
+Case                       Input                                      Failing checks
+========================== ========================================== ===========================
+Identical outline          final DEF with other cells, nets and       none
+                           statement order, good reports
+Base against itself        base DEF twice                             none
+Pin moved                  ``smp_valid`` moved past ``tim_valid``     pins, west edge order
+Macro moved                ``u_ldpc_llr3`` moved by one site          macro placement
+Macro turned               ``u_ldpc_llr4`` turned from FE to W        macro placement
+Macro missing              ``u_ldpc_cn1`` removed                     macro units, placement
+Grid changed               one met4 strap moved                       power grid
+DEF cut short              file ends inside the nets                  reading and all compares
+DEF missing                no file                                    reading and all compares
+Corner missing             no fast report                             all five of that corner
+Line missing               no ``axil_clk`` skew line at typical       that line
+Insertion delay over cap   ``clk`` at 3.652 ns, slow                  that line
+Skew over limit            ``clk`` at 0.734 ns, report limit 0.8 ns   that line
+Figure unreadable          ``nan`` in a fast insertion delay          that line
+Wires estimated            reports of the clock tree database         the three report headers
+========================== ========================================== ===========================
+
+All 15 cases gave the expected result. The final revision has not yet been routed, so the
+check has not run on the two revisions' final DEFs and clock reports. It ran on placement
+DEFs and on routed DEFs of trial runs of the base revision, and the results are given below.
+
+=============================================== ==================================================
+DEFs compared                                   Result
+=============================================== ==================================================
+A placement DEF with itself                     pass
+The routed DEF of one run, the final DEF of     pass
+another
+A final DEF, and a copy with one pin moved by   fail on the pins, the west edge order, the macro
+1.36 um, one macro turned and one via of the    placement and the power grid
+grid moved
+A final DEF, and a copy cut at 150 MB           fail, the copy cannot be read
+Two placement DEFs of the present outline       fail on 51 ``fft_*`` pins, which had been moved
+                                                between the runs
+A placement DEF of an earlier outline, and one  fail on the die area, 250 of the 286 pins and
+of the present outline                          all ten macros
+=============================================== ==================================================
+
+The clock part has run on the self-test's reports and on the reports of two trial runs. It
+failed the four reports on estimated wires and a slow insertion delay of 3.969 ns after the
+clock tree stage, and passed the slow and fast reports of a routed database.
