@@ -58,57 +58,72 @@ make_tracks
 # Macros
 # ============================================================================
 
-# Columns west to east, each macro a quarter turn (416.54 wide, 683.1 tall).
-# Every gap carries the pins of the two macros beside it, about 107 wires:
-# the write port of the macro to the west (32 data, 4 mask, 2 address bits),
-# the read port of the macro to the east (32 data, clock, 2 address bits),
-# and the read-port controls that run to the far ends. The gap of columns
-# 1/2 also takes the 51 FFT pins from the south edge, the gaps of columns 3/4
-# and 4/5 the AXI pins from the north edge, the east margin the write port of
-# column 5 and the west channel the west pins. With met2 and met4 tracks
-# (0.46 and 0.92 um, about 3.15 per um after the power straps) filled to
-# about 70%, the wires alone need these widths:
-#   gap    wires  width
-#   west    94    56
-#   1/2    158    70
-#   2/3    107    48
-#   3/4    159    72
-#   4/5    191    86
-#   east    72    30.3
-# The 3:2 die leaves 774.8 um for the six, 412.5 um more than the wires need.
-# The east margin faces no pins and keeps its wire width. The rest goes to
-# rows for the units beside their macros: the decoder's gaps 2/3 and 3/4 take
-# most, since the decoder is 75% of the logic and its LLR words run through
-# them, and the west channel and the gaps of columns 1/2 and 4/5 take room
-# for the bootstrap detector, the equalizer and the output units.
-set macro_width   416.54
-set macro_height  683.1
-set channel_width {90.0 120.0 200.0 200.0 134.5}
+# Columns west to east. A pillar column holds one macro at each edge, each a
+# quarter turn (416.54 wide, 683.1 tall), with the band between them. A flat
+# column holds its macros unturned (683.1 wide, 416.54 tall) against the same
+# edges, which leaves 1,025.6 um between them instead of the band's 496.8 um.
+# Column 3 is flat: the decoder's datapath joins every lane to every LLR word,
+# and any cut through it meets 1,600 to 1,800 nets, which the band in front
+# of a pillar cannot carry (runs f01 to f07).
+#
+# Every gap carries the pins of the pillars beside it, about 70 wires for a
+# write port and 35 for a read port; a flat macro puts its port 0 controls
+# and, around its edge margin, its write port into the gap at its west end.
+# The floorplan check counts these wires against met2 and met4 tracks (run
+# f08): the west channel carries the clock trunk only, and the gaps of
+# columns 1/2 and 4/5 and the east margin carry 89 to 107 wires each. The
+# 3:2 die leaves 502.7 um for the six channels, and what the wires do not
+# need goes to the two gaps beside the flat column, where the decoder is.
+set pillar_width  416.54
+set pillar_height 683.1
+set flat_width    683.1
+set flat_height   416.54
+set macro_width   $pillar_width
+set macro_height  $pillar_height
+set column_kind   {pillar pillar flat pillar pillar}
+set channel_width {20.0 80.0 161.0 161.0 50.0}
 
 # Column positions on the 0.46 um site grid
 set column_x {}
-set x 0.0
-foreach width $channel_width {
+set column_width {}
+set x $core_west
+foreach width $channel_width kind $column_kind {
   set x [expr {0.46 * round(($x + $width) / 0.46)}]
   lappend column_x $x
-  set x [expr {$x + $macro_width}]
+  set width [expr {$kind eq "flat" ? $flat_width : $pillar_width}]
+  lappend column_width $width
+  set x [expr {$x + $width}]
+}
+if {$x > $core_east - 20.0} {
+  stop_stage "columns end at $x um, beyond the core less the east margin"
 }
 
-# North row against the north margin, south row against the south margin,
-# each top edge on the macro grid
-set south_y  $edge_margin
+# Both rows' top edges on the macro grid. A pillar stands on the south margin
+# and hangs from the north one; a flat macro's top edge is the next grid
+# line above the south margin's plus its height.
+proc grid_above {value} {
+  expr {$::macro_offset + $::macro_grid * ceil(($value - $::macro_offset) / $::macro_grid - 1e-9)}
+}
+set south_y   $edge_margin
 set north_top [expr {$macro_offset + $macro_grid * floor(($die_height - 15.0 - $macro_offset) / $macro_grid)}]
-set north_y  [expr {$north_top - $macro_height}]
-foreach top [list [expr {$south_y + $macro_height}] $north_top] {
+set north_y   [expr {$north_top - $pillar_height}]
+set flat_south_y   [expr {[grid_above [expr {$edge_margin + $flat_height}]] - $flat_height}]
+set flat_north_y   [expr {$north_top - $flat_height}]
+set flat_low       [expr {$flat_south_y + $flat_height}]
+set flat_high      $flat_north_y
+foreach top [list [expr {$south_y + $pillar_height}] $north_top $flat_low] {
   set step [expr {($top - $macro_offset) / $macro_grid}]
   if {abs($step - round($step)) > 1e-6} {
     stop_stage "macro top edge $top is off the 6.9 um grid"
   }
 }
 
-# Port 0 address and clock face the band. R90 puts them on the south side of
-# a north macro, and MYR90 makes the south row its mirror image about the
-# band, with port 0 on the north side.
+# Pillars: port 0 address and clock face the band. R90 puts them on the
+# south side of a north macro, and MYR90 makes the south row its mirror
+# image about the band, with port 0 on the north side. Flat macros: the read
+# port (port 1, data on the macro's top edge) faces the middle, and the write
+# port's data runs in the edge margin to the west end, where port 0's
+# controls are. MX turns a north macro's top edge south.
 set north_row {u_bsd_delay u_ldpc_llr0 u_ldpc_llr1 u_ldpc_llr2 u_ldpc_cn0}
 set south_row {u_peq_cells0 u_peq_cells1 u_ldpc_llr3 u_ldpc_llr4 u_ldpc_cn1}
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -128,13 +143,23 @@ proc find_macro {wrapper} {
   return [lindex $found 0]
 }
 
-foreach row [list $north_row $south_row] y [list $north_y $south_y] orient {R90 MYR90} {
-  foreach wrapper $row x $column_x {
+foreach row {north south} wrappers [list $north_row $south_row] {
+  foreach wrapper $wrappers x $column_x kind $column_kind {
+    if {$kind eq "flat"} {
+      set y      [expr {$row eq "north" ? $flat_north_y : $flat_south_y}]
+      set orient [expr {$row eq "north" ? "MX" : "R0"}]
+    } else {
+      set y      [expr {$row eq "north" ? $north_y : $south_y}]
+      set orient [expr {$row eq "north" ? "R90" : "MYR90"}]
+    }
     set inst [find_macro $wrapper]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
   }
 }
+
+set band_low  [expr {$south_y + $pillar_height}]
+set band_high $north_y
 
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {

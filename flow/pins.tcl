@@ -16,13 +16,6 @@ proc port_names {patterns} {
   return $names
 }
 
-# Gap between columns index and index + 1, as an edge range in microns
-proc gap_range {index} {
-  set west [expr {[lindex $::column_x [expr {$index - 1}]] + $::macro_width}]
-  set east [lindex $::column_x $index]
-  format "%.2f-%.2f" [expr {$west + 5.0}] [expr {$east - 5.0}]
-}
-
 # ----------------------------------------------------------------------------
 # West edge
 # ----------------------------------------------------------------------------
@@ -31,34 +24,35 @@ proc gap_range {index} {
 set_io_pin_constraint -region left:20-140 -group -order \
   -pin_names [port_names {clk axil_clk}]
 
-set_io_pin_constraint -region left:160-560 -group -order \
+# The rest of the west pins face the band, where the reset synchronizers, the
+# bootstrap detector and the equalizer are: resets and scan at its south end,
+# the FFT cells above them and the front end pins in its north third.
+proc west_range {low high} {
+  format "left:%.2f-%.2f" $low $high
+}
+set_io_pin_constraint -region [west_range [expr {$band_low + 10.0}] [expr {$band_low + 150.0}]] -group -order \
   -pin_names [port_names {rst_n axil_rst_n test_mode scan_en scan_in[*] scan_out[*]}]
 
-# Front end pins beside the bootstrap detector, along the north macro row
-set front_low  [format "%.2f" [expr {$north_y + 100.0}]]
-set front_high [format "%.2f" [expr {$north_y + $macro_height - 100.0}]]
-set_io_pin_constraint -region left:$front_low-$front_high -group -order \
+set_io_pin_constraint -region [west_range [expr {$band_low + 170.0}] [expr {$band_high - 170.0}]] -group -order \
+  -pin_names [port_names {fft_valid fft_cell[*] fft_index[*] fft_symbol[*] fft_first fft_pilot fft_req fft_req_symbol[*]}]
+
+set_io_pin_constraint -region [west_range [expr {$band_high - 160.0}] [expr {$band_high - 10.0}]] -group -order \
   -pin_names [port_names {smp_valid smp_ready smp_i[*] smp_q[*] tim_valid tim_sample[*] tim_metric[*]}]
 
 # ----------------------------------------------------------------------------
-# South edge
+# East edge
 # ----------------------------------------------------------------------------
 
-# FFT cells below the gap of columns 1/2, beside the equalizer
-set_io_pin_constraint -region bottom:[gap_range 1] -group -order \
-  -pin_names [port_names {fft_valid fft_cell[*] fft_index[*] fft_symbol[*] fft_first fft_pilot fft_req fft_req_symbol[*]}]
+# The AXI and stream pins face the output units in the band east of column 4,
+# so that none of their wires runs down a gap: the register interface in the
+# north half, the stream in the south half.
+set east_low  [format "%.2f" [expr {$band_low + 20.0}]]
+set east_mid  [format "%.2f" [expr {($band_low + $band_high) / 2.0 - 40.0}]]
+set east_high [format "%.2f" [expr {$band_high - 20.0}]]
+set_io_pin_constraint -region right:$east_mid-$east_high -group -order \
+  -pin_names [port_names {s_axil_*}]
 
-# ----------------------------------------------------------------------------
-# North edge
-# ----------------------------------------------------------------------------
-
-# The AXI pins are split over two gaps so that neither channel overfills:
-# the write channels of AXI4-Lite over the gap of columns 3/4, its read
-# channels and the stream over the gap of columns 4/5.
-set_io_pin_constraint -region top:[gap_range 3] -group -order \
-  -pin_names [port_names {s_axil_aw* s_axil_w* s_axil_b*}]
-
-set_io_pin_constraint -region top:[gap_range 4] -group -order \
-  -pin_names [port_names {s_axil_ar* s_axil_r* m_axis_*}]
+set_io_pin_constraint -region right:$east_low-$east_mid -group -order \
+  -pin_names [port_names {m_axis_*}]
 
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 0.92

@@ -94,6 +94,18 @@ foreach row [list $north_row $south_row] {
   }
 }
 
+# A flat macro's supply stripes run north to south along its short edges, so
+# any strap across it meets them: one pair in each flat row.
+if {"flat" in $column_kind} {
+  foreach low [list $flat_south_y $flat_north_y] {
+    foreach net {VDD VSS} fraction {0.35 0.65} {
+      add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch $single \
+        -offset [expr {0.01 * round(100 * ($low + $fraction * $flat_height - $core_low))}] -nets $net
+      incr strap_count
+    }
+  }
+}
+
 set band_middle [expr {([lindex $band_edges 0] + [lindex $band_edges 1]) / 2.0}]
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch $single \
   -offset [expr {$band_middle - 5.0 - $core_low}] -nets VDD

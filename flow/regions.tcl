@@ -10,10 +10,10 @@ set band_high $north_y
 set channel_west {}
 set channel_east {}
 set previous $core_west
-foreach x $column_x {
+foreach x $column_x width $column_width {
   lappend channel_west $previous
   lappend channel_east $x
-  set previous [expr {$x + $macro_width}]
+  set previous [expr {$x + $width}]
 }
 lappend channel_west $previous
 lappend channel_east $core_east
@@ -22,9 +22,10 @@ lappend channel_east $core_east
 # Capture strips
 # ----------------------------------------------------------------------------
 
-# Read data leaves each macro on its west side, 140 to 535 um from its band
-# end, after the falling edge. The wrapper's capture registers go into a strip
-# of the channel beside those pins, on the same clock leaf as the macro.
+# Read data leaves a pillar on its west side, 140 to 535 um from its band
+# end, and a flat macro on the side that faces the middle, 140 to 535 um from
+# its west end, after the falling edge. The wrapper's capture registers go
+# into a strip beside those pins, on the same clock leaf as the macro.
 set capture_width 14.0
 set capture_near  140.0
 set capture_far   535.0
@@ -34,11 +35,11 @@ set capture_far   535.0
 # ----------------------------------------------------------------------------
 
 # Boxes in microns; a channel box stops short of the capture strip of the
-# macro to its east.
+# pillar to its east.
 proc channel_box {index low high} {
   set west [lindex $::channel_west $index]
   set east [lindex $::channel_east $index]
-  if {$index < 5} {
+  if {$index < 5 && [lindex $::column_kind $index] eq "pillar"} {
     set east [expr {$east - $::capture_width}]
   }
   list $west $low $east $high
@@ -48,51 +49,64 @@ set north_low $band_high
 set south_high $band_low
 
 # A unit's boxes touch, so that its own wires need not cross a macro. The
-# band from column 2 east holds the decoder up to the gap of columns 4/5 and
-# the output units beyond it; the decoder also takes the gaps of columns 2/3
-# and 3/4, and the output units the gap of columns 4/5 and the east margin,
-# all of which open onto their part of the band. The bootstrap detector is
-# the exception: its macro writes on one side and reads on the other.
-set output_west [lindex $channel_west 4]
+# decoder takes the flat column's middle and the gaps on both sides of it,
+# full height, and nothing of the band in front of a pillar: a cut through it
+# then meets about 1,000 um of open rows either way. The units west of it
+# take the band west of the decoder, those east of it the band east of it.
+set flat_columns [lsearch -all $column_kind flat]
+set first_flat [lindex $flat_columns 0]
+set last_flat  [lindex $flat_columns end]
+set decoder_west [lindex $channel_west $first_flat]
+set decoder_east [lindex [channel_box [expr {$last_flat + 1}] 0 0] 2]
+set output_west  [lindex $channel_east [expr {$last_flat + 1}]]
 
 # Decoder: shifters, lanes, check-node logic and control
-set unit_boxes(u_ldpc) [list \
-  [list [lindex $column_x 1] $band_low $output_west $band_high] \
-  [channel_box 2 $north_low $core_high] \
-  [channel_box 2 $core_low $south_high] \
-  [channel_box 3 $north_low $core_high] \
-  [channel_box 3 $core_low $south_high]]
+set unit_boxes(u_ldpc) [list [list $decoder_west $band_low $decoder_east $band_high]]
+for {set index $first_flat} {$index <= $last_flat + 1} {incr index} {
+  lappend unit_boxes(u_ldpc) [channel_box $index $north_low $core_high] [channel_box $index $core_low $south_high]
+}
+foreach index $flat_columns {
+  set x0 [lindex $column_x $index]
+  set x1 [expr {$x0 + [lindex $column_width $index]}]
+  lappend unit_boxes(u_ldpc) [list $x0 $band_high $x1 [expr {$flat_high - $capture_width}]] \
+    [list $x0 [expr {$flat_low + $capture_width}] $x1 $band_low]
+}
 
-# Bootstrap detector beside u_bsd_delay and in the west channel, by its pins
+# Bootstrap detector beside u_bsd_delay and in the north third of the band
+# west of the decoder, by its pins. The west channel carries only the clock
+# trunk and wires.
+set front_split [expr {$band_high - ($band_high - $band_low) / 3.0}]
 set unit_boxes(u_bsd) [list \
-  [channel_box 0 $north_low $core_high] \
-  [channel_box 1 $north_low $core_high]]
+  [channel_box 1 $north_low $core_high] \
+  [list $core_west $front_split $decoder_west $band_high]]
 
-# Signaling decoder and equalizer beside the equalizer macros, by the FFT
-# pins, and in the band west of column 2
+# Reset synchronizers of the top beside the reset pins at the west end of the
+# band: each reset pin has 5 ns to its synchronizer, which the east end of
+# the die is too far for (run r11).
+set reset_east [expr {$core_west + 40.0}]
+set reset_high [expr {$band_low + 160.0}]
+set unit_boxes(u_core_reset) [list [list $core_west $band_low $reset_east $reset_high]]
+set unit_boxes(u_axil_reset) $unit_boxes(u_core_reset)
+
+# Signaling decoder and equalizer beside the equalizer macros and in the rest
+# of the band west of the decoder, by the FFT pins
 set front_boxes [list \
   [channel_box 1 $core_low $south_high] \
-  [list $core_west $band_low [lindex $column_x 1] $band_high]]
+  [list $reset_east $band_low $decoder_west $reset_high] \
+  [list $core_west $reset_high $decoder_west $front_split]]
 set unit_boxes(u_sig) $front_boxes
 set unit_boxes(u_peq) $front_boxes
 
-# BCH, frame control, stream output and registers in the band east of
-# column 4 and in the gap of columns 4/5 north, under the AXI pins. In the
-# south half of that gap the BCH solver's wide registers overfilled its mouth
-# (runs r14 and r16), and without the north half the decoder's band overflowed
-# instead (run r15).
+# BCH, frame control, stream output and registers in the band east of the
+# decoder, by the AXI pins on the east edge, and in the gap of columns 4/5
+# north. In the south half of that gap the BCH solver's wide registers
+# overfilled its mouth (runs r14 and r16).
 set output_boxes [list \
   [list $output_west $band_low $core_east $band_high] \
-  [channel_box 4 $north_low $core_high]]
+  [channel_box [expr {$last_flat + 2}] $north_low $core_high]]
 set unit_boxes(u_bch) $output_boxes
 set unit_boxes(u_l1c) $output_boxes
 set unit_boxes(u_reg) $output_boxes
-
-# Reset synchronizers of the top beside the reset pins, in the west channel of
-# the south row: each reset pin has 5 ns to its synchronizer, which the east
-# end of the die is too far for (run r11).
-set unit_boxes(u_core_reset) [list [list $core_west 150.0 [expr {[lindex $column_x 0] - $capture_width}] 570.0]]
-set unit_boxes(u_axil_reset) $unit_boxes(u_core_reset)
 
 # Units that share boxes share one region
 set region_units {
@@ -111,14 +125,28 @@ foreach wrapper [concat $north_row $south_row] {
   set macro [find_macro $wrapper]
   set wrapper_path($wrapper) [join [lrange [split [$macro getName] .] 0 end-1] .]
   set box [$macro getBBox]
-  set x0 [expr {double([$box xMin]) / $dbu - $capture_width}]
-  set x1 [expr {double([$box xMin]) / $dbu}]
+  set xmin [expr {double([$box xMin]) / $dbu}]
+  set ymin [expr {double([$box yMin]) / $dbu}]
+  set xmax [expr {double([$box xMax]) / $dbu}]
+  set ymax [expr {double([$box yMax]) / $dbu}]
+  if {$xmax - $xmin > $ymax - $ymin} {
+    set x0 [expr {$xmin + $capture_near}]
+    set x1 [expr {$xmin + $capture_far}]
+    if {$wrapper in $north_row} {
+      set capture_boxes($wrapper) [list [list $x0 [expr {$ymin - $capture_width}] $x1 $ymin]]
+    } else {
+      set capture_boxes($wrapper) [list [list $x0 $ymax $x1 [expr {$ymax + $capture_width}]]]
+    }
+    continue
+  }
+  set x0 [expr {$xmin - $capture_width}]
+  set x1 $xmin
   if {$wrapper in $north_row} {
-    set y0 [expr {double([$box yMin]) / $dbu + $capture_near}]
-    set y1 [expr {double([$box yMin]) / $dbu + $capture_far}]
+    set y0 [expr {$ymin + $capture_near}]
+    set y1 [expr {$ymin + $capture_far}]
   } else {
-    set y0 [expr {double([$box yMax]) / $dbu - $capture_far}]
-    set y1 [expr {double([$box yMax]) / $dbu - $capture_near}]
+    set y0 [expr {$ymax - $capture_far}]
+    set y1 [expr {$ymax - $capture_near}]
   }
   set capture_boxes($wrapper) [list [list $x0 $y0 $x1 $y1]]
 }

@@ -52,8 +52,8 @@ set macro_grid_offset   0.8
 set macro_grid_slack    0.1
 set margin_range        [list 15.0 [expr {15.0 + $macro_grid}]]
 
-# Narrowest channel by the wire count, the gap of columns 2/3 at 107 wires
-set channel_min         48.0
+# Every channel holds tapped rows; the wire count below judges its width
+set channel_min         14.0
 set clock_corner_max    150.0
 set met5_share_max      10.0
 set north_row {u_bsd_delay u_ldpc_llr0 u_ldpc_llr1 u_ldpc_llr2 u_ldpc_cn0}
@@ -91,9 +91,24 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $macros] == 10}] "macro count" [llength $macros] "10"
 
+# A pillar is taller than it is wide; the band lies between the pillars
+proc is_flat {inst} {
+  set box [$inst getBBox]
+  expr {[$box dx] > [$box dy]}
+}
+
 set band_low  [um [$core yMax]]
 set band_high [um [$core yMin]]
+foreach north $north_row south $south_row {
+  set upper [find_macro $north]
+  set lower [find_macro $south]
+  if {$upper eq "" || $lower eq "" || [is_flat $upper]} continue
+  set band_low  [expr {min($band_low, [um [[$upper getBBox] yMin]])}]
+  set band_high [expr {max($band_high, [um [[$lower getBBox] yMax]])}]
+}
+
 set column 0
+set flat_count 0
 foreach north $north_row south $south_row {
   incr column
   set upper [find_macro $north]
@@ -104,21 +119,26 @@ foreach north $north_row south $south_row {
   }
   set upper_box [$upper getBBox]
   set lower_box [$lower getBBox]
-  set band_low  [expr {min($band_low, [um [$upper_box yMin]])}]
-  set band_high [expr {max($band_high, [um [$lower_box yMax]])}]
+  set flat [expr {[is_flat $upper] && [is_flat $lower]}]
+  incr flat_count $flat
 
-  # Quarter turn, north and south rows mirror images, one column each
-  result [expr {[$upper getOrient] eq "R90" && [$lower getOrient] eq "MYR90"}] \
-    "column $column orientation" "[$upper getOrient] / [$lower getOrient]" "R90 / MYR90"
+  # Pillars a quarter turn, flat macros unturned, north and south rows mirror
+  # images, one column each
+  set want [expr {$flat ? "MX / R0" : "R90 / MYR90"}]
+  result [expr {"[$upper getOrient] / [$lower getOrient]" eq $want}] \
+    "column $column orientation" "[$upper getOrient] / [$lower getOrient]" $want
   result [expr {[$upper_box xMin] == [$lower_box xMin]}] "column $column rows aligned" \
     [format "%.2f / %.2f" [um [$upper_box xMin]] [um [$lower_box xMin]]] "same x"
 
-  # Rows against the north and south edges behind a routing margin
+  # Rows against the north and south edges behind a routing margin; a flat
+  # macro's top edge takes the next grid line, up to one step further in
   set north_margin [expr {[um [$die yMax]] - [um [$upper_box yMax]]}]
   set south_margin [expr {[um [$lower_box yMin]] - [um [$die yMin]]}]
   lassign $margin_range low high
-  result [expr {$north_margin >= $low && $north_margin <= $high && $south_margin >= $low && $south_margin <= $high}] \
-    "column $column edge margins" [format "%.2f / %.2f um" $north_margin $south_margin] "$low to $high um"
+  set south_high [expr {$flat ? $high + $macro_grid : $high}]
+  result [expr {$north_margin >= $low && $north_margin <= $high && $south_margin >= $low && $south_margin <= $south_high}] \
+    "column $column edge margins" [format "%.2f / %.2f um" $north_margin $south_margin] \
+    [format "%.1f to %.1f / %.1f um" $low $high $south_high]
 
   # Top edges on the routed grid
   foreach inst [list $upper $lower] wrapper [list $north $south] {
@@ -129,16 +149,19 @@ foreach north $north_row south $south_row {
       [format "%.2f um" $top] "0.8 above n x 6.9"
   }
 
-  # Port 0 clock faces the band
+  # A pillar's port 0 clock faces the band, a flat macro's read data the
+  # middle
+  set pin_name [expr {$flat ? "dout1\[0\]" : "clk0"}]
   foreach inst [list $upper $lower] side {south north} wrapper [list $north $south] {
-    set pin [$inst findITerm clk0]
+    set pin [$inst findITerm $pin_name]
     set box [$pin getBBox]
     set centre [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
     set faces [expr {$side eq "south" ? [$box yMin] < $centre : [$box yMin] > $centre}]
-    result $faces "$wrapper port 0 faces band" \
-      [format "clk0 at y %.1f" [um [$box yMin]]] "$side half"
+    set item [expr {$flat ? "$wrapper read port faces middle" : "$wrapper port 0 faces band"}]
+    result $faces $item [format "%s at y %.1f" [string map {\\ {}} $pin_name] [um [$box yMin]]] "$side half"
   }
 }
+result [expr {$flat_count >= 1}] "flat columns beside the decoder" $flat_count ">= 1"
 
 # Column spacing: west setback and channels
 set edges {}
@@ -147,7 +170,7 @@ foreach wrapper $north_row {
   if {$inst ne ""} { lappend edges [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }
 }
 if {[llength $edges] == 10} {
-  set setback [lindex $edges 0]
+  set setback [expr {[lindex $edges 0] - [um [$core xMin]]}]
   result [expr {$setback >= $channel_min}] "west setback" [format "%.2f um" $setback] ">= $channel_min um"
   foreach index {1 3 5 7} {
     set gap [expr {[lindex $edges [expr {$index + 1}]] - [lindex $edges $index]}]
@@ -188,6 +211,7 @@ set band_box_low  [um [$core yMax]]
 set band_box_high [um [$core yMin]]
 foreach inst $macros {
   set box [$inst getBBox]
+  if {[$box xMax] != $east_edge} continue
   if {[um [$box yMin]] > [um [$core yMin]] + 100} {
     set band_box_high [expr {max($band_box_high, [um [$box yMin]])}]
   } else {
@@ -322,9 +346,9 @@ set expected_side {
   axil_rst_n west
   test_mode west
   scan_*   west
-  fft_*    south
-  s_axil_* north
-  m_axis_* north
+  fft_*    west
+  s_axil_* east
+  m_axis_* east
 }
 
 set misplaced {}
@@ -350,7 +374,8 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $misplaced] == 0}] "signal pins on their edges" \
   "[llength $misplaced] off" [join [lrange $misplaced 0 4] ", "]
-result [expr {$side_count(east) == 0}] "no pins on the east edge" $side_count(east) "0"
+result [expr {$side_count(north) + $side_count(south) == 0}] "no pins on the macro rows' edges" \
+  [expr {$side_count(north) + $side_count(south)}] "0"
 result [expr {[llength $wrong_layer] == 0}] "signal pins on met1 to met4" \
   "[llength $wrong_layer] above" [join [lrange $wrong_layer 0 4] ", "]
 
@@ -411,10 +436,24 @@ foreach row [list $north_row $south_row] half {north south} {
   foreach x0 $west_edges x1 $east_edges index {0 1 2 3 4 5} {
     set nets {}
     foreach inst $macros {
+      set flat [is_flat $inst]
+      set mbox [$inst getBBox]
+      set middle_side [expr {[um [$mbox yMin]] > [um [$core yMin]] + 100 ? [$mbox yMin] : [$mbox yMax]}]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         set box [$iterm getBBox]
+        if {$flat} {
+          # Pins on the side facing the middle leave straight into it; the
+          # rest run in the edge margin to the nearer end and into its gap
+          if {[$box yMin] <= $middle_side && [$box yMax] >= $middle_side} continue
+          if {[um [$mbox yMin]] < $row_low || [um [$mbox yMax]] > $row_high} continue
+          set end [expr {([$box xMin] + [$box xMax]) / 2 < ([$mbox xMin] + [$mbox xMax]) / 2 ? [$mbox xMin] : [$mbox xMax]}]
+          if {$end == $x1 || $end == $x0} {
+            dict set nets [$net getName] 1
+          }
+          continue
+        }
         if {[$box xMin] >= $x0 - 2000 && [$box xMax] <= $x1 + 2000 && [um [$box yMin]] >= $row_low && [um [$box yMax]] <= $row_high} {
           dict set nets [$net getName] 1
         }
