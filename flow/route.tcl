@@ -46,6 +46,13 @@ set fill_cells   {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 # Global route
 # ----------------------------------------------------------------------------
 
+# Each layer is derated for pin access and rails, as in the placement
+# report, so that the guides leave detailed routing room on met1 and met2
+# (run f05: the first passes started with a third of the violations).
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
 file delete -force $reports/route_congestion.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
 

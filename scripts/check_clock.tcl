@@ -45,7 +45,13 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction alone leaves timing without the wires: they count only once
+  # read back (run c07 read 2.02 ns that way where the wires give 4.56).
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+  file mkdir $build_dir/reports
+  set spef $build_dir/reports/check_clock_$corner.spef
+  write_spef $spef
+  read_spef $spef
   set wires "extracted"
 } else {
   set_wire_models
