@@ -76,7 +76,7 @@
   "data": [
    "tests/cases/frame"
   ],
-  "seconds": 40,
+  "seconds": 55,
   "plusargs": [
    "+test=workload",
    "+test=decode",
@@ -87,7 +87,8 @@
    "+test=reset_both +lag_ns=0.7 +seed=2",
    "+test=reset_sweep",
    "+test=reset_sweep +lag_ns=0.2 +seed=3",
-   "+test=corner"
+   "+test=corner",
+   "+test=parity"
   ],
   "timescale": "1ns/1ps"
  },

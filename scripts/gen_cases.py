@@ -48,6 +48,28 @@ CASES = {
     ]),
 }
 
+# Frames of the final revision, each from its own bootstrap: (L1-Detail bytes, FEC mode,
+# carriers of each preamble symbol, SNR in dB overall or per symbol, additional parity
+# mode K, core reset ahead of the bootstrap). The parity that a frame carries belongs to
+# the next frame's L1-Detail. Where the SNR is given per symbol, the first symbol, which
+# holds L1-Basic, is at 10 dB.
+CHAINS = {
+    # Frame 1, K 1: 3,114 values, 4-bit, fewer than the 5,774 that frame 2 asks for
+    # Frame 2, K 2: 11,548 values, 8,560 kept as 2-bit codes, wrapping into the sent parity
+    # Frame 3, K 0: frame 4 asks for its share of an empty store
+    # Frame 4, K 1, then a reset: frame 5 combines nothing
+    # Frames 2 and 3 fail without the parity, and frame 5 would take 6 iterations with it.
+    # The model gives other records for frame 2 with 2-bit codes, and for frame 3 with 4-bit
+    # values or with the values past 8,560 combined as well.
+    "parity": dict(structure=2, seed=36, max_iterations=20, frames=[
+        (395, 3, [3201] * 2, 9.0, 1, False),
+        (789, 3, [3201] * 5, [10.0] + [3.5] * 4, 2, False),
+        (789, 3, [3201] * 3, [10.0, 3.0, 3.0], 0, False),
+        (395, 3, [3201] * 2, 9.0, 1, False),
+        (395, 3, [3201] * 2, [10.0, 5.0], 0, True),
+    ]),
+}
+
 
 # ============================================================================
 # Writers
@@ -104,27 +126,59 @@ def write_case(name, built):
     with open(os.path.join(folder, "case.hex"), "w") as handle:
         handle.write(BANNER)
         handle.write(hex_lines(settings, 8))
+
+    # Chains: one line per frame, {sample that completes the detection in bits 31:16, reset
+    # ahead of the bootstrap in bit 15, fft_req pulses in bits 7:0}
+    if "requests" in built["decodes"][0]:
+        lines = [(built["confirm_sample"] << 16) | (int(d["reset"]) << 15) | d["requests"]
+                 for d in built["decodes"]]
+        with open(os.path.join(folder, "frames.hex"), "w") as handle:
+            handle.write(BANNER)
+            handle.write(hex_lines(lines, 8))
     return sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+
+
+def report_figures(built):
+    for number, decode in enumerate(built["decodes"], start=1):
+        if decode.get("reset"):
+            print("  reset")
+        for figure in decode["figures"]:
+            if "capture" in figure:
+                print("  decode %d parity capture: %d values, %d stored as %d-bit" %
+                      (number, figure["capture"], figure["stored"], 2 if figure["two_bit"] else 4))
+                continue
+            line = ("  decode %d %s mode %d segment %d K_sig %5d: bch %d converged %d corrected %2d "
+                    "iterations %2d bit errors %d" %
+                    (number, "detail" if figure["detail"] else "basic ", figure["mode"], figure["segment"],
+                     figure["ksig"], figure["bch_ok"], figure["converged"], figure["corrected"],
+                     figure["iterations"], figure["bit_errors"]))
+            if "combined" in figure:
+                line += ", %d parity values combined (without them: bch %d, iterations %d)" % (
+                    figure["combined"], figure["plain_ok"], figure["plain_iterations"])
+            print(line)
+            for name in ("as_four_bit", "as_two_bit", "undropped", "without_reset"):
+                if name in figure:
+                    print("    %s: bch %d, iterations %d" % ((name.replace("_", " "),) + figure[name]))
 
 
 def main():
     report = "--report" in sys.argv
     total = 0
-    for name, case in CASES.items():
-        built = frame.build_frame(case["structure"], case["variants"], seed=case["seed"],
-                                  max_iterations=case["max_iterations"])
+    cases = [(name, case, False) for name, case in CASES.items()]
+    cases += [(name, case, True) for name, case in CHAINS.items()]
+    for name, case, chain in cases:
+        if chain:
+            built = frame.build_chain(case["structure"], case["frames"], seed=case["seed"],
+                                      max_iterations=case["max_iterations"])
+        else:
+            built = frame.build_frame(case["structure"], case["variants"], seed=case["seed"],
+                                      max_iterations=case["max_iterations"])
         size = write_case(name, built)
         total += size
         print("%-10s %7d bytes, tim_sample %d, metric %d, fields 0x%08x, %d record words" %
               (name, size, built["tim_sample"], built["tim_metric"], built["fields"], len(built["words"])))
         if report:
-            for number, decode in enumerate(built["decodes"], start=1):
-                for figure in decode["figures"]:
-                    print("  decode %d %s mode %d segment %d K_sig %5d: bch %d converged %d corrected %2d "
-                          "iterations %2d bit errors %d" %
-                          (number, "detail" if figure["detail"] else "basic ", figure["mode"], figure["segment"],
-                           figure["ksig"], figure["bch_ok"], figure["converged"], figure["corrected"],
-                           figure["iterations"], figure["bit_errors"]))
+            report_figures(built)
     print("total %d bytes" % total)
 
 

@@ -173,14 +173,22 @@ module takin_l1d_tb;
   `include "tb_tests_register.svh"
   `include "tb_tests_reset.svh"
   `include "tb_tests_frame.svh"
+`ifdef TAKIN_FINAL
+  `include "tb_tests_parity.svh"
+`endif
 
   // ==========================================================================
   // Run selection
   // ==========================================================================
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
+`ifdef TAKIN_FINAL
+  localparam string RUN_NAMES [10] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+                                       "reset_axil", "reset_both", "reset_sweep", "corner", "parity"};
+`else
   localparam string RUN_NAMES [9] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                       "reset_axil", "reset_both", "reset_sweep", "corner"};
+`endif
   int run_number = -1;
 
   initial begin wait (run_number == 0); test_workload();     test_done = 1'b1; end
@@ -192,6 +200,9 @@ module takin_l1d_tb;
   initial begin wait (run_number == 6); test_reset_both();   test_done = 1'b1; end
   initial begin wait (run_number == 7); test_reset_sweep();  test_done = 1'b1; end
   initial begin wait (run_number == 8); test_corner();       test_done = 1'b1; end
+`ifdef TAKIN_FINAL
+  initial begin wait (run_number == 9); test_parity();       test_done = 1'b1; end
+`endif
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
