@@ -39,3 +39,8 @@ f05,2026-12-23,base,30fcf28,route,0.859,0.00,0.100,604,113138,,,,"f01 placement,
 f06,2026-12-23,base,30fcf28,place,1.014,0.00,-0.119,2196,,1088798,43.71,125503,"channels 90/120/120/280/134.5 um: column 3 80 um west, decoder 32/15/53% west/in front/east; nets across column 3 only 1791 to 1662; gap 2/3 south mouth and wires over u_ldpc_llr1; rejected"
 f07,2026-12-23,base,30fcf28,place,1.344,0.00,-0.122,492,,1088619,43.70,125233,"make place and check with floorplan.patch: f01 placement to the cell, report route derated 0.6/0.45/0.2/0.15; unlikely to close; 90 checks pass; record in f01"
 r24,2026-12-23,base,3eec5f0,place,1.344,0.00,-0.122,492,,1088619,43.70,125233,"make ci on a clean clone of 3eec5f0 with the derated report route: source sign-off with mutants and coverage, flow to placement, equivalence and early sign-off pass; 19 min 13 s"
+f08a,2026-12-23,base,d34db23,place,0.977,0.00,-0.122,,,,43.58,125423,"column 3 flat, channels 40/100/130/130/70; decoder also in the band in front of columns 2 and 4; no crowding warning at the derated report route"
+f08b,2026-12-23,base,d34db23,place,0.919,0.00,-0.132,11422,,,43.62,125081,"columns 3 and 4 flat, channels 40/60/50/36/30; every gap overfilled; rejected"
+f08c,2026-12-23,base,d34db23,place,0.867,0.00,-0.124,133,,,43.63,125541,"column 3 flat, channels 20/80/161/161/50, decoder in the flat column's middle and its gaps (63.9%); west pins in the band, AXI on the east edge; adopted (71b1d02)"
+c07a,2026-12-23,base,d34db23,route,-4.098,-1522.28,-0.149,0,0,,,,"f08a through the committed tree and a derated route: 0 router and 0 antenna violations in 6 min 17 s; extracted timing"
+c07c,2026-12-23,base,d34db23,route,-5.520,-2523.80,-0.225,1,0,,,,"f08c through the committed tree and a derated route: 0 router and 0 antenna violations in 7 min 38 s; clock 4.70 ns insertion, 0.744 ns skew at ss on extracted wires"
