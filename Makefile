@@ -217,13 +217,35 @@ check_clock: $(BUILD)/final/final.gds
 	$(call run_stage,check_clock,status=0; for corner in slow typical fast; do CHECK_DB=$(BUILD)/final/final.odb CLOCK_CORNER=$$corner $(PNR_RUN) scripts/check_clock.tcl || status=1; done; exit $$status)
 	@cat $(BUILD)/reports/check_clock_*.rpt
 
-check_scan: $(BUILD)/4_place.odb scripts/check_scan.py tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
-	$(call run_stage,check_scan,python3 scripts/check_scan.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/4_place.def --work $(BUILD)/scan_check --threads 4)
+# The shift runs on the routed netlist, with the tree and the ECO's cells
+check_scan: $(BUILD)/final/final.gds scripts/check_scan.py tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+	$(call run_stage,check_scan,python3 scripts/check_scan.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/final/final.def --work $(BUILD)/scan_check --threads 4)
 	@tail -1 $(BUILD)/logs/check_scan.log
 
 # Whole sign-off of one revision from a clean build, with the project's own checks
 signoff: final check_clock check_scan xprop
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# Revision identity
+# ----------------------------------------------------------------------------
+
+BASE_BUILD  := $(dir $(BUILD))$(DESIGN)-base
+FINAL_BUILD := $(dir $(BUILD))$(DESIGN)-final
+
+.PHONY: check_revisions check_revisions_self_test
+
+# Both revisions' routed DEFs and clock reports. A clock check that misses its
+# cap still writes its reports, which the comparison reads and fails on.
+check_revisions: scripts/check_revisions.py
+	-$(MAKE) REVISION=base BUILD=$(BASE_BUILD) check_clock
+	-$(MAKE) REVISION=final BUILD=$(FINAL_BUILD) check_clock
+	python3 scripts/check_revisions.py \
+	  --defs $(BASE_BUILD)/final/final.def $(FINAL_BUILD)/final/final.def \
+	  --reports $(BASE_BUILD)/reports $(FINAL_BUILD)/reports
+
+check_revisions_self_test: scripts/check_revisions.py
+	python3 scripts/check_revisions.py --self-test
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -47,21 +47,36 @@ area, limits this floorplan (section 9).
 2 Macro grid and orientation
 ============================
 
-The ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in two rows of five. Each is
-turned a quarter turn, so that it is 416.54 um wide and 683.1 um tall. The assignment of
-the macros to the columns is given below.
+The ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in five columns of two, one
+macro against the north edge and one against the south edge. Columns 1, 2, 4 and 5 are
+pillars: each macro is turned a quarter turn, so that it is 416.54 um wide and 683.1 um tall,
+and a band of rows 496.8 um tall runs between them. Column 3 is flat: its macros stand
+unturned, 683.1 um wide and 416.54 um tall, which leaves 1,025.6 um of rows between them.
+The assignment of the macros to the columns is given below.
 
 ========== ================= ================ ================ ================ ================
-Row        Column 1          Column 2         Column 3         Column 4         Column 5
+Row        Column 1          Column 2         Column 3 (flat)  Column 4         Column 5
 ========== ================= ================ ================ ================ ================
 North      ``u_bsd_delay``   ``u_ldpc_llr0``  ``u_ldpc_llr1``  ``u_ldpc_llr2``  ``u_ldpc_cn0``
 South      ``u_peq_cells0``  ``u_peq_cells1`` ``u_ldpc_llr3``  ``u_ldpc_llr4``  ``u_ldpc_cn1``
 ========== ================= ================ ================ ================ ================
 
-The north row is placed R90 and the south row MYR90, so the two rows are mirror images
-about the band and port 0 (write address, clock and controls) faces the band in both. Read
-data leaves each macro on its west side. The decoder's LLR wrappers stand in a generate loop
-(``u_ldpc.g_llr[i].u_macro``), and the flow finds them by index as ``u_ldpc_llr0`` to ``4``.
+The pillars of the north row are placed R90 and those of the south row MYR90, so the two rows
+are mirror images about the band and port 0 (write address, clock and controls) faces the
+band in both. Read data leaves each pillar on its west side. The flat macros are placed MX in
+the north row and R0 in the south row, so that the read port's data (port 1, on the macro's
+top edge) faces the middle. Their write data and mask (port 0, on the other long edge) run in
+the edge margin to the macro's west end, where port 0's address, clock and controls are.
+
+The column is flat because of the decoder. Its shifters join every lane to every LLR word,
+so any cut through the decoder meets 1,600 to 1,800 nets. In front of a pillar, the band and
+the two margins (538.8 um) hold about 1,270 usable tracks, and the decoder's region, which
+straddled column 3 in the plan's arrangement, did not route (runs f01 to f07, c06). With
+column 3 flat, the decoder takes the middle of that column and the gaps on both sides, and a
+cut through it meets about 1,000 um of rows either way. Two flat columns leave the gaps too
+narrow for the pillars' pins (run f08b). This arrangement departs from the plan, whose
+outline of 2,420 x 1,613 um allowed only two rows of pillars; the block is 2.5 times the
+planned size, and the larger outline leaves room for one flat column.
 
 The macros' top edges lie 0.8 um above a multiple of 6.9 um, which the router's grid needs
 at the macro pins. The columns start on the 0.46 um site grid. The positions are given
@@ -70,64 +85,65 @@ below.
 ======================== ======================= =========================================
 Item                     Position (um)           Rule
 ======================== ======================= =========================================
-South row                21.5 to 704.6           704.6 = 102 x 6.9 + 0.8
-Band                     704.6 to 1201.4         496.8 um of rows between the rows
-North row                1201.4 to 1884.5        1884.5 = 273 x 6.9 + 0.8, at least 15 um in
-Column west edges        90.16, 626.52, 1242.92, from the channel widths of section 4
-                         1859.32, 2410.40
+South pillars            21.5 to 704.6           704.6 = 102 x 6.9 + 0.8
+Band                     704.6 to 1201.4         496.8 um of rows between the pillars
+North pillars            1201.4 to 1884.5        1884.5 = 273 x 6.9 + 0.8, at least 15 um in
+South flat macro         25.86 to 442.4          442.4 = 64 x 6.9 + 0.8
+Middle of column 3       442.4 to 1467.96        1,025.6 um of rows
+North flat macro         1467.96 to 1884.5       same top edge as the north pillars
+Column west edges        22.54, 518.88,          from the channel widths of section 4
+                         1096.64, 1940.74,
+                         2407.18
 ======================== ======================= =========================================
 
 3 Margins
 =========
 
-The macro rows stand 21.5 um from the south edge and 20.5 um from the north edge. The
-margins carry the port 1 controls of the macros (read address, clock and chip select) and
-the east-west wires between neighbouring channels of a row. No cell stands in them under or
-over a macro, because the core ends 16.32 um from the edges and the taps' halo cuts the rows
-within 5.2 um of each macro.
+The pillars stand 21.5 um from the south edge and 20.5 um from the north edge, the flat
+macros 25.86 um and 20.5 um. The margins carry the port 1 controls of the pillars (read
+address, clock and chip select), the write ports of the flat macros and the east-west wires
+between neighbouring channels of a row. No cell stands in them, because the core ends
+16.32 um from the edges and the taps' halo cuts the rows within 5.2 um of each macro.
 
 4 Channel widths
 ================
 
-The macros block met1 to met4, so every wire between the units runs in the band and in
-the channels between the columns. Each gap carries the pins of the two macros beside it:
-the write port of the macro to the west (32 data, 4 mask and 2 address bits that leave the
-short edge) and the read port of the macro to the east (32 data, clock, 2 address bits). The
-gap of columns 1/2 also takes the FFT pins from the south edge, the gaps of columns 3/4 and
-4/5 the AXI pins from the north edge, the east margin the write port of column 5 and the west
-channel the west pins. At about 3.15 tracks per um on met2 and met4 after the straps, filled
-to 70%, the wires alone need the widths below.
+The macros block met1 to met4, so every wire between the units runs in the band, in the
+middle of column 3 and in the channels between the columns. Each gap carries the pins of
+the pillars beside it, about 70 wires for a write port and 35 for a read port, and the gap
+west of the flat column also carries the flat macros' write ports and controls. The west
+pins face the band and the AXI pins the east end of the band, so no pin wire runs down a
+channel. The widths are given below.
 
-========== ======= ================ =============== ==================================
-Channel    Wires   Wire width (um)  Width (um)      Rows for
-========== ======= ================ =============== ==================================
-West       94      56               90.16           bootstrap detector, reset
-                                                    synchronizers
-Gap 1/2    158     70               119.82          bootstrap detector, front units
-Gap 2/3    107     48               199.86          decoder
-Gap 3/4    159     72               199.86          decoder
-Gap 4/5    191     86               134.54          output units (north row)
-East       72      30.3             30.56           none
-========== ======= ================ =============== ==================================
+========== =============== ===================================================================
+Channel    Width (um)      Carries
+========== =============== ===================================================================
+West       19.78           clock trunk from the southwest corner to the band
+Gap 1/2    79.80           write and read ports of ``u_bsd_delay`` and ``u_peq_cells0``, read
+                           port of ``u_ldpc_llr0``, bootstrap detector and front units
+Gap 2/3    161.22          write port of ``u_ldpc_llr0`` and ``u_peq_cells1``, the flat
+                           macros' write ports and controls, decoder
+Gap 3/4    161.00          read ports of ``u_ldpc_llr2`` and ``u_ldpc_llr4``, decoder
+Gap 4/5    49.90           write ports of column 4, read ports of column 5, output units
+                           in the north row
+East       33.78           write ports of column 5, no cells
+========== =============== ===================================================================
 
-The 3:2 die leaves 774.8 um for the six channels, 412.5 um more than the wires need. The
-east margin faces no pins and keeps its wire width. The rest gives rows to the units beside
-their macros, most of it to the decoder's gaps 2/3 and 3/4. Splits that gave the decoder
-more (runs r04, r06 and r07) overfilled the mouth of the gap of columns 1/2 south, which the
-FFT pins and both equalizer macros share, or the gap of columns 2/3 north.
-
-The floorplan check counts the wires of each channel against its met2 and met4 tracks. The
-counts of run r22 are given below.
+The 3:2 die leaves 502.7 um for the six channels. The west channel and the gaps of columns
+1/2 and 4/5 have what their wires need at about 70% of their tracks, and the rest goes to
+the two gaps beside the flat column, where the decoder is. The floorplan check counts the
+wires of each channel against its met2 and met4 tracks. The counts of run f08c are given
+below.
 
 ========== ===================== =====================
 Channel    North (wires/tracks)  South (wires/tracks)
 ========== ===================== =====================
-West       94 / 284 (33%)        72 / 284 (25%)
-Gap 1/2    89 / 378 (24%)        156 / 378 (41%)
-Gap 2/3    107 / 631 (17%)       105 / 631 (17%)
-Gap 3/4    159 / 631 (25%)       107 / 631 (17%)
-Gap 4/5    191 / 426 (45%)       107 / 426 (25%)
-East       72 / 95 (76%)         72 / 95 (76%)
+West       35 / 68 (51%)         36 / 68 (53%)
+Gap 1/2    89 / 251 (35%)        105 / 251 (42%)
+Gap 2/3    136 / 509 (27%)       134 / 509 (26%)
+Gap 3/4    59 / 509 (12%)        59 / 509 (12%)
+Gap 4/5    107 / 158 (68%)       107 / 158 (68%)
+East       72 / 105 (69%)        72 / 105 (69%)
 ========== ===================== =====================
 
 5 Regions
@@ -141,28 +157,28 @@ macro. The regions are given below.
 ============== ================================== ================================================
 Region         Units                              Boxes
 ============== ================================== ================================================
-decoder        ``u_ldpc``                         band from column 2 to the east edge of column 4,
-                                                  gaps 2/3 and 3/4 in both rows
-bootstrap      ``u_bsd``                          west channel and gap 1/2, north row
-front          ``u_sig``, ``u_peq``               band west of column 2, gap 1/2 south row
-output         ``u_bch``, ``u_l1c``, ``u_reg``    band east of column 4, gap 4/5 north row
-reset          ``u_core_reset``, ``u_axil_reset`` west channel of the south row, 150 to 570 um
-                                                  from the south edge, beside the reset pins
-capture        each SRAM wrapper                  14 um strip west of its macro, 140 to 535 um
-                                                  from the band end, beside the read data pins
+decoder        ``u_ldpc``                         middle of column 3, gaps 2/3 and 3/4 full height
+bootstrap      ``u_bsd``                          gap 1/2 north row, north third of the band west
+                                                  of gap 2/3
+front          ``u_sig``, ``u_peq``               gap 1/2 south row, the rest of the band west of
+                                                  gap 2/3
+output         ``u_bch``, ``u_l1c``, ``u_reg``    band east of gap 3/4, gap 4/5 north row
+reset          ``u_core_reset``, ``u_axil_reset`` west end of the band, 160 um from its south
+                                                  edge, beside the reset pins
+capture        each SRAM wrapper                  14 um strip beside its macro's read data pins:
+                                                  west of a pillar, 140 to 535 um from the band
+                                                  end; on the middle's side of a flat macro, 140
+                                                  to 535 um from its west end
 ============== ================================== ================================================
 
-The east margin is kept free of cells by a soft placement blockage, because with the output
-units in it its wires overfilled it (run r06). The gap of columns 4/5 south carries wires
-only, because the BCH solver's wide registers overfilled its mouth (runs r14 and r16).
-Regions for single modules of the decoder, such as its register files, made the route far
-worse (runs r02 and r08) and are not used.
+The decoder region holds no band in front of a pillar, so that none of its own wires has to
+cross a pillar. The east margin is kept free of cells by a soft placement blockage, because
+with the output units in it its wires overfilled it (run r06). The gap of columns 4/5 south
+carries wires only, because the BCH solver's wide registers overfilled its mouth (runs r14
+and r16). Regions for single modules of the decoder, such as its register files, made the
+route far worse (runs r02 and r08) and are not used.
 
-No region may start above 65%. The decoder starts at 61.2% in the base revision and at
-63.2% in the final revision (run r17), whose added logic sits in the decoder. Should the
-final revision's logic grow towards the 8% allowed for, the boundary between the decoder
-and the output units, which start at about 29%, moves east into the band in front of
-column 5.
+No region may start above 65%. The decoder starts at 63.9% in the base revision (run f08c).
 Regions are re-implemented with the standard cells and are not part of the frozen
 floorplan.
 
@@ -177,23 +193,24 @@ one chain (run r10), and timing is repaired once more after legalization (run r1
 6 Pins
 ======
 
-The pins are placed by edge and range as given below, on met3 on the west edge and on met2
-on the south and north edges. No pin is on the east edge.
+The pins are placed by edge and range as given below, on met3. No pin is on the north or
+south edge, whose length the macros fill.
 
 ======================================================== ======== ===========================
-Pins                                                     Edge     Range (um)
+Pins                                                     Edge     Range (um from the south)
 ======================================================== ======== ===========================
-``clk``, ``axil_clk``                                    west     20 to 140 from the south
-``rst_n``, ``axil_rst_n``, ``test_mode``, ``scan_*``     west     160 to 560 from the south
-``smp_*``, ``tim_*``                                     west     1301.4 to 1784.5, beside
-                                                                  the bootstrap detector
-``fft_*``                                                south    511.70 to 621.52, gap 1/2
-``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``             north    1664.46 to 1854.32, gap 3/4
-``s_axil_ar*``, ``s_axil_r*``, ``m_axis_*``              north    2280.86 to 2405.40, gap 4/5
+``clk``, ``axil_clk``                                    west     20 to 140
+``rst_n``, ``axil_rst_n``, ``test_mode``, ``scan_*``     west     714.6 to 854.6, band
+``fft_*``                                                west     874.6 to 1031.4, band
+``smp_*``, ``tim_*``                                     west     1041.4 to 1191.4, band
+``m_axis_*``                                             east     724.6 to 913.0, band
+``s_axil_*``                                             east     913.0 to 1181.4, band
 ======================================================== ======== ===========================
 
-The AXI pins are split over two gaps so that neither channel overfills. Both clocks enter
-within 150 um of the southwest corner, where the clock trunk starts.
+Both clocks enter within 150 um of the southwest corner, where the clock trunk starts. The
+plan put the FFT pins on the south edge and the AXI pins on the north edge over the gaps;
+with the west channel narrowed to the clock trunk and the output units at the east end of
+the band, the pins face the band instead, and no channel carries pin wires.
 
 7 Power grid
 ============
@@ -205,10 +222,12 @@ is left to the chip.
 Layer      Shapes
 ========== ====================================================================================
 met1       rails of 0.48 um along every row
-met4       pairs of 1.6 um straps every 40.48 um over the band and channels (8% of met4)
-met5       two straps per macro row over the macros' ground and power stripes, which the
-           quarter turn makes horizontal near their short edges, and a pair of 3.2 um straps
-           along the middle of the band (0.70% of met5 in all)
+met4       pairs of 1.6 um straps every 40.48 um over the band, the middle and the channels
+           (8% of met4)
+met5       two straps per pillar row over the pillars' ground and power stripes, which the
+           quarter turn makes horizontal near their short edges; one pair of 3.2 um straps
+           over each flat macro, whose supply stripes run north to south along its short
+           edges; a pair of 3.2 um straps along the middle of the band (1.37% of met5 in all)
 ========== ====================================================================================
 
 The SRAM supplies ``vccd1`` and ``vssd1`` join ``VDD`` and ``VSS``. Signals stay on met1 to
@@ -217,36 +236,29 @@ met4.
 8 Measured figures
 ==================
 
-The figures below come from the placement stage of runs r22 (base) and r19 (final), both
-with the regions of section 5 and the scan chains stitched, at ``ss_100C_1v60`` with 5%
-on-chip variation, 0.4 ns setup uncertainty and ideal clocks. Clock tree, detailed routing
-and the fast corner were not run, so hold is shown before its repair. The two failing hold
-ends are inputs on ``axil_clk`` (``scan_in[0]``, ``s_axil_araddr[4]``), whose clock comes up
-to 0.7 ns late by its source latency.
+The figures below come from the placement stage of run f08c, with the regions of section 5
+and the scan chains stitched, at ``ss_100C_1v60`` with 5% on-chip variation, 0.4 ns setup
+uncertainty and ideal clocks, and from its route (run c07c).
 
-========================================= ================ ================
-Figure                                    Base, run r22    Final, run r19
-========================================= ================ ================
-Synthesized cells                         88,694           91,416
-Cells after placement                     125,233          128,025
-Standard-cell area (um2)                  1,088,619        1,119,095
-Utilization                               43.70%           44.93%
-Decoder region density                    61.3%            not listed
-Other unit regions                        27.4 to 32.3%    not listed
-Setup WNS (ns)                            +1.344           +0.787
-Setup TNS (ns)                            0.00             0.00
-Hold WNS before the tree (ns)             -0.122           -0.122
-Gcell edges short at global route         74               1,860
-Worst gcell                               159%             161%
-========================================= ================ ================
+========================================= ================
+Figure                                    Base, run f08c
+========================================= ================
+Synthesized cells                         88,694
+Cells after placement                     125,541
+Utilization                               43.63%
+Decoder region density                    63.9%
+Other unit regions                        20.4 to 30.0%
+Setup WNS at placement (ns)               +0.867
+Hold WNS before the tree (ns)             -0.124
+Gcell edges short at placement            133 (derated)
+Gcell edges short at the route            1 (derated)
+Router and antenna violations             0 and 0
+========================================= ================
 
-9 Routing limits
-================
+9 Routing
+=========
 
-The macros block met1 to met4, so every east-west wire crosses the band (496.8 um) or one of
-the margins (42 um together), and every wire between a channel and the band crosses the
-channel's mouth. The global route at placement showed these crowded places, in order of
-discovery.
+The global route at placement showed these crowded places, in order of discovery.
 
 ========================== ========================================= ===================================
 Place                      Cause                                     Remedy
@@ -255,16 +267,13 @@ Mouth of gap 2/3 north     decoder register files in the channel     routability
 Mouth of gap 1/2 south     gap narrowed below 120 um                 width kept at 120 um (r04)
 East margin                output units in a 30 um margin            margin kept free of cells (r06)
 Mouth of gap 4/5 south     BCH solver registers in the channel       south half of the gap free (r18)
-Band in front of column 3  decoder's east-west traffic               open
+Band in front of column 3  decoder's traffic across the pillars      column 3 flat (f08)
 ========================== ========================================= ===================================
 
-The last one remains. The decoder fills the band from column 2 to column 4 and the gaps on
-both sides of column 3, so its east-west traffic crosses column 3 within the band and the
-margins alone. Runs r18 to r22 left 74 to 1,860 gcell edges short there, about 2 to 3
-tracks each, and the figure moves with every synthesis. Detailed routing was not run, so whether it clears them is not shown. Within
-the 3:2 outline no change of channel widths, regions or placement settings that was tried
-removed it (runs r02 to r22). A taller band needs a larger die. Less traffic needs a change
-in the decoder or in the order of the macro columns.
+With column 3 flat, the gap of columns 1/2 took the FFT pins off the south edge and narrowed
+to 79.8 um; the pins moved to the west edge. Its south mouth is the most crowded place left
+(148% at the placement's derated route), and detailed routing cleared it. The route of run
+c07c closed with no router or antenna violation in 7 min 38 s.
 
 10 Revision identity
 ====================
