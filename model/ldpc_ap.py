@@ -40,7 +40,9 @@ class Store:
     """One frame of captured parity, as the store in the spare words holds it.
 
     frame() is the frame pulse (every bootstrap), capture() one parity stream,
-    take() the start of a decode with its share, reset() the decoder reset.
+    abandon() a frame pulse during that stream, take() the start of an L1-Detail
+    decode with its share, basic() the start of an L1-Basic decode, reset() the
+    decoder reset.
     """
 
     def __init__(self):
@@ -80,6 +82,11 @@ class Store:
         self.stored = len(kept)
         self.state = CAPTURED
 
+    def abandon(self):
+        """A frame pulse during a capture drops the frame being captured."""
+        self.state = EMPTY
+        self.discarded += 1
+
     def value(self, index):
         code = self.codes[index]
         if self.two_bit:
@@ -94,6 +101,11 @@ class Store:
         values = [self.value(self.consumed + i) for i in range(count)]
         self.consumed = min(self.consumed + share, self.stored)
         return np.array(values, dtype=np.int16)
+
+    def basic(self):
+        """An L1-Basic decode combines nothing and rewinds the frame's shares."""
+        self.consumed = 0
+        return np.zeros(0, dtype=np.int16)
 
     def words(self):
         """Spare words after the capture (160-bit integers). Lanes past the
@@ -124,8 +136,8 @@ def frame_values(parity_mode, cells, segments):
 
 
 def parity_cells(total):
-    """Cells the equalizer delivers for a capture, two values each."""
-    return (total + 1) // 2
+    """Cells the equalizer delivers for a capture, two values each, saturated to 15 bits."""
+    return min((total + 1) // 2, 0x7FFF)
 
 
 # ----------------------------------------------------------------------------

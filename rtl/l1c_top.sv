@@ -222,7 +222,10 @@ module l1c_top (
   frame_state_t frame_state;
 
 `ifdef TAKIN_FINAL
-  logic [16:0] parity_total;
+  logic [15:0] parity_total;
+  logic [16:0] parity_sum;
+  logic [15:0] parity_cells;
+  logic        parity_cancel;
   logic [4:0]  parity_left;
   logic        parity_started;
   logic [1:0]  held_parity;
@@ -576,17 +579,27 @@ module l1c_top (
 
         // Additional parity of the next frame follows the last segment's cells
         FRAME_PARITY_SUM: begin
-          if (parity_left == 5'd0) begin
+          if (parity_cancel) begin
+            frame_state <= FRAME_IDLE;
+          end else if (parity_left == 5'd0) begin
             frame_state <= FRAME_PARITY_CELLS;
           end
         end
 
         FRAME_PARITY_CELLS: begin
-          frame_state <= FRAME_PARITY_CAPTURE;
+          if (parity_cancel) begin
+            frame_state <= FRAME_IDLE;
+          end else begin
+            frame_state <= FRAME_PARITY_CAPTURE;
+          end
         end
 
         FRAME_PARITY_CAPTURE: begin
-          frame_state <= FRAME_PARITY_EQUALIZER;
+          if (parity_cancel) begin
+            frame_state <= FRAME_IDLE;
+          end else begin
+            frame_state <= FRAME_PARITY_EQUALIZER;
+          end
         end
 
         FRAME_PARITY_EQUALIZER: begin
@@ -707,7 +720,7 @@ module l1c_top (
 
       // Two parity values per QPSK cell
       FRAME_PARITY_CELLS: begin
-        peq_cells <= 15'((parity_total + 17'd1) >> 1);
+        peq_cells <= parity_cells[15] ? 15'h7fff : parity_cells[14:0];
       end
 `endif
 
@@ -729,8 +742,20 @@ module l1c_top (
   assign segment_parity = (detail_parity == 2'd2) ? {peq_cells, 1'b0} : {1'b0, peq_cells};
   assign decode_share   = (held_parity == 2'd2) ? {peq_cells, 1'b0}
                         : (held_parity == 2'd1) ? {1'b0, peq_cells} : 16'd0;
-  assign ldpc_ap_values = ldpc_ap_capture ? (parity_total[16] ? 16'hffff : parity_total[15:0])
-                        : (detail ? decode_share : 16'd0);
+  assign ldpc_ap_values = ldpc_ap_capture ? parity_total : (detail ? decode_share : 16'd0);
+
+  // The count saturates at 65,535 values and the request at 32,767 cells,
+  // the widths of the decoder's count and of cfg_cells. The store keeps at
+  // most 8,560 values, so the cut never loses a kept one.
+  assign parity_sum   = {1'b0, parity_total} + {1'b0, segment_parity};
+  assign parity_cells = {1'b0, parity_total[15:1]} + {15'd0, parity_total[0]};
+
+  // A bootstrap before the capture starts belongs to the frame that the
+  // parity is meant for, which is dropped, so the capture is not started.
+  // From the capture pulse on, the decoder drops the parity itself.
+  assign parity_cancel = bootstrap_found
+                      && (frame_state == FRAME_PARITY_SUM || frame_state == FRAME_PARITY_CELLS
+                          || frame_state == FRAME_PARITY_CAPTURE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -740,16 +765,20 @@ module l1c_top (
       held_parity     <= 2'd0;
       ldpc_ap_capture <= 1'b0;
     end else begin
-      ldpc_ap_capture <= frame_state == FRAME_PARITY_CAPTURE;
+      ldpc_ap_capture <= frame_state == FRAME_PARITY_CAPTURE && !parity_cancel;
       if (frame_state == FRAME_NEXT) begin
         parity_total <= '0;
         parity_left  <= segment_count;
       end else if (frame_state == FRAME_PARITY_SUM && parity_left != 5'd0) begin
-        parity_total <= parity_total + 17'(segment_parity);
+        parity_total <= parity_sum[16] ? 16'hffff : parity_sum[15:0];
         parity_left  <= parity_left - 5'd1;
       end
-      if (frame_state == FRAME_PARITY_CAPTURE) begin
+      // A bootstrap that starts no frame moves the decoder's store on, so the
+      // held parity no longer belongs to the frame that a re-decode repeats.
+      if (frame_state == FRAME_PARITY_CAPTURE && !parity_cancel) begin
         held_parity <= detail_parity;
+      end else if (bootstrap_found && !bootstrap_taken) begin
+        held_parity <= 2'd0;
       end
       if (frame_state == FRAME_PARITY_EQUALIZER) begin
         parity_started <= 1'b0;

@@ -11,6 +11,7 @@ module ldpc_ap_store
   input  logic        frame,
   input  logic        capture_start,
   input  logic        decode_start,
+  input  logic        decode_detail,
   input  logic [15:0] values,
 
   input  logic        llr_valid,
@@ -59,6 +60,8 @@ module ldpc_ap_store
   logic        advance;
   logic [14:0] available;
   logic [13:0] share;
+  logic        stream_open;
+  logic        stream_end;
 
   // A decode's share is worked out over the two cycles after its start, long
   // before the load or the configuration use it.
@@ -77,7 +80,9 @@ module ldpc_ap_store
   // ==========================================================================
 
   // A capture replaces the held frame. A frame pulse hands a captured frame
-  // to the decodes of the new frame and retires an active one.
+  // to the decodes of the new frame and retires an active one. An L1-Basic
+  // decode rewinds the frame, so that a frame decoded again takes its shares
+  // from the start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= EMPTY;
@@ -116,7 +121,7 @@ module ldpc_ap_store
         stored <= captured_values;
       end
 
-      request_valid <= decode_start && state == ACTIVE && !frame;
+      request_valid <= decode_start && decode_detail && state == ACTIVE && !frame;
       advance       <= request_valid;
       if (decode_start) begin
         combine_count <= '0;
@@ -127,10 +132,28 @@ module ldpc_ap_store
       if (advance) begin
         consumed <= consumed + combine_count;
       end
+      if (decode_start && !decode_detail) begin
+        consumed <= '0;
+      end
     end
   end
 
-  assign capturing = state == CAPTURING;
+  // A parity stream is swallowed up to its last beat even when a frame pulse
+  // abandons the capture or refuses it in its first cycle, because the
+  // equalizer goes on sending it and the idle load must not see it.
+  assign stream_end = llr_valid && llr_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_open <= 1'b0;
+    end else if (capture_start) begin
+      stream_open <= 1'b1;
+    end else if (stream_end) begin
+      stream_open <= 1'b0;
+    end
+  end
+
+  assign capturing = state == CAPTURING || stream_open;
 
   // ==========================================================================
   // Capture and replay

@@ -246,6 +246,7 @@ module ldpc_top
     .frame         (ap_frame),
     .capture_start (ap_capture && state == IDLE && !output_busy && !ap_capturing && !cfg_start),
     .decode_start  (accept),
+    .decode_detail (cfg_detail),
     .values        (cfg_ap_values),
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),

@@ -186,13 +186,15 @@ n + 1, and the LDPC decoder keeps it and combines it (LDPC decoder specification
 9). After the last segment, with P of 1 or 2, the parity count of every segment, P times its cell
 count C, is summed over the N segments, one segment per cycle. ``ldpc_ap_capture`` is then
 pulsed with the sum on ``ldpc_ap_values``, saturated at 65,535, and one cycle later the equalizer
-is started on ceil(N P C / 2) cells from the cell after the last segment, from a repeated symbol
-like every L1-Detail segment. The frame ends once the equalizer is idle again. Totals above
-65,534 values are not supported (LDPC decoder specification, section 9.7). With every later
-``ldpc_start`` of an L1-Detail segment, ``ldpc_ap_values`` gives the decoder that segment's
-share, P' C values with P' the P of the last capture, and it is 0 for L1-Basic. The decoder
-combines the share only when the capture belongs to the preceding frame. P = 3 (reserved)
-captures nothing.
+is started on ceil(N P C / 2) cells, at most 32,767, from the cell after the last segment, from a
+repeated symbol like every L1-Detail segment. The frame ends once the equalizer is idle again.
+The decoder keeps at most 8,560 values, so the saturation loses none of them (LDPC decoder
+specification, section 9.7). With every later ``ldpc_start`` of an L1-Detail segment,
+``ldpc_ap_values`` gives the decoder that segment's share, P' C values with P' the P of the last
+capture, and it is 0 for L1-Basic. The decoder combines the share only when the capture belongs
+to the preceding frame. A bootstrap that starts no frame sets P' to 0, because the decoder's
+store moves on at every bootstrap, so that a later ``cmd_redecode`` asks for no share of a frame
+that is not its own. P = 3 (reserved) captures nothing.
 
 When the preamble has more than one symbol, ATSC A/322 section 7.2.5 interleaves the
 L1-Detail cells across the preamble symbols. The equalizer receives each segment as one run
@@ -259,7 +261,8 @@ Event                                            Outcome
 ``bootstrap_found`` while a frame is in work     the new frame is dropped and counted (event 1), the frame in work
                                                  goes on
 ``bootstrap_found`` while waiting for fields     the new bootstrap replaces the waiting one, not counted as dropped
-``bootstrap_found`` with ``cfg_frame_enable`` 0  ignored (counted as a bootstrap only)
+``bootstrap_found`` with ``cfg_frame_enable`` 0  ignored (counted as a bootstrap only), in the final revision P'
+                                                 set to 0
 ``preamble_structure`` 160 or above              bootstrap record with ``tuser[2]`` set, the frame ends
 L1-Basic fails or is not decoded                 its record is failed, the frame ends without L1-Detail
 L1-Detail segment fails or is not decoded        its record is failed, the later segments are not decoded and no
@@ -267,12 +270,16 @@ L1-Detail segment fails or is not decoded        its record is failed, the later
 long stream back-pressure                        decoding stops where it is and resumes when words are taken,
                                                  bootstraps meanwhile are dropped and counted
 ``cmd_redecode`` while idle after a frame        the last frame is decoded again, L1-Basic from a repeated
-                                                 symbol 8, under a new frame number
+                                                 symbol 8, under a new frame number, and the decoder combines
+                                                 the held parity from its first share again (final revision)
 ``cmd_redecode`` while busy or before any frame  rejected, event 6
 equalizer overrun                                the codeword fails (trailer bit 28), event 7
+``bootstrap_found`` before the parity capture    the new frame is dropped and counted, the frame in work ends
+                                                 without a capture (final revision)
 ``bootstrap_found`` during the parity capture    the new frame is dropped and counted, the decoder abandons the
-                                                 capture (``ap_discarded``), the frame in work ends when the
-                                                 equalizer is idle (final revision)
+                                                 capture (``ap_discarded``) and drops the rest of the parity
+                                                 stream, the frame in work ends when the equalizer is idle
+                                                 (final revision)
 reset                                            the frame in work is abandoned, the stream output and its second
                                                  register are emptied, a record in progress is lost
 ================================================ ================================================================
@@ -309,15 +316,40 @@ segment_sizes            six frames at the segment size limits of FEC modes 1 to
 
 The codeword sizes of ``model/l1.py`` agree with ``model/l1fec.py`` for every FEC mode and
 every K_sig in steps of 8. The RTL arithmetic is checked only at the sizes of the cases above.
-The full chain with the real decoders is left to the top-level testbench. The bench builds the
-base revision, and its frames carry no additional parity, so the capture of the final revision
-(section 6) has been linted and not simulated. Synthesis with Yosys (``read_slang``, ``synth``)
-gives 2,585 generic cells, and mapped to sky130hd at the typical corner 2,076 cells, 444 of
+The full chain with the real decoders is left to the top-level testbench.
+
+Built with ``-DTAKIN_FINAL``, the bench also checks ``ldpc_ap_values`` at every decoder start
+and every ``ldpc_ap_capture`` pulse. It passes the nine cases above and the four final-revision
+cases of ``tests/cases/l1c/l1c_final_cases.txt`` below, written by the same script from
+``model/l1.py`` and ``model/ldpc_ap.py``, in Verilator and in Icarus.
+
+======================== =========================================================================
+Case                     Content
+======================== =========================================================================
+parity_chain             two frames of L1-Detail mode 3 in two segments, K 1 and then K 2, the
+                         second frame's shares from the first frame's capture
+parity_saturated         two frames of L1-Detail mode 1 in five segments, K 1 and K 2, totals of
+                         75,770 and 151,540 values requested as 65,535 values and 32,767 cells
+parity_cancelled         a bootstrap one cycle after the last segment's event, no capture, and the
+                         next frame's shares 0
+parity_redecode          a frame with K 1, a bootstrap with ``cfg_frame_enable`` 0, then
+                         ``cmd_redecode`` with shares 0 and the capture again
+======================== =========================================================================
+
+The earlier RTL fails the last three cases with 18 errors. It announced 20,468 values for the
+second frame of parity_saturated, asked for 5,117 and 10,234 cells, after the cancelled capture
+started one anyway and gave the next frame shares of 3,148 values, and asked for the same shares
+in the re-decode. A bootstrap up to four cycles after that event is also seen to drop the
+capture, and a bootstrap with the capture pulse itself is left to the decoder.
+
+Synthesis with Yosys (``read_slang``, ``synth``) gives 2,585 generic cells, and mapped to sky130hd at the typical corner 2,076 cells, 444 of
 them registers, and 22,300 um2. These are estimates before layout and above the 1,000 cells
-estimated before the RTL. The final revision's frame control maps to 2,371 cells (LDPC decoder
+estimated before the RTL. The final revision's frame control maps to 2,390 cells (LDPC decoder
 specification, section 9.8).
 
 Static timing of the netlist mapped at ss, 1.60 V, 100 C, with ideal clocks, 0.4 ns
 uncertainty and no wires, leaves 2.3 ns of slack at 13.333 ns with prefix adders. With
-ripple-carry adders the 15-bit sums of the segment arithmetic end 0.02 ns late. These
+ripple-carry adders the 15-bit sums of the segment arithmetic end 0.02 ns late. The final
+revision mapped at ss by ``abc`` with a 13.333 ns delay target leaves 3.5 ns of slack at the
+saturated parity sum and 6.4 ns at the parity cell request, under the same conditions. These
 figures are estimates before placement.

@@ -516,9 +516,11 @@ Port              Dir   Width  Meaning
 ================= ===== ====== ==================================================================
 
 ``ap_capture`` is taken under the same condition as ``cfg_start`` (decoder idle and no hard
-decisions streaming). It is ignored during a capture and in a cycle with ``cfg_start`` or
-``ap_frame``. ``busy`` stays high during a capture, and a ``cfg_start`` in that time is not
-taken.
+decisions streaming). It is ignored during a capture and in a cycle with ``cfg_start``. In a
+cycle with ``ap_frame`` the capture is refused, but the stream that follows is still received
+up to its ``llr_last`` and dropped (section 9.4). ``busy`` stays high from the capture until
+its last byte is written, and in every case until the stream's ``llr_last``, so that no
+parity value reaches the load. A ``cfg_start`` in that time is not taken.
 
 9.3 Capture
 -----------
@@ -557,11 +559,27 @@ State            Event                           Result
 empty, captured, ``ap_capture``                  capturing, pulse when captured or active with
 active                                           values not yet combined
 capturing        end of the stream               captured
-capturing        ``ap_frame``                    empty, pulse (the capture is abandoned)
+capturing        ``ap_frame``                    empty, pulse (the capture is abandoned, the rest
+                                                 of its stream is dropped)
 captured         ``ap_frame``                    active, nothing consumed yet
 active           ``ap_frame``                    empty, pulse when values were not combined
-active           ``cfg_start`` with a share      the share is combined, the read pointer moves on
+any              ``ap_capture`` and ``ap_frame`` as for ``ap_frame`` alone, the capture is
+                                                 refused and its stream dropped
+active           L1-Detail ``cfg_start``         the share is combined, the read pointer moves on
+active           L1-Basic ``cfg_start``          nothing combined, the read pointer returns to 0
 ================ =============================== ================================================
+
+A bootstrap that arrives while the parity of the next frame is being captured belongs to that
+next frame, which frame control then drops, so the capture is abandoned. The equalizer goes on
+sending the parity, and the decoder receives the rest of the stream at the normal rate and writes
+none of it. A refused capture needs no pulse of its own, because it never held a value.
+
+Frame control decodes L1-Basic first in every frame, so the L1-Basic start rewinds the frame's
+shares. A frame decoded again after ``cmd_redecode`` then combines the same values as in its
+first pass, also when that pass ended at a failed segment. When the first pass captured the
+parity of the next frame, the store holds that parity in the captured state, and the second
+pass combines nothing. A rewound frame counts as discarded at the next ``ap_frame`` when the
+second pass ends before its last share.
 
 A capture for frame n + 1 that arrives while the parity of frame n is still held (captured, or
 active but not fully combined) therefore replaces it. The older parity belongs to a frame whose
@@ -571,7 +589,8 @@ frame of the capture itself combines nothing, and so does a decode in a later fr
 9.5 Combining
 -------------
 
-At ``cfg_start`` in the active state the codeword combines
+At the ``cfg_start`` of an L1-Detail codeword (``cfg_detail`` 1) in the active state the
+codeword combines
 ``count = min(cfg_ap_values, stored - consumed)`` values starting at value ``consumed``, and
 ``consumed`` then advances by ``cfg_ap_values`` (at most to ``stored``). Both are worked out in the
 two cycles after ``cfg_start``. The segments of a frame
@@ -608,10 +627,20 @@ capture, and asks the equalizer for ``ceil(S K C / 2)`` cells from the cell afte
 segment, taken from a repeated symbol like every L1-Detail segment. That the parity follows the
 last L1-Detail cell directly is a further assumption that has not been checked against the
 standard's text. Each later L1-Detail decode asks for a share of ``K' C`` values, K' being the K
-of the last capture and C the cell count of the segment decoded. A total above 65,534 values is
-not supported, because ``cfg_cells`` of the equalizer holds at most 32,767 cells. The announced
-count then saturates at 65,535 while the cell request is wrong. The ``ap_discarded`` pulse is not
-connected to the register interface, so discarded frames are not counted outside the decoder.
+of the last capture and C the cell count of the segment decoded. A bootstrap that starts no frame
+(dropped, or with ``cfg_frame_enable`` 0) sets K' to 0, because the store has then moved on to a
+frame that is not decoded, and a later ``cmd_redecode`` must not combine that frame's parity. The
+sum saturates at 65,535
+values, the width of ``cfg_ap_values``, and the cell request at 32,767 cells, the largest
+``cfg_cells``. A larger total loses no stored value, because the store keeps the first 8,560
+values only. The ``ap_discarded`` pulse is not connected to the register interface, so discarded
+frames are not counted outside the decoder.
+
+A bootstrap between the last segment and the capture pulse, a window of S + 3 cycles, belongs to
+the frame that the parity is meant for. That frame is dropped, so frame control ends the frame
+without a capture or an equalizer start and keeps K'. From the capture pulse on, a bootstrap is
+handled by the decoder (section 9.4), while frame control lets the equalizer finish the parity
+cells and ends the frame when it is idle.
 
 9.8 Verification
 ----------------
@@ -620,8 +649,9 @@ connected to the register interface, so discarded frames are not counted outside
 frame-control counts, bit-exact with the RTL. ``tests/unit/ldpc_ap_tb.sv`` runs a script of frame
 pulses, captures, decodes and resets written by ``tests/unit/gen_ldpc_ap_cases.py``, and checks
 the spare words after every capture, the hard decisions, convergence and iterations of every
-decode, and the count of ``ap_discarded`` pulses. The script covers the items below, and all 25
-checks pass.
+decode, and the count of ``ap_discarded`` pulses. It also counts the LLR beats sent while
+``busy`` is low, which must stay 0. The script covers the items below, and all 45 checks pass,
+also with ``+gap=0``, ``+gap=5`` and ``+gap=50``.
 
 ================================== ===================================================================
 Case                               Content
@@ -637,12 +667,25 @@ two frames live                    an unused frame replaced by the next capture 
 two captures in one frame          the second replaces the first (one pulse), 3,111 values, so the
                                    last cell's second value is dropped
 reset between the frames           nothing combined after the reset
+bootstrap during a capture         frame pulse with beat 300, the capture having replaced an
+                                   active frame (two pulses), then with the last beat, the rest of
+                                   each stream dropped
+bootstrap with ``ap_capture``      the capture refused and its stream dropped, the frame captured
+                                   before becomes active and is combined
+frame decoded again                L1-Basic and segment 0 of a 6/15 frame, then L1-Basic and both
+                                   segments twice, each pass combining the same values
 ================================== ===================================================================
+
+The earlier RTL, which neither drained a dropped stream nor rewound at L1-Basic, gives 39
+passes and 6 failures on this script. The streams dropped at beat 300 and with ``ap_capture``
+reached the idle load, whose queue-overflow and ``llr_last`` assertions fired 1,525 times, and
+the second and third passes of the frame decoded again combined the wrong values or none.
 
 No decode of the script keeps a single entry in a sub-layer (section 8). The decoder bench
 ``tests/unit/ldpc_tb.sv`` and the nine runs of the top-level testbench give the same output with
-and without the define. The frames of the top-level cases carry no additional parity, so the
-capture by frame control (section 9.7) has been linted and not simulated.
+and without the define. The capture, the cell request and the shares of frame control (section
+9.7) are checked by the frame-control bench built with the define (frame control specification,
+section 10).
 
 The cell counts below come from Yosys (``read_slang``, ``synth -flatten``, then mapping to
 sky130hd at the typical corner with ``dfflibmap`` and ``abc``). They are estimates before layout.
@@ -651,12 +694,15 @@ sky130hd at the typical corner with ``dfflibmap`` and ``abc``). They are estimat
 Level                    Generic cells   Mapped cells  Mapped area (um2)
 ======================== =============== ============= ===================
 ``ldpc_top``, base       87,697          65,904        665,596
-``ldpc_top``, final      90,409          68,049        683,013
-``ldpc_ap_store`` alone  2,327           1,977         16,590
+``ldpc_top``, final      90,413          68,361        686,107
+``ldpc_ap_store`` alone  2,346           2,021         16,632
 ``l1c_top``, base        2,585           2,076         22,338
-``l1c_top``, final       2,969           2,371         24,605
+``l1c_top``, final       2,961           2,390         24,704
 ======================== =============== ============= ===================
 
-The final revision adds 2,145 mapped cells to the decoder (3.3%, 17,417 um2) and 295 to frame
-control. Of the store's 1,977 cells, the capture takes 699 and the source 927, most of the
-source's being the selection of a value pair from the 160-bit read word.
+The final revision adds 2,457 mapped cells to the decoder (3.7%, 20,511 um2) and 314 to frame
+control. Of the store's 2,021 cells, the capture takes 699 and the source 927 when each is mapped
+alone, most of the source's being the selection of a value pair from the 160-bit read word. The
+stream drain, the L1-Basic rewind and the saturation of frame control add 4 generic cells to the
+decoder and remove 8 from frame control, so the larger change of the mapped decoder is the spread
+of the mapping.

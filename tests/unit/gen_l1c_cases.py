@@ -2,7 +2,8 @@
 # ============================================================================
 # gen_l1c_cases.py: frame control unit vectors from model/l1.py
 # ============================================================================
-# Writes tests/cases/l1c/l1c_cases.txt. Run from the repository root.
+# Writes tests/cases/l1c/l1c_cases.txt, and l1c_final_cases.txt for the final
+# revision. Run from the repository root.
 
 import os
 import sys
@@ -11,17 +12,26 @@ import numpy as np
 
 sys.path.insert(0, os.getcwd())
 from model import l1  # noqa: E402
+from model import ldpc_ap  # noqa: E402
 from model import preamble as P  # noqa: E402
 
 OUTPUT = "tests/cases/l1c/l1c_cases.txt"
+FINAL_OUTPUT = "tests/cases/l1c/l1c_final_cases.txt"
 
 
 class Frame:
-    """Expected traffic of one frame and the decoder results the stubs give back."""
+    """Expected traffic of one frame and the decoder results the stubs give back.
+
+    held_parity, for the final revision, is the K of the last parity capture, which sets
+    the decoder shares, and cancel marks a frame whose capture a bootstrap prevents.
+    """
 
     def __init__(self, rng, structure, basic, detail_bits=None, basic_ok=True, frame=1,
-                 sample=0x123456, metric=200, fields_rest=0x5A00A5, replay=False):
+                 sample=0x123456, metric=200, fields_rest=0x5A00A5, replay=False,
+                 held_parity=None, cancel=False):
         self.rng = rng
+        self.held_parity = held_parity
+        self.captured = False
         self.lines = []
         self.words = []
         self.events = [0] * 8
@@ -42,7 +52,7 @@ class Frame:
             self.events[3] += 1
             return
         cells = l1.codeword_cells(False, mode, 200)
-        self.expect_codeword(False, mode, 200, position, cells, dx, decimation, seeds, replay)
+        self.expect_codeword(False, mode, 200, position, cells, dx, decimation, seeds, replay, 0)
         self.serve(basic_bits, basic_ok, 3, 9)
         self.words += l1.codeword_record(frame, False, mode, 0, 200, basic_bits, bch_ok=basic_ok,
                                          corrected=3, iterations=9)
@@ -67,15 +77,29 @@ class Frame:
                 self.events[5] += 1
                 return
             cells = l1.codeword_cells(True, detail_mode, ksig)
-            self.expect_codeword(True, detail_mode, ksig, position, cells, dx, decimation, seeds, True)
+            share = ldpc_ap.segment_values(held_parity or 0, cells)
+            self.expect_codeword(True, detail_mode, ksig, position, cells, dx, decimation, seeds, True, share)
             self.serve(bits, True, segment, 12 + segment)
             self.words += l1.codeword_record(frame, True, detail_mode, segment, ksig, bits,
                                              corrected=segment, iterations=12 + segment)
             self.events[4] += 1
-            position[1] += cells
+            position[1] = (position[1] + cells) % (1 << 15)
 
-    def expect_codeword(self, detail, mode, ksig, position, cells, dx, decimation, seeds, replay):
-        self.lines.append("expect_ldpc %d %d %d" % (int(detail), mode, ksig))
+        # Parity of the next frame, from the cell after the last segment
+        parity_mode = basic["detail_additional_parity_mode"]
+        if held_parity is not None and parity_mode in (1, 2) and not cancel:
+            total = ldpc_ap.frame_values(parity_mode, cells, len(segments))
+            self.lines.append("expect_capture %d" % total)
+            self.expect_codeword(None, 0, 0, position, ldpc_ap.parity_cells(total), dx, decimation, seeds, True)
+            self.captured = True
+
+    def expect_codeword(self, detail, mode, ksig, position, cells, dx, decimation, seeds, replay, share=None):
+        """A decoder start (none when detail is None), the equalizer start and a symbol request."""
+        if detail is not None:
+            line = "expect_ldpc %d %d %d" % (int(detail), mode, ksig)
+            if self.held_parity is not None:
+                line += " %d" % share
+            self.lines.append(line)
         self.lines.append("expect_peq %d %d %d %d %d %d %d" % (position[0], position[1], cells, P.dx_code(dx),
                                                            decimation, seeds[0], seeds[1]))
         if replay:
@@ -103,10 +127,10 @@ class Frame:
         return out
 
 
-def basic_fields(rng, size, fec, reduction=0):
+def basic_fields(rng, size, fec, reduction=0, parity_mode=0):
     values = {name: int(rng.integers(0, 1 << min(width, 30))) for name, width in l1.BASIC_FIELDS}
     values.update(preamble_num_symbols=0, preamble_reduced_carriers=reduction, detail_size_bytes=size,
-                  detail_fec_type=fec, detail_additional_parity_mode=0)
+                  detail_fec_type=fec, detail_additional_parity_mode=parity_mode)
     return values
 
 
@@ -198,6 +222,68 @@ def main():
     os.makedirs(os.path.dirname(OUTPUT), exist_ok=True)
     with open(OUTPUT, "w") as handle:
         handle.write("# generated by tests/unit/gen_l1c_cases.py from model/l1.py\n")
+        handle.write("\n".join(out) + "\nfinish\n")
+    final_cases()
+
+
+# ----------------------------------------------------------------------------
+# Final revision: additional-parity capture and decoder shares
+# ----------------------------------------------------------------------------
+
+def parity_frames(out, rng, frames, tready=100):
+    """Consecutive frames of one case, each a tuple (structure, size, fec, K, extra lines).
+    Returns the event counts."""
+    events = [0] * 8
+    held = 0
+    for number, (structure, size, fec, parity_mode, extra) in enumerate(frames, start=1):
+        basic = basic_fields(rng, size, fec, reduction=1, parity_mode=parity_mode)
+        cancel = any(line.startswith("bootstrap_at_event") for line in extra)
+        frame = Frame(rng, structure, basic, frame=number, held_parity=held, cancel=cancel)
+        emit_frame(out, frame, 0x123456, 200, tready, extra)
+        events = [a + b for a, b in zip(events, frame.events)]
+        events[0] += 1 + len(extra)
+        events[1] += len(extra)
+        if frame.captured:
+            held = parity_mode
+    return events
+
+
+def final_cases():
+    rng = np.random.default_rng(12)
+    out = []
+
+    # Parity of frame 1 (K 1) gives the shares of frame 2, whose own parity (K 2) is captured
+    out.append("case parity_chain")
+    events = parity_frames(out, rng, [(5 * 4 + 1, 800, 2, 1, ()), (5 * 4 + 1, 1500, 2, 2, ())], tready=60)
+    out.append("expect_events %s" % " ".join(str(n) for n in events))
+
+    # Totals of 75,770 and 151,540 values saturate at 65,535 values and 32,767 cells
+    out.append("case parity_saturated")
+    events = parity_frames(out, rng, [(5 * 7 + 0, 1400, 0, 1, ()), (5 * 7 + 0, 1400, 0, 2, ())])
+    out.append("expect_events %s" % " ".join(str(n) for n in events))
+
+    # A bootstrap after the last segment and before the capture drops the capture
+    out.append("case parity_cancelled")
+    events = parity_frames(out, rng, [(5 * 4 + 1, 800, 2, 1, ("bootstrap_at_event 4 2 1",)),
+                                      (5 * 4 + 1, 800, 2, 1, ())])
+    out.append("expect_events %s" % " ".join(str(n) for n in events))
+
+    # A bootstrap that starts no frame moves the store on, so a re-decode asks for no share
+    out.append("case parity_redecode")
+    basic = basic_fields(rng, 800, 2, reduction=1, parity_mode=1)
+    detail = rng.integers(0, 2, 8 * 800)
+    frame = Frame(rng, 5 * 4 + 1, basic, detail_bits=detail, held_parity=0)
+    emit_frame(out, frame, 0x123456, 200, 100)
+    out += ["enable 0", "bootstrap 77 77", "gap 5", "enable 1"]
+    again = Frame(rng, 5 * 4 + 1, basic, detail_bits=detail, frame=2, replay=True, held_parity=0)
+    out += again.lines
+    out.append("redecode")
+    out.append("wait_idle")
+    out += again.expect_lines()
+    out.append("expect_events 2 0 2 0 4 0 0 0")
+
+    with open(FINAL_OUTPUT, "w") as handle:
+        handle.write("# generated by tests/unit/gen_l1c_cases.py from model/l1.py and model/ldpc_ap.py\n")
         handle.write("\n".join(out) + "\nfinish\n")
 
 

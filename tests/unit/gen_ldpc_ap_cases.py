@@ -41,6 +41,12 @@ def segment(mode, ksig, ap_k, sigma, rng):
     return llrs_of(sent, sigma, rng), llrs_of(parity, sigma, rng)
 
 
+def basic_codeword(mode, sigma, rng):
+    """Received LLRs of one L1-Basic codeword."""
+    outer = rng.integers(0, 2, l1fec.L1_BASIC_BITS + l1fec.BCH_PARITY).astype(np.uint8)
+    return llrs_of(ldpc_ap.encode(outer, 0, mode, 0), sigma, rng)
+
+
 def pack_bytes(bits):
     bits = bits.reshape(-1, 8)
     return [int(sum(int(b) << i for i, b in enumerate(row))) for row in bits]
@@ -86,20 +92,31 @@ class Script:
         self.lines.append(f"C {values.size:04x} {len(image):02x} {number:02x}  // {note}, "
                           f"{self.store.stored} stored, {'2' if self.store.two_bit else '4'}-bit")
 
-    def decode(self, mode, ksig, llrs, share, note):
+    def abandoned(self, values, beat, note):
+        """A capture whose frame pulse comes with the given beat, 0 meaning with ap_capture."""
         number = self.name()
-        values = self.store.take(share)
-        hard, converged, iterations = ldpc_ap.decode(llrs, 1, mode, ksig, LIMIT, values)
-        plain = ldpc.decode(llrs, 1, mode, ksig, LIMIT)
+        write_stream(f"stream{number}.llr", values)
+        if beat == 0:
+            self.store.frame()
+        else:
+            self.store.capture(values)
+            self.store.abandon()
+        self.lines.append(f"A {values.size:04x} {beat:04x} {number:02x}  // {note}")
+
+    def decode(self, mode, ksig, llrs, share, note, detail=1):
+        number = self.name()
+        values = self.store.take(share) if detail else self.store.basic()
+        hard, converged, iterations = ldpc_ap.decode(llrs, detail, mode, ksig, LIMIT, values)
+        plain = ldpc.decode(llrs, detail, mode, ksig, LIMIT)
         write_stream(f"stream{number}.llr", llrs)
-        bits, mask_bits = ldpc.hard_stream(hard, 1, mode, ksig)
+        bits, mask_bits = ldpc.hard_stream(hard, detail, mode, ksig)
         data = pack_bytes(bits)
         mask = pack_bytes(mask_bits)
         with open(os.path.join(OUTPUT, f"stream{number}.hd"), "w") as f:
             for d, m in zip(data, mask):
                 f.write(f"{d:02x}{m:02x}\n")
         errors = int(np.count_nonzero(hard != plain[0]))
-        self.lines.append(f"D {mode:x} {ksig:04x} {LIMIT:02x} {share:04x} {llrs.size:04x} {len(data):04x} "
+        self.lines.append(f"{'D' if detail else 'B'} {mode:x} {ksig:04x} {LIMIT:02x} {share:04x} {llrs.size:04x} {len(data):04x} "
                           f"{iterations:02x} {int(converged):x} {number:02x}  // {note}, {len(values)} combined, "
                           f"{iterations} iterations, {errors} decisions differ without parity")
 
@@ -174,6 +191,43 @@ def main():
     script.reset("reset between the frames")
     script.frame("next frame")
     script.decode(2, 1536, llrs, parity.size, "nothing combined after the reset")
+    script.discarded()
+
+    # A bootstrap during a capture abandons it, and the rest of its stream is dropped
+    llrs, parity = segment(2, 1536, 1, 0.75, rng)
+    script.capture(parity, "mode 2 K_sig 1536, K 1")
+    script.frame("next frame")
+    _, other = segment(2, 1536, 1, 0.75, rng)
+    script.abandoned(other, 300, "frame pulse with beat 300, active frame replaced unused")
+    script.discarded()
+    script.frame("next frame")
+    script.decode(2, 1536, llrs, parity.size, "nothing combined after the abandoned capture")
+    _, other = segment(2, 1536, 1, 0.75, rng)
+    script.abandoned(other, (other.size + 1) // 2, "frame pulse with the last beat")
+    script.discarded()
+
+    # A bootstrap in the cycle of ap_capture: the held frame moves on and the stream is dropped
+    llrs, parity = segment(2, 1536, 1, 0.75, rng)
+    script.capture(parity, "mode 2 K_sig 1536, K 1")
+    _, other = segment(2, 1536, 1, 0.75, rng)
+    script.abandoned(other, 0, "frame pulse with ap_capture, capture refused")
+    script.decode(2, 1536, llrs, parity.size, "combined from the capture before")
+    script.discarded()
+
+    # A frame decoded again takes its shares from the start at its L1-Basic decode
+    basic = basic_codeword(3, 0.60, rng)
+    first, first_parity = segment(3, 1578, 1, 0.57, rng)
+    second, second_parity = segment(3, 1578, 1, 0.57, rng)
+    script.capture(np.concatenate([first_parity, second_parity]), "two segments")
+    script.frame("next frame")
+    script.decode(3, 200, basic, 0, "L1-Basic", detail=0)
+    script.decode(3, 1578, first, first_parity.size, "segment 0, the pass stops after it")
+    script.decode(3, 200, basic, 0, "L1-Basic again", detail=0)
+    script.decode(3, 1578, first, first_parity.size, "segment 0 again")
+    script.decode(3, 1578, second, second_parity.size, "segment 1")
+    script.decode(3, 200, basic, 0, "L1-Basic, third pass", detail=0)
+    script.decode(3, 1578, first, first_parity.size, "segment 0, third pass")
+    script.decode(3, 1578, second, second_parity.size, "segment 1, third pass")
     script.discarded()
 
     with open(os.path.join(OUTPUT, "script.txt"), "w") as f:

@@ -41,6 +41,10 @@ module l1c_tb;
   logic        ldpc_done;
   logic        ldpc_converged;
   logic [5:0]  ldpc_iterations;
+`ifdef TAKIN_FINAL
+  logic        ldpc_ap_capture;
+  logic [15:0] ldpc_ap_values;
+`endif
   logic        bch_start;
   logic        bch_code;
   logic        info_valid;
@@ -97,6 +101,10 @@ module l1c_tb;
     .ldpc_done        (ldpc_done),
     .ldpc_converged   (ldpc_converged),
     .ldpc_iterations  (ldpc_iterations),
+`ifdef TAKIN_FINAL
+    .ldpc_ap_capture  (ldpc_ap_capture),
+    .ldpc_ap_values   (ldpc_ap_values),
+`endif
     .bch_start        (bch_start),
     .bch_code         (bch_code),
     .info_valid       (info_valid),
@@ -131,7 +139,10 @@ module l1c_tb;
   int          errors;
   int          ldpc_expected;
   int          ldpc_seen;
-  int          ldpc_want [MAX_ITEMS][3];
+  int          ldpc_want [MAX_ITEMS][4];
+  int          capture_expected;
+  int          capture_seen;
+  int          capture_want [MAX_ITEMS];
   int          peq_expected;
   int          peq_seen;
   int          peq_want [MAX_ITEMS][7];
@@ -163,8 +174,24 @@ module l1c_tb;
         $display("FAIL decoder start %0d: %0d %0d %0d", ldpc_seen, ldpc_detail, ldpc_mode, ldpc_ksig);
         errors = errors + 1;
       end
+`ifdef TAKIN_FINAL
+      if (ldpc_seen < ldpc_expected && ldpc_ap_values !== 16'(ldpc_want[ldpc_seen][3])) begin
+        $display("FAIL decoder start %0d: share %0d, expected %0d", ldpc_seen, ldpc_ap_values,
+                 ldpc_want[ldpc_seen][3]);
+        errors = errors + 1;
+      end
+`endif
       ldpc_seen = ldpc_seen + 1;
     end
+`ifdef TAKIN_FINAL
+    if (rst_n && ldpc_ap_capture) begin
+      if (capture_seen >= capture_expected || ldpc_ap_values !== 16'(capture_want[capture_seen])) begin
+        $display("FAIL parity capture %0d: %0d values", capture_seen, ldpc_ap_values);
+        errors = errors + 1;
+      end
+      capture_seen = capture_seen + 1;
+    end
+`endif
     if (rst_n && peq_start) begin
       if (peq_seen >= peq_expected || peq_symbol !== 4'(peq_want[peq_seen][0]) ||
           peq_first_cell !== 15'(peq_want[peq_seen][1]) || peq_cells !== 15'(peq_want[peq_seen][2]) ||
@@ -346,6 +373,8 @@ module l1c_tb;
         repeat (3) pulse_cycle();
         ldpc_expected   = 0;
         ldpc_seen       = 0;
+        capture_expected = 0;
+        capture_seen     = 0;
         peq_expected    = 0;
         peq_seen        = 0;
         fft_expected    = 0;
@@ -361,14 +390,24 @@ module l1c_tb;
         rst_n <= 1'b1;
         pulse_cycle();
         cases++;
+      end else if (word == "enable") begin
+        void'($sscanf(line, "enable %d", a));
+        cfg_frame_enable <= 1'(a);
+        pulse_cycle();
       end else if (word == "tready") begin
         void'($sscanf(line, "tready %d", tready_percent));
       end else if (word == "expect_ldpc") begin
-        void'($sscanf(line, "expect_ldpc %d %d %d", a, b, c));
+        d = 0;
+        void'($sscanf(line, "expect_ldpc %d %d %d %d", a, b, c, d));
         ldpc_want[ldpc_expected][0] = a;
         ldpc_want[ldpc_expected][1] = b;
         ldpc_want[ldpc_expected][2] = c;
+        ldpc_want[ldpc_expected][3] = d;
         ldpc_expected++;
+      end else if (word == "expect_capture") begin
+        void'($sscanf(line, "expect_capture %d", a));
+        capture_want[capture_expected] = a;
+        capture_expected++;
       end else if (word == "expect_peq") begin
         void'($sscanf(line, "expect_peq %d %d %d %d %d %d %d", a, b, c, d, e, f, g));
         peq_want[peq_expected][0] = a;
@@ -410,6 +449,17 @@ module l1c_tb;
       end else if (word == "gap") begin
         void'($sscanf(line, "gap %d", a));
         repeat (a) pulse_cycle();
+      end else if (word == "bootstrap_at_event") begin
+        // A bootstrap c cycles after event a has been counted b times
+        void'($sscanf(line, "bootstrap_at_event %d %d %d", a, b, c));
+        waited = 0;
+        while (event_count[a] < b && waited < 400000) begin
+          pulse_cycle();
+          waited++;
+        end
+        repeat (c) pulse_cycle();
+        bootstrap_found <= 1'b1;
+        pulse_cycle();
       end else if (word == "redecode") begin
         cmd_redecode <= 1'b1;
         pulse_cycle();
@@ -454,6 +504,10 @@ module l1c_tb;
         if (ldpc_seen != ldpc_expected || peq_seen != peq_expected || fft_seen != fft_expected) begin
           $display("FAIL %s: starts %0d/%0d decoder, %0d/%0d equalizer, %0d/%0d requests", case_name,
                    ldpc_seen, ldpc_expected, peq_seen, peq_expected, fft_seen, fft_expected);
+          errors++;
+        end
+        if (capture_seen != capture_expected) begin
+          $display("FAIL %s: %0d parity captures, expected %0d", case_name, capture_seen, capture_expected);
           errors++;
         end
       end else if (word == "finish") begin

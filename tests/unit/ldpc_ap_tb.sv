@@ -9,6 +9,7 @@ module ldpc_ap_tb;
   logic        clk;
   logic        rst_n = 1'b0;
   logic        cfg_start = 1'b0;
+  logic        cfg_detail = 1'b1;
   logic [2:0]  cfg_mode = '0;
   logic [12:0] cfg_ksig = '0;
   logic [5:0]  cfg_max_iterations = '0;
@@ -44,7 +45,7 @@ module ldpc_ap_tb;
     .test_mode          (1'b0),
     .scan_en            (1'b0),
     .cfg_start          (cfg_start),
-    .cfg_detail         (1'b1),
+    .cfg_detail         (cfg_detail),
     .cfg_mode           (cfg_mode),
     .cfg_ksig           (cfg_ksig),
     .cfg_max_iterations (cfg_max_iterations),
@@ -83,6 +84,7 @@ module ldpc_ap_tb;
   int           seed;
   int           watchdog;
   int           discard_count;
+  int           stray_beats;
   string        folder;
 
   always @(posedge clk) begin
@@ -91,12 +93,20 @@ module ldpc_ap_tb;
     end
   end
 
+  // Every beat must reach a decode or a capture, which hold busy until the last
+  always @(posedge clk) begin
+    if (rst_n && llr_valid && !busy) begin
+      stray_beats++;
+    end
+  end
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
 
-  // Two values per beat is the equalizer's rate for QPSK
-  task automatic send_llrs(int count, int per_beat);
+  // Two values per beat is the equalizer's rate for QPSK. A frame pulse goes
+  // with beat frame_beat (counted from 1).
+  task automatic send_llrs(int count, int per_beat, int frame_beat = -1);
     int beats;
     beats = (count + per_beat - 1) / per_beat;
     for (int beat = 0; beat < beats; beat++) begin
@@ -105,8 +115,10 @@ module ldpc_ap_tb;
       while ($urandom_range(99) < gap_percent) begin
         @(posedge clk);
         llr_valid <= 1'b0;
+        ap_frame  <= 1'b0;
       end
       @(posedge clk);
+      ap_frame  <= beat + 1 == frame_beat;
       llr_valid <= 1'b1;
       llr_data  <= values;
       llr_count <= (beat == beats - 1) ? 3'(count - per_beat * beat) : 3'(per_beat);
@@ -115,6 +127,7 @@ module ldpc_ap_tb;
     @(posedge clk);
     llr_valid <= 1'b0;
     llr_last  <= 1'b0;
+    ap_frame  <= 1'b0;
   endtask
 
   task automatic pulse_frame();
@@ -188,6 +201,7 @@ module ldpc_ap_tb;
     int    words;
     int    number;
     int    errors;
+    int    strays;
     int    stored;
     logic  two_bit;
     string name;
@@ -195,6 +209,7 @@ module ldpc_ap_tb;
     name = $sformatf("line %0d capture", line);
     $readmemh($sformatf("%s/stream%0d.llr", folder, number), llr_words);
     $readmemh($sformatf("%s/stream%0d.mem", folder, number), spare_words);
+    strays = stray_beats;
     @(posedge clk);
     ap_capture    <= 1'b1;
     cfg_ap_values <= 16'(total);
@@ -206,6 +221,10 @@ module ldpc_ap_tb;
     send_llrs(total + total % 2, 2);
     wait_idle(name);
     errors = 0;
+    if (stray_beats != strays) begin
+      $display("  %s: %0d beats while not busy", name, stray_beats - strays);
+      errors++;
+    end
 
     // Lanes past the last stored value keep older contents
     two_bit = total > 4280;
@@ -234,7 +253,38 @@ module ldpc_ap_tb;
     end
   endtask
 
-  task automatic run_decode(int file, int line);
+  // A frame pulse with the capture or inside its stream. Nothing is checked in
+  // the spare words, since the frame is dropped.
+  task automatic run_abandoned(int file, int line);
+    int    total;
+    int    beat;
+    int    number;
+    int    strays;
+    string name;
+    void'($fscanf(file, "%h %h %h", total, beat, number));
+    name = $sformatf("line %0d abandoned capture", line);
+    $readmemh($sformatf("%s/stream%0d.llr", folder, number), llr_words);
+    strays = stray_beats;
+    @(posedge clk);
+    ap_capture    <= 1'b1;
+    ap_frame      <= beat == 0;
+    cfg_ap_values <= 16'(total);
+    @(posedge clk);
+    ap_capture <= 1'b0;
+    ap_frame   <= 1'b0;
+    wait_cycles(3);
+    send_llrs(total + total % 2, 2, beat);
+    wait_idle(name);
+    if (stray_beats != strays) begin
+      $display("%s: FAIL, %0d beats while not busy", name, stray_beats - strays);
+      failed++;
+    end else begin
+      $display("%s: PASS", name);
+      passed++;
+    end
+  endtask
+
+  task automatic run_decode(int file, int line, logic detail);
     int    mode;
     int    ksig;
     int    limit;
@@ -246,14 +296,17 @@ module ldpc_ap_tb;
     int    number;
     int    errors;
     int    hd_errors;
+    int    strays;
     string name;
     void'($fscanf(file, "%h %h %h %h %h %h %h %h %h", mode, ksig, limit, share, llr_total, beats,
                   expected_iterations, expected_converged, number));
     name = $sformatf("line %0d decode", line);
     $readmemh($sformatf("%s/stream%0d.llr", folder, number), llr_words);
     $readmemh($sformatf("%s/stream%0d.hd", folder, number), hd_words);
+    strays = stray_beats;
     @(posedge clk);
     cfg_start          <= 1'b1;
+    cfg_detail         <= detail;
     cfg_mode           <= 3'(mode);
     cfg_ksig           <= 13'(ksig);
     cfg_max_iterations <= 6'(limit);
@@ -264,6 +317,10 @@ module ldpc_ap_tb;
     send_llrs(llr_total, 2);
     wait_idle(name);
     errors = 0;
+    if (stray_beats != strays) begin
+      $display("  %s: %0d beats while not busy", name, stray_beats - strays);
+      errors++;
+    end
     if (iterations != 6'(expected_iterations) || converged != expected_converged[0]) begin
       $display("  %s: iterations %0d converged %0d, expected %0d and %0d", name, iterations, converged,
                expected_iterations, expected_converged);
@@ -302,6 +359,7 @@ module ldpc_ap_tb;
     passed        = 0;
     failed        = 0;
     discard_count = 0;
+    stray_beats   = 0;
 
     wait_cycles(5);
     rst_n <= 1'b1;
@@ -329,8 +387,14 @@ module ldpc_ap_tb;
         "C": begin
           run_capture(file, line);
         end
+        "A": begin
+          run_abandoned(file, line);
+        end
+        "B": begin
+          run_decode(file, line, 1'b0);
+        end
         "D": begin
-          run_decode(file, line);
+          run_decode(file, line, 1'b1);
         end
         "X": begin
           void'($fscanf(file, "%h", expected));
