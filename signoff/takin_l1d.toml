@@ -17,6 +17,13 @@ synth = "build/takin_l1d-$revision/synth/synth.v"
 def   = "build/takin_l1d-$revision/final/final.def"
 gds   = "build/takin_l1d-$revision/final/final.gds"
 
+# The final revision keeps the base revision's outline, pins and pin order; the
+# base revision's run compares its layout with itself
+[frozen]
+start  = "build/takin_l1d-base/final/final.def"
+keep   = ["outline", "pins", "pin_order"]
+reason = "both revisions are delivered in one outline, the final placed and routed again inside the base's floorplan"
+
 # ----------------------------------------------------------------------------
 # modes
 # ----------------------------------------------------------------------------
