@@ -84,8 +84,11 @@ puts [format "eco: before, setup WNS %.3f ns, hold WNS %.3f ns, %d slew or load 
 # Repair round
 # ----------------------------------------------------------------------------
 
-# A clean database passes through unchanged
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+# The round mends hold only. Repairing setup and 9,372 slew and load misses
+# in one round (run e01) added or resized 11,772 cells and routed 7,573 nets
+# again; detailed routing took 45 minutes and left 28 shorts, which
+# extraction refuses. Setup and slew are repaired before routing.
+if {$hold_before >= 0} {
   puts "eco: nothing to repair"
 } else {
   remove_fillers
@@ -98,8 +101,6 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
   }
 
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   set changed {}
