@@ -45,15 +45,17 @@ set platform  $::env(FLOW_HOME)/platforms/sky130hd
 set pictures  $build_dir/pictures
 file mkdir $pictures
 
+# The merge resolves relative paths from the DEF's folder, where a LEF
+# path from the build's root finds nothing: every path is made absolute.
 set merge [list klayout -zz -r [file dirname [info script]]/gds_merge.py \
-  -rd def_file=$final_dir/final.def \
-  -rd gds_file=$final_dir/final.gds \
+  -rd def_file=[file normalize $final_dir/final.def] \
+  -rd gds_file=[file normalize $final_dir/final.gds] \
   -rd tech_file=$platform/sky130hd.lyt \
   -rd layer_properties=$platform/sky130hd.lyp \
-  -rd "lef_files=$::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)" \
+  -rd "lef_files=[file normalize $::env(TECH_LEF)] [file normalize $::env(CELL_LEF)] [file normalize $::env(SRAM_LEF)]" \
   -rd "layout_files=$cell_kit/gds/sky130_fd_sc_hd.gds $sram_kit/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds" \
   -rd top=$design_top \
-  -rd picture_file=$pictures/final.png]
+  -rd picture_file=[file normalize $pictures/final.png]]
 if {[catch {exec {*}$merge 2>@1} result]} {
   puts $result
   stop_stage "GDS merge failed"
