@@ -24,6 +24,10 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lef_files.split()
 lefdef.read_lef_with_def = False
 lefdef.macro_layout_files = layout_files.split()
+# The SRAM's LEF names no FOREIGN cell, and by default the reader then keeps
+# its LEF abstract, pins and obstructions only (run r25's GDS): every macro
+# takes its layout from the layout files instead.
+lefdef.macro_resolution_mode = 2
 lefdef.produce_regions = False
 lefdef.produce_placement_blockages = False
 
@@ -38,12 +42,15 @@ if top_cell is None:
 # ----------------------------------------------------------------------------
 
 # Every placed cell must come from a layout file. A cell that kept only its
-# LEF abstract holds no devices, so the merge stops on it.
+# LEF abstract holds no devices: no well, diffusion or poly of its own or in
+# a cell below it, so the merge stops on it.
+device_layers = [index for index in layout.layer_indexes() if layout.get_info(index).layer in (64, 65, 66)]
 abstracts = []
-for cell in layout.each_cell():
-    if cell.cell_index() == top_cell.cell_index() or cell.name.startswith("VIA_"):
+for instance in top_cell.each_inst():
+    cell = instance.cell
+    if cell.name.startswith("VIA_") or cell.name in abstracts:
         continue
-    if cell.is_empty():
+    if all(cell.bbox_per_layer(index).empty() for index in device_layers):
         abstracts.append(cell.name)
 if abstracts:
     sys.exit(f"gds_merge: {len(abstracts)} cells without a layout, such as {abstracts[:5]}")

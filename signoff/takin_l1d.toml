@@ -17,10 +17,11 @@ synth = "build/takin_l1d-$revision/synth/synth.v"
 def   = "build/takin_l1d-$revision/final/final.def"
 gds   = "build/takin_l1d-$revision/final/final.gds"
 
-# The final revision keeps the base revision's outline, pins and pin order; the
-# base revision's run compares its layout with itself
+# Both revisions keep the outline, pins and pin order of the base revision's floorplan
+# database, from which the final revision starts; scripts/check_revisions.py compares the
+# two routed layouts, macro placement and grid included
 [frozen]
-start  = "build/takin_l1d-base/final/final.def"
+start  = "build/takin_l1d-base/2_floorplan.def"
 keep   = ["outline", "pins", "pin_order"]
 reason = "both revisions are delivered in one outline, the final placed and routed again inside the base's floorplan"
 
@@ -83,11 +84,11 @@ reason = "test mode bypasses the reset synchronizers so that scan controls every
 # ----------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR only, and both have a low bit of 0"
-
-[[allow]]
 what   = "unread_input"
 names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no register has a writable bit above bit 15, so the upper data bits and their strobes are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fft_cell[0]", "fft_cell[1]", "fft_cell[2]", "fft_cell[12]", "fft_cell[13]", "fft_cell[14]", "smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_q[0]", "smp_q[1]", "smp_q[2]"]
+reason = "the bootstrap detector and the signaling decoder round each 12-bit component to 8 bits as (x + 8) >> 4, which reads bit 3 and up, and the equalizer reads the upper 8 bits only"
