@@ -95,8 +95,18 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/regions.tcl flow/power.tcl)
+# The final revision starts from the base revision's floorplan database: its
+# pins are copied from there, and outline, macros and grid come from the same
+# scripts (make check_revisions compares them)
+ifeq ($(REVISION),final)
+export PIN_SOURCE := $(dir $(BUILD))$(DESIGN)-base/2_floorplan.def
+
+$(PIN_SOURCE): FORCE
+	$(MAKE) REVISION=base BUILD=$(dir $(BUILD))$(DESIGN)-base floorplan
+endif
+
+$(BUILD)/stamps/floorplan: $(SYNTH_NETLIST) $(PIN_SOURCE) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(PIN_SOURCE) $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/regions.tcl flow/power.tcl)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call run_stage,2_floorplan,$(PNR_RUN) flow/floorplan.tcl)

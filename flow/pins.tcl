@@ -55,4 +55,39 @@ set_io_pin_constraint -region right:$east_mid-$east_high -group -order \
 set_io_pin_constraint -region right:$east_low-$east_mid -group -order \
   -pin_names [port_names {m_axis_*}]
 
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 0.92
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The final revision starts from the base revision's floorplan: its pins are
+# copied from that database's DEF. Placed anew, the pins of each group moved
+# by up to 2.7 um along the edge with the other netlist (98 of 286, run r26).
+proc copy_pins {def_file} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set in [open $def_file]
+  set text [read $in]
+  close $in
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set copied 0
+  foreach {all name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $section] {
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {double($y + ($y0 + $y1) / 2.0) / $dbu}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+    incr copied
+  }
+  set signals 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signals }
+  }
+  if {$copied != $signals} {
+    stop_stage "$copied pins copied from $def_file, $signals in the netlist"
+  }
+  puts "pins: $copied pins copied from $def_file"
+}
+
+if {[info exists ::env(PIN_SOURCE)]} {
+  copy_pins $::env(PIN_SOURCE)
+} else {
+  place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 0.92
+}
