@@ -38,6 +38,9 @@ export RTL_FILES RTL_DEFINES
 
 FLOW_COMMON := flow/setup.tcl $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
 
+# make for the other revision, without this one's exported design
+OTHER_MAKE = env -u RTL_FILES -u RTL_DEFINES -u DESIGN_JSON -u PIN_SOURCE $(MAKE)
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -102,7 +105,7 @@ ifeq ($(REVISION),final)
 export PIN_SOURCE := $(dir $(BUILD))$(DESIGN)-base/2_floorplan.def
 
 $(PIN_SOURCE): FORCE
-	$(MAKE) REVISION=base BUILD=$(dir $(BUILD))$(DESIGN)-base floorplan
+	$(OTHER_MAKE) REVISION=base BUILD=$(dir $(BUILD))$(DESIGN)-base floorplan
 endif
 
 $(BUILD)/stamps/floorplan: $(SYNTH_NETLIST) $(PIN_SOURCE) FORCE
@@ -248,8 +251,8 @@ FINAL_BUILD := $(dir $(BUILD))$(DESIGN)-final
 # Both revisions' routed DEFs and clock reports. A clock check that misses its
 # cap still writes its reports, which the comparison reads and fails on.
 check_revisions: scripts/check_revisions.py
-	-$(MAKE) REVISION=base BUILD=$(BASE_BUILD) check_clock
-	-$(MAKE) REVISION=final BUILD=$(FINAL_BUILD) check_clock
+	-$(OTHER_MAKE) REVISION=base BUILD=$(BASE_BUILD) check_clock
+	-$(OTHER_MAKE) REVISION=final BUILD=$(FINAL_BUILD) check_clock
 	python3 scripts/check_revisions.py \
 	  --defs $(BASE_BUILD)/final/final.def $(FINAL_BUILD)/final/final.def \
 	  --reports $(BASE_BUILD)/reports $(FINAL_BUILD)/reports
