@@ -69,7 +69,7 @@ proc copy_pins {def_file} {
   close $in
   set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
   set copied 0
-  foreach {all name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+  foreach {all name layer x0 y0 x1 y1 x y} [regexp -all -inline -- \
       {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $section] {
     place_pin -pin_name $name -layer $layer \
       -location [list [expr {double($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {double($y + ($y0 + $y1) / 2.0) / $dbu}]] \
