@@ -69,13 +69,18 @@ second one. The state of each covering test is given in section 2.
        would start at 87% density.
      - serious
      - Only the decoder core takes the band. Other units sit in regions in the channels
-       beside their macros, with widths from a wire and register count.
-     - floorplan check (density per region); congestion at global placement
+       beside their macros, with widths from a wire and register count. The decoder's
+       region straddled column 3 and did not route (runs f01 to f07), so column 3 now holds
+       its macros unturned, and the decoder takes the 1,025.6 um between them and the gaps
+       beside them (``doc/floorplan.rst`` section 2, run f08).
+     - floorplan check (density per region); congestion at global placement; detailed route
    * - R7
      - 141 AXI pins and 35 to 70 macro wires in one 60 um north channel need 176 to 246
        tracks where about 195 exist.
      - serious
-     - AXI pins are split between the north gaps of columns 3/4 and 4/5.
+     - AXI pins are split between the north gaps of columns 3/4 and 4/5. With the flat
+       column the output units sit at the east end of the band, and the AXI and stream pins
+       moved to the east edge beside them, so no channel carries pin wires.
      - floorplan check (wires per channel); global-route overflow
    * - R8
      - Spare LLR words hold 4,280 values at 40 lanes while an unshortened 6/15 segment can
@@ -85,7 +90,7 @@ second one. The state of each covering test is given in section 2.
      - serious
      - The base specification fixes the store: format, two frames kept apart, what is
        combined on overflow, and port sharing with the interlock.
-     - capacity table in ``doc/spec/ldpc.rst``; final-revision bench cases (not built yet)
+     - capacity table in ``doc/spec/ldpc.rst``; final-revision bench run ``test=parity``
    * - R9
      - Writing all words of a 7- or 8-word sub-layer within 8 cycles of the last read needs a
        first write 2 cycles after it, shorter than the pipeline.
@@ -169,12 +174,13 @@ R3    model capacity table; ``test=decode`` includes L1-Detail mode 2 at K_sig 3
 R4    ``test=registers`` on both ``clk`` phases; the early sign-off reads the source latency  passes
       (setup and hold with the tree are not yet run)
 R5    ``test=reset_sweep`` at both lag limits (4,340 checks each)                             passes
-R6    floorplan check: decoder region 61.3% (limit 65%)                                       passes
-R6    global routing in the decoder's band at column 3 (run c06: 40,231 router violations)    fails
-R7    floorplan check of wires per channel                                                    passes
-R7    global-route overflow at placement: 492 gcell edges short with derated layers (f07)    fails
-R8    model capacity table; final-revision unit bench ``ldpc_ap_tb`` (25 cases pass); a      partial
-      top-level frame with additional parity is not built
+R6    floorplan check: decoder region 63.9% (limit 65%), run f08c                            passes
+R6    detailed route of the flat-column floorplan: 0 router violations (c07c, r25, r26)      passes
+R7    floorplan check of wires per channel, at most 69% (run f08c)                           passes
+R7    global-route overflow: 1 gcell edge short with derated layers at the route (r25)       passes
+R8    model capacity table; ``ldpc_ap_tb`` (45 cases pass); the final revision's top-level   passes
+      ``test=parity``: capture in one frame and combining in the next, a frame without
+      parity, more parity than fits, two frames live, a reset between frames
 R9    RTL assertion on every layer, in the three-word form that the decoder meets             partial
 S1    model study against exact min-sum; ``test=decode`` with channel errors                  partial
 S2    ``test=workload``: L1-Detail decoded from the resent preamble symbol                    passes

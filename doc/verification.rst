@@ -136,9 +136,14 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          3.02 ns and 0.19 ns at ss on estimated wires              c06
+Clock insertion delay and skew          4.70 ns and 0.744 ns at ss, extracted (fail); typical      r25
+                                        and fast pass
+Scan shift on the routed netlist        pass                                                      r25
+Whole sign-off, base revision           SIGNOFF FAIL: 23 checks pass; rtl (tool), antenna, DRC,   s02
+                                        slack, clocks and electrical open
+Final revision's parity run             pass (``test=parity``)                                    bench
 ======================================= ========================================================= ==================
 
-Not run yet: gate-level simulation, the sign-off's timing, electrical, layout, power,
-IR-drop, DRC and LVS checks, all of which need the routed layout, and a top-level frame
-that carries additional parity for the final revision.
+Not run yet: the final revision's whole sign-off and its scan and clock checks on a routed
+layout (its route with the base's pins stopped at one violation, run r27), and the revision
+identity check on two routed layouts of the committed flow.

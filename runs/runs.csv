@@ -44,3 +44,9 @@ f08b,2026-12-23,base,d34db23,place,0.919,0.00,-0.132,11422,,,43.62,125081,"colum
 f08c,2026-12-23,base,d34db23,place,0.867,0.00,-0.124,133,,,43.63,125541,"column 3 flat, channels 20/80/161/161/50, decoder in the flat column's middle and its gaps (63.9%); west pins in the band, AXI on the east edge; adopted (71b1d02)"
 c07a,2026-12-23,base,d34db23,route,-4.098,-1522.28,-0.149,0,0,,,,"f08a through the committed tree and a derated route: 0 router and 0 antenna violations in 6 min 17 s; extracted timing"
 c07c,2026-12-23,base,d34db23,route,-5.520,-2523.80,-0.225,1,0,,,,"f08c through the committed tree and a derated route: 0 router and 0 antenna violations in 7 min 38 s; clock 4.70 ns insertion, 0.744 ns skew at ss on extracted wires"
+e01,2026-12-23,base,3ca0e34,eco,,,,,28,,,,"ECO round on c07c's route repairing setup, hold and 9,372 slew misses: 11,772 cells new or resized, 7,573 nets routed again, 45 min of detailed routing, 28 shorts left, extraction refused; the round now mends hold only (c34aec3)"
+r25,2026-12-23,base,5821e3e,final,-5.542,-2525.07,0.030,1,0,,43.63,,"make final: f08c placement, tree, route (0 router and 0 antenna violations), hold-only ECO (188 cells, 12 nets), GDS; clock 4.70 ns and 0.744 ns skew at ss extracted, typical and fast pass"
+r26,2026-12-23,final,4bbeae1,final,-5.495,-4772.35,0.028,1,0,1109684,44.55,127561,"make final of the final revision (RTL before 4bf8a35): 90,380 synthesized cells, placed WNS +0.632, 0 router and 0 antenna violations; 98 of 286 pins placed up to 2.7 um from the base's, so pins are now copied (72aaa48)"
+s01,2026-12-23,base,5821e3e,signoff,-5.54,,,,,,,,"first whole sign-off of r25 (47 min): 9 pass, 11 fail only on pending rows to remove, open rtl (tool), structure, frozen, antenna, drc (3 npc.2), lvs (SRAM merged as LEF abstract), slack, clocks, electrical, record"
+s02,2026-12-23,base,b86c1d4,signoff,-5.557,,-0.148,,0,1068918,,,"whole sign-off with --record of r25 with the SRAM's layout merged (59 min): 23 pass; open rtl (tool), antenna 153, drc 3 npc.2, slack, clocks slew, electrical; power 143.8 mW, IR drop 0.24%"
+r27,2026-12-23,final,6663c8a,route,,,,176,1,,44.66,127425,"final revision with pins copied from the base: 176 gcell edges short after the tree at (2332, 1200) um under u_ldpc_llr2; detailed routing stopped at 1 violation after 44 minutes; a trial with the band in front of column 4 left to wires stood at 1,237 when the session ended"
