@@ -98,12 +98,13 @@ set unit_boxes(u_sig) $front_boxes
 set unit_boxes(u_peq) $front_boxes
 
 # BCH, frame control, stream output and registers in the band east of the
-# decoder, by the AXI pins on the east edge, and in the gap of columns 4/5
-# north. In the south half of that gap the BCH solver's wide registers
-# overfilled its mouth (runs r14 and r16).
-set output_boxes [list \
-  [list $output_west $band_low $core_east $band_high] \
-  [channel_box [expr {$last_flat + 2}] $north_low $core_high]]
+# decoder, by the AXI pins on the east edge. The region is about a quarter
+# full. The gap of columns 4/5 holds no unit: in its south half the BCH
+# solver's wide registers overfilled its mouth (runs r14 and r16), and with
+# the final revision's output units in its north half the mouth under
+# u_ldpc_llr2 asked for 250% of its tracks, and detailed routing stopped
+# with one short after 44 minutes (run r27).
+set output_boxes [list [list $output_west $band_low $core_east $band_high]]
 set unit_boxes(u_bch) $output_boxes
 set unit_boxes(u_l1c) $output_boxes
 set unit_boxes(u_reg) $output_boxes
@@ -182,7 +183,10 @@ foreach wrapper [array names capture_boxes] {
 # faces no pins, so it is kept free of cells: with the output units in it,
 # its wires overfilled it (run r06). The blockage is soft because its rows
 # keep their taps.
-foreach box [list [channel_box 5 $north_low $core_high] [channel_box 5 $core_low $south_high]] {
+# The gap of columns 4/5 between its capture strips is kept free the same
+# way: it carries the write wires of column 4 and the read wires of column 5.
+foreach box [list [channel_box 5 $north_low $core_high] [channel_box 5 $core_low $south_high] \
+                  [channel_box 4 $north_low $core_high] [channel_box 4 $core_low $south_high]] {
   set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box {expr {round($value * $dbu)}}]]
   $blockage setSoft
 }

@@ -6,7 +6,9 @@ set design_top $::env(DESIGN_TOP)
 set build_dir  $::env(BUILD_DIR)
 set sdc_file   $::env(SDC_FILE)
 
-set_thread_count 8
+# Eight threads unless FLOW_THREADS says otherwise, for runs side by side;
+# each run's record names its count.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Checks shared by the stages
