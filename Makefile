@@ -25,7 +25,7 @@ SRAM_NAME   := sky130_sram_2kbyte_1rw1r_32x512_8
 export DESIGN_TOP    := $(DESIGN)
 export BUILD_DIR     := $(BUILD)
 export TECH_LEF      := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF      := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+export CELL_LEF      := $(VIEWS)/sky130_fd_sc_hd.lef
 export SLOW_LIB      := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export TYPICAL_LIB   := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export FAST_LIB      := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -36,7 +36,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_STAGES  := $(BUILD)/synth/stages
 export RTL_FILES RTL_DEFINES
 
-FLOW_COMMON := flow/setup.tcl $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF)
+FLOW_COMMON := flow/setup.tcl $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
 
 # make for the other revision, without this one's exported design
 OTHER_MAKE = env -u RTL_FILES -u RTL_DEFINES -u DESIGN_JSON -u PIN_SOURCE $(MAKE)
@@ -74,10 +74,10 @@ all: check pictures early
 # Shared by both revisions, beside their build folders
 
 $(BUILD)/stamps/views: FORCE
-	$(call stamp,flow/views.tcl $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM_NAME).lef)
+	$(call stamp,flow/views.tcl $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef)
 
-$(SRAM_LIB) $(SRAM_LEF) &: $(BUILD)/stamps/views
-	tclsh flow/views.tcl $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(VIEWS)
+$(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) &: $(BUILD)/stamps/views
+	tclsh flow/views.tcl $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,7 +86,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(BUILD)/stamps/views
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/stamps/synth: FORCE | $(SRAM_LIB)
-	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF))
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF))
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(@D)

@@ -1,9 +1,9 @@
 # ============================================================================
-# views.tcl: run-time copies of the SRAM Liberty and LEF
+# views.tcl: run-time copies of the SRAM Liberty and LEF, and the cell LEF
 # ============================================================================
 
-# Usage: tclsh flow/views.tcl LIB_IN LEF_IN OUT_DIR
-lassign $argv lib_in lef_in out_dir
+# Usage: tclsh flow/views.tcl LIB_IN LEF_IN CELL_LEF_IN OUT_DIR
+lassign $argv lib_in lef_in cell_lef_in out_dir
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -53,3 +53,44 @@ set out [open $out_dir/[file tail $lef_in] w]
 puts -nonewline $out [join $result \n]
 close $out
 puts "views: gate area added to $added input pins of [file tail $lef_in]"
+
+# ----------------------------------------------------------------------------
+# Cell LEF without gate area on the antenna diode
+# ----------------------------------------------------------------------------
+
+# The kit gives the diode's pin a gate area beside its diffusion area. The
+# router's antenna check adds it to the gates of the net, so a net with a
+# diode reads as if its gate area had grown (0.159 to 0.594 um2 on
+# fft_index[13], run s02), while sign-off counts the diode as diffusion only
+# and found 153 nets over the rule on met4. Without the gate area, the
+# router's check finds the same 149 nets as sign-off on run r31, and its
+# repair works against the same rule.
+set in [open $cell_lef_in]
+set lines [split [read $in] \n]
+close $in
+set result {}
+set macro ""
+set antenna_cell 0
+set removed 0
+foreach line $lines {
+  if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
+    set macro $name
+    set antenna_cell 0
+  } elseif {$macro ne "" && [regexp {^\s*CLASS\s+CORE\s+ANTENNACELL\s*;} $line]} {
+    set antenna_cell 1
+  } elseif {$macro ne "" && [regexp "^END\\s+$macro\\s*\$" $line]} {
+    set macro ""
+    set antenna_cell 0
+  } elseif {$antenna_cell && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+    incr removed
+    continue
+  }
+  lappend result $line
+}
+if {$removed == 0} {
+  error "no gate area found on an antenna cell of $cell_lef_in"
+}
+set out [open $out_dir/[file tail $cell_lef_in] w]
+puts -nonewline $out [join $result \n]
+close $out
+puts "views: gate area removed from $removed antenna cell pins of [file tail $cell_lef_in]"
