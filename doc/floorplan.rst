@@ -124,8 +124,7 @@ Gap 1/2    79.80           write and read ports of ``u_bsd_delay`` and ``u_peq_c
 Gap 2/3    161.22          write port of ``u_ldpc_llr0`` and ``u_peq_cells1``, the flat
                            macros' write ports and controls, decoder
 Gap 3/4    161.00          read ports of ``u_ldpc_llr2`` and ``u_ldpc_llr4``, decoder
-Gap 4/5    49.90           write ports of column 4, read ports of column 5, output units
-                           in the north row
+Gap 4/5    49.90           write ports of column 4, read ports of column 5, no cells
 East       33.78           write ports of column 5, no cells
 ========== =============== ===================================================================
 
@@ -162,7 +161,7 @@ bootstrap      ``u_bsd``                          gap 1/2 north row, north third
                                                   of gap 2/3
 front          ``u_sig``, ``u_peq``               gap 1/2 south row, the rest of the band west of
                                                   gap 2/3
-output         ``u_bch``, ``u_l1c``, ``u_reg``    band east of gap 3/4, gap 4/5 north row
+output         ``u_bch``, ``u_l1c``, ``u_reg``    band east of gap 3/4
 reset          ``u_core_reset``, ``u_axil_reset`` west end of the band, 160 um from its south
                                                   edge, beside the reset pins
 capture        each SRAM wrapper                  14 um strip beside its macro's read data pins:
@@ -173,10 +172,13 @@ capture        each SRAM wrapper                  14 um strip beside its macro's
 
 The decoder region holds no band in front of a pillar, so that none of its own wires has to
 cross a pillar. The east margin is kept free of cells by a soft placement blockage, because
-with the output units in it its wires overfilled it (run r06). The gap of columns 4/5 south
-carries wires only, because the BCH solver's wide registers overfilled its mouth (runs r14
-and r16). Regions for single modules of the decoder, such as its register files, made the
-route far worse (runs r02 and r08) and are not used.
+with the output units in it its wires overfilled it (run r06). The gap of columns 4/5
+carries wires only, under a soft blockage like the east margin's: in its south half the BCH
+solver's wide registers overfilled its mouth (runs r14 and r16), and with the final
+revision's output units in its north half the mouth under ``u_ldpc_llr2`` asked for 250% of
+its tracks and detailed routing stopped with one short (runs r27 and r31). Regions for
+single modules of the decoder, such as its register files, made the route far worse (runs
+r02 and r08) and are not used.
 
 No region may start above 65%. The decoder starts at 63.9% in the base revision (run f08c).
 Regions are re-implemented with the standard cells and are not part of the frozen
@@ -267,6 +269,7 @@ Mouth of gap 2/3 north     decoder register files in the channel     routability
 Mouth of gap 1/2 south     gap narrowed below 120 um                 width kept at 120 um (r04)
 East margin                output units in a 30 um margin            margin kept free of cells (r06)
 Mouth of gap 4/5 south     BCH solver registers in the channel       south half of the gap free (r18)
+Mouth of gap 4/5 north     final revision's output units in the gap  whole gap free (r31)
 Band in front of column 3  decoder's traffic across the pillars      column 3 flat (f08)
 ========================== ========================================= ===================================
 

@@ -136,14 +136,17 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          4.70 ns and 0.744 ns at ss, extracted (fail); typical      r25
-                                        and fast pass
-Scan shift on the routed netlist        pass                                                      r25
-Whole sign-off, base revision           SIGNOFF FAIL: 23 checks pass; rtl (tool), antenna, DRC,   s02
-                                        slack, clocks and electrical open
+Clock insertion delay and skew          at ss 4.95 ns and 0.773 ns (base), 5.50 ns and 1.088 ns  r35, r31
+                                        (final), extracted (fail); typical and fast pass
+Scan shift on the routed netlist        pass in both revisions                                    r35, r31
+Revision identity                       outline, pins, pin order, macros and grid identical;      q01
+                                        fails only on the clock caps at ss
+Whole sign-off, base revision           SIGNOFF FAIL: rtl (tool), antenna, slack, clocks and      s04
+                                        electrical open; see the README
+Whole sign-off, final revision          SIGNOFF FAIL: rtl (tool), antenna, slack, clocks and      s03
+                                        electrical open, DRC clean; see the README
 Final revision's parity run             pass (``test=parity``)                                    bench
 ======================================= ========================================================= ==================
 
-Not run yet: the final revision's whole sign-off and its scan and clock checks on a routed
-layout (its route with the base's pins stopped at one violation, run r27), and the revision
-identity check on two routed layouts of the committed flow.
+Not run yet: a whole sign-off of the layouts of commit 9306e78 (runs r36 and r37), of which
+only the antenna check was run (runs a01 and a02).

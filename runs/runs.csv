@@ -50,3 +50,20 @@ r26,2026-12-23,final,4bbeae1,final,-5.495,-4772.35,0.028,1,0,1109684,44.55,12756
 s01,2026-12-23,base,5821e3e,signoff,-5.54,,,,,,,,"first whole sign-off of r25 (47 min): 9 pass, 11 fail only on pending rows to remove, open rtl (tool), structure, frozen, antenna, drc (3 npc.2), lvs (SRAM merged as LEF abstract), slack, clocks, electrical, record"
 s02,2026-12-23,base,b86c1d4,signoff,-5.557,,-0.148,,0,1068918,,,"whole sign-off with --record of r25 with the SRAM's layout merged (59 min): 23 pass; open rtl (tool), antenna 153, drc 3 npc.2, slack, clocks slew, electrical; power 143.8 mW, IR drop 0.24%"
 r27,2026-12-23,final,6663c8a,route,,,,176,1,,44.66,127425,"final revision with pins copied from the base: 176 gcell edges short after the tree at (2332, 1200) um under u_ldpc_llr2; detailed routing stopped at 1 violation after 44 minutes; a trial with the band in front of column 4 left to wires stood at 1,237 when the session ended"
+r27t,2026-12-23,final,6663c8a,route,,,,1965,1237,,,,"trial, not committed: the final revision's output units out of the band in front of column 4; 250% at (2332.2, 1200.6) um and 1,965 gcell edges short after the tree; detailed routing stood at 1,237 violations when stopped"
+r28,2026-12-23,base,36b6c2e,cts,-12.569,-1162.74,-0.095,,,1135139,45.57,131861,"branch forecast: estimates from the kit's extraction rules from placement on; repair chained the core reset through about 60 buffers (-12.57 ns recovery at placement, clk group -1.93 ns); the tree builder made a 5.08 to 5.81 ns tree; stopped on a cell without a fast-corner view under a skew bound"
+r29,2026-12-23,base,058025d,cts,,,,,,,,,"branch forecast: rules only after the tree; the tree (2.80 to 3.19 ns estimated) stopped again the same way: the skew bound times the fast corner before its libraries are read"
+r30,2026-12-23,base,77c4e27,cts,-19.246,-3487.73,0.074,,,,,,"branch forecast: rules after the tree, no skew bound: before repair -4.35 ns, after it -19.25 ns, the resets chained again (5,991 buffers); stopped"
+p01,2026-12-23,base,5821e3e,probe,-2.594,-945.94,,,,,,,"repair of r25's placed tree in a scratch session: with 0.23 fF/um on met1 to met4, repair_design added 2,860 buffers and left 10 slew or load misses and setup at -2.59 ns (estimate); with the kit's extraction rules as the estimate it reached -56 ns"
+r31,2026-12-23,final,921de6e,final,-4.038,-1178.69,0.025,0,0,1109265,44.53,127402,"gap of columns 4/5 free, pins copied from the base: placed WNS +0.931, 0 gcell edges short, routed clean in 12.6 min (0 router, 0 antenna violations), hold-only ECO; 9,513 slew or load misses; clock 5.50 ns and 1.088 ns skew at ss, fast passes; check_scan passes; 4 threads"
+s03,2026-12-23,final,921de6e,signoff,-5.104,,-0.171,,0,1106040,,,"whole sign-off of r31 with --record (about 65 min): 24 pass; open rtl (tool), antenna 149 nets, slack (func setup -3.99 ns, scan_shift -5.10 ns from rst_n, output hold -0.171 ns at ff), clocks (port skew 0.547 ns), electrical (9,796 slew, 1,598 capacitance at ss); DRC clean, so the drc row is stale for this revision"
+r32,2026-12-23,base,b7a2d73,route,-0.697,-5.03,-0.059,261,0,1087398,43.66,125228,"branch forecast: 0.23 fF/um for the repairs after the tree: tree then -4.20 ns, repaired to -0.161 ns (2,741 + 6,715 buffers); routed clean in 9.7 min; extracted setup -0.697 ns, 200 slew or load misses; the ECO's full round (995 cells, 880 nets) left 297 shorts after 21 min and stopped extraction"
+r33,2026-12-23,final,73944f0,route,,,,1526,528,1109265,44.53,127402,"branch forecast, final revision: after the tree -4.87 ns from a 62-buffer reset chain to the decoder; 395% near (27.6, 662.4) um and 1,526 gcell edges short; detailed routing at 528 violations after 20 iterations (65 min)"
+r34,2026-12-23,base,e7b2618,cts,-3.074,-808.61,0.077,,,1087538,43.66,125545,"branch forecast: reset trunks of buf_12 every 400 um (18 repeaters), held from repair: after the tree -3.07 ns, recovery -1.28 ns at u_sig through a new chain of about 60 buffers on the synchronizer's own net; not taken"
+r35,2026-12-23,base,921de6e,final,-3.924,-2358.78,0.028,1,0,1087398,43.66,125228,"base revision on the committed flow with the gap of columns 4/5 free: placed WNS +1.143, 1 gcell edge short (146% at (1890.6, 427.8) um), routed clean in 5.8 min, hold-only ECO; 8,764 slew or load misses; clock 4.953 ns and 0.773 ns skew at ss; check_scan passes; 6 threads"
+s04,2026-12-23,base,921de6e,signoff,-7.890,,-0.206,,3,1078000,,,"whole sign-off of r35 with --record (about 69 min): SIGNOFF OPEN, 24 pass; open rtl (tool), antenna 153 nets, slack (func setup -4.04 ns, scan_shift -7.89 ns from axil_rst_n, output hold -0.206 ns at ff), clocks (slew 195 ps at tt), electrical (8,612 slew, 1,444 capacitance at ss), drc (3 npc.2); power 144.6 mW, IR drop 0.24%"
+q01,2026-12-23,both,921de6e,check_revisions,,,,,,,,,"make check_revisions on r35 and r31: outline, 286 pins and their order on every edge, 10 macros and 117,562 grid lines identical; fails only the clock caps at ss (base 4.953 ns and 0.773 ns, final 5.499 ns and 1.088 ns)"
+r36,2026-12-23,base,9306e78,final,-4.050,-2416.65,0.030,,0,1087398,43.66,125228,"cell LEF without the diode's gate area: the same placement as r35 with 3 threads; antenna repair used 50 diodes, 5 repeaters and 21 gates with an open output before routing; routed clean in 11.6 min, 0 antenna violations by the router's check"
+r37,2026-12-23,final,9306e78,final,-3.924,-1211.17,0.022,,0,1109265,44.53,127402,"final revision as r36: the same placement as r31; routed clean in 14.5 min, 0 antenna violations by the router's check"
+a01,2026-12-23,base,9306e78,signoff,,,,,,,,,"signoff --only antenna on r36: 7 nets, all into pins of u_peq_cells0 (ratio up to 2,644 against 400), against 153 on r35 (run s04)"
+a02,2026-12-23,final,9306e78,signoff,,,,,,,,,"signoff --only antenna on r37: 2 nets into pins of u_peq_cells0 (ratio up to 2,606 against 400), against 149 on r31 (run s03)"
