@@ -13,8 +13,11 @@ SYNTH_RUN     = gatesyn $(SYNTH_SCRIPT)
 # Floorplan, scan swap, placement and checks
 # ----------------------------------------------------------------------------
 
-# Scripts in flow/ and scripts/ use OpenROAD's commands, which this tool takes
+# Scripts in flow/ and scripts/ use OpenROAD's commands, which this tool takes.
+# Its own commands and options are reached through the procedures of
+# pnr_hooks.tcl.
 PNR_RUN       = laypnr -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence check of the placed netlist
