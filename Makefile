@@ -36,7 +36,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_STAGES  := $(BUILD)/synth/stages
 export RTL_FILES RTL_DEFINES
 
-FLOW_COMMON := flow/setup.tcl $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
+FLOW_COMMON := flow/setup.tcl $(PNR_HOOKS) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
 
 # make for the other revision, without this one's exported design
 OTHER_MAKE = env -u RTL_FILES -u RTL_DEFINES -u DESIGN_JSON -u PIN_SOURCE $(MAKE)
@@ -133,7 +133,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan
 place: $(BUILD)/4_place.odb
 
 $(BUILD)/stamps/place: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(BUILD)/3_scan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl)
+	$(call stamp,$(BUILD)/3_scan.def $(FLOW_COMMON) flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/report.tcl)
 
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place
 	$(call run_stage,4_place,$(PNR_RUN) flow/place.tcl)

@@ -6,17 +6,21 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/new_cells.tcl
 
 # Setup is repaired at the slow corner and hold at the fast one, in one
-# session. The SRAM's typical view serves both. The fast corner's libraries
-# are read once the tree stands. With them loaded, the builder held every
-# branch back by up to 0.6 ns to spare hold cells, and the insertion delay
-# went past its cap (run c02). Hold is repaired instead.
+# session. The SRAM's typical view serves both. Both corners are read before
+# the tree, since the builder's skew bound times the fast corner too (run
+# r29). With them loaded, the builder held every branch back by up to 0.6 ns
+# to spare hold cells, and the insertion delay went past its cap (run c02):
+# it is told not to, and hold is repaired instead.
 define_corners slow fast
 read_liberty -corner slow $::env(SLOW_LIB)
 read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+read_liberty -corner fast $::env(SRAM_LIB)
 
 read_db $build_dir/4_place.odb
 read_constraints $sdc_file
 set_wire_models
+keep_port_buffers
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -46,6 +50,9 @@ set clock_buffers   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root      sky130_fd_sc_hd__clkbuf_16
 set read_leaf_cell  sky130_fd_sc_hd__clkbuf_16
 set leaf_sinks      30
+set leaf_span       100
+set tree_slew       0.30
+set tree_skew       0.45
 set setup_margin    0.10
 set hold_margin     0.10
 
@@ -148,12 +155,22 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Skew is left to the builder's default bound. A tighter one was met by
-# padding every branch, and insertion delay rose past the 3.6 ns cap. A
-# looser slew aim gave slower stages and a later tree (run c01). Only the
-# root nets get the wider rule, because the band is short of tracks and the
-# tree has about 0.57 m of wire.
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size $leaf_sinks -apply_ndr root_only
+# With the estimates of extraction, the builder's tree reads as deep as the
+# extracted one. Unbounded, it spent 2.1 ns of skew on timing (trial c1a),
+# and sign-off's clock skew and port skew checks fail on that: the bound is
+# 0.45 ns, under the 0.7 ns cap with room for routing. The slew aim at the
+# register pins is 0.30 ns at the slow corner; 0.20 ns made the tree deeper
+# (up to 6.1 ns) and more skewed (1.14 ns, trial c09b). A leaf spans at
+# most 100 um: one leaf of 14 port registers along the south edge carried
+# 395 fF and gave 525 ps at the typical corner, where sign-off allows
+# 150 ps (run r43). A looser aim gave slower stages and a later tree
+# (run c01). Only the root nets get
+# the wider rule: with it on the upper half of the levels the tree was no
+# faster (trials c08b, c08c), and the band and the channels are short of
+# tracks (run r42).
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size $leaf_sinks \
+  -sink_clustering_max_diameter $leaf_span \
+  -apply_ndr root_only {*}[tree_bound_options $tree_slew $tree_skew]
 
 # The builder gives the macros' write clock pins (clk0) leaves of their own
 # and placed some of them up to 1 mm from their pins, where rows had room
@@ -191,9 +208,6 @@ detailed_placement
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
-read_liberty -corner fast $::env(FAST_LIB)
-read_liberty -corner fast $::env(SRAM_LIB)
-
 # Checked with the constraints as placement read them. Once the port delays
 # take a reference pin, the timer lists the 30 inputs that no logic reads
 # (low bits of fft_cell, smp_i and smp_q, the upper half of s_axil_wdata)
@@ -205,6 +219,7 @@ check_constraints
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+hold_outputs_to_latency_window
 estimate_parasitics -placement
 
 puts "cts: after the tree, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
@@ -213,9 +228,19 @@ puts "cts: after the tree, setup WNS [format %.3f [sta::worst_slack -max]] ns, h
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+# The scan enable and test mode nets are constants under the functional
+# constraints, and repair leaves such nets alone unless told: the clock gates
+# that the tree moved were left at the end of 1 to 2 mm of unbuffered scan
+# enable, 5.7 ns of slew (run r39).
+repair_design {*}[constant_port_options]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift paths into the scan data pins are cut by case analysis in the
+# functional mode and get no repair. A hold and setup pass under the scan
+# shift constraints crowded the mouth of the channel between columns 1 and
+# 2 so that 498 gcell edges were short there (trial c09c, against 55
+# without it, trial c09a); the misses of that mode stay listed.
 join_regions
 detailed_placement
 optimize_mirroring

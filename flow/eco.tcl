@@ -15,7 +15,9 @@ read_db $build_dir/6_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+hold_outputs_to_latency_window
 set_wire_models
+keep_port_buffers
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
@@ -40,8 +42,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set diode_cell   sky130_fd_sc_hd__diode_2
 set fill_cells   {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set setup_margin 0.03
-set hold_margin  0.03
+set setup_margin 0.05
+set hold_margin  0.05
 set rules_dir    [expr {[info exists ::env(RC_RULES_DIR)] ? $::env(RC_RULES_DIR) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane"}]
 
 # ----------------------------------------------------------------------------
@@ -81,68 +83,47 @@ set slew_before  [count_slew_misses]
 puts [format "eco: before, setup WNS %.3f ns, hold WNS %.3f ns, %d slew or load misses" $setup_before $hold_before $slew_before]
 
 # ----------------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ----------------------------------------------------------------------------
 
-# The round mends hold only. Repairing setup and 9,372 slew and load misses
-# in one round (run e01) added or resized 11,772 cells and routed 7,573 nets
-# again; detailed routing took 45 minutes and left 28 shorts, which
-# extraction refuses. Setup and slew are repaired before routing.
-if {$hold_before >= 0} {
+# With the estimates of extraction before routing, the routed layout misses
+# setup by about 3 ns on some 70 endpoints and has a few hundred pins over
+# their slew and load limits (runs r39, r40), so the rounds take on slew,
+# load, setup and hold together. Each round repairs on extracted wires,
+# routes the changed nets again and extracts again, and a round that brings
+# router violations or loses a met check is undone. On the route of run r39
+# this took setup from -2.74 to -1.65 ns and the pins over their limits
+# from 369 to about 180 in ten minutes (trial e03). The router's own
+# extraction reads the rules of the slow corner, so hold is aimed further
+# past zero than sign-off needs.
+if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
   puts "eco: nothing to repair"
 } else {
   remove_fillers
-
-  # Cells and their masters before the round, so that only new and resized
-  # cells move in legalizing and only their nets are routed again.
-  set masters_before {}
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  join_regions
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # Wires of every net on a changed cell are laid again
-  set rerouted 0
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
-    }
-  }
-  puts "eco: [llength $changed] cells new or resized, $rerouted nets to route again"
-  global_route -end_incremental
-
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  repair_routed_layout $setup_margin $hold_margin [rc_rules slow]
 
   # Rerouted long nets can break the antenna rule again
   if {[check_antennas -report_file $reports/eco_antennas.rpt] > 0} {
     repair_antennas $diode_cell -ratio_margin 30
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
     check_antennas -report_file $reports/eco_antennas.rpt
+  }
+
+  # The rounds undo what brings router violations; the wiring is checked
+  # once more whole before fill
+  if {[wiring_faults] > 0} {
+    stop_stage "the repaired routes have opens or dead ends"
+  }
+  file delete -force $reports/eco_drc.rpt
+  drt::check_drc -output_file $reports/eco_drc.rpt
+  set eco_violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set drc_file [open $reports/eco_drc.rpt]
+    set eco_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+  }
+  if {$eco_violations > 0} {
+    stop_stage "$eco_violations router violations after the repair rounds"
   }
 
   filler_placement $fill_cells

@@ -9,7 +9,7 @@ read_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design_top
 read_constraints $sdc_file
-set_wire_models
+set_layer_models
 
 # ============================================================================
 # Outline

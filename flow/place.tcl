@@ -7,7 +7,8 @@ source [file dirname [info script]]/setup.tcl
 read_libraries
 read_db $build_dir/3_scan.odb
 read_constraints $sdc_file
-set_wire_models
+set_layer_models
+keep_port_buffers
 check_constraints
 
 # ----------------------------------------------------------------------------
@@ -52,57 +53,25 @@ global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -p
 source [file dirname [info script]]/scan_stitch.tcl
 check_constraints
 
+# From here on the estimates foretell extraction
+set_wire_models
+
 # ----------------------------------------------------------------------------
 # Reset nets
 # ----------------------------------------------------------------------------
 
 # The synchronized resets reach asynchronous clears all over the die. Left to
-# repair, the core reset became a chain of about 30 buffers, 12.7 ns long
-# (run r10). Each unit's loads get a buffer of their own at their centre,
-# so that repair then buffers one unit's net at a time.
-set reset_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach pin {RESET_B SET_B} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set reset_nets [[$iterm getNet] getName] 1
-    }
-  }
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reset_buffers 0
-foreach name [dict keys $reset_nets] {
-  set net [[ord::get_db_block] findNet $name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    dict lappend loads [unit_of [[$iterm getInst] getName]] $iterm
-  }
-  if {[dict size $loads] < 2} continue
-  dict for {unit iterms} $loads {
-    if {[llength $iterms] < 16} continue
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] ix iy
-      incr x $ix
-      incr y $iy
-    }
-    set location [list [expr {double($x) / [llength $iterms] / $dbu}] [expr {double($y) / [llength $iterms] / $dbu}]]
-    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location $location \
-      -buffer_name ${unit}_reset_buffer -net_name ${unit}_reset
-    incr reset_buffers
-  }
-}
-puts "place: $reset_buffers reset buffers by unit"
+# repair, the core reset became a chain of buffers, 9 ns from its
+# synchronizer to the last clear (runs r10, s04). Each such net gets a tree
+# of its own, held from repair.
+source [file dirname [info script]]/reset_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[constant_port_options]
 
 # Repair buffers and the top's own cells belong to no region, and the
 # legalizer would move them out of every fence, far from their loads. Each
@@ -114,6 +83,8 @@ proc join_regions {} {
     foreach inst [[ord::get_db_block] getInsts] {
       if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [$inst isFixed]} continue
       if {[unit_of [$inst getName]] ne "top"} continue
+      # The reset trees' cells joined the region they stand in when built
+      if {[string match reset_t* [$inst getName]]} continue
       set votes {}
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -139,7 +110,7 @@ detailed_placement
 # Legalizing moves cells, and long nets then break the slew limit again, so
 # repair runs a second time on the legal placement.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[constant_port_options]
 join_regions
 detailed_placement
 optimize_mirroring

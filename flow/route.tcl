@@ -14,7 +14,9 @@ read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+hold_outputs_to_latency_window
 set_wire_models
+keep_port_buffers
 
 set reports $build_dir/reports
 file mkdir $reports

@@ -7,7 +7,7 @@ source [file dirname [info script]]/setup.tcl
 read_libraries
 read_db $build_dir/2_floorplan.odb
 read_constraints $sdc_file
-set_wire_models
+set_layer_models
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

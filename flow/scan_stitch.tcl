@@ -322,6 +322,29 @@ dict for {root chains} $scan_chains_of {
   set walk [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]
   set walk [lsort -index 0 -integer $walk]
 
+  # The last register of each chain drives its scan_out port, whose path is
+  # timed in the functional mode too, against the port's 10 ns budget. Cut
+  # from the walk, a chain ended up to 1.5 mm from the west edge and missed
+  # that budget by up to 1.2 ns (run r41). So each chain's last register is
+  # the free one nearest its scan_out port, taken out of the walk first.
+  set chain_end [dict create]
+  foreach chain $chains {
+    set out [scan_port_location [$scan_block findBTerm scan_out\[$chain\]]]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach step $walk {
+      set distance [scan_distance [scan_location [lindex $step 3 end]] $out]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict set chain_end $chain [lindex $walk $best 3]
+    set walk [lreplace $walk $best $best]
+  }
+
   set total 0
   foreach step $walk {
     incr total [llength [lindex $step 3]]
@@ -345,11 +368,13 @@ dict for {root chains} $scan_chains_of {
     set first [scan_location [lindex $piece 0 0]]
     set last  [scan_location [lindex $piece end end]]
     set in    [scan_port_location [$scan_block findBTerm scan_in\[$chain\]]]
-    set out   [scan_port_location [$scan_block findBTerm scan_out\[$chain\]]]
+    # The walk's piece now ends at the chain's last register
+    set out   [scan_location [lindex [dict get $chain_end $chain] 0]]
     if {[scan_distance $in $last] + [scan_distance $first $out] < [scan_distance $in $first] + [scan_distance $last $out]} {
       set piece [lreverse $piece]
     }
     set piece [scan_untangle $piece $in $out [expr {100 * [$scan_block getDefUnits]}]]
+    lappend piece [dict get $chain_end $chain]
     dict set scan_order $chain [concat {*}$piece]
   }
 }

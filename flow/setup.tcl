@@ -11,6 +11,27 @@ set sdc_file   $::env(SDC_FILE)
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
+# The router's own commands
+# ----------------------------------------------------------------------------
+
+# tools.mk names the file of procedures that reach the router's own commands
+# and options. Without it, the fallbacks below keep to plain commands: the
+# estimates take the layer values alone, the tree and the repairs get no
+# further bounds, and the repair of a routed layout stops the stage.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+} else {
+  proc estimate_from_extraction_rules {rules_file} {}
+  proc tree_bound_options {slew skew} { return {} }
+  proc constant_port_options {} { return {} }
+  proc repair_routed_layout {setup_margin hold_margin rules_file} {
+    stop_stage "the repair of a routed layout needs the router's own procedures (PNR_HOOKS)"
+  }
+  proc wiring_faults {} { return 0 }
+  proc hold_port_buffers {} {}
+}
+
+# ----------------------------------------------------------------------------
 # Checks shared by the stages
 # ----------------------------------------------------------------------------
 
@@ -145,11 +166,35 @@ proc read_physical {} {
 # Wire models
 # ----------------------------------------------------------------------------
 
-# Estimates before routing use the layers that carry most of the wire: met2
-# and met3 for signals, met3 and met4 for the clock trunk.
-proc set_wire_models {} {
+# Estimates before routing foretell extraction with the kit's rules for
+# maximum RC, which sign-off reads at the slow corner. Layer values alone
+# (met2 and met3 for signals, met3 and met4 for clocks) read about a third
+# of the extracted load, 0.08 against 0.22 fF/um (runs c07c and f08): every
+# repair before routing then worked against too light a load, and the
+# extracted layout missed setup by 4 ns with about 9,000 pins over the slew
+# and capacitance limits (runs s03, s04). Global placement alone keeps the
+# layer values: placed on the rules, the final revision was short of 2,933
+# gcell edges in the channel between columns 1 and 2 and did not route
+# (run r42), where it had been short of none (run r31).
+proc set_layer_models {} {
   set_wire_rc -signal -layers {met2 met3}
   set_wire_rc -clock  -layers {met3 met4}
+}
+proc rc_rules {corner} {
+  set dir [expr {[info exists ::env(RC_RULES_DIR)] ? $::env(RC_RULES_DIR) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane"}]
+  return $dir/rules.openrcx.sky130A.[dict get {slow max fast min} $corner].calibre
+}
+
+proc set_wire_models {} {
+  set_layer_models
+  estimate_from_extraction_rules [rc_rules slow]
+}
+
+# Every port that switches keeps its buffer through the repairs: sign-off's
+# electrical check wants one, and 58 ports had lost theirs after the routed
+# repair (run r43). Called by each stage once its database is read.
+proc keep_port_buffers {} {
+  hold_port_buffers
 }
 
 # ----------------------------------------------------------------------------
@@ -177,4 +222,20 @@ proc unit_of {name} {
     return top
   }
   return $unit
+}
+
+# ----------------------------------------------------------------------------
+# Hold at the AXI4-Lite outputs
+# ----------------------------------------------------------------------------
+
+# Sign-off times these outputs' hold from the early source latency of
+# axil_clk (0.2 ns) at the register against the late one (0.7 ns) at the
+# reference pin, and missed by up to 0.22 ns at the fast corner where this
+# timer read 0.21 ns of slack: this timer takes the reference pin's arrival
+# without the source latency (runs r39, r40). Once the tree stands, the
+# repairs hold these outputs to the width of that window, 0.5 ns, as a least
+# output delay of -0.5 ns (the hold check adds its negative).
+proc hold_outputs_to_latency_window {} {
+  set outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+  set_output_delay {*}[at_mean_arrival axil_clk] -min -0.5 $outputs
 }

@@ -1,0 +1,233 @@
+# ============================================================================
+# reset_tree.tcl: buffer trees for the asynchronous reset nets
+# ============================================================================
+#
+# Sourced by place.tcl after the first global placement. Each net that reaches
+# many asynchronous clear or set pins gets a tree built as a clock tree is:
+# the pins are split by place into clusters, each cluster gets a buffer at its
+# centre, and the cluster buffers are split again, level by level, until few
+# enough are left for the net's own driver. The trees are then held from
+# repair, which turned these nets into chains of single buffers (runs r10,
+# r33, r34). The net into the top of a tree stays free, so that repair can
+# buffer the wire from the reset synchronizer.
+
+# Leaf clusters: pins and span; upper levels: inputs and span, in um
+set reset_leaf_pins   24
+set reset_leaf_span   180.0
+set reset_upper_pins  8
+set reset_upper_span  900.0
+set reset_min_pins    2
+set reset_trunk_step  700.0
+set reset_trunk_reach 500.0
+set reset_leaf_cell   sky130_fd_sc_hd__buf_8
+set reset_upper_cell  sky130_fd_sc_hd__buf_12
+
+# Split items {x y pin} along the longer side at the median until each part
+# has at most max_items and spans at most max_span um in x and in y.
+proc reset_split {items max_items max_span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max_items && $dx <= $max_span && $dy <= $max_span} {
+    return [list $items]
+  }
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [reset_split [lrange $sorted 0 [expr {$half - 1}]] $max_items $max_span] \
+    [reset_split [lrange $sorted $half end] $max_items $max_span]]
+}
+
+# Pin of an iterm as the timer names it, and its place in um
+proc reset_item {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  return [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Place of a net's driving cell in um, or nothing for a port
+proc reset_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [reset_item $iterm] 0 1]
+    }
+  }
+  return ""
+}
+
+proc build_reset_tree {net_name} {
+  global reset_leaf_pins reset_leaf_span reset_upper_pins reset_upper_span
+  global reset_leaf_cell reset_upper_cell reset_trunk_step reset_trunk_reach
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend items [reset_item $iterm]
+  }
+  set level 0
+  set buffers 0
+  set built {}
+  set max_items $reset_leaf_pins
+  set max_span  $reset_leaf_span
+  set cell      $reset_leaf_cell
+  while {[llength $items] > $reset_upper_pins} {
+    set next {}
+    foreach cluster [reset_split $items $max_items $max_span] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $cluster {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      }
+      set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+      set pins [lmap item $cluster {get_pins [lindex $item 2]}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name reset_tree_${level} -net_name reset_tree_${level}]
+      set name [get_full_name $buffer]
+      lappend built $name
+      lappend next [concat $location [list $name/A]]
+      incr buffers
+    }
+    # Each level must shrink the net, or the split has failed
+    if {[llength $next] >= [llength $items]} {
+      stop_stage "reset tree of $net_name does not converge at level $level"
+    }
+    set items $next
+    incr level
+    set max_items $reset_upper_pins
+    set max_span  $reset_upper_span
+    set cell      $reset_upper_cell
+  }
+  # From the tree's top to the driver: a trunk of repeaters, one for each
+  # step of the way, built from the far end. Repair cut such a net from the
+  # AXI4-Lite reset synchronizer to the register file into about 50 single
+  # buffers, 11 ns long (run r39).
+  set driver [reset_driver $net]
+  if {$driver ne "" && [llength $items] > 0} {
+    lassign $driver driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+      set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set x [expr {$sum_x / [llength $items]}]
+    set y [expr {$sum_y / [llength $items]}]
+    set pins [lmap item $items {get_pins [lindex $item 2]}]
+    set repeaters 0
+    while {abs($x - $driver_x) + abs($y - $driver_y) > $reset_trunk_reach} {
+      set buffer [insert_buffer -buffer_cell $reset_upper_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name reset_trunk -net_name reset_trunk]
+      set name [get_full_name $buffer]
+      lappend built $name
+      set pins [list [get_pins $name/A]]
+      incr repeaters
+      # Next repeater one step nearer the driver, in x first, then in y
+      set dx [expr {$driver_x - $x}]
+      set dy [expr {$driver_y - $y}]
+      set step $reset_trunk_step
+      set move_x [expr {abs($dx) < $step ? $dx : ($dx < 0 ? -$step : $step)}]
+      set x [expr {$x + $move_x}]
+      set step [expr {$step - abs($move_x)}]
+      set move_y [expr {abs($dy) < $step ? $dy : ($dy < 0 ? -$step : $step)}]
+      set y [expr {$y + $move_y}]
+    }
+    incr buffers $repeaters
+    if {$repeaters} {
+      puts "place: reset trunk of $net_name: $repeaters repeaters"
+    }
+  }
+
+  # Each cell joins the region in whose boxes it stands, or none. Joined to
+  # the region of their loads, the repeaters of the AXI4-Lite reset were all
+  # pulled into the register file's region, and repair cut the 1.9 mm left
+  # from the synchronizer into about 50 single buffers (run r41).
+  set fences {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set group [lindex [$region getGroups] 0]
+    if {$group eq ""} continue
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  foreach name $built {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+
+  # Held only once the whole tree stands: a held buffer's input can no
+  # longer be moved behind the next level's buffer.
+  foreach name $built {
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+  }
+  puts "place: reset tree of $net_name: $buffers buffers in $level levels, [llength $items] inputs left on the net"
+  return $buffers
+}
+
+# Nets into asynchronous clear and set pins, and how many such pins each has
+proc reset_nets {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict incr counts [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $counts
+}
+
+# Timing-driven global placement already buffers the reset nets for slew and
+# load, so each clear sits behind a buffer of its own little net. These
+# buffers are taken out first, and the clears come back onto one net each.
+proc reset_placement_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL" || ![string match {sky130_fd_sc_hd__*buf_*} [[$driver getMaster] getName]]} break
+        if {[dict exists $found [$driver getName]]} break
+        dict set found [$driver getName] 1
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set placement_buffers [reset_placement_buffers]
+if {[llength $placement_buffers]} {
+  remove_buffers {*}[get_cells $placement_buffers]
+}
+puts "place: [llength $placement_buffers] placement buffers taken off the reset nets"
+
+set reset_buffers 0
+dict for {name count} [reset_nets] {
+  if {$count < $reset_min_pins} continue
+  incr reset_buffers [build_reset_tree $name]
+}
+puts "place: $reset_buffers reset tree buffers"
