@@ -8,7 +8,6 @@ read_libraries
 read_db $build_dir/3_scan.odb
 read_constraints $sdc_file
 set_layer_models
-keep_port_buffers
 check_constraints
 
 # ----------------------------------------------------------------------------

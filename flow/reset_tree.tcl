@@ -211,8 +211,12 @@ proc reset_placement_buffers {} {
         }
         if {$driver eq "NULL" || ![string match {sky130_fd_sc_hd__*buf_*} [[$driver getMaster] getName]]} break
         if {[dict exists $found [$driver getName]]} break
+        # A port's own buffer stays: sign-off wants one at each port that
+        # switches, and the reset ports had lost theirs (run t04)
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getBTerms]] > 0} break
         dict set found [$driver getName] 1
-        set net [[$driver findITerm A] getNet]
+        set net $input
       }
     }
   }

@@ -192,7 +192,11 @@ proc set_wire_models {} {
 
 # Every port that switches keeps its buffer through the repairs: sign-off's
 # electrical check wants one, and 58 ports had lost theirs after the routed
-# repair (run r43). Called by each stage once its database is read.
+# repair (run r43). Called by the stages from the tree on, once the database
+# is read. At placement it also buffered every port at its pin, and the
+# final revision's placement was then short of 292 gcell edges at the south
+# mouth of the channel between columns 1 and 2, against 7 without it (runs
+# r47, c10).
 proc keep_port_buffers {} {
   hold_port_buffers
 }
