@@ -146,9 +146,13 @@ $(BUILD)/4_place.odb: $(BUILD)/stamps/place
 early: $(BUILD)/4_place.odb
 	@echo "early: $(BUILD)/4_place.def"
 
+# Utilization and region density count at the first global placement, the
+# rest on the legal, repaired placement
 check: $(BUILD)/4_place.odb
-	$(call run_stage,check_floorplan,$(PNR_RUN) scripts/check_floorplan.tcl)
-	@cat $(BUILD)/reports/check_floorplan.rpt
+	$(call run_stage,check_floorplan,status=0; \
+	  CHECK_PART=global CHECK_DB=$(BUILD)/4_global.odb $(PNR_RUN) scripts/check_floorplan.tcl || status=1; \
+	  CHECK_PART=layout $(PNR_RUN) scripts/check_floorplan.tcl || status=1; exit $$status)
+	@cat $(BUILD)/reports/check_floorplan_global.rpt $(BUILD)/reports/check_floorplan.rpt
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

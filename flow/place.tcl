@@ -52,6 +52,12 @@ global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -p
 source [file dirname [info script]]/scan_stitch.tcl
 check_constraints
 
+# Utilization and region density are defined at the first global placement,
+# ahead of the repairs, which add about two points once they see the
+# extracted load (43.48% here against 45.46% after them, base, run r48). The
+# floorplan check reads this database for them.
+write_db $build_dir/4_global.odb
+
 # From here on the estimates foretell extraction
 set_wire_models
 

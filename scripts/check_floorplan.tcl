@@ -5,8 +5,17 @@
 set build_dir $::env(BUILD_DIR)
 set database  [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_place.odb"}]
 set revision  [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+
+# Utilization and region density are defined at the first global placement,
+# the rest on the legal placement: CHECK_PART global takes the first part
+# alone, layout the rest, and all (the default) both from one database.
+set part      [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "all"}]
+if {$part ni {all global layout}} {
+  puts "check_floorplan: unknown part $part"
+  exit 1
+}
 file mkdir $build_dir/reports
-set report [open $build_dir/reports/check_floorplan.rpt w]
+set report [open $build_dir/reports/[expr {$part eq "global" ? "check_floorplan_global.rpt" : "check_floorplan.rpt"}] w]
 
 read_db $database
 
@@ -60,6 +69,7 @@ set north_row {u_bsd_delay u_ldpc_llr0 u_ldpc_llr1 u_ldpc_llr2 u_ldpc_cn0}
 set south_row {u_peq_cells0 u_peq_cells1 u_ldpc_llr3 u_ldpc_llr4 u_ldpc_cn1}
 set signal_layers {met1 met2 met3 met4}
 
+if {$part ne "global"} {
 # ============================================================================
 # Outline
 # ============================================================================
@@ -239,6 +249,9 @@ foreach row [$block getRows] {
 }
 result [expr {$rows_in_margin == 0}] "rows in the edge margins" $rows_in_margin "0"
 
+}
+
+if {$part ne "layout"} {
 # ============================================================================
 # Utilization and regions
 # ============================================================================
@@ -314,6 +327,9 @@ foreach region [$block getRegions] {
     [format "%.1f%% (%d cells)" $density $members] "<= $region_density_max%"
 }
 
+}
+
+if {$part ne "global"} {
 # ============================================================================
 # Pins
 # ============================================================================
@@ -587,6 +603,8 @@ foreach index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   }
 }
 result [expr {$chain_ports == 16}] "scan chain ports" $chain_ports "16"
+
+}
 
 # ============================================================================
 # Verdict
