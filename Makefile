@@ -239,9 +239,17 @@ check_scan: $(BUILD)/final/final.gds scripts/check_scan.py tb/models/sky130_sram
 	$(call run_stage,check_scan,python3 scripts/check_scan.py --chains $(BUILD)/scan_chains.txt --def $(BUILD)/final/final.def --work $(BUILD)/scan_check --threads 4)
 	@tail -1 $(BUILD)/logs/check_scan.log
 
-# Whole sign-off of one revision from a clean build, with the project's own checks
-signoff: final check_clock check_scan xprop
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+# Whole sign-off of one revision from a clean build, with the project's own
+# checks. A check that fails (the clock check misses its caps at the slow
+# corner) does not hold back the others or the sign-off run; the target fails
+# at the end if any of them failed. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final
+	@status=0; \
+	for check in check_clock check_scan xprop; do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Revision identity

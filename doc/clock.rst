@@ -27,11 +27,17 @@ Five measures set the insertion delay. Each was taken after a run that missed th
   is built. The decoder's gates clock 160 or 240 registers spread over the band and both
   rows of channels. Left beside their enable logic at the top of a channel, their branches
   needed four levels below the gate and set the latency of the whole tree.
-- The builder is given no bound on skew tighter than its default. A bound of 0.3 to
-  0.5 ns was met by padding the early branches, which raised the latest sink as well.
-- The fast corner's libraries are read only after the tree stands. With them loaded, the
-  builder held the trees back by up to 0.6 ns to spare hold buffers. Hold is repaired
-  after the tree instead.
+- The builder's estimates foretell extraction (the kit's maximum-RC rules). On the layer
+  values the tree read 2.7 to 3.0 ns and was 4.95 ns deep once extracted, with stages of
+  clkbuf_16 driving 300 to 400 fF (runs r35, r38).
+- The builder's skew is bounded at 0.45 ns. Unbounded, it spent 2.1 ns of skew on timing
+  (trial c08a), which sign-off's clock and port skew checks fail. Its slew aim at the
+  register pins is 0.30 ns at the slow corner; 0.20 ns made the tree up to 6.1 ns deep
+  (trial c09b). A leaf cluster spans at most 100 um: one leaf of 14 port registers along
+  the south edge gave 525 ps of clock slew at the typical corner (run r43).
+- Both corners' libraries are read before the tree, and the builder is told not to hold
+  trees back for hold. With the fast corner loaded and no such word, it held the trees back
+  by up to 0.6 ns to spare hold buffers (run c02). Hold is repaired after the tree.
 - A root buffer stands beside each clock port. The builder had put its root 1.2 mm away,
   with the port's own driver on that wire.
 - After the tree is built, each buffer that drives only macro clock pins moves to the

@@ -257,6 +257,13 @@ Gcell edges short at the route            1 (derated)
 Router and antenna violations             0 and 0
 ========================================= ================
 
+Since commit 0bc9319 the repairs at placement see the extracted load and add about two
+points of utilization after the first global placement. The placement stage therefore
+writes the database of the first global placement (``4_global.odb``), and the floorplan
+check reads utilization and region density from it and the rest from the repaired
+placement: the base reads 43.48% and a decoder region of 63.8% there, against 45.46% and
+66.5% after the repairs (run r48).
+
 9 Routing
 =========
 

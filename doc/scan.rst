@@ -58,8 +58,11 @@ The registers of one clock are walked in a snake over columns of bins, west to e
 column and down the next. The bin width is the square root of three times the area that the
 registers cover divided by their number, which balances the walk across a column against the
 walk along it. The walk of ``clk`` is cut into 15 pieces of equal length, numbered from west
-to east, and each piece is turned so that its first register lies nearer ``scan_in[k]`` and
-its last nearer ``scan_out[k]``. A column that crosses a macro is entered and left by long
+to east, and each piece is turned so that its first register lies nearer ``scan_in[k]``.
+Before the walk is cut, the free register nearest each ``scan_out[k]`` is taken out of it
+and ends chain ``k``: the last register's path to its port is timed in the functional mode
+against the port's 10 ns budget, which chains that ended in the band missed by up to
+1.2 ns (run r41). A column that crosses a macro is entered and left by long
 links, so each chain is then improved by two-opt moves between its links longer than 100 um,
 port wires included, which reverse the part between two such links where that joins their
 short ends. All scan ports lie on the west edge, so the chains in the east have the longest

@@ -67,3 +67,27 @@ r36,2026-12-23,base,9306e78,final,-4.050,-2416.65,0.030,,0,1087398,43.66,125228,
 r37,2026-12-23,final,9306e78,final,-3.924,-1211.17,0.022,,0,1109265,44.53,127402,"final revision as r36: the same placement as r31; routed clean in 14.5 min, 0 antenna violations by the router's check"
 a01,2026-12-23,base,9306e78,signoff,,,,,,,,,"signoff --only antenna on r36: 7 nets, all into pins of u_peq_cells0 (ratio up to 2,644 against 400), against 153 on r35 (run s04)"
 a02,2026-12-23,final,9306e78,signoff,,,,,,,,,"signoff --only antenna on r37: 2 nets into pins of u_peq_cells0 (ratio up to 2,606 against 400), against 149 on r31 (run s03)"
+r38,2026-12-23,base,8f05908,final,-4.050,-2416.65,0.030,1,0,1087398,43.66,125228,"make final on a new machine from an empty build: the same figures as r36 (runs repeat); whole flow in 10 min with 6 threads (place 83 s, tree 35 s, route 225 s)"
+t01,2026-12-23,base,8f05908,signoff,-4.04,,-0.205,,,,,,"signoff --only slack,electrical,clocks on r38 (5 min with 4 cores): func setup -4.04 ns, the core reset 9 ns through a chain of repair buffers to the last clear, inverters of size 1 and 2 driving 190 to 230 fF"
+e02,2026-12-23,base,8f05908,eco,-4.088,-2600.30,0.008,,0,,,,"trial: repair_routed_timing on r38's route: 4 rounds in about 10 min, setup stays at -4.09 ns and 8,700 pins over their limits; stopped"
+c08a,2026-12-23,base,8f05908,cts,-3.962,,-1.062,,,,,,"trial: tree on estimates from the kit's extraction rules, slew aim 0.35 ns, no skew bound: 3.32 to 5.42 ns, 2.1 ns of skew spent on timing"
+c08b,2026-12-23,base,8f05908,cts,-3.544,,-0.813,,,,,,"trial: as c08a with a 0.45 ns skew bound, slew aim 0.30 ns, half of the levels on the wide rule: 4.23 to 4.84 ns, 0.61 ns skew (estimates)"
+c08c,2026-12-23,base,8f05908,cts,-3.527,,-0.761,,,,,,"trial: as c08b with the wide rule on every level: the same tree"
+r39,2026-12-23,base,8f05908,final,-2.743,-38.13,0.028,,0,,45.65,132345,"estimates from the extraction rules, core reset tree (129 buffers, 3 levels), tree bound to 0.45 ns skew and 0.30 ns slew: placed -0.58 ns, after the tree -1.01 ns, routed clean in 138 s, 369 slew or load misses (9,078 in r38); hold-only ECO"
+t02,2026-12-23,base,8f05908,signoff,-22.888,,-0.219,,,,,,"signoff --only slack,electrical,clocks on r39: func setup -3.04 ns on 73 endpoints (TNS -42), recovery -0.95 ns from the AXI4-Lite reset through about 50 single buffers (scan_shift -22.9 ns from axil_rst_n), output hold at ff -0.219 ns on 29 axil outputs; 663 slew misses at ss (worst 5.7 ns at clock gates' SCE), 75 capacitance; clock slew at tt 255 ps on 1,959 pins, port skew 0.82 ns at ss"
+e03,2026-12-23,base,8f05908,eco,-1.650,-26.65,0.008,,0,,,,"trial: repair_routed_timing on r39's route: 17 rounds in 10 min (6 kept), setup -2.74 to -1.65 ns, pins over their limits 369 to about 180, router clean"
+r40,2026-12-23,base,8f05908,final,-3.108,-158.60,0.032,,0,,45.64,132326,"as r39 with trunks of repeaters on every reset net (4 on the AXI4-Lite reset): reset paths met; worst now u_ldpc_llr0 read data to u_load through inv_4 pairs on 340 fF (-3.11 ns); 565 slew or load misses; 4 threads"
+r41,2026-12-23,base,8f05908,final,-1.207,-14.44,0.051,,0,,45.63,132309,"trunks of repeaters on every reset net, repair rounds on extracted wires in the ECO stage (about 9 min), slew aim 0.20 ns, scan enable buffered, a scan-shift hold pass: routed -1.64 ns, after the rounds -1.21 ns and 104 slew or load misses; the misses left are the scan_out ports (chains ending in the band); 8 threads"
+t03,2026-12-23,base,8f05908,signoff,-13.50,,-0.234,,,,,,"signoff --only slack,electrical,clocks on r41: func setup -0.54 ns on 31 endpoints, scan_out -0.98 ns, output hold at ff -0.234 ns on 31 axil outputs (the flow read the window as slack), scan_shift -13.5 ns from axil_rst_n (the trunk's repeaters pulled into the register file's region); 197 slew and 18 capacitance misses at ss"
+r42,2026-12-23,final,8f05908,route,,,,2933,750,,46.58,134621,"final revision on the flow of r41 with global placement on the extraction estimates: short of 2,933 gcell edges at placement, 250% near (414.0, 1283.4) um, between columns 1 and 2; detailed routing stopped at 750 violations after 18 min"
+r43,2026-12-23,base,8f05908,final,0.121,0.00,0.015,98,0,,45.63,132309,"r41 with each chain ending at the register nearest its scan_out port, the trunk's cells joining the region they stand in, and the outputs' hold held to the latency window: routed -2.94 ns, after the repair rounds +0.121 ns, TNS 0, hold +0.015 ns, 39 slew or load misses; routed clean"
+t04,2026-12-23,base,8f05908,signoff,-0.348,,0.035,,,,,,"signoff --only slack,electrical,clocks,antenna on r43: slack 44 of 45 items pass, only scan_shift setup from rst_n -0.348 ns on 3 endpoints; 43 slew and 6 capacitance misses at ss; 58 ports without a buffer (the repair rounds took them out); clock slew at tt 525 ps on 345 pins (a 14-register leaf along the south edge); port skew passes; antenna 5 nets into u_peq_cells0"
+r44,2026-12-23,final,8f05908,route,,,,839,626,,46.12,130144,"final revision with global placement back on the layer values (7 gcell edges short at placement), wide rule on the root nets only: after the tree and its repairs 839 edges short, 338% near (414.0, 662.4) um at the south mouth of the channel between columns 1 and 2; 626 router violations after 17 min"
+c09a,2026-12-23,final,8f05908,cts,,,,55,,,,,"trial on r44's placement: slew aim 0.30 ns, leaves of at most 100 um, no scan-shift passes: tree 4.44 to 4.95 ns, 0.51 ns skew (estimates); global route short of 55 gcell edges, 142% at most"
+c09b,2026-12-23,final,8f05908,cts,,,,217,,,,,"trial: as c09a with slew aim 0.20 ns and scan-shift setup and hold passes: tree 4.97 to 6.10 ns, 1.14 ns skew; 217 edges short"
+c09c,2026-12-23,final,8f05908,cts,,,,498,,,,,"trial: as c09a with the scan-shift setup and hold passes: 498 edges short, 250% at (414.0, 662.4) um; the passes are left out"
+c09d,2026-12-23,final,8f05908,cts,,,,25,,,,,"trial: as c09a with no setup margin in the repairs after the tree: 25 edges short"
+r48,2026-12-23,base,0bc9319,place,,,,11,,,43.48,,"make check on the working tree of f1d9c67: utilization 43.48% and decoder region 63.8% at the first global placement, 45.46% and 66.5% after the repairs"
+r49,2026-12-23,base,f1d9c67,final,-0.240,-0.36,0.028,149,0,,45.46,,"release run from an empty build: routed clean in 330 s, repair rounds 527 s, 14 slew or load misses; clock at ss 5.694 ns, 1.013 ns skew; check_scan and xprop pass"
+r50,2026-12-23,final,f1d9c67,final,-0.384,-1.02,0.026,59,0,,,,"final revision on the same commit: routed clean in 402 s (59 gcell edges short after the tree, 554 on 0bc9319 with port buffers held at placement, run r47); check_scan and xprop pass"
+s05,2026-12-23,base,f1d9c67,signoff,-0.503,,-0.225,,,,,,"whole sign-off of r49 (35 min, no --record): SIGNOFF FAIL, 24 pass; open rtl, antenna 5, drc, slack, clocks, electrical; record fails on stale pending rows; power 147.9 mW"
