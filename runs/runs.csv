@@ -91,3 +91,4 @@ r48,2026-12-23,base,0bc9319,place,,,,11,,,43.48,,"make check on the working tree
 r49,2026-12-23,base,f1d9c67,final,-0.240,-0.36,0.028,149,0,,45.46,,"release run from an empty build: routed clean in 330 s, repair rounds 527 s, 14 slew or load misses; clock at ss 5.694 ns, 1.013 ns skew; check_scan and xprop pass"
 r50,2026-12-23,final,f1d9c67,final,-0.384,-1.02,0.026,59,0,,,,"final revision on the same commit: routed clean in 402 s (59 gcell edges short after the tree, 554 on 0bc9319 with port buffers held at placement, run r47); check_scan and xprop pass"
 s05,2026-12-23,base,f1d9c67,signoff,-0.503,,-0.225,,,,,,"whole sign-off of r49 (35 min, no --record): SIGNOFF FAIL, 24 pass; open rtl, antenna 5, drc, slack, clocks, electrical; record fails on stale pending rows; power 147.9 mW"
+r47,2026-12-23,final,0bc9319,route,,,,554,,,46.27,132371,"final revision with port buffers held from placement on: 292 gcell edges short at placement and 554 after the tree at the south mouth of the channel between columns 1 and 2; stopped, fixed in 23f83bc"
