@@ -18,20 +18,38 @@ additional-parity logic. The final revision adds L1-Detail additional-parity com
 the decoder's LLR load path and is implemented inside the base's frozen outline, pins,
 macro placement and power grid.
 
-The units are listed below with the size estimated in the plan and the size of the first
-synthesis of the complete base RTL (run r00, each unit synthesized alone at the slow corner).
+The units are listed below with their size at the first synthesis of the complete base RTL
+at 40 lanes (run r00, each unit synthesized alone at the slow corner) and the ratio of that
+size to the plan's first estimate.
 
 =========================== ========== ============================================ ======== ========== ============
-Unit                        Prefix     Function                                     Macros   Estimate   Synthesized
+Unit                        Prefix     Function                                     Macros   Cells      Ratio
 =========================== ========== ============================================ ======== ========== ============
-Bootstrap detector          ``bsd_``   lag-504 delayed correlation, peak search     1        1,500      2,835
-Signaling decoder           ``sig_``   reference stripping, cyclic-shift search     0        2,500      4,206
-Preamble equalizer          ``peq_``   pilot interpolation, equalization, demap     2        3,500      4,034
-LDPC decoder                ``ldpc_``  layered min-sum, 40 lanes                    7        22,000     64,766
-BCH decoder                 ``bch_``   t = 12 over GF(2^14)                         0        5,000      5,893
-Frame control and output    ``l1c_``   sequencing, descrambling, stream packing     0        1,000      2,124
-Register interface          ``reg_``   AXI4-Lite slave, register file               0        500        1,344
+Bootstrap detector          ``bsd_``   lag-504 delayed correlation, peak search     1        2,835      1.9
+Signaling decoder           ``sig_``   reference stripping, cyclic-shift search     0        4,206      1.7
+Preamble equalizer          ``peq_``   pilot interpolation, equalization, demap     2        4,034      1.2
+LDPC decoder                ``ldpc_``  layered min-sum, 40 lanes                    7        64,766     2.9
+BCH decoder                 ``bch_``   t = 12 over GF(2^14)                         0        5,893      1.2
+Frame control and output    ``l1c_``   sequencing, descrambling, stream packing     0        2,124      2.1
+Register interface          ``reg_``   AXI4-Lite slave, register file               0        1,344      2.7
+Complete block              -          the units and two reset synchronizers        10       89,823     2.5
 =========================== ========== ============================================ ======== ========== ============
+
+The plan first estimated 36,000 cells, 22,000 of them in the decoder. The decoder came to
+64,766 cells, and most of that is in three parts. Its slot stores (16 A slots and 8 B slots,
+24 words of 240 bits) are held in flip-flops between the read and the write-back and take
+about 23,400 cells with their interlock. The 40 lanes take about 12,400 cells and the load
+path about 6,000. The other units came to 1.2 to 2.7 times their estimates. Synthesized
+alone, the units add up to 85,202 cells, and run r00 does not break down the rest of the
+block's 89,823.
+
+The decoder was not synthesized at 36 lanes. Only its lane-wide parts scale with the lane
+count, by a tenth from 40 to 36 lanes, and 36 lanes would therefore remove less than a tenth
+of its cells. The spare LLR words would then hold 2,232 additional-parity values instead of
+4,280, too few for the final revision's store (LDPC decoder specification, section 9.3). The
+decoder keeps 40 lanes, and the planned size is about 89,000 cells in the base revision. The
+final revision adds the additional-parity store and its connection, 1,686 cells between the
+syntheses of runs s04 and s03, and is planned at about 91,000 cells.
 
 The units are specified in their own chapters:
 

@@ -146,6 +146,8 @@ Whole sign-off, base revision           SIGNOFF FAIL: rtl (tool), antenna, slack
 Whole sign-off, final revision          SIGNOFF FAIL: rtl (tool), antenna, slack, clocks and      s03
                                         electrical open, DRC clean; see the README
 Final revision's parity run             pass (``test=parity``)                                    bench
+Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
+                                        to 4.0 s at gaps of 0 to 50%
 ======================================= ========================================================= ==================
 
 Not run yet: a whole sign-off of the layouts of commit 9306e78 (runs r36 and r37), of which

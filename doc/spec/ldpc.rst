@@ -586,6 +586,17 @@ active but not fully combined) therefore replaces it. The older parity belongs t
 L1-Detail has already been loaded or abandoned, so it can no longer be combined. A decode in the
 frame of the capture itself combines nothing, and so does a decode in a later frame than the next.
 
+The spare words hold 17,120 bits, which is less than two frames of parity. One largest 6/15
+segment at K = 1 brings 5,652 to 6,500 values in modes 3 to 6 (section 7), 11,304 to 13,000
+bits as 2-bit codes, so two such frames need at least 22,608 bits. The store holds one frame
+only. A capture of N announced values keeps exactly the first min(N, 8,560) values of its own
+stream, as 4-bit LLRs when N is at most 4,280 and as 2-bit codes otherwise, from byte 0 of word
+405 on. Nothing of the frame held before it is kept, whether that frame was captured, active
+with values not yet combined (in both cases with an ``ap_discarded`` pulse) or active and fully
+combined. Its remaining shares and a later pass after ``cmd_redecode`` combine nothing, also
+after an L1-Basic rewind. Bytes past the last value of the new frame keep the older contents,
+which are never read.
+
 9.5 Combining
 -------------
 
@@ -650,8 +661,9 @@ frame-control counts, bit-exact with the RTL. ``tests/unit/ldpc_ap_tb.sv`` runs 
 pulses, captures, decodes and resets written by ``tests/unit/gen_ldpc_ap_cases.py``, and checks
 the spare words after every capture, the hard decisions, convergence and iterations of every
 decode, and the count of ``ap_discarded`` pulses. It also counts the LLR beats sent while
-``busy`` is low, which must stay 0. The script covers the items below, and all 45 checks pass,
-also with ``+gap=0``, ``+gap=5`` and ``+gap=50``.
+``busy`` is low, which must stay 0. The script covers the items below, and all 56 checks pass,
+also with ``+gap=0``, ``+gap=5`` and ``+gap=50``, in Verilator and in the four-state simulator
+(Tools of the flow, section 1).
 
 ================================== ===================================================================
 Case                               Content
@@ -674,12 +686,18 @@ bootstrap with ``ap_capture``      the capture refused and its stream dropped, t
                                    before becomes active and is combined
 frame decoded again                L1-Basic and segment 0 of a 6/15 frame, then L1-Basic and both
                                    segments twice, each pass combining the same values
+two frames beyond the spare words  6/15 mode 3, 6,222 2-bit codes for two segments of K_sig 3,156,
+                                   segment 0 combined, then the largest segment's 5,774 captured
+                                   (11,996 values in the two, one pulse), the older frame's
+                                   segments combining nothing after an L1-Basic rewind, and the
+                                   newer frame combined in full in the next frame
 ================================== ===================================================================
 
-The earlier RTL, which neither drained a dropped stream nor rewound at L1-Basic, gives 39
-passes and 6 failures on this script. The streams dropped at beat 300 and with ``ap_capture``
-reached the idle load, whose queue-overflow and ``llr_last`` assertions fired 1,525 times, and
-the second and third passes of the frame decoded again combined the wrong values or none.
+The earlier RTL, which neither drained a dropped stream nor rewound at L1-Basic, gave 39
+passes and 6 failures on the first 45 checks of this script. The streams dropped at beat 300
+and with ``ap_capture`` reached the idle load, whose queue-overflow and ``llr_last`` assertions
+fired 1,525 times, and the second and third passes of the frame decoded again combined the
+wrong values or none.
 
 No decode of the script keeps a single entry in a sub-layer (section 8). The decoder bench
 ``tests/unit/ldpc_tb.sv`` and the nine runs of the top-level testbench give the same output with

@@ -230,6 +230,27 @@ def main():
     script.decode(3, 1578, second, second_parity.size, "segment 1, third pass")
     script.discarded()
 
+    # Two frames live beyond the spare words: the older is given up whole for the newer
+    basic = basic_codeword(3, 0.60, rng)
+    first, first_parity = segment(3, 3156, 1, 0.50, rng)
+    second, second_parity = segment(3, 3156, 1, 0.50, rng)
+    newer, newer_parity = segment(3, 6312, 1, 0.60, rng)
+    script.frame("frame without parity, used store retired")
+    script.capture(np.concatenate([first_parity, second_parity]), "mode 3 K_sig 3156, two segments, older frame")
+    script.frame("next frame")
+    script.decode(3, 200, basic, 0, "L1-Basic", detail=0)
+    script.decode(3, 3156, first, first_parity.size, "segment 0, the pass stops after it")
+    script.capture(newer_parity, "mode 3 K_sig 6312, newer frame, 11996 values live in the two")
+    script.discarded()
+    script.decode(3, 200, basic, 0, "L1-Basic again", detail=0)
+    script.decode(3, 3156, first, first_parity.size, "segment 0 again, older frame gone")
+    script.decode(3, 3156, second, second_parity.size, "segment 1, older frame gone")
+    script.frame("next frame")
+    script.decode(3, 200, basic, 0, "L1-Basic", detail=0)
+    script.decode(3, 6312, newer, newer_parity.size, "newer frame")
+    script.frame("next frame, store used up")
+    script.discarded()
+
     with open(os.path.join(OUTPUT, "script.txt"), "w") as f:
         f.write("\n".join(script.lines) + "\n")
     print("\n".join(script.lines))
