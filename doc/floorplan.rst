@@ -12,37 +12,26 @@ Takin-L1D floorplan
 The block is a rectangle in the ratio 3:2 with its long edges north and south. Its size is
 set by the final revision, which starts at 46% utilization. Utilization is the area of the
 standard cells (logic, scan flip-flops, repair buffers and taps, without fill or decap) over
-the core area less the ten macros, at the first global placement. The base revision has
-about 8% less logic and then starts at about 43%.
+the core area less the ten macros, at the first global placement.
 
-The outline was derived from the synthesized base netlist of run r01 as the table shows.
-The scan swap replaces every flip-flop by its scan twin (``sdfxtp_1`` takes 26.28 um2
-against 20.02 um2 for ``dfxtp_1``). Taps stand one in 28 um of each row, which is 1.64% of
-the free rows.
+The outline comes from the final netlist at its first global placement (run r26), as the
+table shows. The final revision adds 1.9% of standard-cell area to the base, so the base
+starts at about 45%.
 
 ======================================== ==============
 Item                                     Area (um2)
 ======================================== ==============
-Synthesis, 89,753 cells, 20,770 flops    896,031
-Scan swap                                +130,006
-Base logic                               1,026,037
-Final logic, base plus 8%                1,108,120
-Free area at 46% with taps               2,498,000
-Ten macros, 10 x 683.1 x 416.54          2,845,343
-Core                                     5,343,000
+Standard cells of the final revision     1,109,684
+Free area at 46%                         2,412,400
+Ten macros, 10 x 683.1 x 416.54          2,845,385
+Core, six rows clear of the long edges   5,257,300
+Die, 2835.6 x 1890.4 um                  5,360,418
 ======================================== ==============
 
 The core stands 2.76 um in from the west and east edges and 16.32 um (six rows) in from the
-south and north edges, so that the met1 rails do not reach the boundary. A 3:2 die holding
-that core is 2857.5 x 1905.0 um. The core has 688 rows of 2.72 um, and its measured area is
-5,336,258 um2 with a free area of 2,490,873 um2. The base is then expected at
-1,026,037 / 2,498,000 + 1.64% = 42.7%.
-
-Placement adds about 1.6% of repair buffers, so the base measures 43.7% (section 8). The
-first synthesis of the final revision added 2.7% of standard-cell area to the base
-(920,640 against 896,600 um2), less than the 8% that the outline allows for. Both revisions
-start within 1.5 points of their targets, and the room left is kept, because routing, not
-area, limits this floorplan (section 9).
+south and north edges, so that the met1 rails do not reach the boundary. The die area lies
+within the limits of 5,300,000 to 5,361,000 um2 and the aspect is 1.50. The base measures
+44.72% at its first global placement (run f12).
 
 2 Macro grid and orientation
 ============================
@@ -50,8 +39,8 @@ area, limits this floorplan (section 9).
 The ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros stand in five columns of two, one
 macro against the north edge and one against the south edge. Columns 1, 2, 4 and 5 are
 pillars: each macro is turned a quarter turn, so that it is 416.54 um wide and 683.1 um tall,
-and a band of rows 496.8 um tall runs between them. Column 3 is flat: its macros stand
-unturned, 683.1 um wide and 416.54 um tall, which leaves 1,025.6 um of rows between them.
+and a band of rows 483.0 um tall runs between them. Column 3 is flat: its macros stand
+unturned, 683.1 um wide and 416.54 um tall, which leaves 1,011.8 um of rows between them.
 The assignment of the macros to the columns is given below.
 
 ========== ================= ================ ================ ================ ================
@@ -69,14 +58,16 @@ top edge) faces the middle. Their write data and mask (port 0, on the other long
 the edge margin to the macro's west end, where port 0's address, clock and controls are.
 
 The column is flat because of the decoder. Its shifters join every lane to every LLR word,
-so any cut through the decoder meets 1,600 to 1,800 nets. In front of a pillar, the band and
-the two margins (538.8 um) hold about 1,270 usable tracks, and the decoder's region, which
-straddled column 3 in the plan's arrangement, did not route (runs f01 to f07, c06). With
-column 3 flat, the decoder takes the middle of that column and the gaps on both sides, and a
-cut through it meets about 1,000 um of rows either way. Two flat columns leave the gaps too
-narrow for the pillars' pins (run f08b). This arrangement departs from the plan, whose
-outline of 2,420 x 1,613 um allowed only two rows of pillars; the block is 2.5 times the
-planned size, and the larger outline leaves room for one flat column.
+so any cut through the decoder meets 1,600 to 1,800 nets. In front of a pillar the band and
+the two margins hold about 1,270 usable tracks, and a decoder region that straddled a
+pillar column did not route (runs f01 to f07, c06). With column 3 flat, the decoder takes
+the middle of that column and the gaps on both sides, and a cut through it meets about
+1,000 um of rows either way.
+
+Every macro writes on port 0 and reads on port 1, so each has both clock pins in use, and
+no macro with one clock pin can take a far corner slot. The far corner slots of column 5
+hold the check-node memories beside the decoder's east part, and their clock pins, 3.8 to
+4.1 mm from the clock pins, are the farthest sinks of the clock distribution.
 
 The macros' top edges lie 0.8 um above a multiple of 6.9 um, which the router's grid needs
 at the macro pins. The columns start on the 0.46 um site grid. The positions are given
@@ -86,21 +77,20 @@ below.
 Item                     Position (um)           Rule
 ======================== ======================= =========================================
 South pillars            21.5 to 704.6           704.6 = 102 x 6.9 + 0.8
-Band                     704.6 to 1201.4         496.8 um of rows between the pillars
-North pillars            1201.4 to 1884.5        1884.5 = 273 x 6.9 + 0.8, at least 15 um in
+Band                     704.6 to 1187.6         483.0 um of rows between the pillars
+North pillars            1187.6 to 1870.7        1870.7 = 271 x 6.9 + 0.8, at least 15 um in
 South flat macro         25.86 to 442.4          442.4 = 64 x 6.9 + 0.8
-Middle of column 3       442.4 to 1467.96        1,025.6 um of rows
-North flat macro         1467.96 to 1884.5       same top edge as the north pillars
-Column west edges        22.54, 518.88,          from the channel widths of section 4
-                         1096.64, 1940.74,
-                         2407.18
+Middle of column 3       442.4 to 1454.16        1,011.8 um of rows
+North flat macro         1454.16 to 1870.7       same top edge as the north pillars
+Column west edges        36.8, 579.14, 1115.96,  from the channel widths of section 4
+                         1919.58, 2386.02
 ======================== ======================= =========================================
 
 3 Margins
 =========
 
-The pillars stand 21.5 um from the south edge and 20.5 um from the north edge, the flat
-macros 25.86 um and 20.5 um. The margins carry the port 1 controls of the pillars (read
+The pillars stand 21.5 um from the south edge and 19.7 um from the north edge, the flat
+macros 25.86 um and 19.7 um. The margins carry the port 1 controls of the pillars (read
 address, clock and chip select), the write ports of the flat macros and the east-west wires
 between neighbouring channels of a row. No cell stands in them, because the core ends
 16.32 um from the edges and the taps' halo cuts the rows within 5.2 um of each macro.
@@ -111,38 +101,57 @@ between neighbouring channels of a row. No cell stands in them, because the core
 The macros block met1 to met4, so every wire between the units runs in the band, in the
 middle of column 3 and in the channels between the columns. Each gap carries the pins of
 the pillars beside it, about 70 wires for a write port and 35 for a read port, and the gap
-west of the flat column also carries the flat macros' write ports and controls. The west
-pins face the band and the AXI pins the east end of the band, so no pin wire runs down a
-channel. The widths are given below.
+west of the flat column also carries the flat macros' write ports and controls. The gap of
+columns 1/2 is also the way in for the pins of the north and south edges (section 6). The
+widths are given below.
 
 ========== =============== ===================================================================
 Channel    Width (um)      Carries
 ========== =============== ===================================================================
-West       19.78           clock trunk from the southwest corner to the band
-Gap 1/2    79.80           write and read ports of ``u_bsd_delay`` and ``u_peq_cells0``, read
-                           port of ``u_ldpc_llr0``, bootstrap detector and front units
-Gap 2/3    161.22          write port of ``u_ldpc_llr0`` and ``u_peq_cells1``, the flat
+West       34.04           clock trunk, read port of ``u_peq_cells0``, reset, test and scan
+                           pin wires up to the band
+Gap 1/2    125.80          AXI pins and the register interface and stream output (north),
+                           FFT pins and capture and the front units (south), ports of
+                           ``u_bsd_delay``, ``u_peq_cells0`` and the read port of
+                           ``u_ldpc_llr0``
+Gap 2/3    120.28          write port of ``u_ldpc_llr0`` and ``u_peq_cells1``, the flat
                            macros' write ports and controls, decoder
-Gap 3/4    161.00          read ports of ``u_ldpc_llr2`` and ``u_ldpc_llr4``, decoder
+Gap 3/4    120.52          read ports of ``u_ldpc_llr2`` and ``u_ldpc_llr4``, decoder
 Gap 4/5    49.90           write ports of column 4, read ports of column 5, no cells
-East       33.78           write ports of column 5, no cells
+East       33.04           write ports of column 5, no cells
 ========== =============== ===================================================================
 
-The 3:2 die leaves 502.7 um for the six channels. The west channel and the gaps of columns
-1/2 and 4/5 have what their wires need at about 70% of their tracks, and the rest goes to
-the two gaps beside the flat column, where the decoder is. The floorplan check counts the
-wires of each channel against its met2 and met4 tracks. The counts of run f08c are given
-below.
+The die leaves 480.8 um for the six channels. Each width is set against the channel's
+met2 and met4 tracks (0.46 and 0.92 um pitch, less two power straps every 40.48 um):
+
+- Gap 1/2 takes 136 AXI pins across its north mouth and 51 FFT pins across its south mouth.
+  At 0.92 um on met2 and on met4 the 125.8 um gap less 4 um at each side (117.8 um) holds
+  128 slots per layer, 256 in all, so the AXI pins fill 53% of them. Along the gap the
+  north half carries 225 wires on 397 tracks (57%) and holds the register interface and
+  frame control, 33,300 um2 of synthesized cells, at 51.5% of its rows. A gap below 120 um
+  had overfilled its south mouth before (run r04).
+- The west channel carries the 38 reset, test and scan pin wires from 160 to 300 um up to
+  the band beside the read port of ``u_peq_cells0``: 72 wires on 114 tracks (63%) at
+  34 um, where 24 um gave 87% (trial f10b).
+- Gap 4/5 and the east margin keep their earlier widths, at which their 107 and 72 wires
+  fill 68% and 71% of their tracks.
+- What the wires do not need goes to the two gaps beside the flat column, where the
+  decoder is.
+
+The floorplan check counts the wires of each channel against its met2 and met4 tracks: the
+nets on the macro pins that face the channel and the pins whose nearest channel it is. It
+leaves out the units' own nets along the channel, which a count of nets across cuts in the
+placed layout puts at 90 to 373 per cut (section 9). The counts of run f12 are given below.
 
 ========== ===================== =====================
 Channel    North (wires/tracks)  South (wires/tracks)
 ========== ===================== =====================
-West       35 / 68 (51%)         36 / 68 (53%)
-Gap 1/2    89 / 251 (35%)        105 / 251 (42%)
-Gap 2/3    136 / 509 (27%)       134 / 509 (26%)
-Gap 3/4    59 / 509 (12%)        59 / 509 (12%)
+West       35 / 114 (31%)        72 / 114 (63%)
+Gap 1/2    225 / 397 (57%)       156 / 397 (39%)
+Gap 2/3    134 / 379 (35%)       134 / 379 (35%)
+Gap 3/4    59 / 379 (16%)        59 / 379 (16%)
 Gap 4/5    107 / 158 (68%)       107 / 158 (68%)
-East       72 / 105 (69%)        72 / 105 (69%)
+East       72 / 102 (71%)        72 / 102 (71%)
 ========== ===================== =====================
 
 5 Regions
@@ -151,41 +160,62 @@ East       72 / 105 (69%)        72 / 105 (69%)
 Every cell of a unit is held in an exclusive placement region of its unit, found by the
 unit's instance name. Repair buffers and the top level's cells join the region of most of
 the cells that they drive. A unit's boxes touch, so that its own wires need not cross a
-macro. The regions are given below.
+macro. Each unit that ends an interface stands against its pins. The regions are given
+below.
 
 ============== ================================== ================================================
 Region         Units                              Boxes
 ============== ================================== ================================================
-decoder        ``u_ldpc``                         middle of column 3, gaps 2/3 and 3/4 full height
-bootstrap      ``u_bsd``                          gap 1/2 north row, north third of the band west
-                                                  of gap 2/3
-front          ``u_sig``, ``u_peq``               gap 1/2 south row, the rest of the band west of
-                                                  gap 2/3
-output         ``u_bch``, ``u_l1c``, ``u_reg``    band east of gap 3/4
+decoder        ``u_ldpc``                         middle of column 3, gaps 2/3 and 3/4 full
+                                                  height, band in front of column 4
+interface      ``u_reg``, ``u_l1c``               gap 1/2 north half, under the AXI pins
+front          ``u_sig``, ``u_peq``               gap 1/2 south half above the FFT capture, band
+                                                  in front of column 1 below its north third
+fft            FFT capture registers of the top   the south 120 um of gap 1/2, over the FFT pins
+               level
+bootstrap      ``u_bsd``                          north third of the band in front of column 1,
+                                                  at the front end pins
+bch            ``u_bch``                          band in front of column 2
 reset          ``u_core_reset``, ``u_axil_reset`` west end of the band, 160 um from its south
-                                                  edge, beside the reset pins
+                                                  edge
 capture        each SRAM wrapper                  14 um strip beside its macro's read data pins:
                                                   west of a pillar, 140 to 535 um from the band
                                                   end; on the middle's side of a flat macro, 140
                                                   to 535 um from its west end
 ============== ================================== ================================================
 
-The decoder region holds no band in front of a pillar, so that none of its own wires has to
-cross a pillar. The east margin is kept free of cells by a soft placement blockage, because
-with the output units in it its wires overfilled it (run r06). The gap of columns 4/5
-carries wires only, under a soft blockage like the east margin's: in its south half the BCH
-solver's wide registers overfilled its mouth (runs r14 and r16), and with the final
-revision's output units in its north half the mouth under ``u_ldpc_llr2`` asked for 250% of
-its tracks and detailed routing stopped with one short (runs r27 and r31). Regions for
-single modules of the decoder, such as its register files, made the route far worse (runs
-r02 and r08) and are not used.
+The frame control sequences the front units and the bootstrap detector (93, 36 and 35 nets
+to the equalizer, the signaling decoder and the detector in the synthesized netlist) and
+takes the BCH decoder's result (31 nets), so the interface region opens onto the band of
+columns 1 and 2 where those units stand. With the BCH decoder in the band east of the
+decoder, its result reached the frame control 0.11 ns late at placement (trial f10a); in
+the band of column 2 the placement met timing with 0.39 ns to spare (run f10c). The
+decoder region also took the band in front of column 5 in trial f11: the region then
+started at 52%, but its wide reductions over the lanes missed by 1.39 ns at placement and
+the placement's route was more crowded (11,839 gcell edges against 10,347), so the band in
+front of column 5 holds only cells of no unit.
 
-No region may start above 65%. The decoder starts at 63.9% in the base revision (run f08c).
-Regions are re-implemented with the standard cells and are not part of the frozen
-floorplan.
+The east margin and the gap of columns 4/5 carry wires only, under soft placement
+blockages: in the south half of the gap the BCH solver's wide registers overfilled its
+mouth (runs r14 and r16), and with output units in its north half the mouth under
+``u_ldpc_llr2`` asked for 250% of its tracks (runs r27 and r31). The band in front of
+column 5 holds no region and takes only cells of no unit. Regions for single modules of the
+decoder, such as its register files, made the route far worse (runs r02 and r08) and are
+not used.
 
-The reset synchronizers of the top level stand beside the reset pins, because each pin has
-5 ns to its synchronizer (run r11).
+The densities at the first global placement of run f12 are given below. No region may
+start above 65%.
+
+============== ============ ============
+Region         Base, f12    Final, f12
+============== ============ ============
+decoder        61.9%        63.0%
+interface      51.5%        54.4%
+front          41.8%        41.6%
+bootstrap      42.0%        41.7%
+bch            33.0%        33.1%
+fft            8.7%         8.5%
+============== ============ ============
 
 Global placement is routability-driven, which keeps the decoder's wide register files out of
 the channel mouths (run r07). Before design repair each unit's loads of a reset net get a
@@ -195,24 +225,33 @@ one chain (run r10), and timing is repaired once more after legalization (run r1
 6 Pins
 ======
 
-The pins are placed by edge and range as given below, on met3. No pin is on the north or
-south edge, whose length the macros fill.
+The pins stand on the specification's edges, as given below. The north and south pins stand
+over the gap of columns 1/2, so that their wires run straight into the units that end them
+and no pin wire crosses a macro row.
 
-======================================================== ======== ===========================
-Pins                                                     Edge     Range (um from the south)
-======================================================== ======== ===========================
-``clk``, ``axil_clk``                                    west     20 to 140
-``rst_n``, ``axil_rst_n``, ``test_mode``, ``scan_*``     west     714.6 to 854.6, band
-``fft_*``                                                west     874.6 to 1031.4, band
-``smp_*``, ``tim_*``                                     west     1041.4 to 1191.4, band
-``m_axis_*``                                             east     724.6 to 913.0, band
-``s_axil_*``                                             east     913.0 to 1181.4, band
-======================================================== ======== ===========================
+======================================================== ======== ============== ===========
+Pins                                                     Edge     Range (um)     Layers
+======================================================== ======== ============== ===========
+``clk``, ``axil_clk``                                    west     20 to 140      met3
+``rst_n``, ``axil_rst_n``, ``test_mode``, ``scan_*``     west     251.3 to 298.9 met3
+``smp_*``, ``tim_*``                                     west     1093.1 to      met3
+                                                                  1172.0
+``m_axis_*``                                             north    457.5 to 485.1 met2, met4
+``s_axil_*``                                             north    495.2 to 574.5 met2, met4
+``fft_*``                                                south    457.5 to 503.5 met2
+======================================================== ======== ============== ===========
 
-Both clocks enter within 150 um of the southwest corner, where the clock trunk starts. The
-plan put the FFT pins on the south edge and the AXI pins on the north edge over the gaps;
-with the west channel narrowed to the clock trunk and the output units at the east end of
-the band, the pins face the band instead, and no channel carries pin wires.
+Ranges on the west edge count from the south edge, and those on the north and south edges
+from the west edge. No pin is on the east edge. Both clocks enter within 150 um of the
+southwest corner, where the clock trunk starts, and the reset, test and scan pins stand
+above them, within 320 um of the corner. The AXI pins need both met2 and met4 across the
+gap, so they are placed by range and not as ordered groups, which take one layer each. The
+final revision copies the base's pins shape for shape in database units; copied by centre
+and size in microns, 119 met2 pins came out 1 nm off, stood past the die edge, and the
+final revision's route ended with 278 violations at them (run r52). The floorplan check
+holds every pin to its edge; on the earlier pins, with the FFT pins west
+and the AXI pins east, it failed 187 pins and 136 pins on the east edge (trial f10, the
+layout of commit 720f1a3).
 
 7 Power grid
 ============
@@ -226,11 +265,23 @@ Layer      Shapes
 met1       rails of 0.48 um along every row
 met4       pairs of 1.6 um straps every 40.48 um over the band, the middle and the channels
            (8% of met4)
-met5       two straps per pillar row over the pillars' ground and power stripes, which the
-           quarter turn makes horizontal near their short edges; one pair of 3.2 um straps
-           over each flat macro, whose supply stripes run north to south along its short
-           edges; a pair of 3.2 um straps along the middle of the band (1.37% of met5 in all)
+met5       two straps of 1.74 um per pillar row over the pillars' ground and power stripes,
+           which the quarter turn makes horizontal near their short edges; one pair of 5 um
+           straps over each flat macro, whose supply stripes run north to south along its
+           short edges; a pair of 20 um straps along the middle of the band (3.54% of met5
+           in all)
 ========== ====================================================================================
+
+The chip's met5 meets the block's straps only at the block's west and east edges, so each
+strap is fed at both ends and drops most at its middle. A rail's 83 mA carried by two straps
+of width W um across the 2.83 mm core drops about 0.42 / W volts there, so a rail needs
+about 20 um of strap in all to stay under 3% if the current splits by width. It does not:
+the decoder's current enters the band strap near its middle. A mesh model of the placed
+grid (met5 and met4 at nominal sheet resistance, 83 mA, fed only at the strap ends) read
+60.7 mV (3.4%) on VDD with 10 um band straps, 47% of the rail's current in the band strap,
+and 38.0 mV (2.1%) with 20 um ones. Each rail therefore has 33.5 um: 20 um in the band,
+2 x 5 um in the flat rows and 2 x 1.74 um in the pillar rows. The sign-off configuration
+feeds each strap at its two ends.
 
 The SRAM supplies ``vccd1`` and ``vssd1`` join ``VDD`` and ``VSS``. Signals stay on met1 to
 met4.
@@ -238,31 +289,25 @@ met4.
 8 Measured figures
 ==================
 
-The figures below come from the placement stage of run f08c, with the regions of section 5
+The figures below come from the placement stage of run f12, with the regions of section 5
 and the scan chains stitched, at ``ss_100C_1v60`` with 5% on-chip variation, 0.4 ns setup
-uncertainty and ideal clocks, and from its route (run c07c).
+uncertainty and ideal clocks. Utilization and region density are read at the first global
+placement (``4_global.odb``), the rest after the repairs.
 
-========================================= ================
-Figure                                    Base, run f08c
-========================================= ================
-Synthesized cells                         88,694
-Cells after placement                     125,541
-Utilization                               43.63%
-Decoder region density                    63.9%
-Other unit regions                        20.4 to 30.0%
-Setup WNS at placement (ns)               +0.867
-Hold WNS before the tree (ns)             -0.124
-Gcell edges short at placement            133 (derated)
-Gcell edges short at the route            1 (derated)
-Router and antenna violations             0 and 0
-========================================= ================
+========================================= ================ ================
+Figure                                    Base, run f12    Final, run f12
+========================================= ================ ================
+Utilization at the first placement        44.72%           45.38%
+Decoder region density                    61.9%            63.0%
+Setup WNS at placement (ns)               +0.321           +0.249
+Gcell edges over the derated capacity     10,347           11,783
+========================================= ================ ================
 
-Since commit 0bc9319 the repairs at placement see the extracted load and add about two
-points of utilization after the first global placement. The placement stage therefore
-writes the database of the first global placement (``4_global.odb``), and the floorplan
-check reads utilization and region density from it and the rest from the repaired
-placement: the base reads 43.48% and a decoder region of 63.8% there, against 45.46% and
-66.5% after the repairs (run r48).
+The last row counts the gcell edges of the placement's global route that exceed the
+capacity derated for pin access (met1 0.6, met2 0.45, met3 0.2, met4 0.15); all of them
+still have free tracks. On this machine the earlier floorplan gave the report's cap of
+20,000 entries with the same settings (trial f10), so the count is read against that and not
+against the earlier runs' figures.
 
 9 Routing
 =========
@@ -273,17 +318,22 @@ The global route at placement showed these crowded places, in order of discovery
 Place                      Cause                                     Remedy
 ========================== ========================================= ===================================
 Mouth of gap 2/3 north     decoder register files in the channel     routability-driven placement (r07)
-Mouth of gap 1/2 south     gap narrowed below 120 um                 width kept at 120 um (r04)
+Mouth of gap 1/2 south     gap narrowed below 120 um                 width kept at 120 um or more (r04)
 East margin                output units in a 30 um margin            margin kept free of cells (r06)
 Mouth of gap 4/5 south     BCH solver registers in the channel       south half of the gap free (r18)
 Mouth of gap 4/5 north     final revision's output units in the gap  whole gap free (r31)
 Band in front of column 3  decoder's traffic across the pillars      column 3 flat (f08)
+West channel south         reset, test and scan wires at 24 um       channel widened to 34 um (f10c)
+Frame control to BCH       BCH decoder east of the decoder           BCH in the band of column 2 (f10b)
 ========================== ========================================= ===================================
 
-With column 3 flat, the gap of columns 1/2 took the FFT pins off the south edge and narrowed
-to 79.8 um; the pins moved to the west edge. Its south mouth is the most crowded place left
-(148% at the placement's derated route), and detailed routing cleared it. The route of run
-c07c closed with no router or antenna violation in 7 min 38 s.
+The most crowded places of run f12 are the two mouths of gap 1/2, with the AXI and FFT
+pins, and the middle of the decoder, where the placement reaches its density target. A
+count of nets across cuts of the placed layout of run f10c gave 373 nets across gap 1/2
+south at the band mouth (94% of its met2 and met4 tracks, 222 of them the front units'
+own), 343 across gap 1/2 north, 304 and 306 across gap 2/3 and 90 across the west channel,
+and the router's global route put the south mouth of gap 1/2 at 125% of what detailed
+routing fills. The base revision still routed with no violation (run r51).
 
 10 Revision identity
 ====================

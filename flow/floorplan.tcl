@@ -15,28 +15,20 @@ set_layer_models
 # Outline
 # ============================================================================
 
-# The outline is set by the final revision at 46%. Standard cells of the base
-# netlist (run r01, synthesis of the base design description):
-#   synthesis, 89,753 cells with 20,770 flops   896,031 um2
-#   scan swap, each flop to its scan twin      +130,006 um2
-#   base logic                                1,026,037 um2
-#   final logic, base plus 8%                 1,108,120 um2
-# Taps stand one in 28 um of each row (1.25 um2), 1.64% of the free rows, so
-# the final revision at 46% needs a free area of 1,108,120 / (0.46 - 0.0164)
-# = 2,498,000 um2. With the ten macros (10 x 683.1 x 416.54 = 2,845,343 um2)
-# the core is 5,343,000 um2, and a 3:2 die whose core stands 2.76 um in from
-# the west and east edges and 16.32 um in from the south and north edges is
-# 2857.5 x 1905.0 um. The base then starts at 1,026,037 / 2,498,000 + 1.64%
-# = 42.7%.
-set die_width    2857.5
-set die_height   1905.0
+# The outline is set by the final revision at 46% at its first global
+# placement (run r26): 1,109,684 um2 of standard cells over a free area of
+# 2,412,400 um2, plus the ten macros of 2,845,385 um2 and the rows kept clear
+# of the edges, gives a 3:2 die of 2835.6 x 1890.4 um. The base revision has
+# 1.9% less standard-cell area and starts at about 45%.
+set die_width    2835.6
+set die_height   1890.4
 
 # Rows run on a 2.72 um pitch from the die's corner, and the macros keep their
 # top edges 0.8 um above a multiple of 6.9 um, which the router's grid needs:
 #   south macro row  21.5 to 704.6     (704.6  = 102 x 6.9 + 0.8)
-#   band             704.6 to 1201.4   (496.8 um)
-#   north macro row  1201.4 to 1884.5  (1884.5 = 273 x 6.9 + 0.8)
-#   margins          21.5 um south, 20.5 um north, routing only
+#   band             704.6 to 1187.6   (483.0 um)
+#   north macro row  1187.6 to 1870.7  (1870.7 = 271 x 6.9 + 0.8)
+#   margins          21.5 um south, 19.7 um north, routing only
 set row_pitch    2.72
 set core_west    2.76
 set core_east    [expr {$die_width - $core_west}]
@@ -61,7 +53,7 @@ make_tracks
 # Columns west to east. A pillar column holds one macro at each edge, each a
 # quarter turn (416.54 wide, 683.1 tall), with the band between them. A flat
 # column holds its macros unturned (683.1 wide, 416.54 tall) against the same
-# edges, which leaves 1,025.6 um between them instead of the band's 496.8 um.
+# edges, which leaves 1,011.8 um between them instead of the band's 483.0 um.
 # Column 3 is flat: the decoder's datapath joins every lane to every LLR word,
 # and any cut through it meets 1,600 to 1,800 nets, which the band in front
 # of a pillar cannot carry (runs f01 to f07).
@@ -69,11 +61,12 @@ make_tracks
 # Every gap carries the pins of the pillars beside it, about 70 wires for a
 # write port and 35 for a read port; a flat macro puts its port 0 controls
 # and, around its edge margin, its write port into the gap at its west end.
-# The floorplan check counts these wires against met2 and met4 tracks (run
-# f08): the west channel carries the clock trunk only, and the gaps of
-# columns 1/2 and 4/5 and the east margin carry 89 to 107 wires each. The
-# 3:2 die leaves 502.7 um for the six channels, and what the wires do not
-# need goes to the two gaps beside the flat column, where the decoder is.
+# The gap of columns 1/2 is also the way in for the pins of the north and
+# south edges: the register interface and stream output stand in its north
+# half under the AXI pins, the FFT capture and the front units in its south
+# half over the FFT pins. The west channel takes the clock trunk and the
+# reset, test and scan pins. The 3:2 die leaves 480.8 um for the six
+# channels, and the widths are derived in the floorplan document.
 set pillar_width  416.54
 set pillar_height 683.1
 set flat_width    683.1
@@ -81,7 +74,7 @@ set flat_height   416.54
 set macro_width   $pillar_width
 set macro_height  $pillar_height
 set column_kind   {pillar pillar flat pillar pillar}
-set channel_width {20.0 80.0 161.0 161.0 50.0}
+set channel_width {34.0 126.0 120.4 120.4 50.0}
 
 # Column positions on the 0.46 um site grid
 set column_x {}

@@ -96,10 +96,20 @@ foreach row [list $north_row $south_row] {
 
 # A flat macro's supply stripes run north to south along its short edges, so
 # any strap across it meets them: one pair in each flat row.
+# The chip's met5 meets the straps only at the block's east and west edges,
+# so each strap is fed at its ends and drops most at its middle. Fed so, two
+# straps of W um carrying a rail's 83 mA over the die drop about 0.42 / W
+# volts, and more where the load sits in the middle of the strap: the
+# decoder's current enters the band strap near its centre, and a mesh model
+# of the placement read 3.4% on VDD with 10 um band straps. Each rail gets
+# 20 um in the band and 5 um in each flat row, with the row straps' 1.74 um
+# besides (33.5 um a rail, 3.2% of met5 in all).
+set flat_strap 5.0
+set band_strap 20.0
 if {"flat" in $column_kind} {
   foreach low [list $flat_south_y $flat_north_y] {
     foreach net {VDD VSS} fraction {0.35 0.65} {
-      add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch $single \
+      add_pdn_stripe -grid core -layer met5 -width $flat_strap -pitch $single \
         -offset [expr {0.01 * round(100 * ($low + $fraction * $flat_height - $core_low))}] -nets $net
       incr strap_count
     }
@@ -107,10 +117,10 @@ if {"flat" in $column_kind} {
 }
 
 set band_middle [expr {([lindex $band_edges 0] + [lindex $band_edges 1]) / 2.0}]
-add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch $single \
-  -offset [expr {$band_middle - 5.0 - $core_low}] -nets VDD
-add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch $single \
-  -offset [expr {$band_middle + 5.0 - $core_low}] -nets VSS
+add_pdn_stripe -grid core -layer met5 -width $band_strap -pitch $single \
+  -offset [expr {$band_middle - 13.0 - $core_low}] -nets VDD
+add_pdn_stripe -grid core -layer met5 -width $band_strap -pitch $single \
+  -offset [expr {$band_middle + 13.0 - $core_low}] -nets VSS
 
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

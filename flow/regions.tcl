@@ -50,15 +50,15 @@ set south_high $band_low
 
 # A unit's boxes touch, so that its own wires need not cross a macro. The
 # decoder takes the flat column's middle and the gaps on both sides of it,
-# full height, and nothing of the band in front of a pillar: a cut through it
-# then meets about 1,000 um of open rows either way. The units west of it
-# take the band west of the decoder, those east of it the band east of it.
+# full height, and the band in front of column 4: a cut through it then
+# meets about 1,000 um of open rows either way. Taking the band in front of
+# column 5 as well put the decoder at 52% but stretched its wide reductions
+# to -1.39 ns at placement and crowded the placement more (trial f11).
 set flat_columns [lsearch -all $column_kind flat]
 set first_flat [lindex $flat_columns 0]
 set last_flat  [lindex $flat_columns end]
 set decoder_west [lindex $channel_west $first_flat]
-set decoder_east [lindex [channel_box [expr {$last_flat + 1}] 0 0] 2]
-set output_west  [lindex $channel_east [expr {$last_flat + 1}]]
+set decoder_east [expr {[lindex $column_x [expr {$last_flat + 1}]] + [lindex $column_width [expr {$last_flat + 1}]]}]
 
 # Decoder: shifters, lanes, check-node logic and control
 set unit_boxes(u_ldpc) [list [list $decoder_west $band_low $decoder_east $band_high]]
@@ -72,13 +72,11 @@ foreach index $flat_columns {
     [list $x0 [expr {$flat_low + $capture_width}] $x1 $band_low]
 }
 
-# Bootstrap detector beside u_bsd_delay and in the north third of the band
-# west of the decoder, by its pins. The west channel carries only the clock
-# trunk and wires.
+# Bootstrap detector in the north third of the band in front of column 1,
+# by its pins. The west channel carries only the clock trunk and wires.
+set front_east  [lindex $column_x 1]
 set front_split [expr {$band_high - ($band_high - $band_low) / 3.0}]
-set unit_boxes(u_bsd) [list \
-  [channel_box 1 $north_low $core_high] \
-  [list $core_west $front_split $decoder_west $band_high]]
+set unit_boxes(u_bsd) [list [list $core_west $front_split $front_east $band_high]]
 
 # Reset synchronizers of the top beside the reset pins at the west end of the
 # band: each reset pin has 5 ns to its synchronizer, which the east end of
@@ -88,33 +86,40 @@ set reset_high [expr {$band_low + 160.0}]
 set unit_boxes(u_core_reset) [list [list $core_west $band_low $reset_east $reset_high]]
 set unit_boxes(u_axil_reset) $unit_boxes(u_core_reset)
 
-# Signaling decoder and equalizer beside the equalizer macros and in the rest
-# of the band west of the decoder, by the FFT pins
+# Signaling decoder and equalizer over the FFT pins in the south half of the
+# gap of columns 1/2 and in the rest of the band in front of column 1
+set fft_high [expr {$core_low + 120.0}]
 set front_boxes [list \
-  [channel_box 1 $core_low $south_high] \
-  [list $reset_east $band_low $decoder_west $reset_high] \
-  [list $core_west $reset_high $decoder_west $front_split]]
+  [channel_box 1 $fft_high $south_high] \
+  [list $reset_east $band_low $front_east $reset_high] \
+  [list $core_west $reset_high $front_east $front_split]]
 set unit_boxes(u_sig) $front_boxes
 set unit_boxes(u_peq) $front_boxes
 
-# BCH, frame control, stream output and registers in the band east of the
-# decoder, by the AXI pins on the east edge. The region is about a quarter
-# full. The gap of columns 4/5 holds no unit: in its south half the BCH
-# solver's wide registers overfilled its mouth (runs r14 and r16), and with
-# the final revision's output units in its north half the mouth under
-# u_ldpc_llr2 asked for 250% of its tracks, and detailed routing stopped
-# with one short after 44 minutes (run r27).
-set output_boxes [list [list $output_west $band_low $core_east $band_high]]
-set unit_boxes(u_bch) $output_boxes
-set unit_boxes(u_l1c) $output_boxes
-set unit_boxes(u_reg) $output_boxes
+# The FFT capture registers of the top level stand over the FFT pins, at the
+# south end of the gap
+set unit_boxes(fft) [list [channel_box 1 $core_low $fft_high]]
+
+# Register interface and frame control with the stream output in the north
+# half of the gap of columns 1/2, under the AXI pins. The frame control
+# sequences the front units and the bootstrap detector, whose band the gap
+# opens onto.
+set unit_boxes(u_reg) [list [channel_box 1 $north_low $core_high]]
+set unit_boxes(u_l1c) $unit_boxes(u_reg)
+
+# BCH decoder in the band in front of column 2, between the decoder and the
+# frame control: in the band east of the decoder its result reached the
+# frame control 2 mm away 0.11 ns late at placement (trial f10a).
+set unit_boxes(u_bch) [list [list $front_east $band_low $decoder_west $band_high]]
 
 # Units that share boxes share one region
 set region_units {
   decoder    {u_ldpc}
   bootstrap  {u_bsd}
   front      {u_sig u_peq}
-  output     {u_bch u_l1c u_reg}
+  interface  {u_reg u_l1c}
+  bch        {u_bch}
+  fft        {fft}
   reset      {u_core_reset u_axil_reset}
 }
 
@@ -204,6 +209,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       set target $group(capture_$wrapper)
       break
     }
+  }
+  if {$target eq "" && [regexp {^cell_(valid|data|index|symbol|first|pilot)} $name]} {
+    set target $group_of_unit(fft)
   }
   if {$target eq ""} {
     set unit [lindex [split $name .] 0]

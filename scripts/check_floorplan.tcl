@@ -45,11 +45,12 @@ proc result {ok item value limit} {
 # ============================================================================
 
 # Utilization at the first placement. The final revision starts at 46% with
-# 8% more logic than the base. Taps grow with the rows, not with the logic,
-# so the base is expected at taps + (46 - taps) / 1.08, the taps' share being
-# measured below; either revision may stray 1.5 points.
+# 1.9% more standard-cell area than the base (run r26). Taps grow with the
+# rows, not with the logic, so the base is expected at taps + (46 - taps) /
+# 1.019, the taps' share being measured below; either revision may stray 1.5
+# points.
 set final_utilization     46.0
-set final_logic_growth    1.08
+set final_logic_growth    1.019
 set utilization_tolerance 1.5
 set region_density_max    65.0
 set channel_use_max       80.0
@@ -64,6 +65,7 @@ set margin_range        [list 15.0 [expr {15.0 + $macro_grid}]]
 # Every channel holds tapped rows; the wire count below judges its width
 set channel_min         14.0
 set clock_corner_max    150.0
+set test_corner_max     320.0
 set met5_share_max      10.0
 set north_row {u_bsd_delay u_ldpc_llr0 u_ldpc_llr1 u_ldpc_llr2 u_ldpc_cn0}
 set south_row {u_peq_cells0 u_peq_cells1 u_ldpc_llr3 u_ldpc_llr4 u_ldpc_cn1}
@@ -78,6 +80,9 @@ set width  [um [$die dx]]
 set height [um [$die dy]]
 result [expr {abs($width / $height - 1.5) < 0.01}] "outline 3:2, long edges north and south" \
   [format "%.2f x %.2f um" $width $height] "ratio 1.5"
+set die_area [expr {$width * $height}]
+result [expr {$die_area >= 5300000 && $die_area <= 5361000}] "die area" \
+  [format "%.0f um2" $die_area] "5,300,000 to 5,361,000 um2"
 
 # ============================================================================
 # Macros
@@ -362,9 +367,9 @@ set expected_side {
   axil_rst_n west
   test_mode west
   scan_*   west
-  fft_*    west
-  s_axil_* east
-  m_axis_* east
+  fft_*    south
+  s_axil_* north
+  m_axis_* north
 }
 
 set misplaced {}
@@ -390,8 +395,7 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $misplaced] == 0}] "signal pins on their edges" \
   "[llength $misplaced] off" [join [lrange $misplaced 0 4] ", "]
-result [expr {$side_count(north) + $side_count(south) == 0}] "no pins on the macro rows' edges" \
-  [expr {$side_count(north) + $side_count(south)}] "0"
+result [expr {$side_count(east) == 0}] "no pins on the east edge" $side_count(east) "0"
 result [expr {[llength $wrong_layer] == 0}] "signal pins on met1 to met4" \
   "[llength $wrong_layer] above" [join [lrange $wrong_layer 0 4] ", "]
 
@@ -402,6 +406,18 @@ foreach clock {clk axil_clk} {
   result [expr {$side eq "west" && $reach <= $clock_corner_max}] "$clock near the southwest corner" \
     [format "%.1f um along the edge" $reach] "<= $clock_corner_max um"
 }
+
+# Resets, test and scan on the west edge near the southwest corner
+set far_test_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(rst_n|axil_rst_n|test_mode|scan_.*)$} $name]} continue
+  lassign [pin_side $bterm] side x y
+  set reach [expr {$x + $y - [um [$die xMin]] - [um [$die yMin]]}]
+  if {$side ne "west" || $reach > $test_corner_max} { lappend far_test_pins "$name ($side, [format %.0f $reach] um)" }
+}
+result [expr {[llength $far_test_pins] == 0}] "resets, test and scan near the corner" \
+  "[llength $far_test_pins] off" "<= $test_corner_max um: [join [lrange $far_test_pins 0 2] {, }]"
 
 # Supply pins on met5
 set supply_pins 0

@@ -38,6 +38,17 @@ name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# supply feed
+# ----------------------------------------------------------------------------
+
+# The chip's met5 meets the block's met5 straps only at the block's west and
+# east edges, so each strap is fed at both ends (strap centre lines of the
+# floorplan, 2.76 to 2832.68 um along x)
+[power]
+sources.VDD = [["met5", 3.0, 27.13], ["met5", 2832.4, 27.13], ["met5", 3.0, 171.65], ["met5", 2832.4, 171.65], ["met5", 3.0, 933.1], ["met5", 2832.4, 933.1], ["met5", 3.0, 1599.95], ["met5", 2832.4, 1599.95], ["met5", 3.0, 1865.07], ["met5", 2832.4, 1865.07]]
+sources.VSS = [["met5", 3.0, 296.61], ["met5", 2832.4, 296.61], ["met5", 3.0, 702.37], ["met5", 2832.4, 702.37], ["met5", 3.0, 959.1], ["met5", 2832.4, 959.1], ["met5", 3.0, 1189.83], ["met5", 2832.4, 1189.83], ["met5", 3.0, 1724.91], ["met5", 2832.4, 1724.91]]
+
+# ----------------------------------------------------------------------------
 # SRAM macros
 # ----------------------------------------------------------------------------
 
