@@ -201,7 +201,7 @@ ci-early: ci-flow
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/stamps/cts: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.def $(FLOW_COMMON) flow/cts.tcl flow/new_cells.tcl)
+	$(call stamp,$(BUILD)/4_place.def $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/new_cells.tcl)
 
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
 	$(call run_stage,5_cts,$(PNR_RUN) flow/cts.tcl)

@@ -71,6 +71,7 @@ foreach port {clk axil_clk} {
     -buffer_name ${port}_root -net_name ${port}_root]
   set_dont_touch $root
   set_dont_touch [get_nets -of_objects [get_ports $port]]
+  set clock_root_net($port) [get_full_name [get_nets -of_objects [get_pins [get_full_name $root]/X]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -155,21 +156,15 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# With the estimates of extraction, the builder's tree reads as deep as the
-# extracted one. Unbounded, it spent 2.1 ns of skew on timing (trial c1a),
-# and sign-off's clock skew and port skew checks fail on that: the bound is
-# 0.45 ns, under the 0.7 ns cap with room for routing. The slew aim at the
-# register pins is 0.30 ns at the slow corner; 0.20 ns made the tree deeper
-# (up to 6.1 ns) and more skewed (1.14 ns, trial c09b). A leaf spans at
-# most 100 um: one leaf of 14 port registers along the south edge carried
-# 395 fF and gave 525 ps at the typical corner, where sign-off allows
-# 150 ps (run r43). A looser aim gave slower stages and a later tree
-# (run c01). Only the root nets get
-# the wider rule: with it on the upper half of the levels the tree was no
-# faster (trials c08b, c08c), and the band and the channels are short of
-# tracks (run r42).
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -sink_clustering_size $leaf_sinks \
-  -sink_clustering_max_diameter $leaf_span \
+# clk has a designed distribution of its own (clock_trunk.tcl). The builder
+# makes the small tree of axil_clk. With the estimates of extraction, the
+# builder's tree reads as deep as the extracted one. Unbounded, it spent
+# 2.1 ns of skew on timing (trial c1a): the bound is 0.45 ns, under the
+# 0.7 ns cap with room for routing. The slew aim at the register pins is
+# 0.30 ns at the slow corner, and a leaf spans at most 100 um.
+source [file dirname [info script]]/clock_trunk.tcl
+clock_tree_synthesis -clk_nets [list $clock_root_net(axil_clk)] -root_buf $clock_root -buf_list $clock_buffers \
+  -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_span \
   -apply_ndr root_only {*}[tree_bound_options $tree_slew $tree_skew]
 
 # The builder gives the macros' write clock pins (clk0) leaves of their own

@@ -35,11 +35,13 @@ proc constant_port_options {} {
 # Repair of a routed layout on extracted wires: repair_routed_timing repairs
 # slew, load, setup and hold, routes the changed nets again, extracts again
 # and undoes a round that brings router violations or loses a met check
-# (RCX-0912). On run r43 it took setup from -2.94 to +0.12 ns.
+# (RCX-0912). On run r43 it took setup from -2.94 to +0.12 ns. Slew and load
+# are repaired 15% inside their limits: with none, sign-off's extraction
+# still found 63 pins over the slew limit where this repair left 9 (run r53).
 proc repair_routed_layout {setup_margin hold_margin rules_file} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules_file] \
-    -design_args [constant_port_options] \
+    -design_args [concat [constant_port_options] -slew_margin 15 -cap_margin 15] \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 }
 

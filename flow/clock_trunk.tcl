@@ -1,0 +1,390 @@
+# ============================================================================
+# clock_trunk.tcl: designed distribution of clk from the southwest root
+# ============================================================================
+
+# The distribution is built bottom-up on the root net of clk, every buffer
+# placed by location: leaves beside their registers, middle buffers and
+# gate clones in squares of 300 um, one branch per square from one of two
+# branch points on the band's middle line, and a spine of long stages from
+# the root to the branch points. Every register is then about as many
+# stages from the root as any other. Nothing here is left to the tree
+# builder.
+
+set trunk_cell      sky130_fd_sc_hd__clkbuf_16
+set leaf_cell       sky130_fd_sc_hd__clkbuf_8
+set gate_cell       sky130_fd_sc_hd__sdlclkp_4
+set leaf_count      30
+set leaf_size       100.0
+set gate_count      12
+set gate_size       150.0
+set square_size     300.0
+set middle_count    6
+set middle_size     200.0
+set branch_count    12
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set root_net [$block findNet $clock_root_net(clk)]
+if {$root_net eq "NULL"} {
+  stop_stage "no root net of clk"
+}
+
+# The read leaves are held from repair; their inputs move to middle buffers
+foreach leaf $read_leaves {
+  unset_dont_touch [get_cells $leaf]
+}
+
+proc um_of {value} { expr {double($value) / $::dbu} }
+
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc is_gate {iterm} {
+  string match *dlclkp* [[[$iterm getInst] getMaster] getName]
+}
+
+proc centre_of {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+proc square_of {x y} {
+  format "%d %d" [expr {int(floor($x / $::square_size))}] [expr {int(floor($y / $::square_size))}]
+}
+
+# ----------------------------------------------------------------------------
+# Grouping and buffers
+# ----------------------------------------------------------------------------
+
+# Items {key x y} are binned in squares of the given size, and each square
+# is cut south to north into groups of at most the given count. Each group
+# is returned as its keys and centre.
+proc group_items {items count size} {
+  set bins [dict create]
+  foreach item $items {
+    lassign $item key x y
+    dict lappend bins [list [expr {int(floor($x / $size))}] [expr {int(floor($y / $size))}]] $item
+  }
+  set groups {}
+  foreach bin [lsort [dict keys $bins]] {
+    set members [lsort -real -index 2 [dict get $bins $bin]]
+    set total [llength $members]
+    set share [expr {int(ceil(double($total) / ceil(double($total) / $count)))}]
+    for {set first 0} {$first < $total} {incr first $share} {
+      set part [lrange $members $first [expr {$first + $share - 1}]]
+      lappend groups [list [lmap member $part {lindex $member 0}] {*}[centre_of $part]]
+    }
+  }
+  return $groups
+}
+
+set built {}
+set buffer_index 0
+proc drive_group {iterms x y cell prefix} {
+  set pins [lmap iterm $iterms {
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }]
+  set name ${prefix}_[incr ::buffer_index]
+  set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  set inst [$::block findInst [get_full_name $buffer]]
+  lappend ::built $inst
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Squares
+# ----------------------------------------------------------------------------
+
+# Centre of each square's sinks, gated ones included
+set square_sinks [dict create]
+foreach iterm [net_loads $root_net] {
+  set loads [list $iterm]
+  if {[is_gate $iterm]} {
+    set loads [net_loads [[[$iterm getInst] findITerm GCLK] getNet]]
+  }
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    dict lappend square_sinks [square_of $x $y] [list $load $x $y]
+  }
+}
+set square_centre [dict create]
+foreach square [dict keys $square_sinks] {
+  dict set square_centre $square [centre_of [dict get $square_sinks $square]]
+}
+puts "clock trunk: [dict size $square_sinks] squares"
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# The decoder's gates each clock 160 or 240 registers spread over the band
+# and both rows of channels, so one gate's branch crossed the whole decoder
+# and came late. Each gate is cloned for every group of its
+# registers: a clone is a stronger cell of the same kind with the same
+# enables and drives at most 12 of the gate's registers within 150 um, as
+# their leaf. A clone that drove leaves of its own came 0.9 ns after the
+# free registers beside it (trial c11b).
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set clones 0
+set gates {}
+foreach iterm [net_loads $root_net] {
+  if {[is_gate $iterm]} { lappend gates [$iterm getInst] }
+}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [net_loads $gated_net] {
+    lappend items [list $iterm {*}[pin_xy $iterm]]
+  }
+  $gate swapMaster $gate_master
+  lappend built $gate
+  set first 1
+  foreach group [group_items $items $gate_count $gate_size] {
+    lassign $group keys x y
+    if {$first} {
+      set clone $gate
+      set first 0
+    } else {
+      set name clock_gate_clone_[incr clones]
+      set clone [odb::dbInst_create $block $gate_master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach key $keys {
+        $key disconnect
+        $key connect $net
+      }
+      lappend built $clone
+    }
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "clock trunk: [llength $gates] gates, $clones clones"
+
+# ----------------------------------------------------------------------------
+# Leaves and middle buffers
+# ----------------------------------------------------------------------------
+
+# Register and macro clock pins on the root net get leaves of at most 30
+# sinks within 100 um. The macros' read leaves are leaves already. The
+# leaves get middle buffers of at most 6 leaves within 200 um: with 12
+# within 300 um a middle stage took 0.69 ns at the slow corner (trial
+# c11c). Leaves of the larger buffer loaded the middles more and made the
+# tree later (trial c11d).
+set items {}
+foreach iterm [net_loads $root_net] {
+  if {[is_gate $iterm] || [[$iterm getInst] getName] in $read_leaves} continue
+  lappend items [list $iterm {*}[pin_xy $iterm]]
+}
+set leaves 0
+foreach group [group_items $items $leaf_count $leaf_size] {
+  lassign $group keys x y
+  drive_group $keys $x $y $leaf_cell clock_leaf
+  incr leaves
+}
+
+set items {}
+foreach iterm [net_loads $root_net] {
+  if {[is_gate $iterm]} continue
+  lappend items [list $iterm {*}[pin_xy $iterm]]
+}
+set middles 0
+foreach group [group_items $items $middle_count $middle_size] {
+  lassign $group keys x y
+  drive_group $keys $x $y $trunk_cell clock_middle
+  incr middles
+}
+puts "clock trunk: $leaves leaves, $middles middle buffers"
+
+# ----------------------------------------------------------------------------
+# Branch points and branches
+# ----------------------------------------------------------------------------
+
+# The branch points stand on the band's middle line, found from the macro
+# rows, at a quarter and three quarters of the span of the sinks. Each
+# square's middle buffers and gates get one branch each from the nearer
+# point, at most 12 loads a branch; the branch buffer stands at the point
+# and drives the wire. A gated register is one stage nearer its branch than
+# a free one, since its clone is its leaf; with a pad buffer ahead of each
+# gated branch the gated registers came last instead (trial c11d).
+set band_low  0.0
+set band_high [um_of [[$block getDieArea] yMax]]
+set west_x    [um_of [[$block getDieArea] xMax]]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  set west_x [expr {min($west_x, [um_of [$box xMin]])}]
+  if {[$box dy] <= [$box dx]} continue
+  if {[um_of [$box yMin]] < [um_of [[$block getDieArea] yMax]] / 2} {
+    set band_low [expr {max($band_low, [um_of [$box yMax]])}]
+  } else {
+    set band_high [expr {min($band_high, [um_of [$box yMin]])}]
+  }
+}
+set band_middle [expr {($band_low + $band_high) / 2.0}]
+set west_x [expr {($west_x + [um_of [[$block getCoreArea] xMin]]) / 2.0}]
+
+set low_x  1e9
+set high_x 0.0
+foreach square [dict keys $square_centre] {
+  lassign [dict get $square_centre $square] x y
+  set low_x  [expr {min($low_x, $x)}]
+  set high_x [expr {max($high_x, $x)}]
+}
+set points [list \
+  [list [expr {$low_x + 0.25 * ($high_x - $low_x)}] $band_middle] \
+  [list [expr {$low_x + 0.75 * ($high_x - $low_x)}] $band_middle]]
+set split_x [expr {($low_x + $high_x) / 2.0}]
+
+set by_square [dict create]
+foreach iterm [net_loads $root_net] {
+  lassign [pin_xy $iterm] x y
+  set kind [expr {[is_gate $iterm] ? "gated" : "free"}]
+  dict lappend by_square [list [square_of $x $y] $kind] [list $iterm $x $y]
+}
+set branches [dict create 0 {} 1 {}]
+foreach key [lsort [dict keys $by_square]] {
+  foreach group [group_items [dict get $by_square $key] $branch_count 1e6] {
+    lassign $group keys x y
+    set point [expr {$x < $split_x ? 0 : 1}]
+    lassign [lindex $points $point] point_x point_y
+    set branch [drive_group $keys $point_x $point_y $trunk_cell clock_branch]
+    dict lappend branches $point [list [$branch findITerm A] $point_x $point_y]
+  }
+}
+puts "clock trunk: [llength [dict get $branches 0]] and [llength [dict get $branches 1]] branches"
+
+# ----------------------------------------------------------------------------
+# Spine
+# ----------------------------------------------------------------------------
+
+# The spine runs from the root north in the west channel to the band's
+# middle line, then east to the west point and on to the east point; a
+# stage drives at most 1.4 mm of wire, and the east point's stage is split
+# into buffers of 15 branches each. The west point's branches are one stage
+# nearer the root than the east point's: they hang in groups of 20 on two
+# pad buffers in a row, which take about as long as that stage.
+proc spine_stages {from_x from_y to_x to_y} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / 1400.0)))}]
+  set stages {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= abs($to_y - $from_y)} {
+      lappend stages [list $from_x [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]]
+    } else {
+      set rest [expr {$along - abs($to_y - $from_y)}]
+      lappend stages [list [expr {$from_x + ($to_x > $from_x ? $rest : -$rest)}] $to_y]
+    }
+  }
+  return $stages
+}
+
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} { lassign [pin_xy $iterm] root_x root_y }
+}
+lassign [lindex $points 0] west_point_x west_point_y
+lassign [lindex $points 1] east_point_x east_point_y
+set first_leg  [spine_stages $west_x $root_y $west_point_x $west_point_y]
+set second_leg [spine_stages $west_point_x $west_point_y $east_point_x $east_point_y]
+
+set west_inputs {}
+set pads 0
+foreach group [group_items [dict get $branches 0] 20 1e6] {
+  lassign $group keys
+  set input [list {*}$keys]
+  foreach pad {1 2} {
+    set input [list [[drive_group $input [expr {$west_point_x - 3.0}] $west_point_y $trunk_cell clock_pad] findITerm A]]
+    incr pads
+  }
+  lappend west_inputs {*}$input
+}
+
+set inputs {}
+lassign [lindex $second_leg end] x y
+foreach group [group_items [dict get $branches 1] 15 1e6] {
+  lassign $group keys
+  lappend inputs [[drive_group $keys $x $y $trunk_cell clock_spine] findITerm A]
+}
+foreach stage [lreverse [lrange $second_leg 0 end-1]] {
+  lassign $stage x y
+  set inputs [list [[drive_group $inputs $x $y $trunk_cell clock_spine] findITerm A]]
+}
+set inputs [concat $inputs $west_inputs]
+foreach stage [lreverse $first_leg] {
+  lassign $stage x y
+  set inputs [list [[drive_group $inputs $x $y $trunk_cell clock_spine] findITerm A]]
+}
+puts "clock trunk: [expr {[llength $first_leg] + [llength $second_leg]}] spine stages, $pads pad buffers"
+
+# ----------------------------------------------------------------------------
+# Regions and hold
+# ----------------------------------------------------------------------------
+
+# Each new cell joins the region in whose boxes it stands, so that the
+# legalizer leaves it there
+set fences {}
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  if {$group eq ""} continue
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+  }
+}
+set joined 0
+foreach inst $built {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set home "NULL"
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1 group
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set home $group
+      break
+    }
+  }
+  set current [$inst getGroup]
+  if {$current ne "NULL" && $current ne $home} {
+    $current removeInst $inst
+  }
+  if {$home ne "NULL" && $current ne $home} {
+    $home addInst $inst
+    incr joined
+  }
+}
+puts "clock trunk: $joined cells joined the region they stand in"
+
+# The repairs would take the distribution for signal nets and buffer it
+set held 0
+foreach inst $built {
+  set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+  set output [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+  set_dont_touch [get_nets -of_objects [get_pins [string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]]]
+  incr held
+}
+foreach leaf $read_leaves {
+  set_dont_touch [get_cells $leaf]
+}
+puts "clock trunk: $held cells held"
