@@ -243,11 +243,13 @@ check_scan: $(BUILD)/final/final.gds scripts/check_scan.py tb/models/sky130_sram
 # checks. A check that fails (the clock check misses its caps at the slow
 # corner) does not hold back the others or the sign-off run; the target fails
 # at the end if any of them failed. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv.
+# figures to runs/signoff.csv. The final revision's run also compares the two
+# revisions' layouts, so the base is signed off first.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = check_clock check_scan xprop views $(if $(filter final,$(REVISION)),check_revisions)
 signoff: final
 	@status=0; \
-	for check in check_clock check_scan xprop; do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
@@ -298,3 +300,4 @@ clean:
 FORCE:
 
 include tools/xprop.mk
+include flow/handoff.mk

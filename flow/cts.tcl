@@ -220,6 +220,99 @@ estimate_parasitics -placement
 puts "cts: after the tree, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
 
 # ----------------------------------------------------------------------------
+# Macro inputs
+# ----------------------------------------------------------------------------
+
+# Sign-off's antenna check counts no diffusion for the met4 piece at an SRAM
+# input pin, and the address nets shared by the LLR macros broke its side
+# area ratio there (2,011 against 400 at u_ldpc_llr1 addr1[8], run r53),
+# while the router's check counts the driver and passes them. Each input pin
+# whose driver stands more than 200 um away gets a buffer of its own beside
+# the pin, so that only a short wire reaches the macro.
+set macro_input_reach 200.0
+set macro_inputs 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk0 clk1}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $macro_input_reach * $dbu} continue
+    # Beside the nearest edge of the macro, outside it
+    set edges [list \
+      [expr {$pin_x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - 4 * $dbu}] $pin_y] \
+      [expr {[$macro_box xMax] - $pin_x}] [list [expr {[$macro_box xMax] + 4 * $dbu}] $pin_y] \
+      [expr {$pin_y - [$macro_box yMin]}] [list $pin_x [expr {[$macro_box yMin] - 8 * $dbu}]] \
+      [expr {[$macro_box yMax] - $pin_y}] [list $pin_x [expr {[$macro_box yMax] + 8 * $dbu}]]]
+    set best ""
+    foreach {distance point} $edges {
+      if {$best eq "" || $distance < $best} { set best $distance; set place $point }
+    }
+    lassign $place x y
+    set name macro_input_[incr macro_inputs]
+    set buffer [insert_buffer -load_pins [list [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]] \
+      -buffer_cell sky130_fd_sc_hd__buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+  }
+}
+puts "cts: $macro_inputs macro inputs buffered beside their pins"
+
+# A macro output drives 27.6 fF at most; the read data of u_ldpc_llr0 drove
+# up to 54.9 fF to capture registers that the placement had left far from
+# the pins (run r53). Each output whose loads stand more than 60 um from the
+# pin gets a buffer beside it.
+set macro_output_reach 60.0
+set macro_outputs 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set far 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} continue
+      lassign [$other getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $macro_output_reach * $dbu} { set far 1 }
+    }
+    if {!$far} continue
+    set edges [list \
+      [expr {$pin_x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - 4 * $dbu}] $pin_y] \
+      [expr {[$macro_box xMax] - $pin_x}] [list [expr {[$macro_box xMax] + 4 * $dbu}] $pin_y] \
+      [expr {$pin_y - [$macro_box yMin]}] [list $pin_x [expr {[$macro_box yMin] - 8 * $dbu}]] \
+      [expr {[$macro_box yMax] - $pin_y}] [list $pin_x [expr {[$macro_box yMax] + 8 * $dbu}]]]
+    set best ""
+    foreach {distance point} $edges {
+      if {$best eq "" || $distance < $best} { set best $distance; set place $point }
+    }
+    lassign $place x y
+    set name macro_output_[incr macro_outputs]
+    set buffer [insert_buffer -net [get_full_name [get_nets -of_objects [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]]] \
+      -buffer_cell sky130_fd_sc_hd__buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+  }
+}
+puts "cts: $macro_outputs macro outputs buffered beside their pins"
+join_regions
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -244,6 +337,37 @@ optimize_mirroring
 # repaired on the final places.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Sign-off wants a buffer between every port and its logic, and found 55
+# ports without one after the repairs (run r53): those that have none get a
+# buffer beside the pin, held from later repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk axil_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set buffered 0
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match sky130_fd_sc_hd__*buf_* [$master getName]]} { set buffered 1 }
+  }
+  if {$buffered} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, double([$core xMin]) / $dbu + 3.0), double([$core xMax]) / $dbu - 3.0)}]
+  set y [expr {min(max($y, double([$core yMin]) / $dbu + 3.0), double([$core yMax]) / $dbu - 3.0)}]
+  set name port_buffer_[incr port_buffers]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+}
+puts "cts: $port_buffers ports buffered"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
