@@ -100,3 +100,12 @@ set_input_delay -clock clk      0.0 [get_ports rst_n]
 set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+
+# With scan_en held at 1 every scan flop takes its scan data pin, so a reset
+# path into a functional data pin is never captured in this mode. Such paths
+# run from the reset pins through the synchronous resets of the register
+# interface's crossing registers and their hold buffers (-4.51 ns against
+# the 10 ns bound, run r53); the floorplan check proves that every scan
+# flop's scan enable is scan_en through buffers and inverter pairs only.
+set_false_path -from [get_ports {rst_n axil_rst_n}] \
+  -to [get_pins -of_objects [get_cells -filter {ref_name =~ sky130_fd_sc_hd__s*df*}] -filter {lib_pin_name == D}]

@@ -43,7 +43,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set diode_cell   sky130_fd_sc_hd__diode_2
 set fill_cells   {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set setup_margin 0.05
-set hold_margin  0.05
+set hold_margin  0.08
 set rules_dir    [expr {[info exists ::env(RC_RULES_DIR)] ? $::env(RC_RULES_DIR) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane"}]
 
 # ----------------------------------------------------------------------------
@@ -95,7 +95,8 @@ puts [format "eco: before, setup WNS %.3f ns, hold WNS %.3f ns, %d slew or load 
 # this took setup from -2.74 to -1.65 ns and the pins over their limits
 # from 369 to about 180 in ten minutes (trial e03). The router's own
 # extraction reads the rules of the slow corner, so hold is aimed further
-# past zero than sign-off needs.
+# past zero than sign-off needs: at 0.05 ns two endpoints still missed by
+# 6 ps in sign-off's extraction (run r53).
 if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
   puts "eco: nothing to repair"
 } else {
