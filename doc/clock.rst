@@ -1,62 +1,103 @@
 .. ============================================================================
-.. clock.rst: clock trees of takin_l1d and their measured figures
+.. clock.rst: clock distribution of takin_l1d and its measured figures
 .. ============================================================================
 
-===========
-Clock trees
-===========
+====================
+Clock distribution
+====================
 
 1 Structure
 ===========
 
 Both clock ports, ``clk`` and ``axil_clk``, lie on the west edge within 150 um of the
-southwest corner. Each port drives one tree, built after placement by ``flow/cts.tcl``.
-The ``clk`` tree reaches every register of the core domain, the 42 clock gates and both
-clock pins of the ten SRAM macros. The ``axil_clk`` tree reaches the registers of the
-AXI4-Lite side of the register unit and its reset synchronizer.
+southwest corner, and each drives a root buffer (``sky130_fd_sc_hd__clkbuf_16``) beside its
+port. The ``clk`` distribution reaches every register of the core domain, the clock gates
+and both clock pins of the ten SRAM macros, 21,032 sinks in all. It is designed and placed
+by ``flow/clock_trunk.tcl`` from the floorplan's geometry, found by query; the tree builder
+makes none of it. The ``axil_clk`` tree reaches the 135 registers of the register
+interface's AXI4-Lite side and its reset synchronizer, and the tree builder makes it with
+its skew bounded at 0.45 ns and leaves of at most 30 sinks within 100 um.
 
-The trees are made of ``sky130_fd_sc_hd__clkbuf_16`` at the root and of
-``sky130_fd_sc_hd__clkbuf_8`` and ``clkbuf_16`` below it. A leaf buffer drives at most 30
-sinks. Only the root nets carry the wider routing rule, because the band between the
-macro rows is short of tracks and the ``clk`` tree holds about 0.57 m of wire.
+The levels of the ``clk`` distribution are given below, from the root down.
 
-Five measures set the insertion delay. Each was taken after a run that missed the cap of
-3.6 ns at the slow corner or came within 0.1 ns of it.
+============== ===================== ====================================================
+Level          Cell                  Placement
+============== ===================== ====================================================
+Root           clkbuf_16             beside the ``clk`` port
+Spine          clkbuf_16             north in the west channel to the band's middle line,
+                                     then east, at most 1.4 mm of wire a stage, to two
+                                     branch points at a quarter and three quarters of the
+                                     span of the sinks; the east point's stage is split
+                                     into buffers of 15 branches
+Pads           clkbuf_16             two in a row ahead of each group of 20 branches of
+                                     the west point, which is one spine stage nearer the
+                                     root
+Branch         clkbuf_16             at its branch point, driving the wire to one square
+                                     of 300 um: at most 12 gate clones, or the middle
+                                     buffers of the square
+Middle         clkbuf_16             at most 6 leaves within 200 um
+Leaf           clkbuf_8              at most 30 register or macro clock pins within 100 um
+Gate clone     sdlclkp_4             at most 12 registers of one gate within 150 um
+Read leaf      clkbuf_16             one per macro, driving ``clk1`` and its 33 capture
+                                     registers (section 3)
+============== ===================== ====================================================
 
-- Each clock gate is moved to the centre of the registers that it clocks before the tree
-  is built. The decoder's gates clock 160 or 240 registers spread over the band and both
-  rows of channels. Left beside their enable logic at the top of a channel, their branches
-  needed four levels below the gate and set the latency of the whole tree.
-- The builder's estimates foretell extraction (the kit's maximum-RC rules). On the layer
-  values the tree read 2.7 to 3.0 ns and was 4.95 ns deep once extracted, with stages of
-  clkbuf_16 driving 300 to 400 fF (runs r35, r38).
-- The builder's skew is bounded at 0.45 ns. Unbounded, it spent 2.1 ns of skew on timing
-  (trial c08a), which sign-off's clock and port skew checks fail. Its slew aim at the
-  register pins is 0.30 ns at the slow corner; 0.20 ns made the tree up to 6.1 ns deep
-  (trial c09b). A leaf cluster spans at most 100 um: one leaf of 14 port registers along
-  the south edge gave 525 ps of clock slew at the typical corner (run r43).
-- Both corners' libraries are read before the tree, and the builder is told not to hold
-  trees back for hold. With the fast corner loaded and no such word, it held the trees back
-  by up to 0.6 ns to spare hold buffers (run c02). Hold is repaired after the tree.
-- A root buffer stands beside each clock port. The builder had put its root 1.2 mm away,
-  with the port's own driver on that wire.
-- After the tree is built, each buffer that drives only macro clock pins moves to the
-  centre of those pins. The builder had left some of them about 1 mm from the write clock
-  pins of column 1.
+Each of the 42 clock gates of the design clocks 160 to 240 registers spread over the band
+and both rows of channels. A gate is cloned for every group of at most 12 of its registers
+within 150 um (1,121 gates in all in the base revision). A clone is the same cell kind in a
+stronger size, with the same enable and test enable, and stands among its registers as
+their leaf. The clones are logically the gate: their enables are the gate's nets. A branch
+of gate clones has one stage less below it than a branch of free registers, and that
+difference is the main part of the skew (section 5).
 
-2 Macro read leaves
+Every cell of the distribution is held from the repairs, and joins the placement region in
+whose boxes it stands, so that the legalizer leaves it in place. Without that, repair
+buffered the spine as a signal net and the legalizer moved its buffers out of the regions,
+by up to 500 um (trial c11a).
+
+2 Stage budget
+==============
+
+The budget is taken at ``ss_100C_1v60`` from the stage delays of traced paths of the
+distribution on the extraction rules' estimates (trials c11c and c11e), not from the
+Liberty at a sharp input slew. A clkbuf_16 in a chain that drives 0.7 to 1.4 mm of
+minimum-width wire takes 0.5 to 1.0 ns, and a stage that drives a short wire and one input
+0.2 to 0.4 ns. The farthest sinks are the clock pins and capture registers of the column 5
+macros and the east end of the band, 3.8 to 4.1 mm (Manhattan) from the ``clk`` pin. The
+table gives the stages of the latest free register of trial c11e and of ``clk1`` of
+``u_ldpc_cn0``, with the late arrival at each stage's output.
+
+=================================== ================ ===================================
+Stage                               Latest register  ``u_ldpc_cn0`` ``clk1``
+=================================== ================ ===================================
+Port and root                       0.386            0.386
+Spine, 0.9 mm north                 0.885            0.885
+Spine to the west point, 0.7 mm     1.618            1.618
+Spine to the east point, 1.35 mm    (pads) 2.483     2.595
+Branch                              3.073            3.044
+Middle                              3.868            3.443
+Leaf or read leaf                   4.340            3.807
+=================================== ================ ===================================
+
+The late arrival carries the 5% late derate of the constraints; the clock check takes the
+mean of the early and late arrivals. A budget within 3.6 ns needs about seven stages of
+0.45 ns below a root of 0.4 ns, where the distribution has eight: the root, three spine
+stages or their pads, the branch, the middle buffer and the leaf. The macro pins of column
+5, the farthest sinks, are not the latest: their read leaves hang on one middle buffer
+each, and they arrive at 3.45 to 3.77 ns.
+
+3 Macro read leaves
 ===================
 
 A macro gives its read data after the falling edge of ``clk1``, and the wrapper's 33
 capture registers (32 data bits and the read flag) take it at the next rising edge. The
 skew between ``clk1`` and these registers therefore comes straight out of half a period.
-Before the tree is built, one ``sky130_fd_sc_hd__clkbuf_16`` is placed beside the capture
-column of each macro and drives ``clk1`` and the 33 registers alone. The buffer and its
-net are kept out of the tree builder's and the repair's hands, and the tree treats the
-buffer as one sink. The write clock ``clk0`` lies at the other end of the macro, facing
-the band, and is an ordinary sink of the tree.
+Before the distribution is built, one ``sky130_fd_sc_hd__clkbuf_16`` is placed beside the
+capture column of each macro and drives ``clk1`` and the 33 registers alone. The
+distribution treats the buffer as one leaf. The write clock ``clk0`` lies at the other end
+of the macro, facing the band, and is an ordinary sink.
 
-3 Measurement
+4 Measurement
 =============
 
 ``scripts/check_clock.tcl`` measures both trees at one corner per run, on estimated wires
@@ -68,7 +109,7 @@ nominal at the typical one and minimum at the fast one).
   clock port, which holds the source latency of ``axil_clk`` and the port's driver, is
   subtracted.
 - The sinks are the clock pins of the flip-flops and both clock pins of every macro. The
-  clock gates belong to the tree and are not sinks.
+  clock gates and their clones belong to the distribution and are not sinks.
 - Insertion delay is the latest sink of a clock and skew the spread between its earliest
   and latest sink. Both are held to the specification's 3.6 ns and 0.7 ns.
 - For each macro the skew from ``clk1`` to each capture register is held to 0.7 ns, and
@@ -77,27 +118,29 @@ nominal at the typical one and minimum at the fast one).
 The check fails on any miss. Run with a skew limit of 0.1 ns
 (``CLOCK_SKEW_MAX=0.1``), it failed as expected on the ``clk`` skew.
 
-4 Results
+5 Results
 =========
 
-The table gives the figures of run c06 after the tree and timing repair, on wires
-estimated from the placement. The database is the placement of run r18 (125,318 cells,
-20,976 ``clk`` sinks and 135 ``axil_clk`` sinks).
+The attempts are recorded in ``runs/c11_clock_distribution.rst``. The table gives the tree
+builder's tree and the designed distribution at the slow corner.
 
-=================================== ========= ========= =========
-Figure                              slow      typical   fast
-=================================== ========= ========= =========
-``clk`` insertion delay (ns)        3.017     1.754     1.218
-``clk`` mean insertion delay (ns)   2.918     1.693     1.175
-``clk`` skew (ns)                   0.190     0.120     0.089
-``axil_clk`` insertion delay (ns)   2.045     1.193     0.830
-``axil_clk`` skew (ns)              0.317     0.224     0.178
-Worst ``clk1`` to capture skew (ns) -0.009    -0.009    -0.009
-=================================== ========= ========= =========
+================================ ============ ============ ========================
+Distribution                     Insertion    Skew (ns)    Run
+                                 (ns)
+================================ ============ ============ ========================
+Tree builder, estimated          4.867        0.655        c10
+Tree builder, extracted          5.174        0.951        r51
+Designed, estimated              4.137        0.962        c11e
+Designed, extracted              CLOCK_SS_INS CLOCK_SS_SKW CLOCK_RUN
+================================ ============ ============ ========================
 
-The ``axil_clk`` tree is the wider of the two because its reset synchronizer stands beside
-the reset pins in the west channel, far from the register unit under the north pins.
-
-No route of the current placement has closed yet, so no figures on extracted wires are
-given (run c06). All figures rest on the SRAM's typical timing view, which serves every
-corner, and are estimates to that extent.
+The designed distribution takes 0.7 to 1.0 ns off the insertion delay and still misses the
+cap. Two things limit it. The root stands 3.8 to 4.1 mm from the farthest sinks, and at
+the slow corner each stage of clkbuf_16 that drives its wire costs 0.5 to 1.0 ns, so eight
+stages are needed where seven would fit. The gate clones drive their registers as leaves,
+so gated registers come about 0.5 to 0.9 ns before the free ones beside them; a pad buffer
+ahead of each gated branch made them the latest instead (trial c11d), and dropping the
+middle buffers of the free registers made the gated ones latest too (trial c11f). At the
+typical and fast corners both caps are met (section 6 of the README gives each run's
+figures). All figures rest on the SRAM's typical timing view, which serves every corner,
+and are estimates to that extent.

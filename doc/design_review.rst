@@ -189,3 +189,188 @@ S4    ``test=workload`` bootstrap record; signaling unit bench down to -21 dB   
 S5    model capacity table; ``ldpc_ap_tb`` case with more parity than fits                    passes
 S6    ``test=reset_sweep``; ``reg_tb`` with 144 accesses per phase across the reset window    passes
 ===== ====================================================================================== ========
+
+3 Findings on the implemented design
+====================================
+
+The first full pass (its floorplan, pins, constraints, clock document, sign-off records
+and pending list) was read against the requirements, and a review of the revised plan
+added findings V2 to V6. Each is given below with its fix and covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The FFT pins stood on the west edge and the AXI pins on the east edge, and the
+       floorplan check expected them there. The FFT engine lies south and the controller
+       north, so the block could not be placed in the chip.
+     - serious
+     - The pins stand on the specification's edges over the gap of columns 1/2, with the
+       register interface and frame control under the AXI pins and the FFT capture over the
+       FFT pins. The check holds the specification's edges; on the old layout it failed 187
+       pins (trial f10).
+     - floorplan check of both revisions (f12); route of the base (r51, r53)
+   * - D2
+     - The die stayed at 2857.5 x 1905.0 um, above the specification's 46% outline.
+     - serious
+     - The die is 2835.6 x 1890.4 um. Regions over their aim are relieved inside it: the
+       BCH decoder moved to the band of column 2 and the decoder took the band of column 4.
+     - goals of sign-off (die area and aspect); floorplan check: 44.72% and 45.38% (f12)
+   * - D3
+     - The tree builder's clock tree reached 4.95 to 5.69 ns of insertion and 0.77 to 1.09
+       ns of skew at the slow corner on extracted wires, against 3.6 and 0.7 ns.
+     - serious
+     - A designed distribution from the southwest root: a spine of long stages to two
+       branch points, branches to squares of 300 um, middle buffers, leaves and gate
+       clones, every stage placed by script (``flow/clock_trunk.tcl``). Four attempts are
+       recorded; the best misses the cap (``doc/clock.rst``).
+     - clock check at every corner (c11a to c11e, and the whole sign-offs)
+   * - D4
+     - Sign-off fed each supply over the full length of its met5 pins, while the chip's met5
+       meets the straps only at the block's edges.
+     - serious
+     - Every met5 strap is fed at its two ends in the sign-off configuration, and the band's
+       straps are 20 um wide.
+     - ir check of the whole sign-offs
+   * - D5
+     - The rtl check's pending row blamed the command for reading the clock gate as a black
+       box, without a minimal case.
+     - minor
+     - A minimal design (the clock-gate wrapper and two registers) through the rtl check,
+       recorded in ``runs/d05_rtl_probe.rst``.
+     - run d05
+   * - D6
+     - The pending row ``decoder_size`` listed the plan's first estimate of 36,000 cells as a
+       miss.
+     - minor
+     - The planned size is corrected to the first synthesis (about 89,000 cells in the base,
+       91,000 in the final) with its derivation in the specification's unit table; the row
+       is removed.
+     - size check of sign-off
+   * - V2
+     - The farthest clock sinks are the column 5 macros' clock pins and capture registers,
+       3.8 to 4.1 mm from the clock pins, not the end of the band.
+     - serious
+     - The clock document budgets those sinks. Every macro uses both ports, so no macro with
+       one clock pin can take a far corner slot.
+     - clock check at every corner
+   * - V3
+     - A clkbuf_16 in a chain costs about 0.5 ns a stage at the slow corner, not the 0.41 ns
+       of a sharp input slew.
+     - serious
+     - The stage budget of the clock document uses the stage delays measured on the traced
+       paths of the designed distribution.
+     - clock check (c11c to c11e)
+   * - V4
+     - The final revision adds 1.9% of standard-cell area to the base, not 8%, and a goal
+       with only a ceiling would let the die shrink.
+     - minor
+     - The floorplan check expects the base at taps + (46 - taps) / 1.019, and the die-area
+       goal has a floor.
+     - floorplan check (f12); goals of sign-off
+   * - V5
+     - Two frames of additional parity at 2 bits need about 23,200 bits against 17,120 spare.
+     - serious
+     - The specification states that the store keeps one frame; a new bench case holds two
+       frames whose parity exceeds the spare words.
+     - ``ldpc_ap_tb``, 56 checks pass
+   * - V6
+     - End-fed, two met5 straps of W um per rail drop about 0.42 / W volts.
+     - serious
+     - 20 um band straps per rail, 5 um pairs in the flat rows; a mesh model read 2.1% on
+       VDD (section 4 of the floorplan document).
+     - ir check of the whole sign-offs
+
+4 Review of the new floorplan
+=============================
+
+The floorplan of trial f10c was given with the requirements, the plan's sections on ports
+and floorplan, the floorplan document and the placement's congestion figures to a reviewer
+that had no part in it. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The final revision's pins were copied by centre and size in microns: 119 met2 pins
+       came out 1 nm off and past the die edge, and its route ended with 278 violations at
+       them (run r52).
+     - serious
+     - Pin shapes are copied in database units; the revision check compares the placements.
+     - revision check of f12 (286 pins, 0 differ); route of the final revision
+   * - F2
+     - A mesh model of the placed grid fed at the strap ends read 60.7 mV (3.4%) on VDD,
+       with 47% of the rail's current in the 10 um band strap.
+     - serious
+     - Band straps of 20 um per rail (2.1% in the model).
+     - ir check of the whole sign-offs
+   * - F3
+     - The channel count leaves out the units' own nets: across cuts, gap 1/2 carries 373
+       nets at its south mouth (94% of its tracks) and 343 at its north mouth.
+     - serious
+     - Not changed: the base routed clean on this floorplan (r51, r53). The document states
+       the cut counts beside the check's.
+     - routes of both revisions
+   * - F4
+     - The write port of ``u_peq_cells1`` faces gap 2/3, 450 to 825 um from its drivers, and
+       gave the only failing routed path of r51 (-0.240 ns, 0.71 ns of slew).
+     - serious
+     - Not changed: the repair rounds close it (+0.075 ns in r51, +0.147 ns in r53).
+     - slack check of the whole sign-offs
+   * - F5
+     - The clock document had no budget for the farthest sinks, 4.09 mm from the clock pin.
+     - serious
+     - The budget is in the clock document with the stage delays of the traced paths.
+     - clock check
+   * - F6
+     - The decoder region was over the placer's target while the band of column 5 was empty.
+     - serious
+     - Tried (f11): the decoder region fell to 52% but its reductions missed by 1.39 ns and
+       the placement's route was more crowded, so it was withdrawn.
+     - f11, f12
+   * - F7
+     - 22 of the 40 FFT capture registers stood in the band, up to 930 um from their pins.
+     - minor
+     - A region of their own over the FFT pins (8.7% full).
+     - floorplan check (f12)
+   * - F8
+     - Chains 4 to 15 start 1.2 to 2.45 mm from their scan inputs; the paths pass by 0.16 ns.
+     - minor
+     - Not changed while they pass.
+     - slack check of the whole sign-offs
+   * - F9
+     - Long links (resets, AXI, stream, front end) pass with 3.5 to 8.4 ns to spare.
+     - minor
+     - None needed.
+     - slack check
+   * - F10
+     - The floorplan document called three macros one-port, while every macro reads on port 1
+       and writes on port 0.
+     - minor
+     - The document is corrected.
+     - none needed
+   * - F11
+     - Several figures of the floorplan document did not match the reports (synthesized area
+       of the interface units, densities, track totals, pin ranges, the final's
+       utilization).
+     - minor
+     - The document now gives the figures of run f12.
+     - none needed
+   * - F12
+     - The floorplan check held neither the final's pins to the base's nor the grid's drop.
+     - minor
+     - The revision check compares the pins of both layouts, and sign-off's ir check judges
+       the drop.
+     - revision check; ir check

@@ -92,3 +92,20 @@ r49,2026-12-23,base,f1d9c67,final,-0.240,-0.36,0.028,149,0,,45.46,,"release run 
 r50,2026-12-23,final,f1d9c67,final,-0.384,-1.02,0.026,59,0,,,,"final revision on the same commit: routed clean in 402 s (59 gcell edges short after the tree, 554 on 0bc9319 with port buffers held at placement, run r47); check_scan and xprop pass"
 s05,2026-12-23,base,f1d9c67,signoff,-0.503,,-0.225,,,,,,"whole sign-off of r49 (35 min, no --record): SIGNOFF FAIL, 24 pass; open rtl, antenna 5, drc, slack, clocks, electrical; record fails on stale pending rows; power 147.9 mW"
 r47,2026-12-23,final,0bc9319,route,,,,554,,,46.27,132371,"final revision with port buffers held from placement on: 292 gcell edges short at placement and 554 after the tree at the south mouth of the channel between columns 1 and 2; stopped, fixed in 23f83bc"
+f10,2026-12-24,base,720f1a3,place,0.358,,,20000,,,,,"layout of 720f1a3 on this machine with the floorplan check set back to the specification's edges: 187 pins off their edges, 136 on the east edge; the placement's route gives the report's cap of 20,000 gcell edges over the derated capacity"
+f10a,2026-12-24,base,b673127,place,-0.199,-2.78,-0.130,16062,,,44.73,130500,"46% die, AXI pins north and FFT pins south over gap 1/2 (120 um), interface units under the AXI pins, BCH east of the decoder: BCH to frame control -0.11 ns, west channel 87% of its tracks; working tree"
+f10b,2026-12-24,base,b673127,place,0.300,0.00,-0.135,11077,,,44.76,128273,"f10a with the BCH decoder in the band of column 2; working tree"
+f10c,2026-12-24,base,b673127,place,0.391,0.00,-0.124,10268,,,44.72,127798,"west channel 34 um, gap 1/2 126 um, gaps 2/3 and 3/4 120 um: every floorplan check passes; reviewed; working tree"
+r51,2026-12-24,base,b673127,final,0.075,0.00,0.023,,0,,,,"f10c with the tree builder's clock: routed clean in 237 s, -0.240 ns on the route, repair rounds 581 s; clock at ss 5.174 ns, 0.951 ns skew, typical 2.820 ns and fast 1.818 ns pass; working tree"
+r52,2026-12-24,final,b673127,route,,,,,278,,,,"final revision of f10c: 278 router violations at met2 pins of the north and south edges, copied from the base 1 nm off and past the die edge; working tree"
+f11,2026-12-24,base,b673127,place,-1.388,-1.39,-0.134,11839,,,,128439,"decoder also in the band of column 5 (52%), FFT capture region, pins copied in database units, 20 um band straps: the decoder's reduction into u_ldpc.dirty misses by 1.39 ns; withdrawn; working tree"
+f12,2026-12-24,base,b673127,place,0.321,0.00,-0.131,10347,,,44.72,128204,"f11 without the band of column 5: every floorplan check passes; decoder 61.9%"
+f12f,2026-12-24,final,b673127,place,0.249,0.00,-0.122,11783,,,45.38,129981,"final revision of f12: every floorplan check passes; decoder 63.0%; revision check finds the pins identical"
+r53,2026-12-24,base,b673127,final,0.147,0.00,0.019,,0,,,,"f12 with the tree builder's clock: routed clean, +0.155 ns on the route; sign-off --only slack,electrical,clocks,antenna,ir: antenna 1 net at u_ldpc_llr1 addr1[8], 63 slew and 10 load misses at ss, 55 ports without a buffer, hold -6 ps on 2 endpoints, scan_shift -4.51 ns from rst_n into data pins"
+c10,2026-12-24,base,b673127,cts,0.265,0.00,0.100,,,,,,"tree builder on f10c: clock at ss 4.867 ns, 0.655 ns skew on estimated wires"
+c11a,2026-12-24,base,b673127,cts,,,,,,,,,"own distribution, zones, trunk with pads: 9.901 ns, 6.545 ns skew; repair buffered the trunk and the legalizer moved its cells; working tree"
+c11b,2026-12-24,base,b673127,cts,,,,,,,,,"squares of 300 um, clones driving leaves, spine of four stages, cells held and joined to their regions: 4.983 ns, 1.725 ns skew; working tree"
+c11c,2026-12-24,base,b673127,cts,0.474,0.00,0.100,,,,,,"clones drive at most 12 registers, spine of three stages: 4.250 ns, 0.946 ns skew at ss; typical 2.615 ns, 0.658 ns; working tree"
+c11d,2026-12-24,base,b673127,cts,0.237,0.00,0.100,,,,,,"c11c with clkbuf_16 leaves, middles of 6, a pad ahead of gated branches: 4.467 ns, 0.899 ns skew; working tree"
+c11e,2026-12-24,base,b673127,cts,0.270,0.00,0.100,,,,,,"c11c with middles of 6 within 200 um: 4.137 ns, 0.962 ns skew at ss; typical 2.505 ns, 0.639 ns; fast 1.811 ns, 0.518 ns; adopted"
+c11f,2026-12-24,base,b673127,cts,0.190,0.00,0.100,,,,,,"c11e without middles: 4.309 ns, 0.932 ns skew; typical skew 0.706 ns; working tree"
