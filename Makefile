@@ -301,3 +301,4 @@ FORCE:
 
 include tools/xprop.mk
 include flow/handoff.mk
+include tests/unit/mutants.mk
