@@ -120,7 +120,7 @@ module ldpc_ap_source
   // Read data is valid two cycles after the read, before any later read
   // of the load can replace it. The word is 80 two-bit slots, and a four-bit
   // value takes two of them.
-  logic       pending_valid  [2];
+  logic [1:0] pending_valid;
   logic [6:0] pending_offset [2];
   logic [1:0] pending_count  [2];
   logic [6:0] slot;

@@ -41,7 +41,7 @@ module ldpc_cn_store
   logic [1:0]  fetch_inflight;
   logic        fetch_issue;
   logic [8:0]  fetch_read_row;
-  logic        issued_valid   [2];
+  logic [1:0]  issued_valid;
   logic [1:0]  issued_slot    [2];
   logic [2:0]  issued_offset  [2];
   logic [63:0] row_data;

@@ -52,12 +52,12 @@ module ldpc_core
 
   // Every issued step holds a slot from issue until its write is committed.
   // The slot's addresses form the interlock: no read of a busy word issues.
-  logic        slot_busy    [SLOTS];
+  logic [SLOTS-1:0] slot_busy;
   issue_t      slot_step    [SLOTS];
   logic [2:0]  slot_b_index [SLOTS];
   entry_data_t slot_a       [SLOTS];
   entry_data_t slot_b       [B_SLOTS];
-  logic        b_slot_busy  [B_SLOTS];
+  logic [B_SLOTS-1:0] b_slot_busy;
 
   logic [3:0]  allocate_index;
   logic [2:0]  allocate_b_index;
@@ -87,7 +87,7 @@ module ldpc_core
   // A register-file word is written one cycle ahead of a memory word's first
   // possible read, so a slot releases register-file readers one cycle early,
   // as its result is formed.
-  logic slot_rf_ready [SLOTS];
+  logic [SLOTS-1:0] slot_rf_ready;
 
   always_comb begin
     hazard = 1'b0;
@@ -117,7 +117,7 @@ module ldpc_core
   // Issue pipeline
   // ==========================================================================
 
-  logic       stage_valid  [4];
+  logic [3:0] stage_valid;
   issue_t     stage_step   [4];
   logic [3:0] stage_slot   [4];
   logic [2:0] stage_b_slot [4];
@@ -242,7 +242,7 @@ module ldpc_core
   logic       writeback_active;
   logic [3:0] fill_count;
   logic [3:0] writeback_count;
-  logic       fill_capture [2];
+  logic [1:0] fill_capture;
   logic [3:0] fill_index   [2];
 
   always_comb begin

@@ -127,10 +127,10 @@ module ldpc_load
   logic [6:0]  position;
   logic [13:0] covered;
   logic        buffer_active;
-  logic        buffer_pending [2];
+  logic [1:0]  buffer_pending;
   logic [5:0]  buffer_group   [2];
   logic [2:0]  buffer_chunk   [2];
-  logic        buffer_rmw     [2];
+  logic [1:0]  buffer_rmw;
   logic [3:0]  buffer_data    [2][CHUNK];
   logic        chunk_open;
   logic [6:0]  run_left;
@@ -329,7 +329,7 @@ module ldpc_load
   logic       writer_buffer;
   logic       write_next;
   logic [3:0] writer_word;
-  logic       stage_valid [2];
+  logic [1:0] stage_valid;
   logic [3:0] stage_word  [2];
   logic       writer_release;
   logic [31:0] chunk_word;

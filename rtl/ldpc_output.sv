@@ -49,7 +49,7 @@ module ldpc_output
   logic         first_beat;
   logic [7:0]   previous;
   logic [359:0] signs;
-  logic         capture [2];
+  logic [1:0]   capture;
   logic [3:0]   capture_word [2];
   logic         advance;
   logic [2:0]   shift;
