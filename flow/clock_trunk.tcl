@@ -161,9 +161,8 @@ foreach gate $gates {
       set clone $gate
       set first 0
     } else {
-      set name clock_gate_clone_[incr clones]
-      set clone [odb::dbInst_create $block $gate_master $name]
-      set net [odb::dbNet_create $block $name]
+      set clone [odb::dbInst_create $block $gate_master clock_gate_clone_[incr clones]]
+      set net [odb::dbNet_create $block gated_clock_$clones]
       $net setSigType CLOCK
       foreach pin {CLK GATE SCE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
