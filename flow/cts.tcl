@@ -227,8 +227,10 @@ puts "cts: after the tree, setup WNS [format %.3f [sta::worst_slack -max]] ns, h
 # input pin, and the address nets shared by the LLR macros broke its side
 # area ratio there (2,011 against 400 at u_ldpc_llr1 addr1[8], run r53),
 # while the router's check counts the driver and passes them. Each input pin
-# whose driver stands more than 200 um away gets a buffer of its own beside
-# the pin, so that only a short wire reaches the macro.
+# on a net that reaches more than 200 um from it gets a buffer of its own
+# beside the pin, so that only a short wire reaches the macro: with the
+# driver's distance alone, a pin beside its driver kept a share of a 695 um
+# net that ran on to another macro (2,198 against 400, first release run).
 set macro_input_reach 200.0
 set macro_inputs 0
 foreach inst [$block getInsts] {
@@ -238,16 +240,16 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk0 clk1}} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} continue
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $macro_input_reach * $dbu} continue
+    set far 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      lassign [$other getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $macro_input_reach * $dbu} { set far 1 }
+    }
+    if {!$far} continue
     # Beside the nearest edge of the macro, outside it
     set edges [list \
       [expr {$pin_x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - 4 * $dbu}] $pin_y] \
