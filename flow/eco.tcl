@@ -17,6 +17,11 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 hold_outputs_to_latency_window
 set_wire_models
+
+# scan_out[0] ends chain 0 on axil_clk, and its hold is judged from the same
+# early source latency as the AXI4-Lite outputs: it missed by 0.12 ns at the
+# fast corner where this repair read a pass (first release run)
+set_output_delay {*}[at_mean_arrival axil_clk] -min -0.5 [get_ports scan_out[0]]
 keep_port_buffers
 
 set block   [ord::get_db_block]
@@ -42,8 +47,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set diode_cell   sky130_fd_sc_hd__diode_2
 set fill_cells   {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set setup_margin 0.05
-set hold_margin  0.08
+set setup_margin 0.15
+set hold_margin  0.20
 set rules_dir    [expr {[info exists ::env(RC_RULES_DIR)] ? $::env(RC_RULES_DIR) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane"}]
 
 # ----------------------------------------------------------------------------
@@ -96,7 +101,10 @@ puts [format "eco: before, setup WNS %.3f ns, hold WNS %.3f ns, %d slew or load 
 # from 369 to about 180 in ten minutes (trial e03). The router's own
 # extraction reads the rules of the slow corner, so hold is aimed further
 # past zero than sign-off needs: at 0.05 ns two endpoints still missed by
-# 6 ps in sign-off's extraction (run r53).
+# 6 ps in sign-off's extraction (run r53), and with the designed clock
+# distribution 47 endpoints missed hold at the fast corner by up to 85 ps
+# and one port path setup by 0.17 ns where this repair read +0.03 and +0.10
+# ns (first release run), so both aim 0.15 to 0.20 ns past zero.
 if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
   puts "eco: nothing to repair"
 } else {
