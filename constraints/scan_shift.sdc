@@ -107,5 +107,7 @@ set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 # interface's crossing registers and their hold buffers (-4.51 ns against
 # the 10 ns bound, run r53); the floorplan check proves that every scan
 # flop's scan enable is scan_en through buffers and inverter pairs only.
-set_false_path -from [get_ports {rst_n axil_rst_n}] \
+# They keep a bound inside the 40 ns shift cycle, since a false path would
+# leave the crossings among them from clk to axil_clk unbounded.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}] \
   -to [get_pins -of_objects [get_cells -filter {ref_name =~ sky130_fd_sc_hd__s*df*}] -filter {lib_pin_name == D}]
