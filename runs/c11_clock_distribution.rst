@@ -54,7 +54,7 @@ c11c  clones drive at most 12 registers within 150 um; spine of  4.250       0.9
 c11d  c11c with clkbuf_16 leaves, middles of 6 within 200 um and 4.467       0.899     0.666
       a pad ahead of each gated branch
 c11e  c11c with middles of 6 within 200 um                       4.137       0.962     0.639
-c11f  c11e without middles: a branch drives at most 6 leaves     see below
+c11f  c11e without middles: a branch drives at most 6 leaves     4.309       0.932     0.706
 ===== ========================================================== =========== ========= =======
 
 In c11b the gated registers came 1.5 ns after the free ones: a branch drove 24 clones
@@ -63,7 +63,32 @@ clone's slow edge took 0.64 ns. Clones that drive their registers directly (c11c
 0.34 ns. In c11c and c11e the latest sinks are free registers on the west point's longest
 branches, about 1 mm, where a middle buffer behind the branch took 0.69 to 0.79 ns.
 
+In c11f the gated registers came last again (4.309 ns): without the middle level a branch
+of free leaves drove up to six of them, while the clones of a gated branch still had their
+branches of 12.
+
 3 Result
 ========
 
-To be completed with the routed runs.
+c11e is kept. The base revision routed with it (run r55, commit b673127 with the working
+tree's distribution): 0 router violations, setup +0.068 ns and hold +0.010 ns after the
+repair rounds. On extracted wires the clock check gives the figures below, against the
+tree builder's tree of run r51 on the same floorplan.
+
+======== ======================== ========================
+Corner   Tree builder (r51)       Designed (r55)
+======== ======================== ========================
+slow     5.174 ns, skew 0.951 ns  3.945 ns, skew 1.044 ns
+typical  2.820 ns, skew 0.496 ns  2.179 ns, skew 0.589 ns
+fast     1.818 ns, skew 0.283 ns  1.443 ns, skew 0.400 ns
+======== ======================== ========================
+
+The distribution takes 1.23 ns off the insertion delay at the slow corner and meets both
+caps at the typical and fast corners. At the slow corner it misses the insertion cap by
+0.35 ns and the skew cap by 0.34 ns. The skew comes from the gate clones: a clone drives
+its registers as their leaf, so its registers lack the middle stage of the free ones, and
+the clones' own delay varies with their 1 to 12 loads (0.34 to 0.99 ns in the traced
+paths). Balancing them with a pad (c11d) or by dropping the middle stage of the free
+registers (c11f) moved the latest sink to the gated side without a lower insertion
+delay. What limits the insertion delay is the stage count: eight stages of 0.4 to 1.0 ns
+at the slow corner from a root 3.8 to 4.1 mm from the farthest sinks.

@@ -109,3 +109,7 @@ c11c,2026-12-24,base,b673127,cts,0.474,0.00,0.100,,,,,,"clones drive at most 12 
 c11d,2026-12-24,base,b673127,cts,0.237,0.00,0.100,,,,,,"c11c with clkbuf_16 leaves, middles of 6, a pad ahead of gated branches: 4.467 ns, 0.899 ns skew; working tree"
 c11e,2026-12-24,base,b673127,cts,0.270,0.00,0.100,,,,,,"c11c with middles of 6 within 200 um: 4.137 ns, 0.962 ns skew at ss; typical 2.505 ns, 0.639 ns; fast 1.811 ns, 0.518 ns; adopted"
 c11f,2026-12-24,base,b673127,cts,0.190,0.00,0.100,,,,,,"c11e without middles: 4.309 ns, 0.932 ns skew; typical skew 0.706 ns; working tree"
+r55,2026-12-24,base,b673127,final,0.068,0.00,0.010,,0,,,,"f12 with the designed distribution c11e (working tree): routed clean; clock on extracted wires at ss 3.945 ns, 1.044 ns skew, typical 2.179 ns and 0.589 ns, fast 1.443 ns and 0.400 ns"
+r57,2026-12-24,base,89893ea,final,0.103,0.00,0.029,,0,,,,"first release run from a clean clone: routed clean; its sign-off found clones whose nets shared their names (netlist readers failed), one antenna net at u_ldpc_llr1 addr1[8], tt clock slew 256 ps on 5,942 pins, hold -85 ps on 47 endpoints at ff; stopped and fixed in 652a285 to b1a15f7"
+c11g,2026-12-24,base,b1a15f7,cts,0.196,0.00,0.100,,,,,,"c11e with clones of 6 registers within 100 um and a pad ahead of gated branches: 4.341 ns, 0.945 ns skew at ss; 12,758 sink pins over 150 ps at tt on estimated wires (17,526 for c11e); working tree"
+c11h,2026-12-24,base,b1a15f7,cts,-0.046,-0.05,0.100,,,,,,"c11g with a buffer at each gated branch's square in place of the pad and leaves of 20: 4.248 ns, 0.923 ns skew at ss; 1,883 sink pins over 150 ps at tt on estimated wires; not yet in a release run; working tree"
