@@ -242,9 +242,12 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - The rtl check's pending row blamed the command for reading the clock gate as a black
        box, without a minimal case.
      - minor
-     - A minimal design (the clock-gate wrapper and two registers) through the rtl check,
-       recorded in ``runs/d05_rtl_probe.rst``.
-     - run d05
+     - A minimal design (the clock-gate wrapper and two registers) passes the rtl check, so
+       the gate is not the cause (``runs/d05_rtl_probe.rst``). The check's RTL reader names
+       the bits of a one-bit unpacked array in reverse order and paired each element of the
+       decoder's flag arrays with its mirror; the eleven arrays are declared packed, and the
+       ``tool:`` row is closed.
+     - run d05; rtl check of the release runs
    * - D6
      - The pending row ``decoder_size`` listed the plan's first estimate of 36,000 cells as a
        miss.

@@ -1,0 +1,53 @@
+.. ============================================================================
+.. s06_release.rst: release runs of both revisions from an empty build
+.. ============================================================================
+
+==============================================
+s06 and s07 Release runs of both revisions
+==============================================
+
+1 Runs
+======
+
+Both revisions were built from a clean clone of commit 8a57038 with an empty build folder
+(``make final``, runs r59 and r60), and each was signed off whole with its own checks
+(``make signoff REVISION=base SIGNOFF_FLAGS=--record``, run s06; the final revision's own
+checks and then the sign-off command with ``--record``, run s07). The flow figures are
+given below.
+
+=========================================== ==================== ====================
+Figure                                      Base, r59            Final, r60
+=========================================== ==================== ====================
+Setup WNS on the route (ns)                 -0.843               -0.105
+Setup WNS after the repair rounds (ns)      +0.552               +0.159
+Hold WNS after the repair rounds (ns)       +0.098               +0.066
+Router and antenna violations               0 and 0              0 and 0
+Clock at ss, insertion and skew (ns)        4.089, 1.053         4.640, 1.620
+Clock at tt, insertion and skew (ns)        2.263, 0.600         2.577, 0.923
+Clock at ff, insertion and skew (ns)        1.494, 0.406         1.690, 0.606
+Scan shift check                            pass                 pass
+Four-state check                            pass                 pass
+=========================================== ==================== ====================
+
+The revision identity check finds outline, pins, pin order, macro placement and grid
+identical between the two layouts, and fails only on the clock caps at the slow corner
+(and the final revision's skew at the typical corner).
+
+2 Sign-off of the base revision
+===============================
+
+BASE_RESULT
+
+3 Sign-off of the final revision
+================================
+
+FINAL_RESULT
+
+4 Earlier release run
+=====================
+
+A first release run from commit 89893ea (run r57) was stopped in its sign-off: the gate
+clones shared their names with their nets, so every check that reads the netlist failed
+to start, and its other checks found one antenna net at ``u_ldpc_llr1`` ``addr1[8]``,
+hold misses at the fast corner and a crossing left unbounded by a false path. Commits
+652a285 to 8a57038 fixed these before the runs above.
