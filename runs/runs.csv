@@ -113,3 +113,6 @@ r55,2026-12-24,base,b673127,final,0.068,0.00,0.010,,0,,,,"f12 with the designed 
 r57,2026-12-24,base,89893ea,final,0.103,0.00,0.029,,0,,,,"first release run from a clean clone: routed clean; its sign-off found clones whose nets shared their names (netlist readers failed), one antenna net at u_ldpc_llr1 addr1[8], tt clock slew 256 ps on 5,942 pins, hold -85 ps on 47 endpoints at ff; stopped and fixed in 652a285 to b1a15f7"
 c11g,2026-12-24,base,b1a15f7,cts,0.196,0.00,0.100,,,,,,"c11e with clones of 6 registers within 100 um and a pad ahead of gated branches: 4.341 ns, 0.945 ns skew at ss; 12,758 sink pins over 150 ps at tt on estimated wires (17,526 for c11e); working tree"
 c11h,2026-12-24,base,b1a15f7,cts,-0.046,-0.05,0.100,,,,,,"c11g with a buffer at each gated branch's square in place of the pad and leaves of 20: 4.248 ns, 0.923 ns skew at ss; 1,883 sink pins over 150 ps at tt on estimated wires; not yet in a release run; working tree"
+r59,2026-12-24,base,8a57038,final,0.552,0.00,0.098,,0,,44.72,,"release run from an empty build of a clean clone: routed clean, -0.843 ns on the route; clock at ss 4.089 ns and 1.053 ns skew, typical 2.263 and 0.600, fast 1.494 and 0.406; check_scan and xprop pass"
+r60,2026-12-24,final,8a57038,final,0.159,0.00,0.066,,0,,45.38,,"release run of the final revision, same clone: routed clean; clock at ss 4.640 ns and 1.620 ns skew, typical 2.577 and 0.923, fast 1.690 and 0.606; check_scan and xprop pass; revision check identical, fails the clock caps only"
+s06,2026-12-24,base,8a57038,signoff,0.451,,0.132,,,,,,"whole sign-off of r59 with --record (make signoff, 75 min): SIGNOFF FAIL, 25 pass; antenna and slack fail only on stale pending rows (nothing fails under them), open drc (4 npc.2), clocks (tt slew 322 ps on 10,929 pins), electrical (89 slew, 7 load); rtl passes; IR 1.68% VDD; power 155.3 mW"

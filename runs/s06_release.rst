@@ -36,7 +36,33 @@ identical between the two layouts, and fails only on the clock caps at the slow 
 2 Sign-off of the base revision
 ===============================
 
-BASE_RESULT
+The base revision's run ended in SIGNOFF FAIL with 25 checks passed, in 75 minutes. The
+checks that did not pass are given below.
+
+============ ======================================================================================
+Check        Result
+============ ======================================================================================
+antenna      no net breaks the rule; fails only because the pending row still listed nets
+slack        every mode and corner met (setup +0.451 ns at ss, hold +0.132 ns at ff); fails only
+             because the pending row still listed misses
+drc          4 npc.2 spacings, at (515.28, 545.49), (1029.10, 1597.87), (1047.50, 1614.19) um and
+             one more
+clocks       clock slew at tt 322 ps on 10,929 of 21,147 pins against 150 ps
+electrical   89 pins over the slew limit at ss, the scan enable pins of ``u_peq`` registers behind
+             one net (4.63 ns), and 7 repair buffers over their load (485 fF against 353 fF)
+============ ======================================================================================
+
+The rtl check passes (7 of 7 items, 58 of 64,148 compare points on random cycles), and so
+do structure, crossings, equivalence, gate simulation, LVS, routing, parasitics, power
+(155.3 mW, an estimate on the SRAM's typical view), the drop with each met5 strap fed at its
+ends (1.68% on VDD, 30.3 mV worst; 1.39% on VSS), the frozen outline and pins, and the
+goals (die area 5,360,418 um2, aspect 1.50). The two stale rows were closed after the run
+(commit fa53752), so the final revision's run does not carry them.
+
+.. code-block:: text
+
+   SIGNOFF FAIL takin_l1d-base (not signed off): 25 passed; failed: antenna, slack;
+   open: drc, clocks, electrical; not applicable: rebuilt, levels, faults, record
 
 3 Sign-off of the final revision
 ================================

@@ -1,20 +1,21 @@
 name,figure,value
 takin_l1d-base,bench_decoder_lanes,40
 takin_l1d-base,bench_iteration_cycles,1370
-takin_l1d-base,cell_area_um2,1.07801e+06
-takin_l1d-base,core_area_um2,5.33626e+06
-takin_l1d-base,die_area_um2,5.44354e+06
-takin_l1d-base,excepted_endpoints,2584
-takin_l1d-base,exceptions,8
-takin_l1d-base,hold_slack_ns,-0.205991
+takin_l1d-base,cell_area_um2,1.176e+06
+takin_l1d-base,core_area_um2,5.25731e+06
+takin_l1d-base,die_area_um2,5.36042e+06
+takin_l1d-base,die_aspect,1.5
+takin_l1d-base,excepted_endpoints,2873
+takin_l1d-base,exceptions,9
+takin_l1d-base,hold_slack_ns,0.131573
 takin_l1d-base,iteration_lane_cycles,54800
-takin_l1d-base,max_delays_ns,15
+takin_l1d-base,max_delays_ns,45
 takin_l1d-base,period_ns,13.333
-takin_l1d-base,power_mw,144.615
-takin_l1d-base,setup_slack_ns,-7.89036
-takin_l1d-base,synth_cells,88684
-takin_l1d-base,timed_endpoints,87902
-takin_l1d-base,wire_length_um,7.19605e+06
+takin_l1d-base,power_mw,155.324
+takin_l1d-base,setup_slack_ns,0.450779
+takin_l1d-base,synth_cells,88368
+takin_l1d-base,timed_endpoints,90350
+takin_l1d-base,wire_length_um,6.58269e+06
 takin_l1d-final,bench_decoder_lanes,40
 takin_l1d-final,bench_iteration_cycles,1370
 takin_l1d-final,cell_area_um2,1.10604e+06
