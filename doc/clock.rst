@@ -44,7 +44,7 @@ Read leaf      clkbuf_16             one per macro, driving ``clk1`` and its 33 
 
 Each of the 42 clock gates of the design clocks 160 to 240 registers spread over the band
 and both rows of channels. A gate is cloned for every group of at most 12 of its registers
-within 150 um (1,121 gates in all in the base revision). A clone is the same cell kind in a
+within 150 um (1,121 clones in the base revision of trial c11e). A clone is the same cell kind in a
 stronger size, with the same enable and test enable, and stands among its registers as
 their leaf. The clones are logically the gate: their enables are the gate's nets. A branch
 of gate clones has one stage less below it than a branch of free registers, and that
@@ -131,7 +131,8 @@ Distribution                     Insertion    Skew (ns)    Run
 Tree builder, estimated          4.867        0.655        c10
 Tree builder, extracted          5.174        0.951        r51
 Designed, estimated              4.137        0.962        c11e
-Designed, extracted              CLOCK_SS_INS CLOCK_SS_SKW CLOCK_RUN
+Designed, extracted, base        4.089        1.053        r59
+Designed, extracted, final       4.640        1.620        r60
 ================================ ============ ============ ========================
 
 The designed distribution takes 0.7 to 1.0 ns off the insertion delay and still misses the
@@ -141,6 +142,12 @@ stages are needed where seven would fit. The gate clones drive their registers a
 so gated registers come about 0.5 to 0.9 ns before the free ones beside them; a pad buffer
 ahead of each gated branch made them the latest instead (trial c11d), and dropping the
 middle buffers of the free registers made the gated ones latest too (trial c11f). At the
-typical and fast corners both caps are met (section 6 of the README gives each run's
-figures). All figures rest on the SRAM's typical timing view, which serves every corner,
+typical and fast corners both caps are met on the base revision (2.263 ns and 0.600 ns,
+1.494 ns and 0.406 ns, run r59); the final revision meets them at the fast corner and its
+skew at the typical corner is 0.923 ns (run r60). Sign-off's clock check also finds the
+slew at the sinks over 150 ps at the typical corner on 10,929 pins (322 ps, run s06): the
+clones drive up to 12 registers behind branches of about 1 mm. Clones of 6 registers
+within 100 um, with a buffer at each gated square in place of the pad (trial c11h), read
+1,883 sink pins over 150 ps on estimated wires against 17,526 for the release
+distribution, at 4.248 ns and 0.923 ns, and are the next step. All figures rest on the SRAM's typical timing view, which serves every corner,
 and are estimates to that extent.
