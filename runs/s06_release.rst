@@ -46,7 +46,7 @@ antenna      no net breaks the rule; fails only because the pending row still li
 slack        every mode and corner met (setup +0.451 ns at ss, hold +0.132 ns at ff); fails only
              because the pending row still listed misses
 drc          4 npc.2 spacings, at (515.28, 545.49), (1029.10, 1597.87), (1047.50, 1614.19) um and
-             one more
+             one more; the three found each put an and2_0 against a buf_1 that repair placed
 clocks       clock slew at tt 322 ps on 10,929 of 21,147 pins against 150 ps
 electrical   89 pins over the slew limit at ss, the scan enable pins of ``u_peq`` registers behind
              one net (4.63 ns), and 7 repair buffers over their load (485 fF against 353 fF)
