@@ -127,7 +127,7 @@ that gave it. ``make ci`` runs the first four and the last three on every change
 Check                                   Result                                                    Run
 ======================================= ========================================================= ==================
 Top-level bench, ten runs               all pass; 1,370 cycles per iteration, 40 lanes            r23
-Mutants, 30 plus 20 in control          pass; four survivors, listed in ``tb/README.rst``          r23
+Mutants, 30 plus 20 in control          pass; four survivors, listed in ``tb/README.rst``         r23
 Coverage of lines and branches          96.2% and 92.8% (at least 90% each)                       ``make ci``
 Design description and lock             pass                                                      r23
 Unit benches (``tests/unit``)           pass for every unit                                       unit README
@@ -136,15 +136,17 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          at ss 4.95 ns and 0.773 ns (base), 5.50 ns and 1.088 ns  r35, r31
-                                        (final), extracted (fail); typical and fast pass
-Scan shift on the routed netlist        pass in both revisions                                    r35, r31
-Revision identity                       outline, pins, pin order, macros and grid identical;      q01
-                                        fails only on the clock caps at ss
-Whole sign-off, base revision           SIGNOFF FAIL: rtl (tool), antenna, slack, clocks and      s04
-                                        electrical open; see the README
-Whole sign-off, final revision          SIGNOFF FAIL: rtl (tool), antenna, slack, clocks and      s03
-                                        electrical open, DRC clean; see the README
+Clock insertion delay and skew          at ss 4.089 ns and 1.053 ns (base), 4.640 ns and          r59, r60
+                                        1.620 ns (final), extracted (fail); typical and fast
+                                        pass but the final's typical skew (0.923 ns)
+Scan shift on the routed netlist        pass in both revisions                                    r59, r60
+Revision identity                       outline, pins, pin order, macros and grid identical;      r60
+                                        fails only on the clock caps
+Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
+Whole sign-off, base revision           SIGNOFF FAIL, 25 pass; drc, clocks and electrical open;   s06
+                                        antenna and slack fail on stale pending rows only
+Whole sign-off, final revision          not ended at the release; slack -0.011 ns on 2            s07
+                                        endpoints, clocks and electrical open
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%
