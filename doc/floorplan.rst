@@ -403,9 +403,10 @@ Figure unreadable          ``nan`` in a fast insertion delay          that line
 Wires estimated            reports of the clock tree database         the three report headers
 ========================== ========================================== ===========================
 
-All 15 cases gave the expected result. The final revision has not yet been routed, so the
-check has not run on the two revisions' final DEFs and clock reports. It ran on placement
-DEFs and on routed DEFs of trial runs of the base revision, and the results are given below.
+All 15 cases gave the expected result. On the release layouts of both revisions (runs r59
+and r60) the check finds outline, pins, pin order, macro placement and grid identical, and
+fails only on the clock caps. Earlier it ran on placement and trial DEFs, with the results
+given below.
 
 =============================================== ==================================================
 DEFs compared                                   Result
