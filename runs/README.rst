@@ -13,7 +13,12 @@ were being integrated, so their commit column names the last commit of the top l
 their note gives the time of the RTL they used. Run r23 and later are ``make ci`` on the
 commit named, except r39 to r44 with their trials and partial sign-offs (c08, c09, e02, e03,
 t01 to t04), which ran on the working tree between commit 8f05908, which their commit column
-names, and commit 0bc9319, which holds the flow that they led to.
+names, and commit 0bc9319, which holds the flow that they led to. Trials f10 to f12, c10
+to c11h, r51 to r55 ran on the working tree around the commit that their row names and say
+so in their note; the gcell column of f10 to f12 counts the gcell edges over the derated
+capacity, which on this machine reads far higher than in the earlier runs. Runs r57, r59
+and r60 and the sign-offs s06 and s07 were made from clean clones with an empty build.
+Records d05 and m01 hold the probe of the rtl check and the mutant benches.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.
