@@ -145,8 +145,8 @@ Revision identity                       outline, pins, pin order, macros and gri
 Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
 Whole sign-off, base revision           SIGNOFF FAIL, 25 pass; drc, clocks and electrical open;   s06
                                         antenna and slack fail on stale pending rows only
-Whole sign-off, final revision          not ended at the release; slack -0.011 ns on 2            s07
-                                        endpoints, clocks and electrical open
+Whole sign-off, final revision          SIGNOFF FAIL, 26 pass; slack -0.011 ns on 2 endpoints,    s07
+                                        drc (3 npc.2), clocks and electrical
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%

@@ -116,3 +116,4 @@ c11h,2026-12-24,base,b1a15f7,cts,-0.046,-0.05,0.100,,,,,,"c11g with a buffer at 
 r59,2026-12-24,base,8a57038,final,0.552,0.00,0.098,,0,,44.72,,"release run from an empty build of a clean clone: routed clean, -0.843 ns on the route; clock at ss 4.089 ns and 1.053 ns skew, typical 2.263 and 0.600, fast 1.494 and 0.406; check_scan and xprop pass"
 r60,2026-12-24,final,8a57038,final,0.159,0.00,0.066,,0,,45.38,,"release run of the final revision, same clone: routed clean; clock at ss 4.640 ns and 1.620 ns skew, typical 2.577 and 0.923, fast 1.690 and 0.606; check_scan and xprop pass; revision check identical, fails the clock caps only"
 s06,2026-12-24,base,8a57038,signoff,0.451,,0.132,,,,,,"whole sign-off of r59 with --record (make signoff, 75 min): SIGNOFF FAIL, 25 pass; antenna and slack fail only on stale pending rows (nothing fails under them), open drc (4 npc.2), clocks (tt slew 322 ps on 10,929 pins), electrical (89 slew, 7 load); rtl passes; IR 1.68% VDD; power 155.3 mW"
+s07,2026-12-24,final,fa53752,signoff,-0.011,,0.080,,,,,,"whole sign-off of r60 with --record (63 min; clone of fa53752, which differs from 8a57038 only in signoff/pending): SIGNOFF FAIL, 26 pass; failed drc (3 npc.2) and slack (setup -0.011 ns on 2 endpoints from scan_in[8]); open clocks (tt slew 512 ps on 12,106 pins) and electrical (74 slew); rtl passes; IR 1.69% VDD; power 156.7 mW"

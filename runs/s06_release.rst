@@ -67,26 +67,32 @@ goals (die area 5,360,418 um2, aspect 1.50). The two stale rows were closed afte
 3 Sign-off of the final revision
 ================================
 
-The final revision's run started at 07:42 on a clone of commit fa53752, which differs
-from 8a57038 only in ``signoff/pending``, with its own checks run beforehand on the same
-layout (clock check, scan shift, four-state check, hand-off views and revision check). It
-overlapped the last 15 minutes of the base run's DRC to fit the session, and its rtl and
-DRC checks had not ended when the release was landed. The results it had reached are
-given below.
+The final revision's run was made on a clone of commit fa53752, which differs from
+8a57038 only in ``signoff/pending``, with its own checks run beforehand on the same layout
+(clock check, scan shift, four-state check, hand-off views and revision check). It
+overlapped the last 15 minutes of the base run's DRC to fit the session. It ended in
+SIGNOFF FAIL with 26 checks passed, in 63 minutes; the checks that did not pass are given
+below.
 
 ============ ======================================================================================
 Check        Result
 ============ ======================================================================================
 slack        setup -0.011 ns at ss on 2 endpoints, from ``scan_in[8]`` to a scan data pin of
-             a chain head in the decoder; every other mode and corner met
+             a chain head in the decoder; hold +0.080 ns; every other mode and corner met
+drc          3 npc.2 spacings, at (1090.12, 1695.72), (1109.60, 1698.90) and (1115.88, 1350.63) um
 clocks       clock slew at tt 512 ps on 12,106 of 21,455 pins against 150 ps
 electrical   74 pins over the slew limit at ss (worst 2.15 ns at a repair buffer's input)
-passed       lock, size, design, bench (15 items), structure, grid, placement, crossings,
-             antenna, macros, equivalence, coverage, parasitics, corners, frozen, exceptions,
-             constrained, sdc, power, routing, gate simulation, ir (1.69% VDD, 1.40% VSS),
-             mutants, lvs
-not ended    rtl, drc, goals, record
 ============ ======================================================================================
+
+The rtl check passes (7 of 7 items), and so do the other checks, among them equivalence,
+gate simulation, LVS, routing, antenna, power (156.7 mW, an estimate), the drop fed at the
+strap ends (1.69% on VDD, 1.40% on VSS), the frozen outline and pins against the base's
+floorplan, and the goals.
+
+.. code-block:: text
+
+   SIGNOFF FAIL takin_l1d-final (not signed off): 26 passed; failed: drc, slack;
+   open: clocks, electrical; not applicable: rebuilt, levels, faults, record
 
 4 Earlier release run
 =====================

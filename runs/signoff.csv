@@ -18,17 +18,18 @@ takin_l1d-base,timed_endpoints,90350
 takin_l1d-base,wire_length_um,6.58269e+06
 takin_l1d-final,bench_decoder_lanes,40
 takin_l1d-final,bench_iteration_cycles,1370
-takin_l1d-final,cell_area_um2,1.10604e+06
-takin_l1d-final,core_area_um2,5.33626e+06
-takin_l1d-final,die_area_um2,5.44354e+06
-takin_l1d-final,excepted_endpoints,2950
-takin_l1d-final,exceptions,8
-takin_l1d-final,hold_slack_ns,-0.171072
+takin_l1d-final,cell_area_um2,1.17208e+06
+takin_l1d-final,core_area_um2,5.25731e+06
+takin_l1d-final,die_area_um2,5.36042e+06
+takin_l1d-final,die_aspect,1.5
+takin_l1d-final,excepted_endpoints,3235
+takin_l1d-final,exceptions,9
+takin_l1d-final,hold_slack_ns,0.079813
 takin_l1d-final,iteration_lane_cycles,54800
-takin_l1d-final,max_delays_ns,15
+takin_l1d-final,max_delays_ns,45
 takin_l1d-final,period_ns,13.333
-takin_l1d-final,power_mw,145.576
-takin_l1d-final,setup_slack_ns,-5.10417
-takin_l1d-final,synth_cells,90370
-takin_l1d-final,timed_endpoints,89520
-takin_l1d-final,wire_length_um,7.45167e+06
+takin_l1d-final,power_mw,156.66
+takin_l1d-final,setup_slack_ns,-0.010967
+takin_l1d-final,synth_cells,89933
+takin_l1d-final,timed_endpoints,91842
+takin_l1d-final,wire_length_um,6.7938e+06
