@@ -43,7 +43,9 @@ set_dont_use {
   sky130_fd_sc_hd__lpflow*
   sky130_fd_sc_hd__buf_16
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Cells that break npc.2 beside others keep a site free (setup.tcl)
+pad_npc_cells
 
 set diode_cell   sky130_fd_sc_hd__diode_2
 set fill_cells   {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -202,6 +202,21 @@ proc keep_port_buffers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement padding
+# ----------------------------------------------------------------------------
+
+# Cells whose nitride poly cut lies near their edge break npc.2 against some
+# neighbours: conb_1 beside o21ai_0 or and3_1, and and2_0 beside a buf_1 of
+# the repairs, an o21ai_0 or an a21boi_0 (runs s06 and s07: all seven
+# markers had an and2_0 in them). Each gets a site free on both sides.
+# Called by every stage that legalizes cells, before the legalizer runs.
+proc pad_npc_cells {} {
+  foreach master {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} {
+    set_placement_padding -masters $master -left 1 -right 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Macro of a wrapper
 # ----------------------------------------------------------------------------
 
