@@ -11,12 +11,12 @@
 # builder.
 
 set trunk_cell      sky130_fd_sc_hd__clkbuf_16
-set leaf_cell       sky130_fd_sc_hd__clkbuf_8
+set leaf_cell       sky130_fd_sc_hd__clkbuf_16
 set gate_cell       sky130_fd_sc_hd__sdlclkp_4
-set leaf_count      30
-set leaf_size       100.0
-set gate_count      12
-set gate_size       150.0
+set leaf_count      16
+set leaf_size       70.0
+set gate_count      5
+set gate_size       70.0
 set square_size     300.0
 set middle_count    6
 set middle_size     200.0
@@ -196,8 +196,21 @@ foreach iterm [net_loads $root_net] {
   if {[is_gate $iterm] || [[$iterm getInst] getName] in $read_leaves} continue
   lappend items [list $iterm {*}[pin_xy $iterm]]
 }
+# A macro's write clock pin has a leaf of its own beside the pin, just
+# outside the macro: among registers it was 0.20 ns of slew at the typical
+# corner (trial c11h).
+set register_items {}
 set leaves 0
-foreach group [group_items $items $leaf_count $leaf_size] {
+foreach item $items {
+  lassign $item iterm x y
+  if {[[$iterm getInst] isBlock]} {
+    drive_group [list $iterm] {*}[beside_macro_pin $iterm] $leaf_cell clock_leaf
+    incr leaves
+  } else {
+    lappend register_items $item
+  }
+}
+foreach group [group_items $register_items $leaf_count $leaf_size] {
   lassign $group keys x y
   drive_group $keys $x $y $leaf_cell clock_leaf
   incr leaves
@@ -268,6 +281,9 @@ foreach key [lsort [dict keys $by_square]] {
     lassign $group keys x y
     set point [expr {$x < $split_x ? 0 : 1}]
     lassign [lindex $points $point] point_x point_y
+    if {[lindex $key 1] eq "gated"} {
+      set keys [list [[drive_group $keys $x $y $trunk_cell clock_square] findITerm A]]
+    }
     set branch [drive_group $keys $point_x $point_y $trunk_cell clock_branch]
     dict lappend branches $point [list [$branch findITerm A] $point_x $point_y]
   }

@@ -43,15 +43,16 @@ set_dont_use {
   sky130_fd_sc_hd__buf_16
 }
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Cells that break npc.2 beside others keep a site free (setup.tcl)
+pad_npc_cells
 
 set clock_buffers   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root      sky130_fd_sc_hd__clkbuf_16
 set read_leaf_cell  sky130_fd_sc_hd__clkbuf_16
-set leaf_sinks      30
-set leaf_span       100
-set tree_slew       0.30
+set read_leaf_count 12
+set leaf_sinks      16
+set leaf_span       70
+set tree_slew       0.20
 set tree_skew       0.45
 set setup_margin    0.10
 set hold_margin     0.10
@@ -114,38 +115,76 @@ puts "cts: $moved_gates clock gates moved to the centre of their registers"
 
 # Read data leaves each macro after the falling edge of clk1, so the skew
 # between clk1 and the wrapper's capture registers comes straight out of
-# half a period. One buffer beside the capture column drives clk1 and those
-# registers alone, and the tree treats it as one sink. It is kept out of the
-# builder's and the repair's hands.
+# half a period. Buffers beside the capture column drive clk1 and those
+# registers alone, all from the same net, and the distribution treats them
+# as sinks. One buffer for clk1 and 32 registers left them at 0.20 to 0.27
+# ns of slew at the typical corner against 150 ps (run s06), so the
+# registers are split south to north into groups of at most
+# read_leaf_count, and clk1, which stands up to 340 um from the capture
+# strip, has a buffer of its own beside the pin (trial c12b). The buffers
+# are kept out of the repair's hands.
+# Place beside a macro pin, in um: the pin's centre moved just past the
+# macro's nearest edge, so that the buffer stands in the rows there (and in
+# the region of those rows) and not inside the macro, from where the
+# legalizer took such leaves 300 to 480 um away (trial c12b)
+proc beside_macro_pin {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set west  [expr {[$macro xMin] / double($dbu)}]
+  set east  [expr {[$macro xMax] / double($dbu)}]
+  set south [expr {[$macro yMin] / double($dbu)}]
+  set north [expr {[$macro yMax] / double($dbu)}]
+  set edges [list \
+    [list [expr {$x - $west}] [expr {$west - 12.0}] $y] \
+    [list [expr {$east - $x}] [expr {$east + 2.0}] $y] \
+    [list [expr {$y - $south}] $x [expr {$south - 6.0}]] \
+    [list [expr {$north - $y}] $x [expr {$north + 2.0}]]]
+  return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
 set read_leaves {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
   set macro   [string map {\\ {}} [$inst getName]]
   set wrapper [string range $macro 0 [expr {[string last . $macro] - 1}]]
-  set clock_pin [$inst findITerm clk1]
-  set loads [list [get_pins $macro/clk1]]
-  set sum_x 0
-  set sum_y [[$clock_pin getBBox] yMin]
-  set count 0
+  set registers {}
   foreach register [$block getInsts] {
     set name [string map {\\ {}} [$register getName]]
     if {$register eq $inst || [string first "$wrapper." $name] != 0} continue
     if {[$register findITerm CLK] eq "NULL"} continue
-    lappend loads [get_pins $name/CLK]
     lassign [$register getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
+    lappend registers [list $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
-  if {$count == 0} {
+  if {[llength $registers] == 0} {
     stop_stage "no read-capture registers beside $macro"
   }
-  set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / ($count + 1) / $dbu}]]
-  set leaf [insert_buffer -buffer_cell $read_leaf_cell -load_pins $loads -location $location \
-    -buffer_name read_leaf -net_name read_leaf]
-  set_dont_touch $leaf
-  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $leaf]/X]]
-  lappend read_leaves [get_full_name $leaf]
+  set registers [lsort -real -index 2 $registers]
+  set total [llength $registers]
+  set share [expr {int(ceil(double($total) / ceil(double($total) / $read_leaf_count)))}]
+  set groups {}
+  for {set first 0} {$first < $total} {incr first $share} {
+    set group [lrange $registers $first [expr {$first + $share - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $group {
+      set sum_x [expr {$sum_x + [lindex $register 1]}]
+      set sum_y [expr {$sum_y + [lindex $register 2]}]
+    }
+    lappend groups [list [lmap register $group {get_pins [lindex $register 0]/CLK}] \
+      [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]]
+  }
+  lappend groups [list [list [get_pins $macro/clk1]] [beside_macro_pin [$inst findITerm clk1]]]
+  foreach group $groups {
+    lassign $group loads location
+    set leaf [insert_buffer -buffer_cell $read_leaf_cell -load_pins $loads -location $location \
+      -buffer_name read_leaf -net_name read_leaf]
+    set_dont_touch $leaf
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $leaf]/X]]
+    lappend read_leaves [get_full_name $leaf]
+  }
 }
 puts "cts: [llength $read_leaves] read leaves"
 
@@ -161,40 +200,15 @@ detailed_placement
 # builder's tree reads as deep as the extracted one. Unbounded, it spent
 # 2.1 ns of skew on timing (trial c1a): the bound is 0.45 ns, under the
 # 0.7 ns cap with room for routing. The slew aim at the register pins is
-# 0.30 ns at the slow corner, and a leaf spans at most 100 um.
+# 0.20 ns at the slow corner, about 0.13 ns at the typical one, and a leaf
+# takes at most 16 sinks within 70 um: with 0.30 ns and 30 sinks within
+# 100 um its leaves reached 0.16 ns at the typical corner against
+# 150 ps on the extracted base (run s06).
 source [file dirname [info script]]/clock_trunk.tcl
 clock_tree_synthesis -clk_nets [list $clock_root_net(axil_clk)] -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_span \
   -apply_ndr root_only {*}[tree_bound_options $tree_slew $tree_skew]
 
-# The builder gives the macros' write clock pins (clk0) leaves of their own
-# and placed some of them up to 1 mm from their pins, where rows had room
-# (run c04). Each buffer that drives only macro clock pins moves to their
-# centre.
-set moved_leaves 0
-foreach inst [$block getInsts] {
-  if {![string match *clkbuf* [[$inst getMaster] getName]] || [$inst isFixed]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
-  set sum_x 0
-  set sum_y 0
-  set pins 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {![[$iterm getInst] isBlock] || [[$iterm getMTerm] getName] ni {clk0 clk1}} {
-      set pins 0
-      break
-    }
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr pins
-  }
-  if {$pins == 0} continue
-  $inst setLocation [expr {$sum_x / $pins}] [expr {$sum_y / $pins}]
-  incr moved_leaves
-}
-puts "cts: $moved_leaves leaves of macro clock pins moved to their pins"
 
 join_regions
 detailed_placement

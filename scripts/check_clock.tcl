@@ -109,8 +109,17 @@ proc is_clock_gate {cell} {
   string match *dlclkp* [get_property [get_property $cell liberty_cell] name]
 }
 
-proc leaf_of {pin} {
-  get_full_name [get_nets -of_objects $pin]
+# Net one stage above a clock pin: the input net of the buffer that drives
+# the pin's leaf net. Sibling leaves share it.
+proc stage_above {pin} {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      return [get_full_name [get_nets -of_objects $input]]
+    }
+  }
+  return ""
 }
 
 set sinks_of {}
@@ -167,15 +176,19 @@ foreach clock {clk axil_clk} {
 
 # Read data leaves the macro after the falling edge of clk1 and is captured
 # by the wrapper's registers at the next rising edge, so their skew to clk1
-# comes out of half a period. The registers must also share the leaf net of
-# clk1.
+# comes out of half a period. The registers' leaves and the leaf of clk1
+# must be siblings, driven from one net, so that no stage of the tree lies
+# between clk1 and the capture registers that the other does not share.
 set worst_skew 0.0
 set worst_pair ""
 set off_leaf 0
 foreach macro $macros {
   set wrapper [string range $macro 0 [expr {[string last . $macro] - 1}]]
   set read_clock [dict get $macro_arrivals $macro clk1]
-  set leaf [leaf_of [get_pins $macro/clk1]]
+  set leaf [stage_above [get_pins $macro/clk1]]
+  if {$leaf eq ""} {
+    stop_stage "no leaf buffer ahead of $macro/clk1"
+  }
   set captures 0
   set spread {}
   foreach {pin value} [dict get $sinks_of clk] {
@@ -187,7 +200,7 @@ foreach macro $macros {
       set worst_skew $skew
       set worst_pair "$macro/clk1 -> $pin"
     }
-    if {[leaf_of [get_pins $pin]] ne $leaf} {
+    if {[stage_above [get_pins $pin]] ne $leaf} {
       incr off_leaf
     }
   }
@@ -201,8 +214,8 @@ foreach macro $macros {
 result [expr {abs($worst_skew) <= $skew_max}] "macro to read-capture register skew" \
   [format "%+.3f ns" $worst_skew] "within $skew_max ns"
 puts $report "      $worst_pair"
-result [expr {$off_leaf == 0}] "read-capture registers on the leaf of clk1" \
-  "$off_leaf off the leaf" "0"
+result [expr {$off_leaf == 0}] "read-capture registers beside the leaf of clk1" \
+  "$off_leaf on other nets" "0"
 
 close $report
 if {$failures} {
