@@ -30,8 +30,8 @@ set_dont_use {
   sky130_fd_sc_hd__buf_16
 }
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Cells that break npc.2 beside others keep a site free (setup.tcl)
+pad_npc_cells
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -62,13 +62,13 @@ write_db $build_dir/4_global.odb
 set_wire_models
 
 # ----------------------------------------------------------------------------
-# Reset nets
+# Reset and scan enable nets
 # ----------------------------------------------------------------------------
 
 # The synchronized resets reach asynchronous clears all over the die. Left to
 # repair, the core reset became a chain of buffers, 9 ns from its
 # synchronizer to the last clear (runs r10, s04). Each such net gets a tree
-# of its own, held from repair.
+# of its own, held from repair, and so does the scan enable (run s06).
 source [file dirname [info script]]/reset_tree.tcl
 
 # ----------------------------------------------------------------------------

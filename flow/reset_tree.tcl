@@ -1,9 +1,10 @@
 # ============================================================================
-# reset_tree.tcl: buffer trees for the asynchronous reset nets
+# reset_tree.tcl: buffer trees for the asynchronous resets and scan enable
 # ============================================================================
 #
 # Sourced by place.tcl after the first global placement. Each net that reaches
-# many asynchronous clear or set pins gets a tree built as a clock tree is:
+# many asynchronous clear or set pins, and the scan enable, gets a tree built
+# as a clock tree is:
 # the pins are split by place into clusters, each cluster gets a buffer at its
 # centre, and the cluster buffers are split again, level by level, until few
 # enough are left for the net's own driver. The trees are then held from
@@ -11,13 +12,17 @@
 # r33, r34). The net into the top of a tree stays free, so that repair can
 # buffer the wire from the reset synchronizer.
 
-# Leaf clusters: pins and span; upper levels: inputs and span, in um
+# Leaf clusters: pins and span; upper levels: inputs and span, in um. With
+# upper levels of 900 um and trunk steps of 700 um, the routes of upper nets
+# went round the crowded mouth of gap 1/2 to 3 mm, and 20 tree buffers had
+# 1.6 to 1.7 ns of slew at their inputs at the slow corner against 1.5 ns
+# (run s06): 600 um serves both.
 set reset_leaf_pins   24
 set reset_leaf_span   180.0
 set reset_upper_pins  8
-set reset_upper_span  900.0
+set reset_upper_span  600.0
 set reset_min_pins    2
-set reset_trunk_step  700.0
+set reset_trunk_step  600.0
 set reset_trunk_reach 500.0
 set reset_leaf_cell   sky130_fd_sc_hd__buf_8
 set reset_upper_cell  sky130_fd_sc_hd__buf_12
@@ -52,17 +57,26 @@ proc reset_item {iterm} {
   return [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Place of a net's driving cell in um, or nothing for a port
-proc reset_driver {net} {
+# Place of a net's driving cell in um, or of its input port where asked,
+# else nothing
+proc reset_driver {net {port 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [lrange [reset_item $iterm] 0 1]
     }
   }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach bterm [$net getBTerms] {
+    if {!$port || [$bterm getIoType] ne "INPUT"} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
   return ""
 }
 
-proc build_reset_tree {net_name} {
+proc build_reset_tree {net_name {from_port 0}} {
   global reset_leaf_pins reset_leaf_span reset_upper_pins reset_upper_span
   global reset_leaf_cell reset_upper_cell reset_trunk_step reset_trunk_reach
   set block [ord::get_db_block]
@@ -110,7 +124,7 @@ proc build_reset_tree {net_name} {
   # step of the way, built from the far end. Repair cut such a net from the
   # AXI4-Lite reset synchronizer to the register file into about 50 single
   # buffers, 11 ns long (run r39).
-  set driver [reset_driver $net]
+  set driver [reset_driver $net $from_port]
   if {$driver ne "" && [llength $items] > 0} {
     lassign $driver driver_x driver_y
     set sum_x 0.0
@@ -197,10 +211,10 @@ proc reset_nets {} {
 # Timing-driven global placement already buffers the reset nets for slew and
 # load, so each clear sits behind a buffer of its own little net. These
 # buffers are taken out first, and the clears come back onto one net each.
-proc reset_placement_buffers {} {
+proc reset_placement_buffers {{pins {RESET_B SET_B}}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    foreach pin {RESET_B SET_B} {
+    foreach pin $pins {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} continue
       set net [$iterm getNet]
@@ -234,4 +248,56 @@ dict for {name count} [reset_nets] {
   if {$count < $reset_min_pins} continue
   incr reset_buffers [build_reset_tree $name]
 }
-puts "place: $reset_buffers reset tree buffers"
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en reaches the scan enable pin of every scan flop and clock gate. It
+# is a constant under both modes' case analysis, and repair left its nets
+# as chains of small buffers whose routes went round the crowded mouth of
+# gap 1/2: 4.63 ns of slew at the slow corner on 16 scan enable pins of the
+# equalizer behind one buf_2 with 2.5 mm of wire over a 670 um column (run
+# s06). It gets a tree as the resets do, held from repair, with a trunk of
+# repeaters to the port.
+#
+# Timing-driven global placement strings the scan enable through pairs of
+# inverters (1,072 nets into scan enable pins, trial c12p), so every scan
+# enable pin that scan_en reaches without inversion goes back onto the
+# port's net, and the buffers and inverters left without loads are taken
+# out before the tree is built.
+set enable_port [[ord::get_db_block] findBTerm scan_en]
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  stop_stage "scan port scan_en is missing or unconnected"
+}
+set enable_net [$enable_port getNet]
+set moved_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set iterm [$inst findITerm SCE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $enable_net} continue
+  if {[lrange [scan_net_source [$iterm getNet]] 0 1] ne {scan_en 0}} continue
+  $iterm disconnect
+  $iterm connect $enable_net
+  incr moved_pins
+}
+set removed_cells 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [scan_net_source $input] eq {} || [lindex [scan_net_source $input] 0] ne "scan_en"} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_cells
+    set removed 1
+  }
+}
+puts "place: $moved_pins scan enable pins back on the port's net, $removed_cells placement buffers and inverters taken off"
+incr reset_buffers [build_reset_tree [$enable_net getName] 1]
+puts "place: $reset_buffers reset and scan enable tree buffers"
