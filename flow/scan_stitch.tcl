@@ -302,7 +302,7 @@ dict for {root chains} $scan_chains_of {
     lappend xs $x
     lappend ys $y
   }
-  if {[llength $items] < [llength $chains]} {
+  if {[llength $items] < 2 * [llength $chains]} {
     stop_stage "[llength $items] registers on $root cannot fill [llength $chains] chains"
   }
 
@@ -345,6 +345,28 @@ dict for {root chains} $scan_chains_of {
     set walk [lreplace $walk $best $best]
   }
 
+  # Likewise each chain's first register is the free one nearest its scan_in
+  # port. In shift mode scan_in has the same 10 ns input budget, and a head
+  # cut from the walk stood 1.2 to 2.4 mm from its port and missed setup by
+  # 11 ps at the slow corner (final revision, run s07).
+  set chain_head [dict create]
+  foreach chain $chains {
+    set in [scan_port_location [$scan_block findBTerm scan_in\[$chain\]]]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach step $walk {
+      set distance [scan_distance [scan_location [lindex $step 3 0]] $in]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict set chain_head $chain [lindex $walk $best 3]
+    set walk [lreplace $walk $best $best]
+  }
+
   set total 0
   foreach step $walk {
     incr total [llength [lindex $step 3]]
@@ -367,14 +389,15 @@ dict for {root chains} $scan_chains_of {
   foreach chain $chains piece $pieces {
     set first [scan_location [lindex $piece 0 0]]
     set last  [scan_location [lindex $piece end end]]
-    set in    [scan_port_location [$scan_block findBTerm scan_in\[$chain\]]]
-    # The walk's piece now ends at the chain's last register
+    # The walk's piece now starts after the chain's first register and ends
+    # at its last one
+    set in    [scan_location [lindex [dict get $chain_head $chain] end]]
     set out   [scan_location [lindex [dict get $chain_end $chain] 0]]
     if {[scan_distance $in $last] + [scan_distance $first $out] < [scan_distance $in $first] + [scan_distance $last $out]} {
       set piece [lreverse $piece]
     }
     set piece [scan_untangle $piece $in $out [expr {100 * [$scan_block getDefUnits]}]]
-    lappend piece [dict get $chain_end $chain]
+    set piece [concat [list [dict get $chain_head $chain]] $piece [list [dict get $chain_end $chain]]]
     dict set scan_order $chain [concat {*}$piece]
   }
 }
