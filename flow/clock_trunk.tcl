@@ -137,9 +137,12 @@ puts "clock trunk: [dict size $square_sinks] squares"
 # and both rows of channels, so one gate's branch crossed the whole decoder
 # and came late. Each gate is cloned for every group of its
 # registers: a clone is a stronger cell of the same kind with the same
-# enables and drives at most 12 of the gate's registers within 150 um, as
+# enables and drives at most 5 of the gate's registers within 70 um, as
 # their leaf. A clone that drove leaves of its own came 0.9 ns after the
-# free registers beside it (trial c11b).
+# free registers beside it (trial c11b). Clones of 12 registers within 150
+# um reached 0.32 ns of slew at the typical corner against 150 ps (run
+# s06); with 5 within 70 um none was over on global-route estimates (trial
+# c12b).
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set clones 0
 set gates {}
@@ -152,7 +155,20 @@ foreach gate $gates {
   foreach iterm [net_loads $gated_net] {
     lappend items [list $iterm {*}[pin_xy $iterm]]
   }
+  # The test enable is a held net of the scan enable tree, and a new master
+  # reconnects the gate's pins
+  set held_nets {}
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+  }
   $gate swapMaster $gate_master
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
   lappend built $gate
   set first 1
   foreach group [group_items $items $gate_count $gate_size] {
@@ -164,8 +180,21 @@ foreach gate $gates {
       set clone [odb::dbInst_create $block $gate_master clock_gate_clone_[incr clones]]
       set net [odb::dbNet_create $block gated_clock_$clones]
       $net setSigType CLOCK
+      # The test enable comes from the scan enable tree's leaf of the
+      # clone's first register, a held net, so that the tree's leaves
+      # each take a few clones near them and not the gate's whole spread
       foreach pin {CLK GATE SCE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        set pin_net [[$gate findITerm $pin] getNet]
+        if {$pin eq "SCE"} {
+          set register_enable [[[lindex $keys 0] getInst] findITerm SCE]
+          if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+            set pin_net [$register_enable getNet]
+          }
+        }
+        set held [$pin_net isDoNotTouch]
+        $pin_net setDoNotTouch 0
+        [$clone findITerm $pin] connect $pin_net
+        $pin_net setDoNotTouch $held
       }
       [$clone findITerm GCLK] connect $net
       foreach key $keys {
@@ -185,12 +214,13 @@ puts "clock trunk: [llength $gates] gates, $clones clones"
 # Leaves and middle buffers
 # ----------------------------------------------------------------------------
 
-# Register and macro clock pins on the root net get leaves of at most 30
-# sinks within 100 um. The macros' read leaves are leaves already. The
-# leaves get middle buffers of at most 6 leaves within 200 um: with 12
-# within 300 um a middle stage took 0.69 ns at the slow corner (trial
-# c11c). Leaves of the larger buffer loaded the middles more and made the
-# tree later (trial c11d).
+# Register clock pins on the root net get leaves of at most 16 sinks within
+# 70 um: leaves of clkbuf_8 with 30 sinks within 100 um reached 0.23 ns of
+# slew at the typical corner against 150 ps (run s06), and with clkbuf_16
+# and 16 sinks no register pin was over on global-route estimates (trial
+# c12b). The macros' read leaves are leaves already. The leaves get middle
+# buffers of at most 6 leaves within 200 um: with 12 within 300 um a middle
+# stage took 0.69 ns at the slow corner (trial c11c).
 set items {}
 foreach iterm [net_loads $root_net] {
   if {[is_gate $iterm] || [[$iterm getInst] getName] in $read_leaves} continue
@@ -216,12 +246,29 @@ foreach group [group_items $register_items $leaf_count $leaf_size] {
   incr leaves
 }
 
+# A macro's read leaves share one middle buffer at their centre, so that
+# clk1 and the capture registers stay siblings below one net; grouped with
+# the other leaves they fell under different middles (trial c12d).
+set middles 0
+set read_groups [dict create]
+foreach iterm [net_loads $root_net] {
+  set name [[$iterm getInst] getName]
+  if {$name ni $read_leaves} continue
+  set load [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] 0]]]
+  set macro [string range $load 0 [expr {[string last . $load] - 1}]]
+  dict lappend read_groups $macro [list $iterm {*}[pin_xy $iterm]]
+}
+dict for {macro group} $read_groups {
+  lassign [centre_of $group] x y
+  drive_group [lmap item $group {lindex $item 0}] $x $y $trunk_cell clock_middle
+  incr middles
+}
+
 set items {}
 foreach iterm [net_loads $root_net] {
-  if {[is_gate $iterm]} continue
+  if {[is_gate $iterm] || [[$iterm getInst] getName] in $read_leaves} continue
   lappend items [list $iterm {*}[pin_xy $iterm]]
 }
-set middles 0
 foreach group [group_items $items $middle_count $middle_size] {
   lassign $group keys x y
   drive_group $keys $x $y $trunk_cell clock_middle
@@ -237,9 +284,11 @@ puts "clock trunk: $leaves leaves, $middles middle buffers"
 # rows, at a quarter and three quarters of the span of the sinks. Each
 # square's middle buffers and gates get one branch each from the nearer
 # point, at most 12 loads a branch; the branch buffer stands at the point
-# and drives the wire. A gated register is one stage nearer its branch than
-# a free one, since its clone is its leaf; with a pad buffer ahead of each
-# gated branch the gated registers came last instead (trial c11d).
+# and drives the wire. A gated register's clone is its leaf, so a gated
+# branch drives a square buffer at the centre of its clones, which takes
+# the place of the free registers' middle stage (trial c11h); a pad buffer
+# at the branch point made the gated registers the latest instead (trial
+# c11d).
 set band_low  0.0
 set band_high [um_of [[$block getDieArea] yMax]]
 set west_x    [um_of [[$block getDieArea] xMax]]
