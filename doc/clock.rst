@@ -16,7 +16,8 @@ and both clock pins of the ten SRAM macros, 21,032 sinks in all. It is designed 
 by ``flow/clock_trunk.tcl`` from the floorplan's geometry, found by query; the tree builder
 makes none of it. The ``axil_clk`` tree reaches the 135 registers of the register
 interface's AXI4-Lite side and its reset synchronizer, and the tree builder makes it with
-its skew bounded at 0.45 ns and leaves of at most 30 sinks within 100 um.
+its skew bounded at 0.45 ns, a slew aim of 0.20 ns at the slow corner and leaves of at
+most 16 sinks within 70 um.
 
 The levels of the ``clk`` distribution are given below, from the root down.
 
@@ -33,22 +34,31 @@ Pads           clkbuf_16             two in a row ahead of each group of 20 bran
                                      the west point, which is one spine stage nearer the
                                      root
 Branch         clkbuf_16             at its branch point, driving the wire to one square
-                                     of 300 um: at most 12 gate clones, or the middle
-                                     buffers of the square
-Middle         clkbuf_16             at most 6 leaves within 200 um
-Leaf           clkbuf_8              at most 30 register or macro clock pins within 100 um
-Gate clone     sdlclkp_4             at most 12 registers of one gate within 150 um
-Read leaf      clkbuf_16             one per macro, driving ``clk1`` and its 33 capture
-                                     registers (section 3)
+                                     of 300 um: its middle buffers, or one square buffer
+Square         clkbuf_16             at the centre of at most 12 gate clones of one
+                                     square
+Middle         clkbuf_16             at most 6 leaves within 200 um, or the read leaves
+                                     of one macro
+Leaf           clkbuf_16             at most 16 register clock pins within 70 um, or one
+                                     macro's ``clk0`` just outside the macro
+Gate clone     sdlclkp_4             at most 5 registers of one gate within 70 um
+Read leaf      clkbuf_16             siblings per macro: at most 12 capture registers
+                                     each, and one for ``clk1`` beside the pin (section 3)
 ============== ===================== ====================================================
 
 Each of the 42 clock gates of the design clocks 160 to 240 registers spread over the band
-and both rows of channels. A gate is cloned for every group of at most 12 of its registers
-within 150 um (1,121 clones in the base revision of trial c11e). A clone is the same cell kind in a
-stronger size, with the same enable and test enable, and stands among its registers as
-their leaf. The clones are logically the gate: their enables are the gate's nets. A branch
-of gate clones has one stage less below it than a branch of free registers, and that
-difference is the main part of the skew (section 5).
+and both rows of channels. A gate is cloned for every group of at most 5 of its registers
+within 70 um (3,127 clones in the base revision of trial c12e). A clone is the same cell
+kind in a stronger size, with the same enable, and stands among its registers as their
+leaf. The clones are logically the gate: their clock and enable are the gate's nets, and
+their test enable is the scan enable tree's leaf of their first register. The square
+buffer ahead of a square's clones takes the place of the free registers' middle stage.
+
+The leaf sizes come from the slew limit of 150 ps at the typical corner, which sign-off
+applies to every register and macro clock pin. The output transition of clkbuf_16 and
+sdlclkp_4 depends on their load alone; for about 120 ps a clkbuf_16 drives about 100 fF
+and an sdlclkp_4 about 38 fF, which 16 registers within 70 um and 5 within 70 um stay under
+with their wires (runs/c12_clock_slew.rst).
 
 Every cell of the distribution is held from the repairs, and joins the placement region in
 whose boxes it stands, so that the legalizer leaves it in place. Without that, repair
@@ -92,10 +102,15 @@ each, and they arrive at 3.45 to 3.77 ns.
 A macro gives its read data after the falling edge of ``clk1``, and the wrapper's 33
 capture registers (32 data bits and the read flag) take it at the next rising edge. The
 skew between ``clk1`` and these registers therefore comes straight out of half a period.
-Before the distribution is built, one ``sky130_fd_sc_hd__clkbuf_16`` is placed beside the
-capture column of each macro and drives ``clk1`` and the 33 registers alone. The
-distribution treats the buffer as one leaf. The write clock ``clk0`` lies at the other end
-of the macro, facing the band, and is an ordinary sink.
+Before the distribution is built, the capture registers of each macro are split south to
+north into groups of at most 12, each with a ``sky130_fd_sc_hd__clkbuf_16`` at its centre,
+and ``clk1`` gets one more beside its pin, just outside the macro; it stands up to 340 um
+from the capture strip. These read leaves are siblings on one net, driven by one middle
+buffer of their own, so that no stage lies between ``clk1`` and the capture registers
+that the other does not share. One buffer for ``clk1`` and all 33 registers left them at
+0.20 to 0.27 ns of slew at the typical corner (run s06). The write clock ``clk0`` lies at
+the other end of the macro, facing the band, and has a leaf of its own just outside the
+macro.
 
 4 Measurement
 =============
@@ -113,7 +128,9 @@ nominal at the typical one and minimum at the fast one).
 - Insertion delay is the latest sink of a clock and skew the spread between its earliest
   and latest sink. Both are held to the specification's 3.6 ns and 0.7 ns.
 - For each macro the skew from ``clk1`` to each capture register is held to 0.7 ns, and
-  every capture register must share the leaf net of ``clk1``.
+  the leaf of every capture register and the leaf of ``clk1`` must be driven from one net.
+  On a copy of a tree database with one capture register moved to an ordinary leaf, this
+  rule failed as expected (runs/c12_clock_slew.rst).
 
 The check fails on any miss. Run with a skew limit of 0.1 ns
 (``CLOCK_SKEW_MAX=0.1``), it failed as expected on the ``clk`` skew.
@@ -121,8 +138,9 @@ The check fails on any miss. Run with a skew limit of 0.1 ns
 5 Results
 =========
 
-The attempts are recorded in ``runs/c11_clock_distribution.rst``. The table gives the tree
-builder's tree and the designed distribution at the slow corner.
+The attempts are recorded in ``runs/c11_clock_distribution.rst`` (stages and balance) and
+``runs/c12_clock_slew.rst`` (slew at the sinks). The table gives the tree builder's tree
+and the designed distribution at the slow corner.
 
 ================================ ============ ============ ========================
 Distribution                     Insertion    Skew (ns)    Run
@@ -133,21 +151,26 @@ Tree builder, extracted          5.174        0.951        r51
 Designed, estimated              4.137        0.962        c11e
 Designed, extracted, base        4.089        1.053        r59
 Designed, extracted, final       4.640        1.620        r60
+Slew-sized, estimated            4.809        1.247        c12e
+Slew-sized, extracted, base      4.521        1.212        r61
+Slew-sized, extracted, final     4.500        1.158        r62
 ================================ ============ ============ ========================
 
-The designed distribution takes 0.7 to 1.0 ns off the insertion delay and still misses the
-cap. Two things limit it. The root stands 3.8 to 4.1 mm from the farthest sinks, and at
-the slow corner each stage of clkbuf_16 that drives its wire costs 0.5 to 1.0 ns, so eight
-stages are needed where seven would fit. The gate clones drive their registers as leaves,
-so gated registers come about 0.5 to 0.9 ns before the free ones beside them; a pad buffer
-ahead of each gated branch made them the latest instead (trial c11d), and dropping the
-middle buffers of the free registers made the gated ones latest too (trial c11f). At the
-typical and fast corners both caps are met on the base revision (2.263 ns and 0.600 ns,
-1.494 ns and 0.406 ns, run r59); the final revision meets them at the fast corner and its
-skew at the typical corner is 0.923 ns (run r60). Sign-off's clock check also finds the
-slew at the sinks over 150 ps at the typical corner on 10,929 pins (322 ps, run s06): the
-clones drive up to 12 registers behind branches of about 1 mm. Clones of 6 registers
-within 100 um, with a buffer at each gated square in place of the pad (trial c11h), read
-1,883 sink pins over 150 ps on estimated wires against 17,526 for the release
-distribution, at 4.248 ns and 0.923 ns, and are the next step. All figures rest on the SRAM's typical timing view, which serves every corner,
-and are estimates to that extent.
+The release distribution (runs r61 and r62, commit ac428bc) is the slew-sized one of
+section 1. It meets sign-off's clock checks on the base revision (run s08): no register or
+macro clock pin over 150 ps at the typical corner, where run s06 had 10,929. At the
+typical and fast corners both caps are met on both revisions (base 2.505 ns and 0.686 ns,
+1.646 ns and 0.458 ns; final 2.518 ns and 0.671 ns, 1.644 ns and 0.436 ns). At the slow
+corner it misses both caps, by more than the distribution of run r59: its read leaves are
+the latest sinks, since the middle buffer of each macro's read leaves drives a capture
+strip of about 400 um and the leaf of ``clk1`` up to 340 um away. Two things limit the
+insertion delay. The root stands 3.8 to 4.1 mm from the farthest sinks, and at the slow
+corner each stage of clkbuf_16 that drives its wire costs 0.5 to 1.0 ns, so eight stages
+are needed where seven would fit. The skew comes from the read leaves and from the gated
+registers, whose clones drive their registers as leaves (trials c11d and c11f). The
+smaller leaves and clones cost area and power: 3,127 clones in place of 1,224 and 985
+leaves of clkbuf_16 in place of 529 of clkbuf_8 (base, runs r61 and r59), with about 81,000 um2
+more cell area in all, and sign-off's
+power estimate of the base rose from 155.3 mW (s06) to 188.3 mW (s08). All figures rest on
+the SRAM's typical timing view, which serves every corner, and are estimates to that
+extent.
