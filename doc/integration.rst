@@ -169,36 +169,38 @@ does not apply to them. In the functional mode ``test_mode`` and ``scan_en`` are
 
 The clock latency of the Liberty models, their clock tree path from each clock pin to
 the block's registers, is what the chip's clock tree balances against its other sinks.
-Its values at an input transition of 0 ns are given below.
+Its values for a rising clock at the smallest input transition of the tables, from the
+views of the base revision of run r61 (commit ac428bc), are given below.
 
 ======================================== ============= ============= =============
 Clock tree path of the models (ns)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================================== ============= ============= =============
-``clk``, minimum to maximum              4.371 to      2.369 to      1.540 to
-                                         5.104         2.817         1.827
-``axil_clk``, minimum to maximum         1.419 to      0.768 to      0.506 to
-                                         1.634         0.908         0.610
+``clk``, minimum to maximum              3.239 to      1.782 to      1.164 to
+                                         4.451         2.468         1.622
+``axil_clk``, minimum to maximum         1.856 to      1.024 to      0.665 to
+                                         1.954         1.089         0.711
 ======================================== ============= ============= =============
 
-The clock check (``scripts/check_clock.tcl``) was run on the final database of run r53
-at each corner, on wires extracted with the corner's rules. It takes the latest sink,
-macro clock pins included, as insertion delay, and the spread between the earliest and
-the latest sink as skew. Its figures are given below.
+The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r61
+(base) and r62 (final) at each corner, on wires extracted with the corner's rules. It
+takes the latest sink, macro clock pins included, as insertion delay, and the spread
+between the earliest and the latest sink as skew. Its figures are given below, base /
+final.
 
-======================================== ============= ============= ============= ========
-Figure (ns)                              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Limit
-======================================== ============= ============= ============= ========
-``clk`` insertion delay, 21,032 sinks    5.237         2.887         1.874         3.6
-``clk`` mean insertion delay             4.915         2.682         1.741
-``clk`` skew                             0.734         0.448         0.287         0.7
-``axil_clk`` insertion delay, 135 sinks  1.703         0.944         0.633         3.6
-``axil_clk`` mean insertion delay        1.690         0.935         0.626
-``axil_clk`` skew                        0.215         0.140         0.104         0.7
-======================================== ============= ============= ============= ========
+======================================== ============== ============== ============== ========
+Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95   Limit
+======================================== ============== ============== ============== ========
+``clk`` insertion delay                  4.521 / 4.500  2.505 / 2.518  1.646 / 1.644  3.6
+``clk`` mean insertion delay             3.847 / 3.856  2.127 / 2.135  1.396 / 1.398
+``clk`` skew                             1.212 / 1.158  0.686 / 0.671  0.458 / 0.436  0.7
+``axil_clk`` insertion delay             2.053 / 1.964  1.140 / 1.075  0.743 / 0.707  3.6
+``axil_clk`` skew                        0.098 / 0.042  0.065 / 0.021  0.046 / 0.014  0.7
+======================================== ============== ============== ============== ========
 
-The ``clk`` tree misses the specification's 3.6 ns and 0.7 ns at the slow corner, and the
-chip must balance the latency as measured. The latest ``clk`` sink is the write clock of
-``u_ldpc_llr3``.
+The ``clk`` distribution misses the specification's 3.6 ns and 0.7 ns at the slow corner,
+and the chip must balance the latency as measured. The latest ``clk`` sinks are the
+read-capture registers of ``u_ldpc_llr3`` (``doc/clock.rst`` section 5). ``clk`` reaches
+21,032 sinks in the base revision and 21,340 in the final one, ``axil_clk`` 135 in both.
 
 6 Resets
 ========
@@ -328,9 +330,10 @@ The static drop is limited to 3% of the supply per rail for the block alone, so 
 chip's grid must leave the block that share, and the analysis takes 4 mW in each SRAM
 macro.
 
-The block's power is not yet measured on this floorplan. The last figure is 147.9 mW, from
-the whole sign-off of run s05 on the earlier outline at commit f1d9c67, and the strap
-sizing assumes 83 mA per rail.
+Sign-off's power estimate of the base revision is 188.3 mW at its default corner and
+activity (run s08, commit ac428bc). The strap sizing assumed 83 mA per rail; at 188.3 mW
+and 1.8 V the block draws about 105 mA, and the drop analysis of run s08 reads 1.84% on
+``VDD`` and 1.67% on ``VSS`` with the straps as built, against 3%.
 
 10 Layers
 =========

@@ -117,3 +117,12 @@ r59,2026-12-24,base,8a57038,final,0.552,0.00,0.098,,0,,44.72,,"release run from 
 r60,2026-12-24,final,8a57038,final,0.159,0.00,0.066,,0,,45.38,,"release run of the final revision, same clone: routed clean; clock at ss 4.640 ns and 1.620 ns skew, typical 2.577 and 0.923, fast 1.690 and 0.606; check_scan and xprop pass; revision check identical, fails the clock caps only"
 s06,2026-12-24,base,8a57038,signoff,0.451,,0.132,,,,,,"whole sign-off of r59 with --record (make signoff, 75 min): SIGNOFF FAIL, 25 pass; antenna and slack fail only on stale pending rows (nothing fails under them), open drc (4 npc.2), clocks (tt slew 322 ps on 10,929 pins), electrical (89 slew, 7 load); rtl passes; IR 1.68% VDD; power 155.3 mW"
 s07,2026-12-24,final,fa53752,signoff,-0.011,,0.080,,,,,,"whole sign-off of r60 with --record (63 min; clone of fa53752, which differs from 8a57038 only in signoff/pending): SIGNOFF FAIL, 26 pass; failed drc (3 npc.2) and slack (setup -0.011 ns on 2 endpoints from scan_in[8]); open clocks (tt slew 512 ps on 12,106 pins) and electrical (74 slew); rtl passes; IR 1.69% VDD; power 156.7 mW"
+c12a,2026-12-24,base,c98b1b3,cts,,,,,,,,,"tree stage on the f12 placement, working tree: leaves clkbuf_8 of 16 within 70 um, clones of 6 within 100 um, read leaves split in 12s; 276 sink pins over 150 ps at tt on global-route estimates (release r59: 16,539); ss 4.362 ns, 0.915 ns skew (estimate)"
+c12b,2026-12-24,base,c98b1b3,cts,,,,,,,,,"c12a with clkbuf_16 leaves and clones of 5 within 70 um: 18 sink pins over (the legalizer had moved macro clock leaves 300 to 480 um); ss 4.451 ns, 0.910 ns"
+c12c,2026-12-24,base,c98b1b3,cts,,,,,,,,,"c12a with leaves of 12 within 60 um and clones of 4 within 60 um: 38 sink pins over"
+c12d,2026-12-24,base,c98b1b3,cts,,,,,,,,,"c12b with a clk1 leaf beside each pin and macro leaves just outside the macro: 0 sink pins over; ss 4.346 ns, 0.836 ns; read leaves under different middles (clock check rule fails on 330)"
+c12p,2026-12-24,base,c98b1b3,place,0.441,0.00,-0.133,,,,47.24,128052,"placement with the scan enable tree (21,188 pins, 1,138 placement buffers and inverters taken off), chain heads by their ports, and and2_0 padding; reset spans still 900 um"
+c12e,2026-12-24,base,c98b1b3,cts,0.454,0.00,0.100,,,,,,"c12d with one middle buffer for each macro's read leaves, on the c12p placement: 0 sink pins over; ss 4.809 ns, 1.247 ns; read-capture rule passes and fails on a copy with one register moved"
+r61,2026-12-24,base,ac428bc,final,0.251,0.00,0.129,,0,,44.67,128007,"release run from an empty build of a clean clone: routed clean, -1.174 ns at global route; 16 slew or load misses left by the ECO (64 in r59); clock at ss 4.521 ns and 1.212 ns skew, typical 2.505 and 0.686, fast 1.646 and 0.458; check_scan, xprop, floorplan check pass"
+r62,2026-12-24,final,ac428bc,final,0.148,0.00,0.114,,0,,45.38,129980,"release run of the final revision, same clone: routed clean; 3 slew or load misses left by the ECO; clock at ss 4.500 ns and 1.158 ns skew, typical 2.518 and 0.671, fast 1.644 and 0.436; check_scan, xprop, floorplan check pass"
+s08,2026-12-24,base,ac428bc,signoff,0.225,,0.125,,,,,,"whole sign-off of r61 with --record (make signoff): SIGNOFF FAIL, 27 pass; clocks and drc fail only on stale pending rows (no clock pin over 150 ps at tt, no DRC marker); open electrical (29 slew at ss, 2 load); rtl, lvs, ir, gatesim pass; power 188.3 mW"
