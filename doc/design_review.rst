@@ -228,9 +228,12 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - serious
      - A designed distribution from the southwest root: a spine of long stages to two
        branch points, branches to squares of 300 um, middle buffers, leaves and gate
-       clones, every stage placed by script (``flow/clock_trunk.tcl``). Four attempts are
-       recorded; the best misses the cap (``doc/clock.rst``).
-     - clock check at every corner (c11a to c11e, and the whole sign-offs)
+       clones, every stage placed by script (``flow/clock_trunk.tcl``), then sized for
+       the slew limit at tt. Eleven attempts are recorded; the best at ss (4.089 ns, r59)
+       and the release (4.521 ns, r61) miss the cap, typical and fast pass
+       (``doc/clock.rst``).
+     - clock check at every corner (c11a to c12e, r59 to r62) and sign-off's clocks check
+       (s08)
    * - D4
      - Sign-off fed each supply over the full length of its met5 pins, while the chip's met5
        meets the straps only at the block's edges.

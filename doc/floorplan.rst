@@ -220,7 +220,12 @@ fft            8.7%         8.5%
 Global placement is routability-driven, which keeps the decoder's wide register files out of
 the channel mouths (run r07). Before design repair each unit's loads of a reset net get a
 buffer of their own at their centre, so that repair does not string the whole-die net into
-one chain (run r10), and timing is repaired once more after legalization (run r14).
+one chain (run r10), and timing is repaired once more after legalization (run r14). The
+reset nets and the scan enable get trees of leaves of at most 24 pins within 180 um and
+upper levels within 600 um, held from repair (``flow/reset_tree.tcl``): left to repair,
+the scan enable's chains went round the mouth of gap 1/2 and reached 4.63 ns of slew at
+ss (run s06). and2_0 and conb_1 keep one site free on each side, since beside some cells
+they break npc.2 (runs s06, s07).
 
 6 Pins
 ======

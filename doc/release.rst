@@ -10,14 +10,14 @@ Release notes
 =============
 
 Version 1.0 holds both revisions of Takin-L1D in one outline of 2835.6 x 1890.4 um, built
-by the flow of commit 8a57038. The revisions are given below.
+by the flow of commit ac428bc. The revisions are given below.
 
 ========== ================================================================= ==========
 Revision   Purpose                                                           Runs
 ========== ================================================================= ==========
-base       first samples: bootstrap, signaling, L1-Basic and L1-Detail       r59, s06
+base       first samples: bootstrap, signaling, L1-Basic and L1-Detail       r61, s08
            decoding without additional parity
-final      the base with L1-Detail additional-parity combining on the        r60, s07
+final      the base with L1-Detail additional-parity combining on the        r62, s09
            decoder's load path, in the base's outline, pins, macros and grid
 ========== ================================================================= ==========
 
