@@ -126,3 +126,4 @@ c12e,2026-12-24,base,c98b1b3,cts,0.454,0.00,0.100,,,,,,"c12d with one middle buf
 r61,2026-12-24,base,ac428bc,final,0.251,0.00,0.129,,0,,44.67,128007,"release run from an empty build of a clean clone: routed clean, -1.174 ns at global route; 16 slew or load misses left by the ECO (64 in r59); clock at ss 4.521 ns and 1.212 ns skew, typical 2.505 and 0.686, fast 1.646 and 0.458; check_scan, xprop, floorplan check pass"
 r62,2026-12-24,final,ac428bc,final,0.148,0.00,0.114,,0,,45.38,129980,"release run of the final revision, same clone: routed clean; 3 slew or load misses left by the ECO; clock at ss 4.500 ns and 1.158 ns skew, typical 2.518 and 0.671, fast 1.644 and 0.436; check_scan, xprop, floorplan check pass"
 s08,2026-12-24,base,ac428bc,signoff,0.225,,0.125,,,,,,"whole sign-off of r61 with --record (make signoff): SIGNOFF FAIL, 27 pass; clocks and drc fail only on stale pending rows (no clock pin over 150 ps at tt, no DRC marker); open electrical (29 slew at ss, 2 load); rtl, lvs, ir, gatesim pass; power 188.3 mW"
+s09,2026-12-24,final,ac428bc,signoff,0.351,,0.104,,,,,,"whole sign-off of r62 with --record (sign-off command after the own checks; its DRC overlapped a CI rehearsal): SIGNOFF FAIL, 25 pass; clocks, drc and slack fail only on stale pending rows (worst clock slew 134 ps); gatesim fails: test=parity gave no verdict within 20 minutes (7 to 10.5 us/s against 22 to 25 in s07); open electrical (14 slew at ss); rtl passes; IR 1.86% VDD; power 190.3 mW"

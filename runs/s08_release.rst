@@ -90,3 +90,39 @@ aspect 1.50). The stale clocks and drc rows are closed after the run.
 
    SIGNOFF FAIL takin_l1d-base (not signed off): 27 passed; failed: drc, clocks;
    open: electrical; not applicable: rebuilt, levels, faults, record
+
+4 Sign-off of the final revision
+================================
+
+The final revision's sign-off command ran on the layout of run r62 after its own checks
+(its DRC overlapped a CI rehearsal on the same machine). It ended in SIGNOFF FAIL with 25
+checks passed. The checks that did not pass are given below.
+
+============ ======================================================================================
+Check        Result
+============ ======================================================================================
+clocks       no register or macro clock pin over 150 ps at tt (worst 134 ps), port skew 0.295 ns;
+             fails only because the pending row still listed the slew misses of run s06
+drc          no marker; fails only because the pending row still listed npc.2 spacings
+slack        every mode and corner met (setup +0.351 ns at ss, hold +0.104 ns at ff); fails only
+             because the pending row still listed the setup miss of run s07
+gatesim      21 of 22 items pass; ``test=parity`` gave no verdict within 20 minutes on any of its
+             four seeds: the simulation ran at 7.0 to 10.5 us of model time a second, against 22
+             to 25 in run s07, on a netlist with 3,102 gate clones in place of 1,162 and with the
+             machine shared
+electrical   14 pins over the slew limit at ss and 1 at tt, no load miss; worst 2.51 ns at the
+             input of a reset tree buffer on a tree's top net
+============ ======================================================================================
+
+The rtl check (7 of 7), structure, crossings, equivalence, LVS, routing, antennas, power
+(190.3 mW, an estimate on the SRAM's typical view), the drop (1.86% on VDD, 33.5 mV worst;
+1.68% on VSS), the frozen outline and pins, and the goals pass.
+
+.. code-block:: text
+
+   SIGNOFF FAIL takin_l1d-final (not signed off): 25 passed; failed: gatesim, drc, slack,
+   clocks; open: electrical; not applicable: rebuilt, levels, faults, record
+
+The gate-level check alone was run again on the same layout once the run had ended, with
+four jobs and no other load (``signoff run ... --only gatesim``, run s09g); its outcome
+is given in section 5.
