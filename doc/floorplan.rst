@@ -408,9 +408,9 @@ Figure unreadable          ``nan`` in a fast insertion delay          that line
 Wires estimated            reports of the clock tree database         the three report headers
 ========================== ========================================== ===========================
 
-All 15 cases gave the expected result. On the release layouts of both revisions (runs r59
-and r60) the check finds outline, pins, pin order, macro placement and grid identical, and
-fails only on the clock caps. Earlier it ran on placement and trial DEFs, with the results
+All 15 cases gave the expected result. On the release layouts of both revisions (runs r61
+and r62) the check finds outline, pins, pin order, macro placement and grid identical, and
+fails only on the clock caps at the slow corner. Earlier it ran on placement and trial DEFs, with the results
 given below.
 
 =============================================== ==================================================

@@ -136,17 +136,20 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          at ss 4.089 ns and 1.053 ns (base), 4.640 ns and          r59, r60
-                                        1.620 ns (final), extracted (fail); typical and fast
-                                        pass but the final's typical skew (0.923 ns)
-Scan shift on the routed netlist        pass in both revisions                                    r59, r60
-Revision identity                       outline, pins, pin order, macros and grid identical;      r60
-                                        fails only on the clock caps
+Clock insertion delay and skew          at ss 4.521 ns and 1.212 ns (base), 4.500 ns and          r61, r62
+                                        1.158 ns (final), extracted (fail); typical and fast
+                                        pass in both
+Read-capture leaves rule                pass, and seen to fail on a capture register moved to     c12e
+                                        an ordinary leaf
+Scan shift on the routed netlist        pass in both revisions                                    r61, r62
+Revision identity                       outline, pins, pin order, macros and grid identical;      r62
+                                        fails only on the clock caps at ss
 Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
-Whole sign-off, base revision           SIGNOFF FAIL, 25 pass; drc, clocks and electrical open;   s06
-                                        antenna and slack fail on stale pending rows only
-Whole sign-off, final revision          SIGNOFF FAIL, 26 pass; slack -0.011 ns on 2 endpoints,    s07
-                                        drc (3 npc.2), clocks and electrical
+Whole sign-off, base revision           SIGNOFF FAIL, 27 pass; electrical open; clocks and drc    s08
+                                        fail on stale pending rows only
+Whole sign-off, final revision          SIGNOFF FAIL, 25 pass; electrical open; gate-level        s09
+                                        ``test=parity`` no verdict in 20 minutes; clocks, drc
+                                        and slack fail on stale pending rows only
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%
