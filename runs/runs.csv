@@ -127,3 +127,4 @@ r61,2026-12-24,base,ac428bc,final,0.251,0.00,0.129,,0,,44.67,128007,"release run
 r62,2026-12-24,final,ac428bc,final,0.148,0.00,0.114,,0,,45.38,129980,"release run of the final revision, same clone: routed clean; 3 slew or load misses left by the ECO; clock at ss 4.500 ns and 1.158 ns skew, typical 2.518 and 0.671, fast 1.644 and 0.436; check_scan, xprop, floorplan check pass"
 s08,2026-12-24,base,ac428bc,signoff,0.225,,0.125,,,,,,"whole sign-off of r61 with --record (make signoff): SIGNOFF FAIL, 27 pass; clocks and drc fail only on stale pending rows (no clock pin over 150 ps at tt, no DRC marker); open electrical (29 slew at ss, 2 load); rtl, lvs, ir, gatesim pass; power 188.3 mW"
 s09,2026-12-24,final,ac428bc,signoff,0.351,,0.104,,,,,,"whole sign-off of r62 with --record (sign-off command after the own checks; its DRC overlapped a CI rehearsal): SIGNOFF FAIL, 25 pass; clocks, drc and slack fail only on stale pending rows (worst clock slew 134 ps); gatesim fails: test=parity gave no verdict within 20 minutes (7 to 10.5 us/s against 22 to 25 in s07); open electrical (14 slew at ss); rtl passes; IR 1.86% VDD; power 190.3 mW"
+s09g,2026-12-24,final,ac428bc,signoff,,,,,,,,,"gate-level check alone on r62 (signoff run --only gatesim, 4 jobs, no other load): PASS 22 of 22; test=parity passes in 929 to 1,058 s of its 20 minutes (7.7 to 8.7 us/s)"

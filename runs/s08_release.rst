@@ -126,3 +126,17 @@ The rtl check (7 of 7), structure, crossings, equivalence, LVS, routing, antenna
 The gate-level check alone was run again on the same layout once the run had ended, with
 four jobs and no other load (``signoff run ... --only gatesim``, run s09g); its outcome
 is given in section 5.
+
+5 Repeat of the final revision's gate-level check
+=================================================
+
+Run s09g repeated the gate-level check alone on the layout of run r62, with four jobs and
+no other load. It passed, 22 of 22 items, in 60 minutes: the four ``test=parity`` runs
+gave BENCH PASS in 929 to 1,058 s at 7.7 to 8.7 us of model time a second, inside the
+check's 20 minutes by 2.4 to 4.5 minutes only. The margin is narrow: under load the same
+test gave no verdict (s09), so a whole sign-off of the final revision needs the machine to
+itself, and a faster gate-level model of the clock gate clones is an open weakness.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 3593 s
