@@ -245,6 +245,19 @@ puts "cts: after the tree, setup WNS [format %.3f [sta::worst_slack -max]] ns, h
 # beside the pin, so that only a short wire reaches the macro: with the
 # driver's distance alone, a pin beside its driver kept a share of a 695 um
 # net that ran on to another macro (2,198 against 400, first release run).
+# The north row's macros stand flush with the core's edge, with no rows
+# above them. A buffer meant for the strip beyond such an edge was put below
+# the macro by the legalizer, and its wire ran 1,083 um round the macro to
+# wmask0[3] of u_ldpc_llr1 (trial d8a), so only places inside the rows count.
+proc inside_rows {point} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $point x y
+  set margin [expr {3 * $dbu}]
+  return [expr {$x >= [$core xMin] + $margin && $x <= [$core xMax] - $margin && \
+    $y >= [$core yMin] + $margin && $y <= [$core yMax] - $margin}]
+}
+
 set macro_input_reach 200.0
 set macro_inputs 0
 foreach inst [$block getInsts] {
@@ -272,6 +285,7 @@ foreach inst [$block getInsts] {
       [expr {[$macro_box yMax] - $pin_y}] [list $pin_x [expr {[$macro_box yMax] + 8 * $dbu}]]]
     set best ""
     foreach {distance point} $edges {
+      if {![inside_rows $point]} continue
       if {$best eq "" || $distance < $best} { set best $distance; set place $point }
     }
     lassign $place x y
@@ -314,6 +328,7 @@ foreach inst [$block getInsts] {
       [expr {[$macro_box yMax] - $pin_y}] [list $pin_x [expr {[$macro_box yMax] + 8 * $dbu}]]]
     set best ""
     foreach {distance point} $edges {
+      if {![inside_rows $point]} continue
       if {$best eq "" || $distance < $best} { set best $distance; set place $point }
     }
     lassign $place x y

@@ -111,6 +111,22 @@ if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
   puts "eco: nothing to repair"
 } else {
   remove_fillers
+
+  # The regions are released here: the repair legalizes its own buffers, and
+  # one whose place fell on a macro or in another unit's fence went to the
+  # nearest free rows, so that a 770 um net from u_peq.slot_finish[1] ran
+  # through three buffers by the west edge with 2.3 ns of slew at the slow
+  # corner (run r61).
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+
   repair_routed_layout $setup_margin $hold_margin [rc_rules slow]
 
   # Rerouted long nets can break the antenna rule again

@@ -16,13 +16,36 @@ proc join_regions {} {
       lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [$inst isFixed]} continue
     if {[unit_of [$inst getName]] ne "top"} continue
     set box [$inst getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set on_macro 0
+    foreach macro $macros {
+      lassign $macro x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set on_macro 1 }
+    }
+    if {$on_macro} {
+      lassign [off_macro_spot [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] 2.0] spot_x spot_y
+      set spot_x [expr {round($spot_x * $dbu)}]
+      set spot_y [expr {round($spot_y * $dbu)}]
+      lassign [$inst getLocation] at_x at_y
+      $inst setLocation [expr {$at_x + $spot_x - $x}] [expr {$at_y + $spot_y - $y}]
+      set x $spot_x
+      set y $spot_y
+      incr moved
+    }
     foreach fence $fences {
       lassign $fence x0 y0 x1 y1 group
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
@@ -32,5 +55,5 @@ proc join_regions {} {
       }
     }
   }
-  puts "regions: $joined cells outside the units joined the region they stand in"
+  puts "regions: $moved cells moved off the macros, $joined cells outside the units joined the region they stand in"
 }

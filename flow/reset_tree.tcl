@@ -76,6 +76,43 @@ proc reset_driver {net {port 0}} {
   return ""
 }
 
+proc reset_spot {x y} {
+  return [off_macro_spot $x $y]
+}
+
+# Largest side of the box round items {x y pin}, in um
+proc reset_span {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Repeaters from one input toward x y, one every trunk step, until the
+# rest of the way is within reach. Returns the pin that the net reaches.
+proc reset_spoke {item x y prefix} {
+  global reset_trunk_step reset_trunk_reach reset_upper_cell
+  upvar built built
+  lassign $item at_x at_y pin_name
+  set pin [get_pins $pin_name]
+  while {abs($x - $at_x) + abs($y - $at_y) > $reset_trunk_reach} {
+    set dx [expr {$x - $at_x}]
+    set dy [expr {$y - $at_y}]
+    set step $reset_trunk_step
+    set move_x [expr {abs($dx) < $step ? $dx : ($dx < 0 ? -$step : $step)}]
+    set at_x [expr {$at_x + $move_x}]
+    set step [expr {$step - abs($move_x)}]
+    set move_y [expr {abs($dy) < $step ? $dy : ($dy < 0 ? -$step : $step)}]
+    set at_y [expr {$at_y + $move_y}]
+    set buffer [insert_buffer -buffer_cell $reset_upper_cell -load_pins $pin \
+      -location [reset_spot $at_x $at_y] -buffer_name $prefix -net_name $prefix]
+    set name [get_full_name $buffer]
+    lappend built $name
+    set pin [get_pins $name/A]
+  }
+  return $pin
+}
+
 proc build_reset_tree {net_name {from_port 0}} {
   global reset_leaf_pins reset_leaf_span reset_upper_pins reset_upper_span
   global reset_leaf_cell reset_upper_cell reset_trunk_step reset_trunk_reach
@@ -101,7 +138,7 @@ proc build_reset_tree {net_name {from_port 0}} {
         set sum_x [expr {$sum_x + [lindex $item 0]}]
         set sum_y [expr {$sum_y + [lindex $item 1]}]
       }
-      set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+      set location [reset_spot [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
       set pins [lmap item $cluster {get_pins [lindex $item 2]}]
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
         -buffer_name reset_tree_${level} -net_name reset_tree_${level}]
@@ -120,6 +157,39 @@ proc build_reset_tree {net_name {from_port 0}} {
     set max_span  $reset_upper_span
     set cell      $reset_upper_cell
   }
+  # A tree's top inputs lay over up to 2.1 x 1.25 mm behind one repeater,
+  # 4.7 to 5.6 mm of wire and 2.8 ns of slew at the slow corner (runs s08,
+  # s09). Neighbouring inputs are joined in pairs behind a buffer between
+  # them, each through repeaters where it stands beyond reach, until the
+  # rest lie within one upper span.
+  while {[llength $items] > 1 && [reset_span $items] > $reset_upper_span} {
+    set next {}
+    foreach cluster [reset_split $items 2 1.0e9] {
+      if {[llength $cluster] == 1} {
+        lappend next [lindex $cluster 0]
+        continue
+      }
+      lassign [lindex $cluster 0] x0 y0
+      lassign [lindex $cluster 1] x1 y1
+      lassign [reset_spot [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] x y
+      set pins {}
+      foreach item $cluster {
+        lappend pins [reset_spoke $item $x $y reset_spoke]
+      }
+      set buffer [insert_buffer -buffer_cell $reset_upper_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name reset_top -net_name reset_top]
+      set name [get_full_name $buffer]
+      lappend built $name
+      lappend next [list $x $y $name/A]
+      incr buffers
+    }
+    if {[llength $next] >= [llength $items]} {
+      stop_stage "top of the reset tree of $net_name does not converge"
+    }
+    set items $next
+    incr level
+  }
+
   # From the tree's top to the driver: a trunk of repeaters, one for each
   # step of the way, built from the far end. Repair cut such a net from the
   # AXI4-Lite reset synchronizer to the register file into about 50 single
@@ -138,7 +208,7 @@ proc build_reset_tree {net_name {from_port 0}} {
     set pins [lmap item $items {get_pins [lindex $item 2]}]
     set repeaters 0
     while {abs($x - $driver_x) + abs($y - $driver_y) > $reset_trunk_reach} {
-      set buffer [insert_buffer -buffer_cell $reset_upper_cell -load_pins $pins -location [list $x $y] \
+      set buffer [insert_buffer -buffer_cell $reset_upper_cell -load_pins $pins -location [reset_spot $x $y] \
         -buffer_name reset_trunk -net_name reset_trunk]
       set name [get_full_name $buffer]
       lappend built $name
@@ -190,8 +260,8 @@ proc build_reset_tree {net_name {from_port 0}} {
     set_dont_touch [get_cells $name]
     set_dont_touch [get_nets -of_objects [get_pins $name/X]]
   }
-  puts "place: reset tree of $net_name: $buffers buffers in $level levels, [llength $items] inputs left on the net"
-  return $buffers
+  puts "place: reset tree of $net_name: [llength $built] buffers in $level levels, [llength $items] inputs left on the net"
+  return [llength $built]
 }
 
 # Nets into asynchronous clear and set pins, and how many such pins each has
@@ -266,38 +336,49 @@ dict for {name count} [reset_nets] {
 # enable pin that scan_en reaches without inversion goes back onto the
 # port's net, and the buffers and inverters left without loads are taken
 # out before the tree is built.
-set enable_port [[ord::get_db_block] findBTerm scan_en]
-if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
-  stop_stage "scan port scan_en is missing or unconnected"
-}
-set enable_net [$enable_port getNet]
-set moved_pins 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set iterm [$inst findITerm SCE]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $enable_net} continue
-  if {[lrange [scan_net_source [$iterm getNet]] 0 1] ne {scan_en 0}} continue
-  $iterm disconnect
-  $iterm connect $enable_net
-  incr moved_pins
-}
-set removed_cells 0
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] || [$inst isFixed]} continue
-    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || [scan_net_source $input] eq {} || [lindex [scan_net_source $input] 0] ne "scan_en"} continue
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed_cells
-    set removed 1
+# The same holds for test_mode, which the repairs left as a chain that
+# crossed the core four times between x 575 and 1,260 um, 2.8 ns of slew at
+# the slow corner (run s08).
+proc constant_port_tree {port_name pin_names} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    stop_stage "port $port_name is missing or unconnected"
   }
+  set port_net [$port getNet]
+  set moved_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $port_net} continue
+      if {[llength $pin_names] && [[$iterm getMTerm] getName] ni $pin_names} continue
+      if {[lrange [scan_net_source [$iterm getNet]] 0 1] ne [list $port_name 0]} continue
+      if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} continue
+      $iterm disconnect
+      $iterm connect $port_net
+      incr moved_pins
+    }
+  }
+  set removed_cells 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [scan_net_source $input] eq {} || [lindex [scan_net_source $input] 0] ne $port_name} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed_cells
+      set removed 1
+    }
+  }
+  puts "place: $moved_pins pins back on the net of $port_name, $removed_cells placement buffers and inverters taken off"
+  return [build_reset_tree [$port_net getName] 1]
 }
-puts "place: $moved_pins scan enable pins back on the port's net, $removed_cells placement buffers and inverters taken off"
-incr reset_buffers [build_reset_tree [$enable_net getName] 1]
+
+incr reset_buffers [constant_port_tree scan_en SCE]
+incr reset_buffers [constant_port_tree test_mode {}]
 puts "place: $reset_buffers reset and scan enable tree buffers"

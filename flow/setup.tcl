@@ -217,6 +217,64 @@ proc pad_npc_cells {} {
 }
 
 # ----------------------------------------------------------------------------
+# Places off the macros
+# ----------------------------------------------------------------------------
+
+# Nearest place to x y, in um, that lies on no macro (with a margin of
+# margin um) and inside the core. A new cell on a macro joins no region, and
+# the legalizer then pushed it past the fences to the nearest free rows, up
+# to 1,080 um from its loads (runs r61, r62).
+proc off_macro_spot {x y {margin 8.0}} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {![info exists ::macro_keepouts]} {
+    set ::macro_keepouts {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::macro_keepouts [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_x0 [expr {[$core xMin] / $dbu + 5.0}]
+  set core_y0 [expr {[$core yMin] / $dbu + 5.0}]
+  set core_x1 [expr {[$core xMax] / $dbu - 5.0}]
+  set core_y1 [expr {[$core yMax] / $dbu - 5.0}]
+  set x [expr {min(max($x, $core_x0), $core_x1)}]
+  set y [expr {min(max($y, $core_y0), $core_y1)}]
+  foreach box $::macro_keepouts {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $margin}]
+    set y0 [expr {$y0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set y1 [expr {$y1 + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set best {}
+    foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $candidate cx cy
+      if {$cx < $core_x0 || $cx > $core_x1 || $cy < $core_y0 || $cy > $core_y1} continue
+      set blocked 0
+      foreach other $::macro_keepouts {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$cx > $ox0 - $margin && $cx < $ox1 + $margin && $cy > $oy0 - $margin && $cy < $oy1 + $margin} {
+          set blocked 1
+        }
+      }
+      if {$blocked} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if {$best ne {}} {
+      return [lrange $best 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
 # Macro of a wrapper
 # ----------------------------------------------------------------------------
 
