@@ -326,14 +326,16 @@ def decode_variant(variant, structure_info, frame_number, boot_words, max_iterat
     return words, figures
 
 
-def bootstrap_part(preamble_structure, seed, bootstrap_snr_db):
-    """Samples, bootstrap cells, detection and signaling fields of the frames of a case."""
+def bootstrap_part(preamble_structure, seed, bootstrap_snr_db, lead=SAMPLE_LEAD):
+    """Samples, bootstrap cells, detection and signaling fields of the frames of a case.
+
+    lead is the count of noise samples ahead of bootstrap symbol 0."""
     signaling = bootstrap.pack_fields(min_time_to_next=3, system_bandwidth=1, bsr_coefficient=2,
                                       preamble_structure=preamble_structure)
 
     # Samples up to shortly after symbol 0, which is all the detector needs
-    samples_i, samples_q, _ = bootstrap.sample_stream(signaling, SAMPLE_LEAD, 0, bootstrap_snr_db, seed)
-    keep = SAMPLE_LEAD + bootstrap.SYMBOL_LENGTH + SAMPLE_TAIL
+    samples_i, samples_q, _ = bootstrap.sample_stream(signaling, lead, 0, bootstrap_snr_db, seed)
+    keep = lead + bootstrap.SYMBOL_LENGTH + SAMPLE_TAIL
     samples_i = samples_i[:keep]
     samples_q = samples_q[:keep]
     events = bootstrap.detect(samples_i, samples_q, FRAME_THRESHOLD)
@@ -373,17 +375,18 @@ def build_frame(preamble_structure, variants, seed=1, max_iterations=30,
 
 
 def build_chain(preamble_structure, frames, seed=1, max_iterations=30,
-                bootstrap_snr_db=None, paths=((1.0, 0.0), (0.3, 2.5))):
+                bootstrap_snr_db=None, paths=((1.0, 0.0), (0.3, 2.5)), sample_lead=SAMPLE_LEAD):
     """Consecutive frames of the final revision, each started by its own bootstrap, with
     the additional parity of every frame carried in the frame before it.
 
     frames: list of (detail_size_bytes, detail_mode, symbol_carriers, snr_db, K, reset),
     K being L1B_L1_Detail_additional_parity_mode and reset a core reset ahead of the
-    frame's bootstrap. Frame numbers start again at 1 after a reset.
+    frame's bootstrap. Frame numbers start again at 1 after a reset. Every bootstrap is
+    detected from sample 0 of one stream, so a short sample_lead shortens each detection.
     """
     rng = np.random.default_rng(seed)
     structure_info = preamble.structure(preamble_structure)
-    built = bootstrap_part(preamble_structure, seed, bootstrap_snr_db)
+    built = bootstrap_part(preamble_structure, seed, bootstrap_snr_db, sample_lead)
 
     plans = [plan_variant(size, mode, rng, parity_mode) for size, mode, _, _, parity_mode, _ in frames]
     parity = dict(store=ldpc_ap.Store(), held=0, requests=0)

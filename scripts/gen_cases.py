@@ -52,20 +52,24 @@ CASES = {
 # carriers of each preamble symbol, SNR in dB overall or per symbol, additional parity
 # mode K, core reset ahead of the bootstrap). The parity that a frame carries belongs to
 # the next frame's L1-Detail. Where the SNR is given per symbol, the first symbol, which
-# holds L1-Basic, is at 10 dB.
+# holds L1-Basic, is at 10 dB. Every bootstrap of a chain is detected from sample 0 of the
+# same stream, so the stream starts 100 samples ahead of symbol 0 to keep each detection
+# short.
 CHAINS = {
     # Frame 1, K 1: 3,114 values, 4-bit, fewer than the 5,774 that frame 2 asks for
     # Frame 2, K 2: 11,548 values, 8,560 kept as 2-bit codes, wrapping into the sent parity
     # Frame 3, K 0: frame 4 asks for its share of an empty store
     # Frame 4, K 1, then a reset: frame 5 combines nothing
+    # Frames 1 and 4 are at 20 dB, because only their capture and share matter. Their
+    # segments take 9 and 8 iterations.
     # Frames 2 and 3 fail without the parity, and frame 5 would take 6 iterations with it.
     # The model gives other records for frame 2 with 2-bit codes, and for frame 3 with 4-bit
     # values or with the values past 8,560 combined as well.
-    "parity": dict(structure=2, seed=36, max_iterations=20, frames=[
-        (395, 3, [3201] * 2, 9.0, 1, False),
+    "parity": dict(structure=2, seed=36, max_iterations=20, sample_lead=100, frames=[
+        (395, 3, [3201] * 2, 20.0, 1, False),
         (789, 3, [3201] * 5, [10.0] + [3.5] * 4, 2, False),
         (789, 3, [3201] * 3, [10.0, 3.0, 3.0], 0, False),
-        (395, 3, [3201] * 2, 9.0, 1, False),
+        (395, 3, [3201] * 2, 20.0, 1, False),
         (395, 3, [3201] * 2, [10.0, 5.0], 0, True),
     ]),
 }
@@ -169,7 +173,8 @@ def main():
     for name, case, chain in cases:
         if chain:
             built = frame.build_chain(case["structure"], case["frames"], seed=case["seed"],
-                                      max_iterations=case["max_iterations"])
+                                      max_iterations=case["max_iterations"],
+                                      sample_lead=case.get("sample_lead", frame.SAMPLE_LEAD))
         else:
             built = frame.build_frame(case["structure"], case["variants"], seed=case["seed"],
                                       max_iterations=case["max_iterations"])

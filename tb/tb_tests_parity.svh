@@ -42,8 +42,9 @@ endfunction
 // Run: parity
 // ============================================================================
 
-// Samples sent ahead of a frame's detection stop this many samples short of it
-localparam int EARLY_SAMPLE_MARGIN = 200;
+// Samples sent ahead of a frame's detection stop this many samples short of it. The case
+// gives the confirming sample exactly, so a small margin is enough.
+localparam int EARLY_SAMPLE_MARGIN = 16;
 
 // Sends the case's samples from sample 0 up to shortly before the detection, with the
 // detector turned off and on first. The detector holds for 9,216 samples after a
@@ -79,6 +80,10 @@ task automatic test_parity();
 
   start_frame_case("parity");
   load_frames("parity");
+
+  // Samples are offered on every cycle, so the detector's slot of 12 cycles sets the rate.
+  // Every bootstrap of the run is detected from sample 0 of the case.
+  sample_rate_msps = 1.0e3 / period_ns;
   confirm_sample = frame_memory[0][31:16];
   ready_pattern  = 1;
   ready_percent  = 90;
