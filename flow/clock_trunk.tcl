@@ -2,25 +2,38 @@
 # clock_trunk.tcl: designed distribution of clk from the southwest root
 # ============================================================================
 
-# The distribution is built bottom-up on the root net of clk, every buffer
+# The distribution is built bottom-up on the root net of clk, every cell
 # placed by location: leaves beside their registers, middle buffers and
-# gate clones in squares of 300 um, one branch per square from one of two
-# branch points on the band's middle line, and a spine of long stages from
-# the root to the branch points. Every register is then about as many
-# stages from the root as any other. Nothing here is left to the tree
-# builder.
+# gate clones in squares of 300 um, branches per square from one of two
+# branch points on the band's middle line, a hub of inverters at each
+# point, and a spine of inverter pairs from the root to the points. Every
+# sink is behind an even count of inverters, and early branches are padded
+# to the latest. Nothing here is left to the tree builder.
 
 set trunk_cell      sky130_fd_sc_hd__clkbuf_16
 set leaf_cell       sky130_fd_sc_hd__clkbuf_16
 set gate_cell       sky130_fd_sc_hd__sdlclkp_4
+set pair_input      sky130_fd_sc_hd__clkinv_8
+set pair_output     sky130_fd_sc_hd__clkinv_16
+set hub_cell        sky130_fd_sc_hd__clkinv_16
 set leaf_count      16
 set leaf_size       70.0
 set gate_count      5
 set gate_size       70.0
 set square_size     300.0
+set square_count    12
 set middle_count    6
 set middle_size     200.0
-set branch_count    12
+set branch_count    6
+set square_branch   2
+set hub_count       6
+set hub_top_count   6
+set stage_length    1000.0
+set wire_cap        0.156
+set inverter_cap    38.0
+set pad_pairs       1
+set pad_cell        sky130_fd_sc_hd__clkbuf_16
+set pad_step        0.28
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -105,6 +118,36 @@ proc drive_group {iterms x y cell prefix} {
   set inst [$::block findInst [get_full_name $buffer]]
   lappend ::built $inst
   return $inst
+}
+
+# An inverter is put in by hand, since insertion takes buffers only. Its
+# input joins the loads' net and its output takes the loads.
+proc invert_group {iterms x y cell prefix} {
+  set name ${prefix}_[incr ::buffer_index]
+  set input_net [[lindex $iterms 0] getNet]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  [$inst findITerm A] connect $input_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $input_net setDoNotTouch $held
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::built $inst
+  return $inst
+}
+
+# A pair is a clkinv_8 beside the clkinv_16 that drives the wire, so that
+# the pair loads its own net lightly and inverts nothing
+proc drive_pair {iterms x y prefix} {
+  set output [invert_group $iterms $x $y $::pair_output $prefix]
+  invert_group [list [$output findITerm A]] $x $y $::pair_input $prefix
 }
 
 # ----------------------------------------------------------------------------
@@ -246,24 +289,20 @@ foreach group [group_items $register_items $leaf_count $leaf_size] {
   incr leaves
 }
 
-# A macro's read leaves share one middle buffer at their centre, so that
-# clk1 and the capture registers stay siblings below one net; grouped with
-# the other leaves they fell under different middles (trial c12d).
-set middles 0
-set read_groups [dict create]
+# A macro's read leaves keep together on one branch of their own, which
+# stands in for their middle, so that clk1 and the capture registers stay
+# siblings below one net. Grouped with the other leaves they fell under
+# different middles (trial c12d), and under one middle of their own they
+# were a stage deeper than every other sink (trial c12e).
+set read_macro [dict create]
 foreach iterm [net_loads $root_net] {
   set name [[$iterm getInst] getName]
   if {$name ni $read_leaves} continue
   set load [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] 0]]]
-  set macro [string range $load 0 [expr {[string last . $load] - 1}]]
-  dict lappend read_groups $macro [list $iterm {*}[pin_xy $iterm]]
-}
-dict for {macro group} $read_groups {
-  lassign [centre_of $group] x y
-  drive_group [lmap item $group {lindex $item 0}] $x $y $trunk_cell clock_middle
-  incr middles
+  dict set read_macro $name [string range $load 0 [expr {[string last . $load] - 1}]]
 }
 
+set middles 0
 set items {}
 foreach iterm [net_loads $root_net] {
   if {[is_gate $iterm] || [[$iterm getInst] getName] in $read_leaves} continue
@@ -282,13 +321,10 @@ puts "clock trunk: $leaves leaves, $middles middle buffers"
 
 # The branch points stand on the band's middle line, found from the macro
 # rows, at a quarter and three quarters of the span of the sinks. Each
-# square's middle buffers and gates get one branch each from the nearer
-# point, at most 12 loads a branch; the branch buffer stands at the point
-# and drives the wire. A gated register's clone is its leaf, so a gated
-# branch drives a square buffer at the centre of its clones, which takes
-# the place of the free registers' middle stage (trial c11h); a pad buffer
-# at the branch point made the gated registers the latest instead (trial
-# c11d).
+# square's middle buffers and gates get branches from the nearer point. A
+# gated register's clone is its leaf, so a gated branch drives square
+# inverters at the centre of its clones, which take the place of the free
+# registers' middle stage (trial c11h).
 set band_low  0.0
 set band_high [um_of [[$block getDieArea] yMax]]
 set west_x    [um_of [[$block getDieArea] xMax]]
@@ -322,39 +358,71 @@ set by_square [dict create]
 foreach iterm [net_loads $root_net] {
   lassign [pin_xy $iterm] x y
   set kind [expr {[is_gate $iterm] ? "gated" : "free"}]
-  dict lappend by_square [list [square_of $x $y] $kind] [list $iterm $x $y]
+  set square [square_of $x $y]
+  if {[[$iterm getInst] getName] in $read_leaves} {
+    set square [dict get $read_macro [[$iterm getInst] getName]]
+    set kind read
+  }
+  dict lappend by_square [list $square $kind] [list $iterm $x $y]
 }
+
+# A branch drives up to 1 mm of wire and the loads of one square, bounded
+# so that its clkinv_16 keeps about 0.25 pF: 6 middles, the read leaves of
+# one macro or 2 square inverters. Free branches are pairs. A gated branch
+# is one clkinv_16 and its square one more, each driving at most 12
+# clones: the clone adds about 0.45 ns, and with a pair and a square
+# buffer the gated registers came 0.4 ns after the free ones.
 set branches [dict create 0 {} 1 {}]
+set gated_branches [dict create 0 {} 1 {}]
 foreach key [lsort [dict keys $by_square]] {
-  foreach group [group_items [dict get $by_square $key] $branch_count 1e6] {
+  set items [dict get $by_square $key]
+  set count $branch_count
+  if {[lindex $key 1] eq "gated"} {
+    set squares {}
+    foreach group [group_items $items $square_count 1e6] {
+      lassign $group keys x y
+      lappend squares [list [[invert_group $keys $x $y $pair_output clock_square] findITerm A] $x $y]
+    }
+    set items $squares
+    set count $square_branch
+  } elseif {[lindex $key 1] eq "read"} {
+    set count 1e6
+  }
+  foreach group [group_items $items $count 1e6] {
     lassign $group keys x y
     set point [expr {$x < $split_x ? 0 : 1}]
     lassign [lindex $points $point] point_x point_y
     if {[lindex $key 1] eq "gated"} {
-      set keys [list [[drive_group $keys $x $y $trunk_cell clock_square] findITerm A]]
+      set branch [invert_group $keys $point_x $point_y $pair_output clock_branch]
+      dict lappend gated_branches $point [list [$branch findITerm A] $point_x $point_y]
+    } else {
+      set branch [drive_pair $keys $point_x $point_y clock_branch]
+      dict lappend branches $point [list [$branch findITerm A] $point_x $point_y]
     }
-    set branch [drive_group $keys $point_x $point_y $trunk_cell clock_branch]
-    dict lappend branches $point [list [$branch findITerm A] $point_x $point_y]
   }
 }
-puts "clock trunk: [llength [dict get $branches 0]] and [llength [dict get $branches 1]] branches"
+puts "clock trunk: [llength [dict get $branches 0]] and [llength [dict get $branches 1]] free branches,\
+  [llength [dict get $gated_branches 0]] and [llength [dict get $gated_branches 1]] gated"
 
 # ----------------------------------------------------------------------------
 # Spine
 # ----------------------------------------------------------------------------
 
 # The spine runs from the root north in the west channel to the band's
-# middle line, then east to the west point and on to the east point; a
-# stage drives at most 1.4 mm of wire, and the east point's stage is split
-# into buffers of 15 branches each. The west point's branches are one stage
-# nearer the root than the east point's: they hang in groups of 20 on two
-# pad buffers in a row, which take about as long as that stage.
-proc spine_stages {from_x from_y to_x to_y} {
+# middle line, then east to the west point and on to the east point, in
+# pairs at most stage_length of wire apart. Each point has a hub of two
+# inverter levels ahead of its branches. The west point is one spine stage
+# nearer the root, and its hub hangs on pad pairs that take about as long.
+# A load at the far end counts as the wire of the same capacitance, in fF
+# and fF/um, so that the stage ahead of a hub drives a shorter wire. A
+# stage of 1,172 um reached 0.36 ns of slew at the slow corner.
+proc spine_stages {from_x from_y to_x to_y {end_load 0.0}} {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set count [expr {max(1, int(ceil($length / 1400.0)))}]
+  set reach [expr {$length + $end_load / $::wire_cap}]
+  set count [expr {max(1, int(ceil($length / $::stage_length)))}]
   set stages {}
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / $count}]
+    set along [expr {min($length, $reach * $index / $count, $::stage_length * $index)}]
     if {$along <= abs($to_y - $from_y)} {
       lappend stages [list $from_x [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]]
     } else {
@@ -365,42 +433,47 @@ proc spine_stages {from_x from_y to_x to_y} {
   return $stages
 }
 
+proc hub_level {inputs count x y} {
+  set next {}
+  foreach group [group_items $inputs $count 1e6] {
+    lassign $group keys
+    lappend next [list [[invert_group $keys $x $y $::hub_cell clock_hub] findITerm A] $x $y]
+  }
+  return $next
+}
+
+proc hub {free gated x y} {
+  set inputs [concat [hub_level $free $::hub_count $x $y] [hub_level $gated $::hub_count $x $y]]
+  lmap input [hub_level $inputs $::hub_top_count $x $y] {lindex $input 0}
+}
+
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} { lassign [pin_xy $iterm] root_x root_y }
 }
 lassign [lindex $points 0] west_point_x west_point_y
 lassign [lindex $points 1] east_point_x east_point_y
 set first_leg  [spine_stages $west_x $root_y $west_point_x $west_point_y]
-set second_leg [spine_stages $west_point_x $west_point_y $east_point_x $east_point_y]
 
-set west_inputs {}
+set west_inputs [hub [dict get $branches 0] [dict get $gated_branches 0] $west_point_x $west_point_y]
 set pads 0
-foreach group [group_items [dict get $branches 0] 20 1e6] {
-  lassign $group keys
-  set input [list {*}$keys]
-  foreach pad {1 2} {
-    set input [list [[drive_group $input [expr {$west_point_x - 3.0}] $west_point_y $trunk_cell clock_pad] findITerm A]]
-    incr pads
-  }
-  lappend west_inputs {*}$input
+for {set pad 0} {$pad < $pad_pairs} {incr pad} {
+  set west_inputs [list [[drive_pair $west_inputs [expr {$west_point_x - 3.0}] $west_point_y clock_pad] findITerm A]]
+  incr pads 2
 }
 
-set inputs {}
-lassign [lindex $second_leg end] x y
-foreach group [group_items [dict get $branches 1] 15 1e6] {
-  lassign $group keys
-  lappend inputs [[drive_group $keys $x $y $trunk_cell clock_spine] findITerm A]
-}
+set inputs [hub [dict get $branches 1] [dict get $gated_branches 1] $east_point_x $east_point_y]
+set second_leg [spine_stages $west_point_x $west_point_y $east_point_x $east_point_y \
+  [expr {[llength $inputs] * $inverter_cap}]]
 foreach stage [lreverse [lrange $second_leg 0 end-1]] {
   lassign $stage x y
-  set inputs [list [[drive_group $inputs $x $y $trunk_cell clock_spine] findITerm A]]
+  set inputs [list [[drive_pair $inputs $x $y clock_spine] findITerm A]]
 }
 set inputs [concat $inputs $west_inputs]
 foreach stage [lreverse $first_leg] {
   lassign $stage x y
-  set inputs [list [[drive_group $inputs $x $y $trunk_cell clock_spine] findITerm A]]
+  set inputs [list [[drive_pair $inputs $x $y clock_spine] findITerm A]]
 }
-puts "clock trunk: [expr {[llength $first_leg] + [llength $second_leg]}] spine stages, $pads pad buffers"
+puts "clock trunk: [expr {[llength $first_leg] + [llength $second_leg] - 1}] spine pairs, $pads pad inverters"
 
 # ----------------------------------------------------------------------------
 # Regions and hold
@@ -416,36 +489,112 @@ foreach region [$block getRegions] {
     lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
   }
 }
-set joined 0
-foreach inst $built {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set home "NULL"
-  foreach fence $fences {
-    lassign $fence x0 y0 x1 y1 group
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set home $group
-      break
+proc join_fences {insts} {
+  set joined 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set home "NULL"
+    foreach fence $::fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set home $group
+        break
+      }
+    }
+    set current [$inst getGroup]
+    if {$current ne "NULL" && $current ne $home} {
+      $current removeInst $inst
+    }
+    if {$home ne "NULL" && $current ne $home} {
+      $home addInst $inst
+      incr joined
     }
   }
-  set current [$inst getGroup]
-  if {$current ne "NULL" && $current ne $home} {
-    $current removeInst $inst
+  return $joined
+}
+puts "clock trunk: [join_fences $built] cells joined the region they stand in"
+
+# ----------------------------------------------------------------------------
+# Branch pads
+# ----------------------------------------------------------------------------
+
+# Each branch is timed by its late arrival, which is the slow corner's, on
+# the legal placement's estimates, and one that reaches its latest sink early gets clkbuf_16 pads
+# ahead of it, one for each pad_step of lead on the latest branch. A lead
+# of under 0.8 pad_step gets no pad, so that no branch passes the latest:
+# rounded to the nearest, pads made the latest sink a padded one. A short
+# branch of the west point came up to 0.9 ns before a gated branch of 1 mm
+# at the east point (trial c13a). The latest branches get none.
+proc branch_sinks {inst} {
+  set found {}
+  set stack [list $inst]
+  while {[llength $stack]} {
+    set stack [lassign $stack cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal]} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[info exists ::stage_names([$load getName])]} {
+          lappend stack $load
+        } else {
+          lappend found [get_pins [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
   }
-  if {$home ne "NULL" && $current ne $home} {
-    $home addInst $inst
-    incr joined
+  return $found
+}
+
+foreach inst $built {
+  set stage_names([$inst getName]) 1
+}
+foreach leaf $read_leaves {
+  set stage_names($leaf) 1
+}
+detailed_placement
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+set branch_latest {}
+foreach point {0 1} {
+  foreach item [concat [dict get $branches $point] [dict get $gated_branches $point]] {
+    lassign $item input x y
+    set latest 0.0
+    foreach pin [branch_sinks [$input getInst]] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    lappend branch_latest [list $input $x $y $latest]
   }
 }
-puts "clock trunk: $joined cells joined the region they stand in"
+set target [tcl::mathfunc::max {*}[lmap item $branch_latest {lindex $item 3}]]
+set branch_pads 0
+set first_pad [llength $built]
+foreach item $branch_latest {
+  lassign $item input x y latest
+  lassign [[$input getInst] getLocation] x y
+  set x [um_of $x]
+  set y [um_of $y]
+  set input [list $input]
+  for {set pad 0} {$pad < int(($target - $latest) / $pad_step + 0.2)} {incr pad} {
+    set input [list [[drive_group $input [expr {$x + 3.0}] $y $pad_cell clock_pad] findITerm A]]
+    incr branch_pads
+  }
+}
+unset_propagated_clock [get_clocks clk]
+join_fences [lrange $built $first_pad end]
+puts "clock trunk: $branch_pads branch pads, latest branch [format %.3f $target] ns"
 
 # The repairs would take the distribution for signal nets and buffer it
 set held 0
 foreach inst $built {
   set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
-  set output [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
-  set_dont_touch [get_nets -of_objects [get_pins [string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]]]
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      set_dont_touch [get_nets -of_objects [get_pins [string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]]]
+    }
+  }
   incr held
 }
 foreach leaf $read_leaves {
