@@ -246,6 +246,14 @@ proc output_of {inst} {
   return "NULL"
 }
 
+proc signal_inputs {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr count }
+  }
+  return $count
+}
+
 proc timer_pin {iterm} {
   get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
@@ -269,10 +277,11 @@ while {[llength $net_stack]} {
     set master [$inst getMaster]
     set name   [$master getName]
     set output [output_of $inst]
+    # Any cell with one signal input passes the clock on, whatever its
+    # name: a bufinv read as a sink hid its registers' inversion
     set kind sink
     if {![$inst isBlock] && $output ne "NULL" && [$output getNet] ne "NULL" \
-        && ([string match *clkinv* $name] || [string match *clkbuf* $name] || [string match *__inv_* $name] \
-        || [string match *__buf_* $name] || [string match *dlclkp* $name])} {
+        && ([signal_inputs $master] == 1 || [string match *dlclkp* $name])} {
       set kind stage
     }
     if {$kind eq "sink"} {
@@ -344,6 +353,12 @@ dict for {level span} $sink_span {
 dict for {count sinks} $sink_parity {
   puts $report "      $sinks sinks behind $count inverters"
 }
+set walked 0
+dict for {count sinks} $sink_parity {
+  incr walked $sinks
+}
+set timed [expr {[llength [dict get $sinks_of clk]] / 2}]
+result [expr {$walked == $timed}] "clk sinks reached by the walk" $walked $timed
 result [expr {$odd_sinks == 0}] "clk sinks behind an odd count of inverters" $odd_sinks "0"
 result [expr {$odd_gates == 0}] "clk gates behind an odd count of inverters" $odd_gates "0"
 
