@@ -19,26 +19,30 @@ interface's AXI4-Lite side and its reset synchronizer, and the tree builder make
 its skew bounded at 0.45 ns, a slew aim of 0.20 ns at the slow corner and leaves of at
 most 16 sinks within 70 um.
 
-The levels of the ``clk`` distribution are given below, from the root down.
+The levels of the ``clk`` distribution are given below, from the root down. A pair is a
+clkinv_8 beside the clkinv_16 that drives the wire, so that the pair inverts nothing and
+loads the net ahead of it lightly.
 
 ============== ===================== ====================================================
 Level          Cell                  Placement
 ============== ===================== ====================================================
 Root           clkbuf_16             beside the ``clk`` port
-Spine          clkbuf_16             north in the west channel to the band's middle line,
-                                     then east, at most 1.4 mm of wire a stage, to two
+Spine          pairs of clkinv_8 and north in the west channel to the band's middle line,
+               clkinv_16             then east, at most 1,000 um of wire a stage, to two
                                      branch points at a quarter and three quarters of the
-                                     span of the sinks; the east point's stage is split
-                                     into buffers of 15 branches
-Pads           clkbuf_16             two in a row ahead of each group of 20 branches of
-                                     the west point, which is one spine stage nearer the
-                                     root
-Branch         clkbuf_16             at its branch point, driving the wire to one square
-                                     of 300 um: its middle buffers, or one square buffer
-Square         clkbuf_16             at the centre of at most 12 gate clones of one
-                                     square
-Middle         clkbuf_16             at most 6 leaves within 200 um, or the read leaves
-                                     of one macro
+                                     span of the sinks
+Pad pair       clkinv_8, clkinv_16   one pair ahead of the west point's hub, which is one
+                                     spine stage nearer the root
+Hub            clkinv_16             two levels at each branch point, at most 6 loads each
+Branch pads    clkbuf_16             ahead of each branch that reaches its latest sink
+                                     early, one for each 0.28 ns of lead on the latest
+                                     branch, timed at the slow corner on the placement's
+                                     estimates
+Branch         pair, or clkinv_16    a pair for free registers and for each macro's read
+                                     leaves, one clkinv_16 for gated registers, driving
+                                     the wire to one square of 300 um
+Square         clkinv_16             two for each gated branch, at most 12 gate clones each
+Middle         clkbuf_16             at most 6 leaves within 200 um
 Leaf           clkbuf_16             at most 16 register clock pins within 70 um, or one
                                      macro's ``clk0`` just outside the macro
 Gate clone     sdlclkp_4             at most 5 registers of one gate within 70 um
@@ -46,13 +50,17 @@ Read leaf      clkbuf_16             siblings per macro: at most 12 capture regi
                                      each, and one for ``clk1`` beside the pin (section 3)
 ============== ===================== ====================================================
 
-Each of the 42 clock gates of the design clocks 160 to 240 registers spread over the band
-and both rows of channels. A gate is cloned for every group of at most 5 of its registers
-within 70 um (3,127 clones in the base revision of trial c12e). A clone is the same cell
-kind in a stronger size, with the same enable, and stands among its registers as their
-leaf. The clones are logically the gate: their clock and enable are the gate's nets, and
-their test enable is the scan enable tree's leaf of their first register. The square
-buffer ahead of a square's clones takes the place of the free registers' middle stage.
+Every sink (register, clock gate and clone, and both clock pins of every macro) is behind
+ten inverters, which the clock check counts on the database. Each of the 42 clock gates of
+the design clocks 160 to 240 registers spread over the band and both rows of channels. A
+gate is cloned for every group of at most 5 of its registers within 70 um (3,127 clones in
+the base revision). A clone is the same cell kind in a stronger size, with the same enable,
+and stands among its registers as their leaf. The clones are logically the gate: their
+clock and enable are the gate's nets, and their test enable is the scan enable tree's leaf
+of their first register. The square inverters ahead of a square's clones take the place of
+the free registers' middle stage, so every sink below a branch point has the same count
+of stages. A clone that drove clkbuf_16 leaves of its own needed 1,411 clones but came
+out later (3.955 ns at the slow corner) and larger (trial c13b).
 
 The leaf sizes come from the slew limit of 150 ps at the typical corner, which sign-off
 applies to every register and macro clock pin. The output transition of clkbuf_16 and
@@ -68,33 +76,60 @@ by up to 500 um (trial c11a).
 2 Stage budget
 ==============
 
-The budget is taken at ``ss_100C_1v60`` from the stage delays of traced paths of the
-distribution on the extraction rules' estimates (trials c11c and c11e), not from the
-Liberty at a sharp input slew. A clkbuf_16 in a chain that drives 0.7 to 1.4 mm of
-minimum-width wire takes 0.5 to 1.0 ns, and a stage that drives a short wire and one input
-0.2 to 0.4 ns. The farthest sinks are the clock pins and capture registers of the column 5
-macros and the east end of the band, 3.8 to 4.1 mm (Manhattan) from the ``clk`` pin. The
-table gives the stages of the latest free register of trial c11e and of ``clk1`` of
-``u_ldpc_cn0``, with the late arrival at each stage's output.
+At ``ss_100C_1v60`` a chain of clkbuf_16 cost 0.5 to 0.7 ns per mm, and a stage fed by
+an overloaded stage paid for its slow input edge: in the release distribution (run r61)
+one spine input had a 1.09 ns edge and a middle buffer took 0.80 ns. A clkinv_16 takes
+0.29 to 0.31 ns into 230 fF (about 1 mm of minimum-width met4 and the next input) at 0.22
+ns of input slew, with an output edge of 0.23 to 0.25 ns, so the spine of pairs costs about
+0.3 ns per mm. Every internal input of the distribution is held to about 0.30 ns at the
+slow corner, and the loads and wire lengths of the table in section 1 follow from that.
+The budget for the farthest sink is the root at 0.4 ns, the trunk to its hub at 1.2 to 1.7
+ns, and about 0.23 to 0.36 ns for each level below it, about 3.0 to 3.5 ns in all.
 
-=================================== ================ ===================================
-Stage                               Latest register  ``u_ldpc_cn0`` ``clk1``
-=================================== ================ ===================================
-Port and root                       0.386            0.386
-Spine, 0.9 mm north                 0.885            0.885
-Spine to the west point, 0.7 mm     1.618            1.618
-Spine to the east point, 1.35 mm    (pads) 2.483     2.595
-Branch                              3.073            3.044
-Middle                              3.868            3.443
-Leaf or read leaf                   4.340            3.807
-=================================== ================ ===================================
+The stages of the latest and the earliest sink of trial c13c (the clock stage on the
+placement of run r61, estimated wires) are given below, with the late arrival at each
+stage's output, its delay and its input slew, in ns.
 
-The late arrival carries the 5% late derate of the constraints; the clock check takes the
-mean of the early and late arrivals. A budget within 3.6 ns needs about seven stages of
-0.45 ns below a root of 0.4 ns, where the distribution has eight: the root, three spine
-stages or their pads, the branch, the middle buffer and the leaf. The macro pins of column
-5, the farthest sinks, are not the latest: their read leaves hang on one middle buffer
-each, and they arrive at 3.45 to 3.77 ns.
+========================= ===================== ========================= ===================
+Stage                     Cell                  Latest sink               Earliest sink
+========================= ===================== ========================= ===================
+Root                      clkbuf_16             0.369                     0.369
+Spine pair 1              clkinv_8, clkinv_16   0.792 (in 0.257)          0.792
+Spine pair 2              clkinv_8, clkinv_16   1.215, 996 um             1.215, 78 um
+Spine pair 3 or pad pair  clkinv_8, clkinv_16   1.698 (in 0.320)          1.604 (pad pair)
+Hub, two levels           clkinv_16             2.055, 2.383              1.802, 1.944
+Branch pad                clkbuf_16             2.724                     2.210
+Branch                    clkinv_16             2.954, 828 um             2.438, 665 um
+Square                    clkinv_16             3.180                     2.671
+Gate clone                sdlclkp_4             3.535                     2.974
+========================= ===================== ========================= ===================
+
+The latest sink is ``u_ldpc.u_core.g_b_slot[0].stored[206]`` at the east point and the
+earliest ``u_ldpc.u_core.u_hold.g_word[7].stored[50]`` at the west point. By class, free
+registers arrive at 3.045 to 3.523 ns, read leaves at 3.098 to 3.344 ns and gated registers
+at 2.974 to 3.536 ns. The worst internal input transitions per level are given below, in ns
+at the slow corner; five levels stand 10 to 35 ps over the 0.30 ns aim (the 996 um spine
+stage, middles behind a branch of six, and read leaves at the end of a 1 mm branch).
+
+============ ======================== ========================
+Level        Release tree (r61)       Trial c13c
+============ ======================== ========================
+Root         0.065                    0.067
+Spine        1.091                    0.320
+Pad          in the spine             0.311
+Hub          none                     0.290
+Branch       0.351                    0.309
+Middle       0.748                    0.335
+Gate clone   0.235                    0.168
+Leaf         0.200                    0.307
+============ ======================== ========================
+
+The pairs do not keep the duty cycle exact. At the slow corner the high phase at the
+sinks is 6.655 to 6.831 ns of the 6.667 ns half period, and at the macros' ``clk1`` pins
+6.793 to 6.831 ns, 126 to 164 ps long; the release tree had 6.295 to 6.475 ns there. A
+longer high phase at ``clk1`` takes its excess from the half period between the read and
+its capture, which has 5.4 ns of budget and uses little of it (section 3). At the typical
+corner the high phase is 6.681 to 6.772 ns and at the fast corner 6.696 to 6.762 ns.
 
 3 Macro read leaves
 ===================
@@ -105,9 +140,10 @@ skew between ``clk1`` and these registers therefore comes straight out of half a
 Before the distribution is built, the capture registers of each macro are split south to
 north into groups of at most 12, each with a ``sky130_fd_sc_hd__clkbuf_16`` at its centre,
 and ``clk1`` gets one more beside its pin, just outside the macro; it stands up to 340 um
-from the capture strip. These read leaves are siblings on one net, driven by one middle
-buffer of their own, so that no stage lies between ``clk1`` and the capture registers
-that the other does not share. One buffer for ``clk1`` and all 33 registers left them at
+from the capture strip. These read leaves are siblings on one net, driven by a branch pair
+of their own, so that no stage lies between ``clk1`` and the capture registers that the
+other does not share. Under one middle buffer of their own they were a stage deeper than
+every other sink and the latest of all (trial c12e). One buffer for ``clk1`` and all 33 registers left them at
 0.20 to 0.27 ns of slew at the typical corner (run s06). The write clock ``clk0`` lies at
 the other end of the macro, facing the band, and has a leaf of its own just outside the
 macro.
@@ -132,15 +168,26 @@ nominal at the typical one and minimum at the fast one).
   On a copy of a tree database with one capture register moved to an ordinary leaf, this
   rule failed as expected (runs/c12_clock_slew.rst).
 
+- The distribution of ``clk`` is walked from the port through every cell with one signal
+  input and every clock gate. A sink or a clock gate behind an odd count of inverters
+  fails, and so does a walk that reaches another count of sinks than the timer's clock
+  pins. The report gives the cells, area and worst input transition of each level, the
+  stages of the latest and the earliest sink, and the high phase at the sinks and at each
+  ``clk1`` pin.
+
 The check fails on any miss. Run with a skew limit of 0.1 ns
-(``CLOCK_SKEW_MAX=0.1``), it failed as expected on the ``clk`` skew.
+(``CLOCK_SKEW_MAX=0.1``), it failed as expected on the ``clk`` skew. On a copy of the
+database of trial c13c with one register behind an added clkinv_1, and on one with a
+bufinv_8 in its place, the parity rule failed as expected (``doc/design_review.rst``
+section 5).
 
 5 Results
 =========
 
-The attempts are recorded in ``runs/c11_clock_distribution.rst`` (stages and balance) and
-``runs/c12_clock_slew.rst`` (slew at the sinks). The table gives the tree builder's tree
-and the designed distribution at the slow corner.
+The attempts are recorded in ``runs/c11_clock_distribution.rst`` (stages and balance),
+``runs/c12_clock_slew.rst`` (slew at the sinks) and ``runs/c13_inverting_trunk.rst``
+(inverter pairs). The table gives the tree builder's tree and the designed distributions
+at the slow corner.
 
 ================================ ============ ============ ========================
 Distribution                     Insertion    Skew (ns)    Run
@@ -148,29 +195,31 @@ Distribution                     Insertion    Skew (ns)    Run
 ================================ ============ ============ ========================
 Tree builder, estimated          4.867        0.655        c10
 Tree builder, extracted          5.174        0.951        r51
-Designed, estimated              4.137        0.962        c11e
 Designed, extracted, base        4.089        1.053        r59
-Designed, extracted, final       4.640        1.620        r60
 Slew-sized, estimated            4.809        1.247        c12e
 Slew-sized, extracted, base      4.521        1.212        r61
 Slew-sized, extracted, final     4.500        1.158        r62
+Inverting, estimated             3.536        0.562        c13c
+Inverting, extracted, base       3.691        0.606        r65
+Inverting, extracted, final      3.559        0.598        r66
 ================================ ============ ============ ========================
 
-The release distribution (runs r61 and r62, commit ac428bc) is the slew-sized one of
-section 1. It meets sign-off's clock checks on the base revision (run s08): no register or
-macro clock pin over 150 ps at the typical corner, where run s06 had 10,929. At the
-typical and fast corners both caps are met on both revisions (base 2.505 ns and 0.686 ns,
-1.646 ns and 0.458 ns; final 2.518 ns and 0.671 ns, 1.644 ns and 0.436 ns). At the slow
-corner it misses both caps, by more than the distribution of run r59: its read leaves are
-the latest sinks, since the middle buffer of each macro's read leaves drives a capture
-strip of about 400 um and the leaf of ``clk1`` up to 340 um away. Two things limit the
-insertion delay. The root stands 3.8 to 4.1 mm from the farthest sinks, and at the slow
-corner each stage of clkbuf_16 that drives its wire costs 0.5 to 1.0 ns, so eight stages
-are needed where seven would fit. The skew comes from the read leaves and from the gated
-registers, whose clones drive their registers as leaves (trials c11d and c11f). The
-smaller leaves and clones cost area and power: 3,127 clones in place of 1,224 and 985
-leaves of clkbuf_16 in place of 529 of clkbuf_8 (base, runs r61 and r59), with about 81,000 um2
-more cell area in all, and sign-off's
-power estimate of the base rose from 155.3 mW (s06) to 188.3 mW (s08). All figures rest on
-the SRAM's typical timing view, which serves every corner, and are estimates to that
-extent.
+The distribution of release 1.1 (runs r65 and r66, commit 9a7fb4b, layouts of d814fb5) is
+the inverting one of section 1. The clock check's figures on extracted wires are given
+below, as insertion delay and skew in ns.
+
+=========== ==================== ====================
+Corner      Base, r65            Final, r66
+=========== ==================== ====================
+Slow        3.691, 0.606         3.559, 0.598
+Typical     2.102, 0.381         2.015, 0.366
+Fast        1.418, 0.259         1.365, 0.247
+=========== ==================== ====================
+
+The final revision meets both caps at every corner. The base misses the insertion cap at
+the slow corner by 91 ps and meets the rest. Its latest branches carry pads timed on the
+placement's estimates, and on trial c13c the branches grew by up to 0.13 ns from there to global route
+(``doc/design_review.rst`` section 5), so timing the pads on later estimates is the next
+step. The read of ``clk1`` and its capture registers stays within 0.110 ns of skew at the
+slow corner on both. All figures rest on the SRAM's typical timing view, which serves
+every corner, and are estimates to that extent.

@@ -259,6 +259,43 @@ added findings V2 to V6. Each is given below with its fix and covering run.
        91,000 in the final) with its derivation in the specification's unit table; the row
        is removed.
      - size check of sign-off
+   * - D7
+     - The release distribution's stages paid for slow edges (a spine input at 1.09 ns, a
+       middle buffer taking 0.80 ns at ss), and its clkbuf_16 spine cost 0.71 ns per mm.
+       None of the eleven attempts bounded the transition per level or used inverters.
+     - serious
+     - Spine, hubs and branches of clkinv_16 pairs with about 0.30 ns at every internal
+       input, read leaves on a branch of their own, early branches padded
+       (``runs/c13_inverting_trunk.rst``). At ss on extracted wires the final revision
+       meets both caps (3.559 ns, 0.598 ns, run r66) and the base misses insertion by 91
+       ps (3.691 ns, skew 0.606 ns, r65).
+     - clock check at every corner (c13a to c13c, r65, r66); sign-off's clocks check
+   * - D8
+     - The tree tops of the reset and scan enable trees drove 6 or 7 buffers over about 2
+       x 1.2 mm, 2.82 ns of slew at ss; the named fix had not been tried.
+     - serious
+     - Tree tops joined in pairs through repeaters until within 600 um, a held tree for
+       ``test_mode``, new buffers kept off the macros, the regions released before the
+       routed repair, and macro pin buffers only inside the rows
+       (``runs/r63_tree_tops.rst``). The routed repair left 0 slew or load misses on both
+       release layouts (r65, r66).
+     - sign-off's electrical check of both revisions (s10, s11)
+   * - D9
+     - ``test=parity`` took 929 to 1,058 s of the gate-level check's 20 minutes alone and
+       gave no verdict under load.
+     - serious
+     - The run was cut from 607,512 to 563,534 clk cycles with every check kept (run d9).
+       Five bootstraps cost the signaling decoder 262,000 cycles by the specification's
+       gaps, so the run stays near 1,055 s at gate level, over the 8-minute aim; the
+       clones that slow the simulation stay at 3,127, since clones driving leaves came
+       later and larger (trial c13b).
+     - gate-level check of the final revision's whole sign-off (s11), with run times
+   * - D10
+     - Release 1.0 was not signed off.
+     - serious
+     - Release 1.1 is built from one commit with both revisions' whole sign-offs from a
+       clean clone (``doc/release.rst``).
+     - whole sign-offs s10 and s11
    * - V2
      - The farthest clock sinks are the column 5 macros' clock pins and capture registers,
        3.8 to 4.1 mm from the clock pins, not the end of the band.
@@ -380,3 +417,80 @@ that had no part in it. Its findings follow.
      - The revision check compares the pins of both layouts, and sign-off's ir check judges
        the drop.
      - revision check; ir check
+
+5 Review of the clock distribution
+==================================
+
+Before it was routed, the distribution of trial c13c (``doc/clock.rst`` sections 1 to 3,
+the script and the trial's database) was given to a reviewer that had no part in it, to
+break with concrete cases. Its findings follow. Every figure is on the trial's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - Polarity: an own walk from the port counted ten inverters ahead of all 21,032 sinks
+       and all 3,169 clock gates, and the timer showed no sink with its rise after its fall.
+       The netlist has no negative-edge cell or lockup latch.
+     - none
+     - None needed.
+     - clock check parity rules (r65, r66)
+   * - K2
+     - The clock check took its stages by name: a bufinv_8 put ahead of one register on a
+       copy of the database passed the parity rule.
+     - serious
+     - Any cell with one signal input is a stage, and a rule matches the walk's sinks to the
+       timer's (commit a23b64e). On the copy the parity rule now fails.
+     - clock check on the fault copy; clock check of the release layouts
+   * - K3
+     - The high phase at ``clk1`` is 127 to 165 ps over half the period at ss, from the fall
+       delays of the non-inverting pads and read leaves; the worst read path keeps 4.28 ns
+       of slack, and the check's read skew uses rising edges only.
+     - minor
+     - Not changed while the read paths keep that slack; the clock document states the
+       high phase.
+     - slack check of the whole sign-offs
+   * - K4
+     - Insertion at ss grew from 3.536 to 3.579 ns between the placement and global route,
+       21 ps under the cap, because the pads are timed on the placement's estimates.
+     - serious
+     - Not changed in release 1.1; the base missed the cap by 91 ps on extracted wires
+       (r65), and the pending row names timing the pads on later estimates.
+     - clock check at ss (r65, r66)
+   * - K5
+     - The latest branch carries a pad: rounding with 0.2 of a step let a pad pass the
+       target, and pads take 0.21 to 0.36 ns against the assumed 0.28.
+     - minor
+     - Not changed in release 1.1 (12 ps on the trial).
+     - clock check at ss
+   * - K6
+     - The read branches of ``u_bsd_delay`` and ``u_peq_cells0`` drive about 1.6 mm of
+       wire, and 23 branches drive over 800 um with input edges over 0.28 ns.
+     - minor
+     - Not changed in release 1.1; their leaves stay within the slew limit at tt.
+     - sign-off's clocks check
+   * - K7
+     - 216 and 239 clock cells stand at the two branch points, 75% and 85% of their boxes.
+     - minor
+     - Not changed: both layouts routed with no violation (r65, r66).
+     - route of the release layouts
+   * - K8
+     - Hold at ff with the earlier clock: worst register path 0.091 ns, worst port path
+       0.16 ns, padded and unpadded pairs no worse than others; scan shift hold at ff 0.091
+       ns, the chain order unchanged.
+     - none
+     - None needed.
+     - slack check of the whole sign-offs
+   * - K9
+     - The clock stage's reported setup (+0.338 ns) did not repeat on its written database
+       (+0.014 ns) in the reviewer's session; the cause was not found.
+     - minor
+     - Not changed: the routed ECO's figures and sign-off's slack check judge timing.
+     - slack check of the whole sign-offs
+

@@ -128,3 +128,12 @@ r62,2026-12-24,final,ac428bc,final,0.148,0.00,0.114,,0,,45.38,129980,"release ru
 s08,2026-12-24,base,ac428bc,signoff,0.225,,0.125,,,,,,"whole sign-off of r61 with --record (make signoff): SIGNOFF FAIL, 27 pass; clocks and drc fail only on stale pending rows (no clock pin over 150 ps at tt, no DRC marker); open electrical (29 slew at ss, 2 load); rtl, lvs, ir, gatesim pass; power 188.3 mW"
 s09,2026-12-24,final,ac428bc,signoff,0.351,,0.104,,,,,,"whole sign-off of r62 with --record (sign-off command after the own checks; its DRC overlapped a CI rehearsal): SIGNOFF FAIL, 25 pass; clocks, drc and slack fail only on stale pending rows (worst clock slew 134 ps); gatesim fails: test=parity gave no verdict within 20 minutes (7 to 10.5 us/s against 22 to 25 in s07); open electrical (14 slew at ss); rtl passes; IR 1.86% VDD; power 190.3 mW"
 s09g,2026-12-24,final,ac428bc,signoff,,,,,,,,,"gate-level check alone on r62 (signoff run --only gatesim, 4 jobs, no other load): PASS 22 of 22; test=parity passes in 929 to 1,058 s of its 20 minutes (7.7 to 8.7 us/s)"
+r63,2026-12-24,base,c936c3d,final,0.175,0.00,0.059,,0,,,127859,"trial d8a from placement, before the last three changes of c936c3d: tree tops in pairs within 600 um, test_mode tree; no tree pin over 1.5 ns in the slew probe; the routed repair left 14 misses on repair buffers pushed off the macros and fences (runs/r63_tree_tops.rst)"
+r64,2026-12-24,final,c936c3d,final,0.450,0.00,0.108,,0,,,,"trial d8a of the final revision: 1 miss left, wmask0[3] of u_ldpc_llr1 at 1.51 ns behind a macro input buffer 1,083 um round its macro"
+e04,2026-12-24,base,c936c3d,eco,0.529,0.00,0.081,,0,,,,"ECO on r63's route with the regions released before the routed repair: 0 slew or load misses, 258 s against 842 s"
+c13a,2026-12-24,base,d814fb5,cts,,,,,,,,,"inverter-pair spine, hubs and branches, pads rounded to the nearest step, on r61's placement: ss 3.589 / 0.521 ns, tt 2.152 / 0.355, ff 1.536 / 0.262 (estimates); 0 sinks over 150 ps at tt"
+c13b,2026-12-24,base,d814fb5,cts,,,,,,,,,"c13a with clones driving clkbuf_16 leaves: 1,411 clones, 155,698 um2, ss 3.955 / 0.581 ns before repair; dropped"
+c13c,2026-12-24,base,d814fb5,cts,0.338,0.00,0.100,,,,,,"c13a with a pad only for a lead of 0.8 step: ss 3.536 / 0.562 ns, tt 2.127 / 0.381, ff 1.523 / 0.285 (estimates); 5,123 cells, 122,329 um2; kept and reviewed (doc/design_review.rst section 5)"
+d9,2026-12-24,final,cdb4c6b,bench,,,,,,,,,"parity run cut from 607,512 to 563,534 clk cycles with every check kept: RTL 21.0 to 18.2 s, gate level 1,134 to 1,055 s on r62's netlist; fails on the three faults"
+r65,2026-12-24,base,d814fb5,final,0.297,0.00,0.145,,0,,,127859,"release 1.1 layout from an empty build of a clean clone: 0 router and antenna violations, 0 slew or load misses after the ECO; clock at ss 3.691 / 0.606 ns, tt 2.102 / 0.381, ff 1.418 / 0.259"
+r66,2026-12-24,final,d814fb5,final,0.303,0.00,0.104,,0,,,129838,"release 1.1 layout of the final revision, same clone: 0 router and antenna violations, 0 slew or load misses; clock at ss 3.559 / 0.598 ns, tt 2.015 / 0.366, ff 1.365 / 0.247, all caps met"
