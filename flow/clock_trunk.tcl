@@ -121,12 +121,14 @@ proc drive_group {iterms x y cell prefix} {
 }
 
 # An inverter is put in by hand, since insertion takes buffers only. Its
-# input joins the loads' net and its output takes the loads.
+# input joins the loads' net and its output takes the loads. The net takes
+# a name of its own: a cell and a net of one name stopped the netlist's
+# reader in sign-off (run s10).
 proc invert_group {iterms x y cell prefix} {
   set name ${prefix}_[incr ::buffer_index]
   set input_net [[lindex $iterms 0] getNet]
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   set held [$input_net isDoNotTouch]
   $input_net setDoNotTouch 0
