@@ -200,16 +200,16 @@ Slew-sized, estimated            4.809        1.247        c12e
 Slew-sized, extracted, base      4.521        1.212        r61
 Slew-sized, extracted, final     4.500        1.158        r62
 Inverting, estimated             3.536        0.562        c13c
-Inverting, extracted, base       3.691        0.606        r65
-Inverting, extracted, final      3.559        0.598        r66
+Inverting, extracted, base       3.691        0.606        r67
+Inverting, extracted, final      3.559        0.598        r68
 ================================ ============ ============ ========================
 
-The distribution of release 1.1 (runs r65 and r66, commit 9a7fb4b, layouts of d814fb5) is
+The distribution of release 1.1 (runs r67 and r68, commit c920c42) is
 the inverting one of section 1. The clock check's figures on extracted wires are given
 below, as insertion delay and skew in ns.
 
 =========== ==================== ====================
-Corner      Base, r65            Final, r66
+Corner      Base, r67            Final, r68
 =========== ==================== ====================
 Slow        3.691, 0.606         3.559, 0.598
 Typical     2.102, 0.381         2.015, 0.366

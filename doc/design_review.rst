@@ -267,9 +267,9 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - Spine, hubs and branches of clkinv_16 pairs with about 0.30 ns at every internal
        input, read leaves on a branch of their own, early branches padded
        (``runs/c13_inverting_trunk.rst``). At ss on extracted wires the final revision
-       meets both caps (3.559 ns, 0.598 ns, run r66) and the base misses insertion by 91
-       ps (3.691 ns, skew 0.606 ns, r65).
-     - clock check at every corner (c13a to c13c, r65, r66); sign-off's clocks check
+       meets both caps (3.559 ns, 0.598 ns, run r68) and the base misses insertion by 91
+       ps (3.691 ns, skew 0.606 ns, r67).
+     - clock check at every corner (c13a to c13c, r67, r68); sign-off's clocks check
    * - D8
      - The tree tops of the reset and scan enable trees drove 6 or 7 buffers over about 2
        x 1.2 mm, 2.82 ns of slew at ss; the named fix had not been tried.
@@ -278,7 +278,7 @@ added findings V2 to V6. Each is given below with its fix and covering run.
        ``test_mode``, new buffers kept off the macros, the regions released before the
        routed repair, and macro pin buffers only inside the rows
        (``runs/r63_tree_tops.rst``). The routed repair left 0 slew or load misses on both
-       release layouts (r65, r66).
+       release layouts (r67, r68).
      - sign-off's electrical check of both revisions (s10, s11)
    * - D9
      - ``test=parity`` took 929 to 1,058 s of the gate-level check's 20 minutes alone and
@@ -440,7 +440,7 @@ break with concrete cases. Its findings follow. Every figure is on the trial's e
        The netlist has no negative-edge cell or lockup latch.
      - none
      - None needed.
-     - clock check parity rules (r65, r66)
+     - clock check parity rules (r67, r68)
    * - K2
      - The clock check took its stages by name: a bufinv_8 put ahead of one register on a
        copy of the database passed the parity rule.
@@ -461,8 +461,8 @@ break with concrete cases. Its findings follow. Every figure is on the trial's e
        21 ps under the cap, because the pads are timed on the placement's estimates.
      - serious
      - Not changed in release 1.1; the base missed the cap by 91 ps on extracted wires
-       (r65), and the pending row names timing the pads on later estimates.
-     - clock check at ss (r65, r66)
+       (r67), and the pending row names timing the pads on later estimates.
+     - clock check at ss (r67, r68)
    * - K5
      - The latest branch carries a pad: rounding with 0.2 of a step let a pad pass the
        target, and pads take 0.21 to 0.36 ns against the assumed 0.28.
@@ -478,7 +478,7 @@ break with concrete cases. Its findings follow. Every figure is on the trial's e
    * - K7
      - 216 and 239 clock cells stand at the two branch points, 75% and 85% of their boxes.
      - minor
-     - Not changed: both layouts routed with no violation (r65, r66).
+     - Not changed: both layouts routed with no violation (r67, r68).
      - route of the release layouts
    * - K8
      - Hold at ff with the earlier clock: worst register path 0.091 ns, worst port path

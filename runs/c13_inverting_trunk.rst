@@ -56,13 +56,13 @@ clock gates.
 4 Release layouts
 =================
 
-c13c went into both release layouts (runs r65 and r66, commit d814fb5, from an empty build
+c13c went into both release layouts (runs r67 and r68, commit c920c42, from an empty build
 of a clean clone), after a review of the distribution on the trial's database
 (``doc/design_review.rst`` section 5). The clock check on extracted wires gave the figures
 below, insertion delay and skew in ns.
 
 =========== ==================== ==================== ====================
-Corner      r61 (base, 1.0)      r65 (base)           r66 (final)
+Corner      r61 (base, 1.0)      r67 (base)           r68 (final)
 =========== ==================== ==================== ====================
 Slow        4.521, 1.212         3.691, 0.606         3.559, 0.598
 Typical     2.505, 0.686         2.102, 0.381         2.015, 0.366

@@ -81,7 +81,7 @@ the flow (2.82 ns against 2.81 on the worst tree input of r61, 1.59 against 1.55
 4 Release layouts
 =================
 
-The release layouts of commit d814fb5 (runs r65 and r66, empty build of a clean clone, six
+The release layouts of commit c920c42 (runs r67 and r68, empty build of a clean clone, six
 threads each) carry all the changes. The routed repair of both left no slew or load miss,
 with setup at +0.297 and +0.303 ns and hold at +0.145 and +0.104 ns. Sign-off's
 electrical check judges them in the whole sign-offs (runs s10 and s11).

@@ -135,5 +135,7 @@ c13a,2026-12-24,base,d814fb5,cts,,,,,,,,,"inverter-pair spine, hubs and branches
 c13b,2026-12-24,base,d814fb5,cts,,,,,,,,,"c13a with clones driving clkbuf_16 leaves: 1,411 clones, 155,698 um2, ss 3.955 / 0.581 ns before repair; dropped"
 c13c,2026-12-24,base,d814fb5,cts,0.338,0.00,0.100,,,,,,"c13a with a pad only for a lead of 0.8 step: ss 3.536 / 0.562 ns, tt 2.127 / 0.381, ff 1.523 / 0.285 (estimates); 5,123 cells, 122,329 um2; kept and reviewed (doc/design_review.rst section 5)"
 d9,2026-12-24,final,cdb4c6b,bench,,,,,,,,,"parity run cut from 607,512 to 563,534 clk cycles with every check kept: RTL 21.0 to 18.2 s, gate level 1,134 to 1,055 s on r62's netlist; fails on the three faults"
-r65,2026-12-24,base,d814fb5,final,0.297,0.00,0.145,,0,,,127859,"release 1.1 layout from an empty build of a clean clone: 0 router and antenna violations, 0 slew or load misses after the ECO; clock at ss 3.691 / 0.606 ns, tt 2.102 / 0.381, ff 1.418 / 0.259"
-r66,2026-12-24,final,d814fb5,final,0.303,0.00,0.104,,0,,,129838,"release 1.1 layout of the final revision, same clone: 0 router and antenna violations, 0 slew or load misses; clock at ss 3.559 / 0.598 ns, tt 2.015 / 0.366, ff 1.365 / 0.247, all caps met"
+r65,2026-12-24,base,d814fb5,final,0.297,0.00,0.145,,0,,,127859,"first build of the inverting distribution from a clean clone; sign-off could not read its netlist (an inverter and its net of one name), rebuilt as r67: 0 router and antenna violations, 0 slew or load misses after the ECO; clock at ss 3.691 / 0.606 ns, tt 2.102 / 0.381, ff 1.418 / 0.259"
+r66,2026-12-24,final,d814fb5,final,0.303,0.00,0.104,,0,,,129838,"first build of the final revision, same clone; rebuilt as r68: 0 router and antenna violations, 0 slew or load misses; clock at ss 3.559 / 0.598 ns, tt 2.015 / 0.366, ff 1.365 / 0.247, all caps met"
+r67,2026-12-24,base,c920c42,final,0.297,0.00,0.145,,0,,,127859,"release 1.1 layout from an empty build of a clean clone: 0 router and antenna violations, 0 slew or load misses after the ECO; clock at ss 3.691 / 0.606 ns, tt 2.102 / 0.381, ff 1.418 / 0.259"
+r68,2026-12-24,final,c920c42,final,0.303,0.00,0.104,,0,,,129838,"release 1.1 layout of the final revision, same clone: 0 router and antenna violations, 0 slew or load misses; clock at ss 3.559 / 0.598 ns, tt 2.015 / 0.366, ff 1.365 / 0.247, all caps met"
