@@ -278,7 +278,9 @@ added findings V2 to V6. Each is given below with its fix and covering run.
        ``test_mode``, new buffers kept off the macros, the regions released before the
        routed repair, and macro pin buffers only inside the rows
        (``runs/r63_tree_tops.rst``). The routed repair left 0 slew or load misses on both
-       release layouts (r67, r68).
+       release layouts (r67, r68). Sign-off found one pin over on the base (1.512 ns on a
+       scan enable tree net routed round the mouth of gap 1/2, s10) and none on the
+       final revision (s11); the base's pin stays listed.
      - sign-off's electrical check of both revisions (s10, s11)
    * - D9
      - ``test=parity`` took 929 to 1,058 s of the gate-level check's 20 minutes alone and
@@ -289,12 +291,15 @@ added findings V2 to V6. Each is given below with its fix and covering run.
        gaps, so the run stays near 1,055 s at gate level, over the 8-minute aim; the
        clones that slow the simulation stay at 3,127, since clones driving leaves came
        later and larger (trial c13b).
-     - gate-level check of the final revision's whole sign-off (s11), with run times
+     - gate-level check of the final revision's whole sign-off (s11): 22 of 22 pass, the
+       parity runs in 864 to 1,038 s of the 20 minutes (``tb/README.rst`` section 3.1)
    * - D10
      - Release 1.0 was not signed off.
      - serious
-     - Release 1.1 is built from one commit with both revisions' whole sign-offs from a
-       clean clone (``doc/release.rst``).
+     - Release 1.1 is built from one commit (c920c42) with both revisions' whole sign-offs
+       from a clean clone (``doc/release.rst``). The final revision ends in SIGNOFF PASS
+       (s11); the base's run found one slew miss and was cut short before drc and rtl
+       (s10), so the base is not signed off.
      - whole sign-offs s10 and s11
    * - V2
      - The farthest clock sinks are the column 5 macros' clock pins and capture registers,

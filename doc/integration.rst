@@ -170,19 +170,19 @@ does not apply to them. In the functional mode ``test_mode`` and ``scan_en`` are
 The clock latency of the Liberty models, their clock tree path from each clock pin to
 the block's registers, is what the chip's clock tree balances against its other sinks.
 Its values for a rising clock at the smallest input transition of the tables, from the
-views of the base revision of run r61 (commit ac428bc), are given below.
+views of the base revision of release 1.1 (run r67, commit c920c42), are given below.
 
 ======================================== ============= ============= =============
 Clock tree path of the models (ns)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================================== ============= ============= =============
-``clk``, minimum to maximum              3.239 to      1.782 to      1.164 to
-                                         4.451         2.468         1.622
-``axil_clk``, minimum to maximum         1.856 to      1.024 to      0.665 to
-                                         1.954         1.089         0.711
+``clk``, minimum to maximum              3.014 to      1.684 to      1.134 to
+                                         3.620         2.064         1.393
+``axil_clk``, minimum to maximum         1.756 to      0.969 to      0.640 to
+                                         1.780         0.982         0.649
 ======================================== ============= ============= =============
 
-The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r61
-(base) and r62 (final) at each corner, on wires extracted with the corner's rules. It
+The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r67
+(base) and r68 (final) at each corner, on wires extracted with the corner's rules. It
 takes the latest sink, macro clock pins included, as insertion delay, and the spread
 between the earliest and the latest sink as skew. Its figures are given below, base /
 final.
@@ -190,17 +190,20 @@ final.
 ======================================== ============== ============== ============== ========
 Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95   Limit
 ======================================== ============== ============== ============== ========
-``clk`` insertion delay                  4.521 / 4.500  2.505 / 2.518  1.646 / 1.644  3.6
-``clk`` mean insertion delay             3.847 / 3.856  2.127 / 2.135  1.396 / 1.398
-``clk`` skew                             1.212 / 1.158  0.686 / 0.671  0.458 / 0.436  0.7
-``axil_clk`` insertion delay             2.053 / 1.964  1.140 / 1.075  0.743 / 0.707  3.6
-``axil_clk`` skew                        0.098 / 0.042  0.065 / 0.021  0.046 / 0.014  0.7
+``clk`` insertion delay                  3.691 / 3.559  2.102 / 2.015  1.418 / 1.365  3.6
+``clk`` mean insertion delay             3.398 / 3.294  1.917 / 1.859  1.294 / 1.260
+``clk`` skew                             0.606 / 0.598  0.381 / 0.366  0.259 / 0.247  0.7
+``axil_clk`` insertion delay             1.848 / 1.876  1.017 / 1.031  0.672 / 0.680  3.6
+``axil_clk`` skew                        0.025 / 0.036  0.012 / 0.020  0.009 / 0.014  0.7
 ======================================== ============== ============== ============== ========
 
-The ``clk`` distribution misses the specification's 3.6 ns and 0.7 ns at the slow corner,
-and the chip must balance the latency as measured. The latest ``clk`` sinks are the
-read-capture registers of ``u_ldpc_llr3`` (``doc/clock.rst`` section 5). ``clk`` reaches
-21,032 sinks in the base revision and 21,340 in the final one, ``axil_clk`` 135 in both.
+The base revision misses the specification's 3.6 ns at the slow corner by 91 ps and the
+final revision meets every cap; the chip balances the latency as the views give it. The
+latest ``clk`` sinks are registers of the decoder's core behind the east branch point
+(``doc/clock.rst`` section 2). ``clk`` reaches 21,032 sinks in the base revision and 21,340
+in the final one, ``axil_clk`` 135 in both. Every ``clk`` sink is reached through ten
+inverters, and the high phase at the macros' ``clk1`` pins is up to 0.17 ns longer than
+half the period at the slow corner.
 
 6 Resets
 ========
@@ -330,10 +333,12 @@ The static drop is limited to 3% of the supply per rail for the block alone, so 
 chip's grid must leave the block that share, and the analysis takes 4 mW in each SRAM
 macro.
 
-Sign-off's power estimate of the base revision is 188.3 mW at its default corner and
-activity (run s08, commit ac428bc). The strap sizing assumed 83 mA per rail; at 188.3 mW
-and 1.8 V the block draws about 105 mA, and the drop analysis of run s08 reads 1.84% on
-``VDD`` and 1.67% on ``VSS`` with the straps as built, against 3%.
+Sign-off's power estimate of the final revision is 188.0 mW at its default corner and
+activity, 63.0 mW of it in the clock network (run s11, commit c920c42); the base's run of
+release 1.1 did not record its figure, and release 1.0 gave it 188.3 mW (s08). The strap
+sizing assumed 83 mA per rail; at 188.0 mW and 1.8 V the block draws about 104 mA, and the
+drop analysis reads 1.85% on ``VDD`` and 1.65% on ``VSS`` for the final revision (s11) and
+1.83% and 1.64% for the base (s10), with the straps as built, against 3%.
 
 10 Layers
 =========

@@ -6,7 +6,37 @@
 Release notes
 ===============
 
-1 Version 1.0
+1 Version 1.1
+=============
+
+Version 1.1 holds both revisions of Takin-L1D in the outline of 2835.6 x 1890.4 um, built
+by the flow of commit c920c42 from an empty build of a clean clone. The revisions are
+given below.
+
+========== ================================================================= ==========
+Revision   Purpose                                                           Runs
+========== ================================================================= ==========
+base       first samples: bootstrap, signaling, L1-Basic and L1-Detail       r67, s10
+           decoding without additional parity
+final      the base with L1-Detail additional-parity combining on the        r68, s11
+           decoder's load path, in the base's outline, pins, macros and grid
+========== ================================================================= ==========
+
+The final revision is signed off: its whole sign-off from the clean clone (run s11) ends
+in SIGNOFF PASS with 30 checks passed and its figures recorded. The base revision is not:
+its sign-off (run s10) found one pin 12 ps over the slew limit on a scan enable tree net,
+and it was cut short by the machine's out-of-memory handler before its drc and rtl checks
+reported (``runs/s10_release.rst``). The project's clock check misses the insertion cap
+at the slow corner on the base by 91 ps. No ``--release`` run was made. The hand-off views
+(``make views``) were built from the routed databases of both release layouts.
+
+The changes from version 1.0 are the tree tops of the reset and scan enable trees, a held
+tree for ``test_mode``, new buffers kept off the macros, the routed repair with the regions
+released (``runs/r63_tree_tops.rst``), the inverting clock distribution
+(``runs/c13_inverting_trunk.rst``), and a shorter ``parity`` run (``tb/README.rst``
+section 3.1). The RTL is unchanged.
+
+2 Version 1.0
 =============
 
 Version 1.0 holds both revisions of Takin-L1D in one outline of 2835.6 x 1890.4 um, built

@@ -2,9 +2,9 @@
 .. c13_inverting_trunk.rst: clk spine and branches of inverter pairs
 .. ============================================================================
 
-=====================================================
+======================================================
 c13 Inverting trunk with a transition budget per level
-=====================================================
+======================================================
 
 1 Cause
 =======
@@ -34,17 +34,17 @@ sections 1 and 2 give the levels and the stage tables.
 Each trial is the clock stage on the placement of r61, judged on estimated wires with the
 clock check at the three corners and the global-route slew probe at the typical corner.
 
-======== ================================================ ============= ============= ============= ==========
-Trial    Distribution                                     ss (ns)       tt (ns)       ff (ns)       Sinks over
-                                                                                                  150 ps, tt
-======== ================================================ ============= ============= ============= ==========
-r61 tree release distribution, same check                4.697, 1.218  2.893, 0.905  2.087, 0.718  0
-c13a     inverter pairs, hubs, branch pads rounded to     3.589, 0.521  2.152, 0.355  1.536, 0.262  0
+======== ================================================ ============ ============ ============ ==========
+Trial    Distribution                                     ss (ns)      tt (ns)      ff (ns)      Sinks over
+                                                                                                 150 ps, tt
+======== ================================================ ============ ============ ============ ==========
+r61 tree release distribution, same check                 4.697, 1.218 2.893, 0.905 2.087, 0.718 0
+c13a     inverter pairs, hubs, branch pads rounded to     3.589, 0.521 2.152, 0.355 1.536, 0.262 0
          the nearest step
-c13b     c13a with clones driving clkbuf_16 leaves        3.955, 0.581  not run       not run       not run
+c13b     c13a with clones driving clkbuf_16 leaves        3.955, 0.581 not run      not run      not run
          (1,411 clones, 155,698 um2)
-c13c     c13a with a pad only for a lead of 0.8 step      3.536, 0.562  2.127, 0.381  1.523, 0.285  0
-======== ================================================ ============= ============= ============= ==========
+c13c     c13a with a pad only for a lead of 0.8 step      3.536, 0.562 2.127, 0.381 1.523, 0.285 0
+======== ================================================ ============ ============ ============ ==========
 
 Each pair gives insertion delay and skew. c13c was kept. Its distribution has 5,123 cells
 and 122,329 um2 against 5,017 and 117,615 um2 for r61's, with the 3,127 clones unchanged,

@@ -24,7 +24,7 @@ Upper tree nets (final,        tree buffers meant for a place on a macro      2.
 ``reset_tree_19088``)          joined no region, and the legalizer put them
                                up to 1,080 um from their loads
 ``test_mode`` (base)           a repair chain from the port buffer crossed    2.83 ns
-                               the core four times between x 575 and 1,260 um
+                               the core four times, x 575 to 1,260 um
 Repair buffers round gap 1/2   buffers of the routed repair whose place fell  2.38 ns
 (``load_slew6447x``)           on a macro or in another unit's fence went to
                                the free rows by the west edge

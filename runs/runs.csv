@@ -139,3 +139,6 @@ r65,2026-12-24,base,d814fb5,final,0.297,0.00,0.145,,0,,,127859,"first build of t
 r66,2026-12-24,final,d814fb5,final,0.303,0.00,0.104,,0,,,129838,"first build of the final revision, same clone; rebuilt as r68: 0 router and antenna violations, 0 slew or load misses; clock at ss 3.559 / 0.598 ns, tt 2.015 / 0.366, ff 1.365 / 0.247, all caps met"
 r67,2026-12-24,base,c920c42,final,0.297,0.00,0.145,,0,,,127859,"release 1.1 layout from an empty build of a clean clone: 0 router and antenna violations, 0 slew or load misses after the ECO; clock at ss 3.691 / 0.606 ns, tt 2.102 / 0.381, ff 1.418 / 0.259"
 r68,2026-12-24,final,c920c42,final,0.303,0.00,0.104,,0,,,129838,"release 1.1 layout of the final revision, same clone: 0 router and antenna violations, 0 slew or load misses; clock at ss 3.559 / 0.598 ns, tt 2.015 / 0.366, ff 1.365 / 0.247, all caps met"
+e05,2026-12-25,base,c920c42,eco,0.242,0.00,0.145,,0,,,,"ECO on r67's route with the reset and scan enable trees released for the routed repair (not committed): 0 misses by the flow's count, reset_tree_28901/A from 1.439 to 1.416 ns in the flow's extraction; too little margin to adopt"
+s10,2026-12-24,base,c920c42,signoff,0.279,,0.120,,,,,,"whole sign-off of r67 with --record (make signoff): 26 of 34 pass, electrical fails on reset_tree_28901/A at 1.512 ns; killed by the out-of-memory handler before rtl, drc, goals and record reported (s11 started beside it); no verdict, no record"
+s11,2026-12-25,final,c920c42,signoff,0.098,,0.117,,0,,,,"whole sign-off of r68 with --record (sign-off command after the own checks): SIGNOFF PASS, 30 passed; power 188.0 mW, drop 1.85% / 1.65%, gate-level parity runs 864 to 1,038 s"
