@@ -48,6 +48,140 @@ proc reset_split {items max_items max_span} {
     [reset_split [lrange $sorted $half end] $max_items $max_span]]
 }
 
+# Channels between side-by-side macros: {x0 y0 x1 y1 north south} in um,
+# where north and south say whether that mouth opens onto the core rather
+# than onto the core's edge. A cluster that held pins on both sides of the
+# mouth of gap 1/2 had its buffer legalised into the gap, and the net from
+# the buffer above it was routed 2,281 um round the macro for 314 um
+# between its pins, 1.512 ns of slew at the slow corner (run s10). In the
+# final revision two tree nets whose pins lay on both sides of a macro ran
+# 3.2 and 3.4 mm (run r68).
+proc reset_channels {} {
+  if {[info exists ::reset_channel_boxes]} { return $::reset_channel_boxes }
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set core_y0 [expr {[$core yMin] / $dbu}]
+  set core_y1 [expr {[$core yMax] / $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+      [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  }
+  set ::reset_channel_boxes {}
+  foreach left $macros {
+    lassign $left lx0 ly0 lx1 ly1
+    foreach right $macros {
+      lassign $right rx0 ry0 rx1 ry1
+      if {$rx0 <= $lx1 || $rx0 - $lx1 > 200.0} continue
+      set y0 [expr {max($ly0, $ry0)}]
+      set y1 [expr {min($ly1, $ry1)}]
+      if {$y1 - $y0 < 50.0} continue
+      # No other macro between the two
+      set between 0
+      foreach other $macros {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$ox0 >= $lx1 && $ox1 <= $rx0 && $oy1 > $y0 && $oy0 < $y1} { set between 1 }
+      }
+      if {$between} continue
+      lappend ::reset_channel_boxes [list $lx1 $y0 $rx0 $y1 \
+        [expr {$core_y1 - $y1 > 30.0}] [expr {$y0 - $core_y0 > 30.0}]]
+    }
+  }
+  return $::reset_channel_boxes
+}
+
+# Index of the channel that holds x y, or -1 for the open core
+proc reset_zone {x y} {
+  set index 0
+  foreach box [reset_channels] {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $index }
+    incr index
+  }
+  return -1
+}
+
+# reset_split within zones: the items of each channel are split apart from
+# the rest, and a channel's lone item joins the open core's items.
+proc reset_zone_split {items max_items max_span} {
+  set zones [dict create]
+  foreach item $items {
+    dict lappend zones [reset_zone [lindex $item 0] [lindex $item 1]] $item
+  }
+  set open {}
+  if {[dict exists $zones -1]} { set open [dict get $zones -1] }
+  set clusters {}
+  dict for {zone members} $zones {
+    if {$zone < 0} continue
+    if {[llength $members] == 1} {
+      lappend open [lindex $members 0]
+    } else {
+      set clusters [concat $clusters [reset_split $members $max_items $max_span]]
+    }
+  }
+  if {[llength $open]} {
+    set clusters [concat $clusters [reset_split $open $max_items $max_span]]
+  }
+  return $clusters
+}
+
+# Where a cluster's buffer stands: at the centre of its items, unless some
+# but not all of them lie in a channel. Its buffer then stands outside the
+# channel's mouth, on the channel's axis, so that the net runs straight
+# down the channel and not along the crowded corners of its mouth (run
+# s10). The mouth is the one nearer the items outside the channel.
+proc reset_cluster_spot {cluster} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set counts [dict create]
+  set out_x 0.0
+  set out_y 0.0
+  set outside 0
+  foreach item $cluster {
+    lassign $item x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set zone [reset_zone $x $y]
+    dict incr counts $zone
+    if {$zone < 0} {
+      set out_x [expr {$out_x + $x}]
+      set out_y [expr {$out_y + $y}]
+      incr outside
+    }
+  }
+  set x [expr {$sum_x / [llength $cluster]}]
+  set y [expr {$sum_y / [llength $cluster]}]
+  if {[dict size $counts] == 1} {
+    return [reset_spot $x $y]
+  }
+  set channel -1
+  set most 0
+  dict for {zone count} $counts {
+    if {$zone >= 0 && $count > $most} {
+      set channel $zone
+      set most $count
+    }
+  }
+  lassign [lindex [reset_channels] $channel] x0 y0 x1 y1 north south
+  if {$outside} {
+    set out_y [expr {$out_y / $outside}]
+  } else {
+    set out_y $y
+  }
+  set mouth_x [expr {($x0 + $x1) / 2.0}]
+  if {$north && (!$south || abs($out_y - $y1) <= abs($out_y - $y0))} {
+    set mouth_y [expr {$y1 + 25.0}]
+  } elseif {$south} {
+    set mouth_y [expr {$y0 - 25.0}]
+  } else {
+    return [reset_spot $x $y]
+  }
+  return [reset_spot $mouth_x $mouth_y]
+}
+
 # Pin of an iterm as the timer names it, and its place in um
 proc reset_item {iterm} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -131,14 +265,8 @@ proc build_reset_tree {net_name {from_port 0}} {
   set cell      $reset_leaf_cell
   while {[llength $items] > $reset_upper_pins} {
     set next {}
-    foreach cluster [reset_split $items $max_items $max_span] {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach item $cluster {
-        set sum_x [expr {$sum_x + [lindex $item 0]}]
-        set sum_y [expr {$sum_y + [lindex $item 1]}]
-      }
-      set location [reset_spot [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+    foreach cluster [reset_zone_split $items $max_items $max_span] {
+      set location [reset_cluster_spot $cluster]
       set pins [lmap item $cluster {get_pins [lindex $item 2]}]
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
         -buffer_name reset_tree_${level} -net_name reset_tree_${level}]
