@@ -127,24 +127,6 @@ if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
     odb::dbRegion_destroy $region
   }
 
-  # The reset and scan enable trees were held from repair for placement.
-  # Their routes can still detour round the mouth of gap 1/2: a scan enable
-  # net of 314 um between its pins ran 2,281 um, 1.512 ns of slew at the
-  # slow corner (run s10), so the routed repair takes them as any net.
-  set released 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^reset_(tree|trunk|top|spoke)} [$inst getName]]} continue
-    unset_dont_touch [get_cells [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isOutputSignal]} {
-        $net setDoNotTouch 0
-      }
-    }
-    incr released
-  }
-  puts "eco: $released tree buffers and their nets released for the repair"
-
   repair_routed_layout $setup_margin $hold_margin [rc_rules slow]
 
   # Rerouted long nets can break the antenna rule again
