@@ -209,7 +209,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
 route: $(BUILD)/6_route.odb
 
 $(BUILD)/stamps/route: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.def $(FLOW_COMMON) flow/route.tcl)
+	$(call stamp,$(BUILD)/5_cts.def $(FLOW_COMMON) flow/route.tcl flow/strips.tcl)
 
 $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 	$(call run_stage,6_route,$(PNR_RUN) flow/route.tcl)
@@ -217,7 +217,7 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 eco: $(BUILD)/7_eco.odb
 
 $(BUILD)/stamps/eco: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.def $(FLOW_COMMON) flow/eco.tcl flow/new_cells.tcl)
+	$(call stamp,$(BUILD)/6_route.def $(FLOW_COMMON) flow/eco.tcl flow/new_cells.tcl flow/strips.tcl)
 
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(call run_stage,7_eco,$(PNR_RUN) flow/eco.tcl)

@@ -165,6 +165,9 @@ if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
 # Results
 # ----------------------------------------------------------------------------
 
+# The strips' met4 obstructions served the routing only (route.tcl)
+source [file dirname [info script]]/strips.tcl
+puts "eco: [remove_strip_obstructions] met4 obstructions over the macro strips taken out"
 write_db  $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
 

@@ -57,6 +57,11 @@ set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
+
+# met4 stays out of the strips in front of the pin rows that face the die's
+# edge (strips.tcl); the ECO stage takes the obstructions out at its end
+source [file dirname [info script]]/strips.tcl
+puts "route: [add_strip_obstructions] met4 obstructions over the macro strips"
 file delete -force $reports/route_congestion.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
 
