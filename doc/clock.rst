@@ -202,24 +202,39 @@ Slew-sized, extracted, final     4.500        1.158        r62
 Inverting, estimated             3.536        0.562        c13c
 Inverting, extracted, base       3.691        0.606        r67
 Inverting, extracted, final      3.559        0.598        r68
+Inverting, extracted, base       3.640        0.605        r71
+Inverting, extracted, final      3.666        0.665        r72
+Inverting, extracted, base       3.674        0.633        r83
+Inverting, extracted, final      3.630        0.667        r84
+Whole pad steps, extracted, base 3.578        0.697        c14b
+Whole pad steps, extracted,      3.563        0.662        c14b
+final
 ================================ ============ ============ ========================
 
-The distribution of release 1.1 (runs r67 and r68, commit c920c42) is
-the inverting one of section 1. The clock check's figures on extracted wires are given
-below, as insertion delay and skew in ns.
+The distribution of release 1.2 (runs r83 and r84, commit 0eb4efc) is the inverting one of
+section 1. Its placement differs from that of release 1.1 only by the reset and scan enable
+trees' clusters (``runs/r69_tree_channels.rst``), and its routes by the met4 kept out of
+two macro strips (``runs/r73_strip_antenna.rst``). The clock check's figures on extracted
+wires are given below, as insertion delay and skew in ns.
 
-=========== ==================== ====================
-Corner      Base, r67            Final, r68
-=========== ==================== ====================
-Slow        3.691, 0.606         3.559, 0.598
-Typical     2.102, 0.381         2.015, 0.366
-Fast        1.418, 0.259         1.365, 0.247
-=========== ==================== ====================
+=========== ==================== ==================== ==================== ====================
+Corner      Base, r67 (1.1)      Final, r68 (1.1)     Base, r83 (1.2)      Final, r84 (1.2)
+=========== ==================== ==================== ==================== ====================
+Slow        3.691, 0.606         3.559, 0.598         3.674, 0.633         3.630, 0.667
+Typical     2.102, 0.381         2.015, 0.366         2.066, 0.359         2.049, 0.396
+Fast        1.418, 0.259         1.365, 0.247         1.395, 0.241         1.383, 0.267
+=========== ==================== ==================== ==================== ====================
 
-The final revision meets both caps at every corner. The base misses the insertion cap at
-the slow corner by 91 ps and meets the rest. Its latest branches carry pads timed on the
-placement's estimates, and on trial c13c the branches grew by up to 0.13 ns from there to global route
-(``doc/design_review.rst`` section 5), so timing the pads on later estimates is the next
-step. The read of ``clk1`` and its capture registers stays within 0.110 ns of skew at the
-slow corner on both. All figures rest on the SRAM's typical timing view, which serves
-every corner, and are estimates to that extent.
+Both revisions of release 1.2 meet the skew cap at every corner and the insertion cap at
+the typical and fast corners. Both miss the insertion cap at the slow corner, by 74 ps on
+the base and 30 ps on the final revision. The cause is the pad rule of section 1: a branch
+with a lead of 0.8 pad steps (0.224 ns) gets a pad of about 0.355 ns and passes the latest
+branch, and the latest sinks of r72, r83 and r84 lie behind such pads. Timing the pads on global-route
+estimates alone did not change that (trial c14a). Whole steps of 0.36 ns met both caps at
+every corner on both revisions (trial c14b, not committed), but left the base 3 ps of skew
+margin at the slow corner (``runs/c14_branch_pads.rst``). A finer step for the remainder
+is the next step; no clock buffer of the library takes under 0.26 ns at ss into a branch's
+input, so it would come from pads on the early middles below a branch or a clock delay
+cell. The read of ``clk1`` and its capture registers stays within
+0.109 ns of skew at the slow corner on both. All figures rest on the SRAM's typical timing
+view, which serves every corner, and are estimates to that extent.

@@ -266,10 +266,14 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - serious
      - Spine, hubs and branches of clkinv_16 pairs with about 0.30 ns at every internal
        input, read leaves on a branch of their own, early branches padded
-       (``runs/c13_inverting_trunk.rst``). At ss on extracted wires the final revision
-       meets both caps (3.559 ns, 0.598 ns, run r68) and the base misses insertion by 91
-       ps (3.691 ns, skew 0.606 ns, r67).
-     - clock check at every corner (c13a to c13c, r67, r68); sign-off's clocks check
+       (``runs/c13_inverting_trunk.rst``). At ss on extracted wires release 1.2 reads
+       3.674 / 0.633 ns on the base and 3.630 / 0.667 ns on the final revision (r83, r84):
+       skew met, insertion 30 to 74 ps over. The latest sinks sit behind branch pads that a
+       lead of 0.8 pad steps earns; whole steps of 0.36 ns met every cap on both revisions
+       with 3 ps of skew margin on the base (trial c14b, ``runs/c14_branch_pads.rst``, not
+       adopted). The ``clock_insertion`` row stays.
+     - clock check at every corner (c13a to c13c, c14a, c14b, r67, r68, r83, r84);
+       sign-off's clocks check
    * - D8
      - The tree tops of the reset and scan enable trees drove 6 or 7 buffers over about 2
        x 1.2 mm, 2.82 ns of slew at ss; the named fix had not been tried.
@@ -277,11 +281,17 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - Tree tops joined in pairs through repeaters until within 600 um, a held tree for
        ``test_mode``, new buffers kept off the macros, the regions released before the
        routed repair, and macro pin buffers only inside the rows
-       (``runs/r63_tree_tops.rst``). The routed repair left 0 slew or load misses on both
-       release layouts (r67, r68). Sign-off found one pin over on the base (1.512 ns on a
-       scan enable tree net routed round the mouth of gap 1/2, s10) and none on the
-       final revision (s11); the base's pin stays listed.
-     - sign-off's electrical check of both revisions (s10, s11)
+       (``runs/r63_tree_tops.rst``). The last tree pin over (1.512 ns, s10) was a net fed
+       across the corner of gap 1/2's mouth; tree clusters are now kept apart from the
+       macro channels and their buffers stand outside the mouths
+       (``runs/r69_tree_channels.rst``). Releasing the trees for the routed repair broke
+       recovery in ``scan_shift`` (s12) and was withdrawn. The antenna misses at
+       ``u_ldpc_llr1``'s north pins that followed are cured by met4 kept out of the strips
+       before the two pin rows that face the die's edge (``runs/r73_strip_antenna.rst``).
+       Sign-off's electrical check passes on both release 1.2 layouts, worst 1.491 ns on
+       the base with 9 ps of margin; the ``electrical`` row is removed.
+     - sign-off's electrical and antenna checks of trials r81, r82 and of the whole runs
+       of release 1.2
    * - D9
      - ``test=parity`` took 929 to 1,058 s of the gate-level check's 20 minutes alone and
        gave no verdict under load.
@@ -290,17 +300,20 @@ added findings V2 to V6. Each is given below with its fix and covering run.
        Five bootstraps cost the signaling decoder 262,000 cycles by the specification's
        gaps, so the run stays near 1,055 s at gate level, over the 8-minute aim; the
        clones that slow the simulation stay at 3,127, since clones driving leaves came
-       later and larger (trial c13b).
+       later and larger (trial c13b). Open.
      - gate-level check of the final revision's whole sign-off (s11): 22 of 22 pass, the
        parity runs in 864 to 1,038 s of the 20 minutes (``tb/README.rst`` section 3.1)
    * - D10
      - Release 1.0 was not signed off.
      - serious
-     - Release 1.1 is built from one commit (c920c42) with both revisions' whole sign-offs
-       from a clean clone (``doc/release.rst``). The final revision ends in SIGNOFF PASS
-       (s11); the base's run found one slew miss and was cut short before drc and rtl
-       (s10), so the base is not signed off.
-     - whole sign-offs s10 and s11
+     - Release 1.1 (commit c920c42) signed off the final revision only (s11); the base's run
+       found one slew miss and was cut short (s10). Release 1.2 is built from commit
+       0eb4efc from a clean clone; the base's whole sign-off ends in SIGNOFF PASS (s13),
+       the base's first. The final revision's whole run (s14) was stopped after 7 minutes
+       and is still to be run, so the finding stays open (``doc/release.rst``,
+       ``runs/s13_release.rst``).
+     - whole sign-off s13; trial r82 for the final revision's antenna, electrical, slack
+       and routing checks
    * - V2
      - The farthest clock sinks are the column 5 macros' clock pins and capture registers,
        3.8 to 4.1 mm from the clock pins, not the end of the band.

@@ -224,7 +224,11 @@ one chain (run r10), and timing is repaired once more after legalization (run r1
 reset nets and the scan enable get trees of leaves of at most 24 pins within 180 um and
 upper levels within 600 um, held from repair (``flow/reset_tree.tcl``): left to repair,
 the scan enable's chains went round the mouth of gap 1/2 and reached 4.63 ns of slew at
-ss (run s06). and2_0 and conb_1 keep one site free on each side, since beside some cells
+ss (run s06). At each level the items inside a channel between two macros are clustered
+apart from those of the open core, and a cluster that mixes the two has its buffer outside
+the channel's mouth on the channel's axis: a tree net fed across the corner of gap 1/2's
+mouth was routed 2,281 um for 314 um (run s10, ``runs/r69_tree_channels.rst``). The routed
+repair then takes the tree like any other net. and2_0 and conb_1 keep one site free on each side, since beside some cells
 they break npc.2 (runs s06, s07).
 
 6 Pins

@@ -170,19 +170,19 @@ does not apply to them. In the functional mode ``test_mode`` and ``scan_en`` are
 The clock latency of the Liberty models, their clock tree path from each clock pin to
 the block's registers, is what the chip's clock tree balances against its other sinks.
 Its values for a rising clock at the smallest input transition of the tables, from the
-views of the base revision of release 1.1 (run r67, commit c920c42), are given below.
+views of release 1.2 (runs r83 and r84, commit 0eb4efc), are given below, base / final.
 
-======================================== ============= ============= =============
-Clock tree path of the models (ns)       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-======================================== ============= ============= =============
-``clk``, minimum to maximum              3.014 to      1.684 to      1.134 to
-                                         3.620         2.064         1.393
-``axil_clk``, minimum to maximum         1.756 to      0.969 to      0.640 to
-                                         1.780         0.982         0.649
-======================================== ============= ============= =============
+======================================== =============== =============== ===============
+Clock tree path of the models (ns)       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+======================================== =============== =============== ===============
+``clk``, minimum                         2.964 / 2.893   1.666 / 1.616   1.127 / 1.091
+``clk``, maximum                         3.597 / 3.560   2.026 / 2.012   1.369 / 1.358
+``axil_clk``, minimum                    1.648 / 1.347   0.926 / 0.756   0.626 / 0.505
+``axil_clk``, maximum                    2.051 / 1.657   1.142 / 0.934   0.756 / 0.626
+======================================== =============== =============== ===============
 
-The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r67
-(base) and r68 (final) at each corner, on wires extracted with the corner's rules. It
+The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r83
+(base) and r84 (final) at each corner, on wires extracted with the corner's rules. It
 takes the latest sink, macro clock pins included, as insertion delay, and the spread
 between the earliest and the latest sink as skew. Its figures are given below, base /
 final.
@@ -190,20 +190,24 @@ final.
 ======================================== ============== ============== ============== ========
 Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95   Limit
 ======================================== ============== ============== ============== ========
-``clk`` insertion delay                  3.691 / 3.559  2.102 / 2.015  1.418 / 1.365  3.6
-``clk`` mean insertion delay             3.398 / 3.294  1.917 / 1.859  1.294 / 1.260
-``clk`` skew                             0.606 / 0.598  0.381 / 0.366  0.259 / 0.247  0.7
-``axil_clk`` insertion delay             1.848 / 1.876  1.017 / 1.031  0.672 / 0.680  3.6
-``axil_clk`` skew                        0.025 / 0.036  0.012 / 0.020  0.009 / 0.014  0.7
+``clk`` insertion delay                  3.674 / 3.630  2.066 / 2.049  1.395 / 1.383  3.6
+``clk`` mean insertion delay             3.355 / 3.323  1.893 / 1.876  1.281 / 1.271
+``clk`` skew                             0.633 / 0.667  0.359 / 0.396  0.241 / 0.267  0.7
+``axil_clk`` insertion delay             2.118 / 1.723  1.178 / 0.969  0.779 / 0.649  3.6
+``axil_clk`` skew                        0.403 / 0.311  0.217 / 0.177  0.130 / 0.121  0.7
 ======================================== ============== ============== ============== ========
 
-The base revision misses the specification's 3.6 ns at the slow corner by 91 ps and the
-final revision meets every cap; the chip balances the latency as the views give it. The
-latest ``clk`` sinks are registers of the decoder's core behind the east branch point
-(``doc/clock.rst`` section 2). ``clk`` reaches 21,032 sinks in the base revision and 21,340
-in the final one, ``axil_clk`` 135 in both. Every ``clk`` sink is reached through ten
-inverters, and the high phase at the macros' ``clk1`` pins is up to 0.17 ns longer than
-half the period at the slow corner.
+Both revisions miss the specification's 3.6 ns at the slow corner, by 74 ps on the base and
+30 ps on the final revision, and meet every other cap. The chip balances the latency as
+the views give it. The cause, and a trial that met every cap, are in ``doc/clock.rst``
+section 5. The latest ``clk`` sinks are registers of the decoder's core behind the east
+branch point (``doc/clock.rst`` section 2). ``clk`` reaches 21,032 sinks in the base
+revision and 21,340 in the final one, ``axil_clk`` 135 in both. Every ``clk`` sink is
+reached through ten inverters, and the high phase at the macros' ``clk1`` pins is up to
+0.18 ns longer than half the period at the slow corner. In release 1.1, ``axil_clk`` had
+under 0.04 ns of skew. Release 1.2 has one outlier on each revision: on the base, the
+latest sink is the AXI4-Lite reset synchronizer's first stage; on the final revision, the
+earliest sink lies 0.29 ns before the mean. These outliers were not analysed further.
 
 6 Resets
 ========

@@ -6,7 +6,39 @@
 Release notes
 ===============
 
-1 Version 1.1
+1 Version 1.2
+=============
+
+Version 1.2 holds both revisions of Takin-L1D in the outline of 2835.6 x 1890.4 um, built
+by the flow of commit 0eb4efc from an empty build of a clean clone. The revisions are
+given below.
+
+========== ================================================================= ==========
+Revision   Purpose                                                           Runs
+========== ================================================================= ==========
+base       first samples: bootstrap, signaling, L1-Basic and L1-Detail       r83, s13
+           decoding without additional parity
+final      the base with L1-Detail additional-parity combining on the        r84, s14
+           decoder's load path, in the base's outline, pins, macros and grid
+========== ================================================================= ==========
+
+The base revision is signed off: its whole sign-off from the clean clone (run s13) ends in
+SIGNOFF PASS with 30 checks passed and its figures recorded. The final revision's whole
+sign-off (run s14) was stopped after 7 minutes with 10 checks passed, so that the session
+could end between runs, and is still to be run. Sign-off's antenna, electrical, slack and
+routing checks pass on its trial layout r82, which is identical to r84 by sha256 of DEF
+and netlist. So version 1.2 is signed off for the base revision only. No ``--release`` run was made. The project's clock check misses the insertion cap at the slow corner on
+both revisions, by 74 and 30 ps (``signoff/pending``). The hand-off views (``make views``)
+were built from the routed databases of both release layouts.
+
+The changes from version 1.1 are the reset and scan enable trees' clusters kept apart from
+the macro channels (``runs/r69_tree_channels.rst``) and met4 kept out of the strips before
+the two SRAM pin rows that face the die's edge (``runs/r73_strip_antenna.rst``). A first
+build of commit 4d1cf35, which also released the trees for the routed repair, failed
+recovery in scan mode and the antenna rule at ``u_ldpc_llr1`` (run s12). The RTL is
+unchanged.
+
+2 Version 1.1
 =============
 
 Version 1.1 holds both revisions of Takin-L1D in the outline of 2835.6 x 1890.4 um, built
@@ -36,7 +68,7 @@ released (``runs/r63_tree_tops.rst``), the inverting clock distribution
 (``runs/c13_inverting_trunk.rst``), and a shorter ``parity`` run (``tb/README.rst``
 section 3.1). The RTL is unchanged.
 
-2 Version 1.0
+3 Version 1.0
 =============
 
 Version 1.0 holds both revisions of Takin-L1D in one outline of 2835.6 x 1890.4 um, built

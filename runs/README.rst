@@ -18,7 +18,14 @@ to c11h, r51 to r55 ran on the working tree around the commit that their row nam
 so in their note; the gcell column of f10 to f12 counts the gcell edges over the derated
 capacity, which on this machine reads far higher than in the earlier runs. Runs r57, r59
 and r60 and the sign-offs s06 and s07 were made from clean clones with an empty build.
-Records d05 and m01 hold the probe of the rtl check and the mutant benches.
+Records d05 and m01 hold the probe of the rtl check and the mutant benches. Runs r69, r70, c14a
+and c14b were built from the placement or clock stage on the scan databases of r67 and r68,
+on the working tree of commit 988f845 (c14a and c14b with the changes that their notes
+give); runs r71, r72 and s12 were made from a clean clone of commit 4d1cf35 with an empty
+build. Trials r73 to r82 ran the ECO stage, or the route and ECO stages, on the databases
+of r71 and r72 with the working tree's files, whose commit their row names (r81 and r82
+with the files of that commit); runs r83, r84 and the sign-offs that follow them were made
+from a clean clone of commit 0eb4efc with an empty build.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

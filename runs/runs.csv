@@ -142,3 +142,25 @@ r68,2026-12-24,final,c920c42,final,0.303,0.00,0.104,,0,,,129838,"release 1.1 lay
 e05,2026-12-25,base,c920c42,eco,0.242,0.00,0.145,,0,,,,"ECO on r67's route with the reset and scan enable trees released for the routed repair (not committed): 0 misses by the flow's count, reset_tree_28901/A from 1.439 to 1.416 ns in the flow's extraction; too little margin to adopt"
 s10,2026-12-24,base,c920c42,signoff,0.279,,0.120,,,,,,"whole sign-off of r67 with --record (make signoff): 26 of 34 pass, electrical fails on reset_tree_28901/A at 1.512 ns; killed by the out-of-memory handler before rtl, drc, goals and record reported (s11 started beside it); no verdict, no record"
 s11,2026-12-25,final,c920c42,signoff,0.098,,0.117,,0,,,,"whole sign-off of r68 with --record (sign-off command after the own checks): SIGNOFF PASS, 30 passed; power 188.0 mW, drop 1.85% / 1.65%, gate-level parity runs 864 to 1,038 s"
+r69,2026-12-25,base,988f845,final,0.248,0.00,0.135,,0,,,128281,"tree clusters kept out of the channels' mouths, from r67's scan database (runs/r69_tree_channels.rst): no tree net detours, 0 slew or load misses; sign-off's electrical check alone passes, worst 1.488 ns on a scan data input; clock at ss 3.640 / 0.605 ns"
+r70,2026-12-25,final,988f845,final,0.189,0.00,0.152,,0,,,130249,"the same change on r68's scan database: no tree net detours, 0 slew or load misses; sign-off's electrical check alone passes, worst 1.408 ns; clock at ss 3.666 / 0.665 ns (the latest sink is behind a branch pad)"
+c14a,2026-12-25,final,988f845,final,0.291,0.00,0.109,,0,,,,"branch pads timed on global-route estimates in place of placement estimates (not committed): clock at ss 3.628 / 0.695 ns; the latest sink's branch was still padded, since a lead of 0.224 ns got a pad of 0.355 ns (0.8 pad steps of 0.28)"
+c14b,2026-12-25,base,988f845,final,0.287,0.00,0.055,,0,,,,"branch pads on global-route estimates, a pad step of 0.36 ns and whole steps only (not committed, runs/c14_branch_pads.rst): 80 pads, clock at ss 3.578 / 0.697 ns, tt 2.034 / 0.428, ff 1.373 / 0.289, all caps met with 3 ps of skew margin"
+c14b,2026-12-25,final,988f845,final,0.220,0.00,0.108,,0,,,,"the same trial on the final revision: 76 pads, clock at ss 3.563 / 0.662 ns, tt 2.030 / 0.412, ff 1.371 / 0.278, all caps met"
+r71,2026-12-25,base,4d1cf35,final,0.248,0.00,0.135,,0,,,128281,"release layout of commit 4d1cf35 from an empty build of a clean clone: equal to r69; own checks pass but for the clock check at ss (3.640 ns insertion); sign-off stopped after 37 minutes (s12)"
+r72,2026-12-25,final,4d1cf35,final,0.189,0.00,0.152,,0,,,130249,"release layout of the final revision, same clone: equal to r70; own checks pass but for the clock check at ss (3.666 ns insertion); no sign-off run"
+s12,2026-12-25,base,4d1cf35,signoff,,,,,,,,,"whole sign-off of r71 with --record, stopped after 37 minutes with 20 passed: slack fails recovery in scan_shift at ss by 0.411 ns (54 endpoints, released tree buffers sized down by the routed repair), antenna fails on u_ldpc_llr1 din0[11] and din0[12] (684, 675 against 400); no verdict, no record"
+r73,2026-12-25,base,1c1b4c2,eco,0.193,0.00,0.092,,0,,,,"ECO on r71's route with the trees held (runs/r73_strip_antenna.rst): sign-off's slack passes, antenna fails on din0[11] and din0[12] (979, 659), electrical fails on two ECO buffers (1.544 ns, 84.3 fF)"
+r74,2026-12-25,final,1c1b4c2,eco,0.197,0.00,0.152,,0,,,,"ECO on r72's route with the trees held: sign-off's slack and electrical pass, antenna fails on din0[11] (536)"
+r75,2026-12-25,base,1c1b4c2,eco,,,,,6,,,,"met4 obstructions over the strips of u_ldpc_llr1 and u_ldpc_llr3 and 30 x 35 um corners, from r71's clock database (working tree): stopped by 6 shorts of the obstructions with met4 straps in the ECO's router check"
+r76,2026-12-25,final,1c1b4c2,eco,,,,,6,,,,"the same on r72's clock database: stopped by the same 6 shorts"
+r77,2026-12-25,base,1c1b4c2,final,0.162,0.00,0.075,,0,,,,"the obstructions split round the straps: sign-off's antenna check passes"
+r78,2026-12-25,final,1c1b4c2,final,0.161,0.00,0.067,,0,,,,"the same: antenna fails on din0[31] (560), a 19 um climb on met4 38 um west of the macro"
+r79,2026-12-25,base,1c1b4c2,final,0.392,0.00,0.109,,0,,,,"corners of 60 x 60 um: antenna fails on din0[11] (454), a 13 um climb in the 1.5 um lane left along the macro"
+r80,2026-12-25,final,1c1b4c2,final,0.183,0.00,0.140,,0,,,,"corners of 60 x 60 um: antenna passes"
+r81,2026-12-25,base,0eb4efc,final,0.261,0.00,0.086,,0,,,,"corners up to the macro and the strip from 1.5 um beyond the pins (the files of commit 0eb4efc): sign-off's antenna, electrical, slack and routing pass; worst slew 1.491 ns, setup +0.350, hold +0.081"
+r82,2026-12-25,final,0eb4efc,final,0.268,0.00,0.098,,0,,,,"the same on the final revision: antenna, electrical, slack and routing pass; worst slew 1.475 ns, setup +0.369, hold +0.105"
+r83,2026-12-25,base,0eb4efc,final,0.261,0.00,0.086,,0,,,128281,"release 1.2 layout from an empty build of a clean clone: DEF and netlist identical to r81; floorplan check 95 of 95; clock at ss 3.674 / 0.633 ns, tt 2.066 / 0.359, ff 1.395 / 0.241"
+r84,2026-12-25,final,0eb4efc,final,0.268,0.00,0.098,,0,,,130249,"release 1.2 layout of the final revision, same clone: DEF and netlist identical to r82; floorplan check 95 of 95; clock at ss 3.630 / 0.667 ns, tt 2.049 / 0.396, ff 1.383 / 0.267"
+s13,2026-12-25,base,0eb4efc,signoff,0.350,,0.081,,0,,,,"whole sign-off of r83 with --record, machine to itself: SIGNOFF PASS, 30 passed; worst slew 1.491 ns, power 186.8 mW, drop 1.83% / 1.64%, gate-level check 20 of 20 in 1,950 s"
+s14,2026-12-25,final,0eb4efc,signoff,,,,,,,,,"whole sign-off of r84 with --record, started after s13 and stopped after 7 minutes so that the session could end between runs: 10 passed, none failed; no verdict, no record"

@@ -1,0 +1,84 @@
+.. ============================================================================
+.. s13_release.rst: release 1.2 runs of both revisions from an empty build
+.. ============================================================================
+
+=====================================================
+s13 and s14 Release 1.2 runs of both revisions
+=====================================================
+
+1 Runs
+======
+
+Both revisions were built from a clean clone of commit 0eb4efc with an empty build folder
+(``make final``, runs r83 and r84, six threads each, side by side after the base
+floorplan). Their DEF, ``7_eco.def`` and netlist are identical by sha256 to those of trials
+r81 and r82, which were built with the same files from the clock databases of r71 and
+r72. Only the GDS differ, in their header. The own checks and the sign-off runs then ran
+from the clone, one at a time, with no other job on the machine. The sign-off command was
+``signoff run signoff/takin_l1d.toml -D revision=REV -j 12 --record``.
+
+=========================================== ==================== ====================
+Figure                                      Base, r83            Final, r84
+=========================================== ==================== ====================
+Setup WNS after the repair rounds (ns)      +0.261               +0.268
+Hold WNS after the repair rounds (ns)       +0.086               +0.098
+Slew or load misses after the repair rounds 0                    0
+Router and antenna violations               0 and 0              0 and 0
+Clock at ss, insertion and skew (ns)        3.674, 0.633         3.630, 0.667
+Clock at tt, insertion and skew (ns)        2.066, 0.359         2.049, 0.396
+Clock at ff, insertion and skew (ns)        1.395, 0.241         1.383, 0.267
+Floorplan check                             95 of 95 pass        95 of 95 pass
+Hand-off views                              built                built
+=========================================== ==================== ====================
+
+The revision check finds outline, pins, pin order, macro placement and grid identical
+between the two layouts. It fails only on the clock insertion at the slow corner of both.
+The scan shift check and the four-state check were not run on r83 and r84 before the
+sign-off runs, so that those could have the machine to themselves.
+
+2 Base revision, s13
+====================
+
+The base's sign-off ended in 4,115 s::
+
+    SIGNOFF PASS takin_l1d-base: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures, recorded in ``runs/signoff.csv``, are given below.
+
+============================================ ====================
+Figure                                       Base, s13
+============================================ ====================
+Setup WNS, func at ss (ns)                   +0.350
+Setup and recovery WNS, scan_shift at ss     +1.640
+(ns)
+Hold WNS at ff, both modes (ns)              +0.081
+Clock slew at the sinks at tt, worst (ps)    137
+Port skew at ss, clk and axil_clk (ns)       0.124, 0.300
+Slew at ss, worst (ns)                       1.491 of 1.5 (``u_sig._6779_`` B2)
+Load at ss, worst (fF)                       77.34 of 81.49
+Antenna                                      0 nets
+Static drop, VDD and VSS (estimates)         1.83%, 1.64%
+Power (estimate, mW)                         186.8, of it 62.7 clock
+DRC markers, router violations               0, 0
+LVS                                          10 of 10 pass
+Gate-level check                             20 of 20 pass, 1,950 s
+rtl check                                    7 of 7 pass, 4,012 s
+============================================ ====================
+
+This is the base revision's first SIGNOFF PASS. Against s10 (release 1.1), setup is 71 ps
+better and hold 39 ps worse. The slew margin is 9 ps.
+
+3 Final revision, s14
+=====================
+
+The final revision's sign-off started when s13 ended, from the same clone. It was stopped
+after 7 minutes, so that the session could end between runs. By then lock, design, size,
+bench, structure, grid, antenna, placement, crossings and macros had passed, and nothing
+had failed; rebuilt had nothing to judge. No verdict and no record.
+
+4 Not run
+=========
+
+No ``--release`` run was made, and the final revision's whole sign-off is still to be run.
+The scan shift check and the four-state check ran on r83 and r84 after s14 was stopped
+(section 5).
