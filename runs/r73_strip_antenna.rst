@@ -75,7 +75,9 @@ die's edge. It puts met4 routing obstructions over the strip from 3 um beyond th
 to the die's edge, and over the corners beside the macro where the buffers stand, split
 round the grid's met4 straps. ``flow/route.tcl`` adds them before global routing, and
 ``flow/eco.tcl`` takes them out before it writes its database, so the final layout holds
-none. The stage stops if a corner box would cover a macro pin.
+none. The stage stops if a box other than a strip's own stands within 2 um of a met4 macro
+pin. That check was seen to fail once: with corners of 125 x 200 um on r71's clock
+database it stopped on ``u_ldpc_llr0`` ``addr1[7]``.
 
 The figures of sign-off's checks on r81 and r82 are given below.
 
