@@ -34,7 +34,8 @@ Hand-off views                              built                built
 The revision check finds outline, pins, pin order, macro placement and grid identical
 between the two layouts. It fails only on the clock insertion at the slow corner of both.
 The scan shift check and the four-state check were not run on r83 and r84 before the
-sign-off runs, so that those could have the machine to themselves.
+sign-off runs, so that those could have the machine to themselves; they ran afterwards
+(section 4).
 
 2 Base revision, s13
 ====================
@@ -80,5 +81,6 @@ had failed; rebuilt had nothing to judge. No verdict and no record.
 =========
 
 No ``--release`` run was made, and the final revision's whole sign-off is still to be run.
-The scan shift check and the four-state check ran on r83 and r84 after s14 was stopped
-(section 5).
+The scan shift check and the four-state check ran on r83 and r84 after s14 was stopped,
+both revisions side by side: both pass on both (``make check_scan``, 16 chains, 1,727 s
+for the base; ``make xprop``, 4,086 to 4,089 checks a run, no unknown output).
