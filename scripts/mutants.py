@@ -45,6 +45,21 @@ MUTANTS = {
           "  // ==========================================================================\n"
           "  // Skipped and limited layers\n", 1)],
     ),
+    "ldpc_ap_abort": (
+        "receiving set to 1 by an abort",
+        "ldpc_ap_capture.sv",
+        [("    end else if (abort) begin\n"
+          "      busy          <= 1'b0;\n"
+          "      receiving     <= 1'b0;\n",
+          "    end else if (abort) begin\n"
+          "      busy          <= 1'b0;\n"
+          "      receiving     <= 1'b1;\n", 1)],
+    ),
+    "ldpc_ap_request": (
+        "bit 5 of request stuck at 1",
+        "ldpc_ap_store.sv",
+        [("request <= values;", "request <= values | 16'h0020;", 1)],
+    ),
     "ldpc_core_cursor": (
         "pending_lifo stuck at 0 for cursor_down",
         "ldpc_core.sv",
@@ -81,7 +96,7 @@ def main():
     args = parser.parse_args()
     if args.list:
         for name, (text, file_name, _) in sorted(MUTANTS.items()):
-            print("%-20s %-16s %s" % (name, file_name, text))
+            print("%-20s %-20s %s" % (name, file_name, text))
         return
     if not args.name or not args.out:
         parser.error("NAME and OUT are needed")

@@ -251,6 +251,16 @@ def main():
     script.frame("next frame, store used up")
     script.discarded()
 
+    # Two shares of 1,744 from 3,488 values held, bit 5 of the count clear
+    first, first_parity = segment(3, 1536, 1, 0.52, rng)
+    second, second_parity = segment(3, 1536, 1, 0.52, rng)
+    script.capture(np.concatenate([first_parity, second_parity]), "mode 3 K_sig 1536, two segments")
+    script.frame("next frame")
+    script.decode(3, 1536, first, first_parity.size, "segment 0, less than the store holds")
+    script.decode(3, 1536, second, second_parity.size, "segment 1")
+    script.frame("next frame, store used up")
+    script.discarded()
+
     with open(os.path.join(OUTPUT, "script.txt"), "w") as f:
         f.write("\n".join(script.lines) + "\n")
     print("\n".join(script.lines))

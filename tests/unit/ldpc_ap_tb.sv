@@ -417,6 +417,11 @@ module ldpc_ap_tb;
     end
     $fclose(file);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("PASS ldpc_ap_tb: %0d checks", passed);
+    end else begin
+      $display("FAIL ldpc_ap_tb: %0d of %0d checks", failed, passed + failed);
+    end
     $finish;
   end
 

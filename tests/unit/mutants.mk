@@ -5,6 +5,7 @@
 include tools/mutants.mk
 
 MUTANTS_DIR  ?= build/mutants
+MUTANT_JOBS  ?= 4
 MUTANT_CELLS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 MUTANT_LINT  := -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
                 -Wno-BLKSEQ -Wno-INITIALDLY -Wno-DECLFILENAME
@@ -19,6 +20,10 @@ CORE_MUTANT_FILES := ldpc_rom_pkg.sv ldpc_pkg.sv ldpc_cn_pkg.sv ldpc_rotator.sv 
                      ldpc_cn_store.sv ldpc_core.sv sram_512x32.sv clock_gate.sv
 CORE_MUTANT_MORE   = -DFUNCTIONAL -DUNIT_DELAY= $(MUTANT_CELLS)/primitives.v $(MUTANT_CELLS)/sky130_fd_sc_hd.v \
                      tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+AP_MUTANT_FILES   := ldpc_rom_pkg.sv ldpc_pkg.sv ldpc_cn_pkg.sv ldpc_rotator.sv ldpc_lane.sv ldpc_regfile.sv \
+                     ldpc_cn_store.sv ldpc_core.sv ldpc_schedule.sv ldpc_config.sv ldpc_load.sv ldpc_output.sv \
+                     ldpc_ap_capture.sv ldpc_ap_source.sv ldpc_ap_store.sv ldpc_top.sv sram_512x32.sv clock_gate.sv
+AP_MUTANT_MORE     = -DTAKIN_FINAL $(CORE_MUTANT_MORE)
 
 # Build and run one bench on the RTL and on the mutant's copy. The bench
 # must pass on the first and fail on the second. Arguments: mutant, bench,
@@ -31,7 +36,7 @@ define mutant_pair
 	  root=rtl; \
 	  if [ $$side = mutant ]; then root=$(MUTANTS_DIR)/$(1)/rtl; fi; \
 	  log=$(MUTANTS_DIR)/$(1)/$$side.log; \
-	  verilator --binary --timing --assert --timescale 1ns/1ps $(MUTANT_LINT) -j 4 --Mdir $(MUTANTS_DIR)/$(1)/$$side \
+	  verilator --binary --timing --assert --timescale 1ns/1ps $(MUTANT_LINT) -j $(MUTANT_JOBS) --Mdir $(MUTANTS_DIR)/$(1)/$$side \
 	    --top-module $(2) $(addprefix $$root/,$(3)) $(4) tests/unit/$(2).sv -o $(2) \
 	    > $(MUTANTS_DIR)/$(1)/$$side.build.log 2>&1 || { echo "$(1) $$side: build failed"; status=1; continue; }; \
 	  start=$$(date +%s); \
@@ -46,8 +51,10 @@ define mutant_pair
 	exit $$status
 endef
 
-.PHONY: mutants mutant-bsd_best_index mutant-l1c_bit_count mutant-ldpc_core_cursor mutant-ldpc_config_repeat
-mutants: mutant-bsd_best_index mutant-l1c_bit_count mutant-ldpc_core_cursor mutant-ldpc_config_repeat
+.PHONY: mutants mutant-bsd_best_index mutant-l1c_bit_count mutant-ldpc_core_cursor mutant-ldpc_config_repeat \
+        mutant-ldpc_ap_request mutant-ldpc_ap_abort
+mutants: mutant-bsd_best_index mutant-l1c_bit_count mutant-ldpc_core_cursor mutant-ldpc_config_repeat \
+         mutant-ldpc_ap_request mutant-ldpc_ap_abort
 
 # 16.8 million samples from reset, through bit 22, bit 23 and the wrap of the
 # sample index
@@ -61,6 +68,15 @@ mutant-l1c_bit_count:
 # Reversed sub-layers that wait behind a longer one's update
 mutant-ldpc_core_cursor:
 	$(call mutant_pair,ldpc_core_cursor,ldpc_core_tb,$(CORE_MUTANT_FILES),$(CORE_MUTANT_MORE),)
+
+# Two segments whose shares are below the values held
+mutant-ldpc_ap_request:
+	$(call mutant_pair,ldpc_ap_request,ldpc_ap_tb,$(AP_MUTANT_FILES),$(AP_MUTANT_MORE),)
+
+# A frame pulse at beat 300 of a capture. No output changes, so the copy
+# fails only on the capture's queue assertion.
+mutant-ldpc_ap_abort:
+	$(call mutant_pair,ldpc_ap_abort,ldpc_ap_tb,$(AP_MUTANT_FILES),$(AP_MUTANT_MORE),)
 
 # ----------------------------------------------------------------------------
 # Proof
