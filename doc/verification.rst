@@ -126,8 +126,10 @@ that gave it. ``make ci`` runs the first four and the last three on every change
 ======================================= ========================================================= ==================
 Check                                   Result                                                    Run
 ======================================= ========================================================= ==================
-Top-level bench, ten runs               all pass; 1,370 cycles per iteration, 40 lanes            r23
-Mutants, 30 plus 20 in control          pass; four survivors, listed in ``tb/README.rst``         r23
+Top-level bench, ten runs (eleven in    all pass; 1,370 cycles per iteration, 40 lanes            s13, s15
+the final revision)
+Mutants, 30 plus 20 in control          pass; six survivors in the final revision, four in the    s13, s15
+                                        base, listed in ``tb/README.rst``
 Coverage of lines and branches          96.2% and 92.8% (at least 90% each)                       ``make ci``
 Design description and lock             pass                                                      r23
 Unit benches (``tests/unit``)           pass for every unit                                       unit README
@@ -136,24 +138,23 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          at ss 4.521 ns and 1.212 ns (base), 4.500 ns and          r61, r62
-                                        1.158 ns (final), extracted (fail); typical and fast
-                                        pass in both
+Clock insertion delay and skew          at ss 3.674 ns and 0.633 ns (base), 3.630 ns and          r83, r84
+                                        0.667 ns (final), extracted (insertion fails); typical
+                                        and fast pass in both
 Read-capture leaves rule                pass, and seen to fail on a capture register moved to     c12e
                                         an ordinary leaf
-Scan shift on the routed netlist        pass in both revisions                                    r61, r62
-Revision identity                       outline, pins, pin order, macros and grid identical;      r62
+Scan shift on the routed netlist        pass in both revisions                                    r83, r84
+Revision identity                       outline, pins, pin order, macros and grid identical;      r84
                                         fails only on the clock caps at ss
 Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
-Whole sign-off, base revision           SIGNOFF FAIL, 27 pass; electrical open; clocks and drc    s08
-                                        fail on stale pending rows only
-Whole sign-off, final revision          SIGNOFF FAIL, 25 pass; electrical open; gate-level        s09
-                                        ``test=parity`` no verdict in 20 minutes; clocks, drc
-                                        and slack fail on stale pending rows only
+Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s13
+Whole sign-off, final revision          SIGNOFF PASS, 30 pass; gate-level ``test=parity`` 759     s15
+                                        to 914 s of the 20 minutes
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%
 ======================================= ========================================================= ==================
 
-Not run yet: a whole sign-off of the layouts of commit 9306e78 (runs r36 and r37), of which
-only the antenna check was run (runs a01 and a02).
+Runs s13 and s15 are the whole sign-offs of release 1.2 (commit 0eb4efc), made from a clean
+clone with an empty build. The rows named r23 give the run that first passed them, and ``make ci`` repeats them on
+every change.

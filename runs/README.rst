@@ -25,7 +25,10 @@ give); runs r71, r72 and s12 were made from a clean clone of commit 4d1cf35 with
 build. Trials r73 to r82 ran the ECO stage, or the route and ECO stages, on the databases
 of r71 and r72 with the working tree's files, whose commit their row names (r81 and r82
 with the files of that commit); runs r83, r84 and the sign-offs that follow them were made
-from a clean clone of commit 0eb4efc with an empty build.
+from a clean clone of commit 0eb4efc with an empty build (s13 and s15 with ``--record``,
+s16 and s17 with ``--release``). Profile g01 and probe g02 used the final revision's
+gate-level model of s15 and the netlists of r84, and the mutant answers of run m02 ran on
+the working tree of commit 641f37c.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

@@ -164,3 +164,7 @@ r83,2026-12-25,base,0eb4efc,final,0.261,0.00,0.086,,0,,,128281,"release 1.2 layo
 r84,2026-12-25,final,0eb4efc,final,0.268,0.00,0.098,,0,,,130249,"release 1.2 layout of the final revision, same clone: DEF and netlist identical to r82; floorplan check 95 of 95; clock at ss 3.630 / 0.667 ns, tt 2.049 / 0.396, ff 1.383 / 0.267"
 s13,2026-12-25,base,0eb4efc,signoff,0.350,,0.081,,0,,,,"whole sign-off of r83 with --record, machine to itself: SIGNOFF PASS, 30 passed; worst slew 1.491 ns, power 186.8 mW, drop 1.83% / 1.64%, gate-level check 20 of 20 in 1,950 s"
 s14,2026-12-25,final,0eb4efc,signoff,,,,,,,,,"whole sign-off of r84 with --record, started after s13 and stopped after 7 minutes so that the session could end between runs: 10 passed, none failed; no verdict, no record"
+s15,2026-12-25,final,0eb4efc,signoff,0.369,,0.105,,0,,,,"whole sign-off of r84 with --record, from the clone of s13, machine to itself: SIGNOFF PASS, 30 passed; worst slew 1.475 ns, power 188.7 mW, drop 1.85% / 1.66%, gate-level check 22 of 22 in 2,927 s (parity 759 to 914 s)"
+g01,2026-12-25,final,0eb4efc,gatesim,,,,,,,,,"sampling profile of s15's routed gate-level model, +test=parity, first 150 s: 57% in the active region (3,146 gate clones give 101 words of triggers against 3 for the synthesized netlist), 39% in the registers"
+g02,2026-12-25,final,0eb4efc,gatesim,,,,,,,,,"probe with the kit's functional cell models, +test=parity for 60,000 cycles: r84's routed netlist 5.80 us/s, the same with clones merged by enable net (308 gates) 9.33 us/s, synthesized netlist 16.03 us/s"
+m02,2026-12-25,final,641f37c,mutants,,,,,,,,,"make mutant-ldpc_ap_request and mutant-ldpc_ap_abort (MUTANT_JOBS=2): ldpc_ap_tb passes 60 checks on the RTL; fails 2 of 60 on the request copy and on the queue assertion at 2,370,125 ns on the abort copy"

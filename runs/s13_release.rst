@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================
-s13 and s14 Release 1.2 runs of both revisions
+s13 to s15 Release 1.2 runs of both revisions
 =====================================================
 
 1 Runs
@@ -69,18 +69,61 @@ rtl check                                    7 of 7 pass, 4,012 s
 This is the base revision's first SIGNOFF PASS. Against s10 (release 1.1), setup is 71 ps
 better and hold 39 ps worse. The slew margin is 9 ps.
 
-3 Final revision, s14
-=====================
+3 Final revision, s14 and s15
+=============================
 
-The final revision's sign-off started when s13 ended, from the same clone. It was stopped
-after 7 minutes, so that the session could end between runs. By then lock, design, size,
-bench, structure, grid, antenna, placement, crossings and macros had passed, and nothing
-had failed; rebuilt had nothing to judge. No verdict and no record.
+The final revision's first sign-off (s14) started when s13 ended, from the same clone. It
+was stopped after 7 minutes, so that the session could end between runs, with 10 checks
+passed and none failed. s15 ran the same command again in the next session, from the same
+clone and build, with no other sign-off on the machine, and ended in 4,409 s::
+
+    SIGNOFF PASS takin_l1d-final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures, recorded in ``runs/signoff.csv``, are given below.
+
+============================================ ====================
+Figure                                       Final, s15
+============================================ ====================
+Setup WNS, func at ss (ns)                   +0.369
+Recovery WNS, scan_shift at ss (ns)          +1.131
+Hold WNS at ff, both modes (ns)              +0.105
+Clock slew at the sinks at tt, worst (ps)    129
+Port skew at ss, clk and axil_clk (ns)       0.153, 0.182
+Slew at ss, worst (ns)                       1.475 of 1.5 (``load_slew10432`` A)
+Load at ss, worst (fF)                       43.94 of 47.62
+Antenna                                      0 nets
+Static drop, VDD and VSS (estimates)         1.85%, 1.66%
+Power (estimate, mW)                         188.7, of it 63.6 clock
+DRC markers, router violations               0, 0
+LVS                                          10 of 10 pass
+Gate-level check                             22 of 22 pass, 2,927 s
+rtl check                                    7 of 7 pass, 4,211 s
+Mutants                                      86.7% killed, 6 survivors
+============================================ ====================
+
+Both revisions of release 1.2 now give SIGNOFF PASS from commit 0eb4efc. The gate-level
+runs of the routed netlist took the wall times below (four starts each, twelve jobs).
+
+================================= ==================
+Run                               Wall time (s)
+================================= ==================
+``+test=parity``                  759 to 914
+``+test=decode``                  373 to 400
+``+test=backpressure``            273 to 361
+``+test=corner``                  218 to 264
+``+test=workload``                181 to 249
+``+test=registers``               168 to 208
+reset runs                        4 to 68
+================================= ==================
+
+The mutation check passed with six survivors. Four are those of ``tb/README.rst`` section
+6. The other two are in the additional-parity store (bit 5 of ``request`` stuck at 1) and
+capture (``receiving`` set by an abort), and had no answer when s15 ran.
 
 4 Not run
 =========
 
-No ``--release`` run was made, and the final revision's whole sign-off is still to be run.
 The scan shift check and the four-state check ran on r83 and r84 after s14 was stopped,
 both revisions side by side: both pass on both (``make check_scan``, 16 chains, 1,727 s
 for the base; ``make xprop``, 4,086 to 4,089 checks a run, no unknown output).
+No ``--release`` run had been made when s15 ended.
