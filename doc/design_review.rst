@@ -298,22 +298,23 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - serious
      - The run was cut from 607,512 to 563,534 clk cycles with every check kept (run d9).
        Five bootstraps cost the signaling decoder 262,000 cycles by the specification's
-       gaps, so the run stays near 1,055 s at gate level, over the 8-minute aim; the
-       clones that slow the simulation stay at 3,127, since clones driving leaves came
-       later and larger (trial c13b). Open.
-     - gate-level check of the final revision's whole sign-off (s11): 22 of 22 pass, the
-       parity runs in 864 to 1,038 s of the 20 minutes (``tb/README.rst`` section 3.1)
+       gaps. In s15 the parity runs took 759 to 914 s and passed, still over the 8-minute
+       aim. A profile of the routed model puts 57% of its time in the clock gates' latches
+       and the clocks they derive, and merging the 3,146 gate clones by enable made a probe
+       1.6 times faster (``runs/g01_gate_speed.rst``). Fewer clones changes the clock
+       distribution and needs both revisions signed off again; it was not built. Open.
+     - gate-level check of the final revision's whole sign-offs (s15: 22 of 22 pass);
+       profile g01 and probe g02
    * - D10
      - Release 1.0 was not signed off.
      - serious
      - Release 1.1 (commit c920c42) signed off the final revision only (s11); the base's run
        found one slew miss and was cut short (s10). Release 1.2 is built from commit
-       0eb4efc from a clean clone; the base's whole sign-off ends in SIGNOFF PASS (s13),
-       the base's first. The final revision's whole run (s14) was stopped after 7 minutes
-       and is still to be run, so the finding stays open (``doc/release.rst``,
+       0eb4efc from a clean clone, and both revisions give SIGNOFF PASS from it: the base
+       in s13 (``--record``) and s16 (``--release``), the final revision in s15
+       (``--record``) and s17 (``--release``) (``doc/release.rst``,
        ``runs/s13_release.rst``).
-     - whole sign-off s13; trial r82 for the final revision's antenna, electrical, slack
-       and routing checks
+     - whole sign-offs s13, s15, s16 and s17
    * - V2
      - The farthest clock sinks are the column 5 macros' clock pins and capture registers,
        3.8 to 4.1 mm from the clock pins, not the end of the band.

@@ -337,12 +337,13 @@ The static drop is limited to 3% of the supply per rail for the block alone, so 
 chip's grid must leave the block that share, and the analysis takes 4 mW in each SRAM
 macro.
 
-Sign-off's power estimate of the final revision is 188.0 mW at its default corner and
-activity, 63.0 mW of it in the clock network (run s11, commit c920c42); the base's run of
-release 1.1 did not record its figure, and release 1.0 gave it 188.3 mW (s08). The strap
-sizing assumed 83 mA per rail; at 188.0 mW and 1.8 V the block draws about 104 mA, and the
-drop analysis reads 1.85% on ``VDD`` and 1.65% on ``VSS`` for the final revision (s11) and
-1.83% and 1.64% for the base (s10), with the straps as built, against 3%.
+Sign-off's power estimate at its default corner and activity is 186.8 mW for the base
+revision, 62.7 mW of it in the clock network (run s13), and 188.7 mW for the final
+revision, 63.6 mW in the clock network (run s15), both of release 1.2 (commit 0eb4efc).
+These are estimates, since the SRAM views are typical only. The strap sizing assumed 83 mA
+per rail; at 188.7 mW and 1.8 V the block draws about 105 mA, and the drop analysis reads
+1.83% on ``VDD`` and 1.64% on ``VSS`` for the base (s13) and 1.85% and 1.66% for the final
+revision (s15), with the straps as built, against 3%.
 
 10 Layers
 =========

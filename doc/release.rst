@@ -16,20 +16,21 @@ given below.
 ========== ================================================================= ==========
 Revision   Purpose                                                           Runs
 ========== ================================================================= ==========
-base       first samples: bootstrap, signaling, L1-Basic and L1-Detail       r83, s13
-           decoding without additional parity
-final      the base with L1-Detail additional-parity combining on the        r84, s14
-           decoder's load path, in the base's outline, pins, macros and grid
+base       first samples: bootstrap, signaling, L1-Basic and L1-Detail       r83, s13,
+           decoding without additional parity                                s16
+final      the base with L1-Detail additional-parity combining on the        r84, s15,
+           decoder's load path, in the base's outline, pins, macros and grid s17
 ========== ================================================================= ==========
 
-The base revision is signed off: its whole sign-off from the clean clone (run s13) ends in
-SIGNOFF PASS with 30 checks passed and its figures recorded. The final revision's whole
-sign-off (run s14) was stopped after 7 minutes with 10 checks passed, so that the session
-could end between runs, and is still to be run. Sign-off's antenna, electrical, slack and
-routing checks pass on its trial layout r82, which is identical to r84 by sha256 of DEF
-and netlist. So version 1.2 is signed off for the base revision only. No ``--release`` run was made. The project's clock check misses the insertion cap at the slow corner on
-both revisions, by 74 and 30 ps (``signoff/pending``). The hand-off views (``make views``)
-were built from the routed databases of both release layouts.
+Both revisions are signed off. Their whole sign-offs from the clean clone, one at a time
+on the same machine, end in SIGNOFF PASS: the base with 30 checks passed and its figures
+recorded (run s13), the final revision likewise (run s15), and the release runs of both
+(runs s16 and s17, ``--release``), which compare the figures with the record. The
+project's clock check misses the insertion cap at the slow corner on both revisions, by
+74 and 30 ps (``signoff/pending``). The hand-off views (``make views``) were built from
+the routed databases of both release layouts. The final revision's gate-level
+``parity`` run passes in 759 to 914 s, over the aim of 8 minutes
+(``runs/g01_gate_speed.rst``).
 
 The changes from version 1.1 are the reset and scan enable trees' clusters kept apart from
 the macro channels (``runs/r69_tree_channels.rst``) and met4 kept out of the strips before

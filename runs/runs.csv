@@ -168,3 +168,5 @@ s15,2026-12-25,final,0eb4efc,signoff,0.369,,0.105,,0,,,,"whole sign-off of r84 w
 g01,2026-12-25,final,0eb4efc,gatesim,,,,,,,,,"sampling profile of s15's routed gate-level model, +test=parity, first 150 s: 57% in the active region (3,146 gate clones give 101 words of triggers against 3 for the synthesized netlist), 39% in the registers"
 g02,2026-12-25,final,0eb4efc,gatesim,,,,,,,,,"probe with the kit's functional cell models, +test=parity for 60,000 cycles: r84's routed netlist 5.80 us/s, the same with clones merged by enable net (308 gates) 9.33 us/s, synthesized netlist 16.03 us/s"
 m02,2026-12-25,final,641f37c,mutants,,,,,,,,,"make mutant-ldpc_ap_request and mutant-ldpc_ap_abort (MUTANT_JOBS=2): ldpc_ap_tb passes 60 checks on the RTL; fails 2 of 60 on the request copy and on the queue assertion at 2,370,125 ns on the abort copy"
+s16,2026-12-25,base,0eb4efc,signoff,0.350,,0.081,,0,,,,"--release run of r83 from the clone of s13, machine to itself: SIGNOFF PASS, 31 passed; goals 8 of 8, record 19 of 19 with every figure equal to s13's; 4,686 s"
+s17,2026-12-25,final,0eb4efc,signoff,0.369,,0.105,,0,,,,"--release run of r84 from the same clone: SIGNOFF PASS, 31 passed; goals 8 of 8, record 19 of 19 with every figure equal to s15's; parity runs 777 to 897 s; 5,127 s"

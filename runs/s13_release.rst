@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================
-s13 to s15 Release 1.2 runs of both revisions
+s13 to s17 Release 1.2 runs of both revisions
 =====================================================
 
 1 Runs
@@ -120,10 +120,61 @@ The mutation check passed with six survivors. Four are those of ``tb/README.rst`
 6. The other two are in the additional-parity store (bit 5 of ``request`` stuck at 1) and
 capture (``receiving`` set by an abort), and had no answer when s15 ran.
 
-4 Not run
+4 Release runs, s16 and s17
+===========================
+
+With both recorded runs passed, each revision was run once more with ``--release``, from
+the same clone and build, one at a time, with no other sign-off on the machine. The command
+was ``signoff run signoff/takin_l1d.toml -D revision=REV -j 12 --release`` with an output
+folder of its own, so that the recorded runs' reports were kept.
+
+============ ========== ============ ==========================================================
+Run          Revision   Time (s)     Result
+============ ========== ============ ==========================================================
+s16          base       4,686        SIGNOFF PASS, 31 passed; goals 8 of 8, record 19 of 19
+s17          final      5,127        SIGNOFF PASS, 31 passed; goals 8 of 8, record 19 of 19
+============ ========== ============ ==========================================================
+
+Every figure of the record check equalled the recorded one (setup +0.34973 ns, hold
++0.0808 ns, 186.84 mW and 88,368 cells on the base), and likewise on the final revision
+(+0.368505 ns, +0.104778 ns, 188.72 mW and 89,933 cells). The gate-level ``parity`` runs
+took 777 to 897 s in s17.
+
+5 README against the runs
+=========================
+
+Every figure of the README's target table was compared with the report of the run that
+it names, after s17. The table below lists each figure with the runs' values (base /
+final).
+
+=================================== =========================== ============================= ========
+README figure                       README (base / final)       Report (base / final)         Runs
+=================================== =========================== ============================= ========
+Setup WNS, func at ss               +0.350 / +0.369 ns          +0.349729 / +0.368505 ns      s13, s15
+Hold WNS at ff                      +0.081 / +0.105 ns          +0.0808 / +0.104778 ns        s13, s15
+Scan shift, worst at ss             met / met                   recovery +1.6403 / +1.1305 ns s13, s15
+Iteration cycles, lanes             1,370, 40                   1370, 40 in both              s13, s15
+Lane-cycles per iteration           54,800                      54800 in both                 s13, s15
+Synthesized cells                   88,368 / 89,933             88368 / 89933                 s13, s15
+Die area                            5,360,418 um2               5360418.24 um2 in both        s13, s15
+Macro area                          2,845,385 um2               2845384.74 um2 in both        s13, s15
+Clock slew at the sinks at tt       137 / 129 ps                136.745 / 128.76 ps           s13, s15
+Worst slew at ss                    1.491 / 1.475 ns            1.491 / 1.475 ns              s13, s15
+Static drop, VDD                    1.83% / 1.85%               1.8318% / 1.8461%             s13, s15
+Static drop, VSS                    1.64% / 1.66%               1.6431% / 1.6591%             s13, s15
+Power                               186.8 / 188.7 mW            186.84 / 188.72 mW            s13, s15
+Antenna, router, DRC                0, 0, 0 in both             0 nets, 0 violations, 0       s13, s15
+                                                                markers in both
+=================================== =========================== ============================= ========
+
+All agree after rounding. The README's clock insertion, skew, utilization, pin edges and
+revision identity come from the flow's and the project's own checks on r83 and r84
+(``runs.csv``), which the sign-off runs do not report, and were compared with those rows.
+
+6 Not run
 =========
 
 The scan shift check and the four-state check ran on r83 and r84 after s14 was stopped,
 both revisions side by side: both pass on both (``make check_scan``, 16 chains, 1,727 s
-for the base; ``make xprop``, 4,086 to 4,089 checks a run, no unknown output).
-No ``--release`` run had been made when s15 ended.
+for the base; ``make xprop``, 4,086 to 4,089 checks a run, no unknown output). They were
+not run again after the release runs, whose layouts are the same.
