@@ -78,17 +78,17 @@
   ],
   "seconds": 55,
   "plusargs": [
-   "+test=workload",
+   "+test=parity",
    "+test=decode",
    "+test=backpressure",
+   "+test=corner",
+   "+test=workload",
    "+test=registers",
    "+test=reset_core",
    "+test=reset_axil",
    "+test=reset_both +lag_ns=0.7 +seed=2",
    "+test=reset_sweep",
-   "+test=reset_sweep +lag_ns=0.2 +seed=3",
-   "+test=corner",
-   "+test=parity"
+   "+test=reset_sweep +lag_ns=0.2 +seed=3"
   ],
   "timescale": "1ns/1ps"
  },
