@@ -38,14 +38,15 @@ Branch pads    clkbuf_16             ahead of each branch that reaches its lates
                                      early, one for each 0.28 ns of lead on the latest
                                      branch, timed at the slow corner on the placement's
                                      estimates
-Branch         pair, or clkinv_16    a pair for free registers and for each macro's read
-                                     leaves, one clkinv_16 for gated registers, driving
-                                     the wire to one square of 300 um
-Square         clkinv_16             two for each gated branch, at most 12 gate clones each
+Branch         pair                  for free registers, for gate clones and for each
+                                     macro's read leaves, driving the wire to one square of
+                                     300 um: at most 6 middles or 8 clones
 Middle         clkbuf_16             at most 6 leaves within 200 um
-Leaf           clkbuf_16             at most 16 register clock pins within 70 um, or one
-                                     macro's ``clk0`` just outside the macro
-Gate clone     sdlclkp_4             at most 5 registers of one gate within 70 um
+Gate clone     sdlclkp_4             in the place of a middle buffer for gated registers:
+                                     at most 3 leaves of one gate within 150 um
+Leaf           clkbuf_16             at most 16 register clock pins within 70 um, all free
+                                     or all of one gate, or one macro's ``clk0`` just
+                                     outside the macro
 Read leaf      clkbuf_16             siblings per macro: at most 12 capture registers
                                      each, and one for ``clk1`` beside the pin (section 3)
 ============== ===================== ====================================================
@@ -53,20 +54,26 @@ Read leaf      clkbuf_16             siblings per macro: at most 12 capture regi
 Every sink (register, clock gate and clone, and both clock pins of every macro) is behind
 ten inverters, which the clock check counts on the database. Each of the 42 clock gates of
 the design clocks 160 to 240 registers spread over the band and both rows of channels. A
-gate is cloned for every group of at most 5 of its registers within 70 um (3,127 clones in
-the base revision). A clone is the same cell kind in a stronger size, with the same enable,
-and stands among its registers as their leaf. The clones are logically the gate: their
-clock and enable are the gate's nets, and their test enable is the scan enable tree's leaf
-of their first register. The square inverters ahead of a square's clones take the place of
-the free registers' middle stage, so every sink below a branch point has the same count
-of stages. A clone that drove clkbuf_16 leaves of its own needed 1,411 clones but came
-out later (3.955 ns at the slow corner) and larger (trial c13b).
+gate's registers get leaves of their own, and the gate is cloned for every group of at most
+3 of its leaves within 150 um (about 1,200 clones). A clone is the same cell kind in a
+stronger size, with the same enable, and stands among its leaves in the place of the free
+registers' middle buffer, so every sink below a branch point has the same count of stages.
+The clones are logically the gate: their clock and enable are the gate's nets, and their
+test enable is the scan enable tree's leaf of the first register behind them.
+
+Up to release 1.2 each clone was the leaf of at most 5 registers within 70 um (3,104
+clones in the final revision). Sign-off's gate-level model spent about nine tenths of its
+time in those latches, so that the final revision's ``parity`` run took up to 914 s
+(``runs/c15_clone_leaves.rst``). Clones ahead of leaves cut the clones to about a third,
+for about 0.28 ns more insertion delay at the slow corner: an sdlclkp_4 that drives three
+leaf inputs is slower than the clkbuf_16 middle buffer it stands in for.
 
 The leaf sizes come from the slew limit of 150 ps at the typical corner, which sign-off
 applies to every register and macro clock pin. The output transition of clkbuf_16 and
 sdlclkp_4 depends on their load alone; for about 120 ps a clkbuf_16 drives about 100 fF
 and an sdlclkp_4 about 38 fF, which 16 registers within 70 um and 5 within 70 um stay under
-with their wires (runs/c12_clock_slew.rst).
+with their wires (runs/c12_clock_slew.rst). A clone now drives leaf inputs (7.5 fF each) and
+no register pin.
 
 Every cell of the distribution is held from the repairs, and joins the placement region in
 whose boxes it stands, so that the legalizer leaves it in place. Without that, repair

@@ -4,7 +4,8 @@
 
 # The distribution is built bottom-up on the root net of clk, every cell
 # placed by location: leaves beside their registers, middle buffers and
-# gate clones in squares of 300 um, branches per square from one of two
+# gate clones ahead of the leaves in squares of 300 um, branches per square
+# from one of two
 # branch points on the band's middle line, a hub of inverters at each
 # point, and a spine of inverter pairs from the root to the points. Every
 # sink is behind an even count of inverters, and early branches are padded
@@ -18,14 +19,13 @@ set pair_output     sky130_fd_sc_hd__clkinv_16
 set hub_cell        sky130_fd_sc_hd__clkinv_16
 set leaf_count      16
 set leaf_size       70.0
-set gate_count      5
-set gate_size       70.0
+set gate_count      3
+set gate_size       150.0
+set clone_branch    8
 set square_size     300.0
-set square_count    12
 set middle_count    6
 set middle_size     200.0
 set branch_count    6
-set square_branch   2
 set hub_count       6
 set hub_top_count   6
 set stage_length    1000.0
@@ -180,16 +180,18 @@ puts "clock trunk: [dict size $square_sinks] squares"
 
 # The decoder's gates each clock 160 or 240 registers spread over the band
 # and both rows of channels, so one gate's branch crossed the whole decoder
-# and came late. Each gate is cloned for every group of its
-# registers: a clone is a stronger cell of the same kind with the same
-# enables and drives at most 5 of the gate's registers within 70 um, as
-# their leaf. A clone that drove leaves of its own came 0.9 ns after the
-# free registers beside it (trial c11b). Clones of 12 registers within 150
-# um reached 0.32 ns of slew at the typical corner against 150 ps (run
-# s06); with 5 within 70 um none was over on global-route estimates (trial
-# c12b).
+# and came late. A gate's registers get clkbuf_16 leaves of their own, as
+# the free registers do, and the gate is cloned for every group of at most
+# gate_count of its leaves within gate_size: a clone is a stronger cell of
+# the same kind with the same enables, and takes the place of the free
+# registers' middle buffer. With each clone as the leaf of at most 5
+# registers within 70 um (release 1.2), the slew limit of 150 ps at the
+# typical corner needed 3,104 clones, and the gate-level model of sign-off
+# spent more than nine tenths of its time in their latches (probe g03);
+# behind leaves, 1,018 to 1,397 clones served (trials c15a to c15e).
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set clones 0
+set gated_leaves 0
 set gates {}
 foreach iterm [net_loads $root_net] {
   if {[is_gate $iterm]} { lappend gates [$iterm getInst] }
@@ -200,6 +202,15 @@ foreach gate $gates {
   foreach iterm [net_loads $gated_net] {
     lappend items [list $iterm {*}[pin_xy $iterm]]
   }
+  set leaf_items {}
+  foreach group [group_items $items $leaf_count $leaf_size] {
+    lassign $group keys x y
+    set leaf [drive_group $keys $x $y $leaf_cell clock_leaf]
+    set register_of([$leaf getName]) [lindex $keys 0]
+    lappend leaf_items [list [$leaf findITerm A] $x $y]
+    incr gated_leaves
+  }
+  set items $leaf_items
   # The test enable is a held net of the scan enable tree, and a new master
   # reconnects the gate's pins
   set held_nets {}
@@ -231,7 +242,7 @@ foreach gate $gates {
       foreach pin {CLK GATE SCE} {
         set pin_net [[$gate findITerm $pin] getNet]
         if {$pin eq "SCE"} {
-          set register_enable [[[lindex $keys 0] getInst] findITerm SCE]
+          set register_enable [[$register_of([[[lindex $keys 0] getInst] getName]) getInst] findITerm SCE]
           if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
             set pin_net [$register_enable getNet]
           }
@@ -253,7 +264,7 @@ foreach gate $gates {
   }
 }
 global_connect
-puts "clock trunk: [llength $gates] gates, $clones clones"
+puts "clock trunk: [llength $gates] gates, $clones clones, $gated_leaves gated leaves"
 
 # ----------------------------------------------------------------------------
 # Leaves and middle buffers
@@ -368,25 +379,16 @@ foreach iterm [net_loads $root_net] {
   dict lappend by_square [list $square $kind] [list $iterm $x $y]
 }
 
-# A branch drives up to 1 mm of wire and the loads of one square, bounded
-# so that its clkinv_16 keeps about 0.25 pF: 6 middles, the read leaves of
-# one macro or 2 square inverters. Free branches are pairs. A gated branch
-# is one clkinv_16 and its square one more, each driving at most 12
-# clones: the clone adds about 0.45 ns, and with a pair and a square
-# buffer the gated registers came 0.4 ns after the free ones.
+# A branch is a pair at its point that drives up to 1 mm of wire and the
+# loads of one square, bounded so that its clkinv_16 keeps about 0.25 pF:
+# 6 middles, clone_branch clones or the read leaves of one macro.
 set branches [dict create 0 {} 1 {}]
 set gated_branches [dict create 0 {} 1 {}]
 foreach key [lsort [dict keys $by_square]] {
   set items [dict get $by_square $key]
   set count $branch_count
   if {[lindex $key 1] eq "gated"} {
-    set squares {}
-    foreach group [group_items $items $square_count 1e6] {
-      lassign $group keys x y
-      lappend squares [list [[invert_group $keys $x $y $pair_output clock_square] findITerm A] $x $y]
-    }
-    set items $squares
-    set count $square_branch
+    set count $clone_branch
   } elseif {[lindex $key 1] eq "read"} {
     set count 1e6
   }
@@ -395,7 +397,7 @@ foreach key [lsort [dict keys $by_square]] {
     set point [expr {$x < $split_x ? 0 : 1}]
     lassign [lindex $points $point] point_x point_y
     if {[lindex $key 1] eq "gated"} {
-      set branch [invert_group $keys $point_x $point_y $pair_output clock_branch]
+      set branch [drive_pair $keys $point_x $point_y clock_branch]
       dict lappend gated_branches $point [list [$branch findITerm A] $point_x $point_y]
     } else {
       set branch [drive_pair $keys $point_x $point_y clock_branch]
