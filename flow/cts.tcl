@@ -347,6 +347,37 @@ detailed_placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# The wire from each reset synchronizer or port to its tree's trunk was left
+# free at placement, where repair buffered it for slew. The repairs of this
+# stage then strung the wire from the core reset's bypass mux into about 20
+# single buffers at one spot, 5.6 ns from the mux to the trunk, and the
+# scan shift mode's 10 ns bound from rst_n was missed by 1.0 ns at ss
+# (run r85, against +1.13 ns with 9 such buffers in r83). Each such wire is
+# held as placement buffered it, from the trunk back to the first cell that
+# is not a buffer, or to the port's own net.
+set held_feeds 0
+foreach inst [$block getInsts] {
+  if {![string match reset_trunk* [$inst getName]]} continue
+  set iterm [$inst findITerm A]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    # A port's own net is left to the port buffers below
+    if {[llength [$net getBTerms]] > 0} break
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr held_feeds
+    }
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__*buf_* [[$driver getMaster] getName]]} break
+    $driver setDoNotTouch 1
+    set iterm [$driver findITerm A]
+  }
+}
+puts "cts: $held_feeds nets held between the reset sources and their trunks"
+
 # The scan enable and test mode nets are constants under the functional
 # constraints, and repair leaves such nets alone unless told: the clock gates
 # that the tree moved were left at the end of 1 to 2 mm of unbuffered scan
