@@ -25,6 +25,7 @@ set_output_delay {*}[at_mean_arrival axil_clk] -min -0.5 [get_ports scan_out[0]]
 keep_port_buffers
 
 set block   [ord::get_db_block]
+set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -78,6 +79,74 @@ proc read_parasitics {{source signoff}} {
   }
 }
 
+# Held nets driven by a buffer of the reset or scan enable trees whose
+# routed length is over ratio times the half perimeter of their pins' box
+# and over length um, with two loads or more. A leaf net of 18 pins runs
+# about twice its box anyway, so short nets are left out.
+proc detoured_tree_nets {ratio length} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    # A repeater helps a net with more than one load, which it splits
+    if {![string match reset_* $driver] || [llength $xs] < 3} continue
+    set box [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[$wire getLength] > $ratio * $box && [$wire getLength] > $length * $::dbu} {
+      puts [format "eco: %s routed %.0f um for a box of %.0f um" [$net getName] \
+        [expr {double([$wire getLength]) / $::dbu}] [expr {double($box) / $::dbu}]]
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# A held repeater beside a net's driver for its farthest load; returns the
+# nets whose pins changed
+proc repeat_far_load {net} {
+  set far ""
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  set pin [get_pins [string map {\\ {}} [[$far getInst] getName]]/[[$far getMTerm] getName]]
+  set load [$far getInst]
+  set load_held [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $net setDoNotTouch 0
+  set buffer [insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_12 \
+    -location [list [expr {double($driver_x) / $::dbu + 8.0}] [expr {double($driver_y) / $::dbu}]] \
+    -buffer_name reset_detour -net_name reset_detour]
+  $net setDoNotTouch 1
+  $load setDoNotTouch $load_held
+  set name [get_full_name $buffer]
+  set_dont_touch $buffer
+  set out [[[ord::get_db_block] findInst $name] findITerm X]
+  set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+  return [list $net [$out getNet]]
+}
+
 proc count_slew_misses {} {
   sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   regexp -all -line {\(VIOLATED\)} $text
@@ -128,6 +197,32 @@ if {$hold_before >= 0 && $setup_before >= 0 && $slew_before == 0} {
   }
 
   repair_routed_layout $setup_margin $hold_margin [rc_rules slow]
+
+  # Held nets of the reset and scan enable trees are routed as placed, and
+  # no repair takes them. In run r87 one of them ran 2,354 um for a box of
+  # 685 um, round a macro, and sign-off read 1.504 ns of slew at its far load
+  # against 1.5 ns, where this stage's extraction read under 1.25 ns. A held
+  # tree net whose route is over twice its box gets a repeater beside its
+  # driver for its farthest load, so that the detour has an edge of its own.
+  # Only nets over 1,000 um are taken: the final revision of the same run
+  # had none over twice its box.
+  set detoured [detoured_tree_nets 2.0 1000.0]
+  if {[llength $detoured] > 0} {
+    global_route -start_incremental
+    set touched {}
+    foreach net $detoured {
+      lappend touched {*}[repeat_far_load $net]
+    }
+    detailed_placement
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    puts "eco: [llength $detoured] detoured tree nets got a repeater"
+  }
 
   # Rerouted long nets can break the antenna rule again
   if {[check_antennas -report_file $reports/eco_antennas.rpt] > 0} {
