@@ -65,8 +65,10 @@ Up to release 1.2 each clone was the leaf of at most 5 registers within 70 um (3
 clones in the final revision). Sign-off's gate-level model spent about nine tenths of its
 time in those latches, so that the final revision's ``parity`` run took up to 914 s
 (``runs/c15_clone_leaves.rst``). Clones ahead of leaves cut the clones to about a third,
-for about 0.28 ns more insertion delay at the slow corner: an sdlclkp_4 that drives three
-leaf inputs is slower than the clkbuf_16 middle buffer it stands in for.
+for 0.32 to 0.36 ns more insertion delay at the slow corner on extracted wires (runs r87
+and r88 against r83 and r84): an sdlclkp_4 that drives three leaf inputs is slower than
+the clkbuf_16 middle buffer it stands in for. The stage tables of section 2 are those of
+trial c13c, before this change; those of r87 are in ``runs/c15_clone_leaves.rst``.
 
 The leaf sizes come from the slew limit of 150 ps at the typical corner, which sign-off
 applies to every register and macro clock pin. The output transition of clkbuf_16 and

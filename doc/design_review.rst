@@ -271,9 +271,13 @@ added findings V2 to V6. Each is given below with its fix and covering run.
        skew met, insertion 30 to 74 ps over. The latest sinks sit behind branch pads that a
        lead of 0.8 pad steps earns; whole steps of 0.36 ns met every cap on both revisions
        with 3 ps of skew margin on the base (trial c14b, ``runs/c14_branch_pads.rst``, not
-       adopted). The ``clock_insertion`` row stays.
-     - clock check at every corner (c13a to c13c, c14a, c14b, r67, r68, r83, r84);
-       sign-off's clocks check
+       adopted). For D9 the gate clones now stand ahead of leaves, in the place of a middle
+       buffer, and a clone driving three leaves is slower than that buffer: after release
+       1.2 the layouts read 3.992 / 0.654 ns (base, r87) and 3.992 / 0.633 ns (final, r88)
+       at ss, with the clones' input edges at up to 0.41 ns against the 0.30 ns aim
+       (``runs/c15_clone_leaves.rst``). The ``clock_insertion`` row stays, with that cause.
+     - clock check at every corner (c13a to c13c, c14a, c14b, c15a to c15e, r67, r68, r83
+       to r88); sign-off's clocks check
    * - D8
      - The tree tops of the reset and scan enable trees drove 6 or 7 buffers over about 2
        x 1.2 mm, 2.82 ns of slew at ss; the named fix had not been tried.
@@ -298,13 +302,15 @@ added findings V2 to V6. Each is given below with its fix and covering run.
      - serious
      - The run was cut from 607,512 to 563,534 clk cycles with every check kept (run d9).
        Five bootstraps cost the signaling decoder 262,000 cycles by the specification's
-       gaps. In s15 the parity runs took 759 to 914 s and passed, still over the 8-minute
-       aim. A profile of the routed model puts 57% of its time in the clock gates' latches
-       and the clocks they derive, and merging the 3,146 gate clones by enable made a probe
-       1.6 times faster (``runs/g01_gate_speed.rst``). Fewer clones changes the clock
-       distribution and needs both revisions signed off again; it was not built. Open.
-     - gate-level check of the final revision's whole sign-offs (s15: 22 of 22 pass);
-       profile g01 and probe g02
+       gaps, so the cut alone could not reach the aim. Sign-off's own model of r84 ran 9.8
+       us/s as built and 107 us/s with its 3,146 clone latches merged (probe g03): the
+       clones cost about nine tenths of the time. The clones now stand ahead of leaves,
+       1,220 in the final revision (``runs/c15_clone_leaves.rst``), and the runs are listed
+       longest first. In s18 the ``parity`` runs took 297 to 368 s and the whole gate-level
+       check 1,447 s (s07: 2,076 s). The cost is 0.3 to 0.36 ns more clock insertion delay
+       at ss, which the ``clock_insertion`` row gives.
+     - gate-level check of the final revision's whole sign-off s18 (22 of 22 pass, run
+       times in ``tb/README.rst`` section 3.1); profile g01, probes g02 and g03
    * - D10
      - Release 1.0 was not signed off.
      - serious

@@ -82,5 +82,53 @@ layouts.
 4 Layouts
 =========
 
-Both revisions were built with the change from the placements of release 1.2 (runs r85
-and r86); their figures are in ``runs/runs.csv`` and ``runs/s18_release.rst``.
+Both revisions were built with the change from the placements of release 1.2, with six
+flow threads. The clock check on extracted wires gave the figures below (insertion delay
+and skew in ns).
+
+====== ======== ======================== =============== =============== ===============
+Run    Revision Commit                   ss              tt              ff
+====== ======== ======================== =============== =============== ===============
+r83    base     0eb4efc (release 1.2)    3.674, 0.633    2.066, 0.359    1.395, 0.241
+r84    final    0eb4efc (release 1.2)    3.630, 0.667    2.049, 0.396    1.383, 0.267
+r85    base     9579d1d                  4.013, 0.646    2.247, 0.375    1.498, 0.242
+r86    final    9579d1d                  3.920, 0.613    2.205, 0.354    1.484, 0.244
+r87    base     4947c82                  3.992, 0.654    2.244, 0.388    1.502, 0.257
+r88    final    4947c82                  3.992, 0.633    2.246, 0.382    1.505, 0.253
+====== ======== ======================== =============== =============== ===============
+
+The base revision's latest sink on the routed database of r89 (the distribution of r87,
+with one more reset repeater) is given below, at ss on extracted wires: arrival at each
+stage's output, its delay and input transition in ns, and the wire it drives in um.
+
+================== ========================= ======== ======= ========== =========
+Level              Stage                     Out      Step    In slew    Wire
+================== ========================= ======== ======= ========== =========
+root               clk_root16565             0.421    0.421   0.069      760
+spine, 3 pairs     clock_spine_4471 to 4466  1.789    1.368   up to 0.343 up to 1,011
+hub, two levels    clock_hub_4463, 4448      2.445    0.656   0.346      78, 64
+branch pad         clock_pad_466320792       2.720    0.274   0.149      21
+branch pair        clock_branch_4253, 4252   3.091    0.371   0.076      86, 1,057
+gate clone         clock_gate_clone_391      3.658    0.567   0.323      9
+leaf               clock_leaf_90917554       3.991    0.333   0.220      48
+sink               u_ldpc.u_core.g_slot[7]   3.992    0.001   0.109      0
+                   .stored[93]
+================== ========================= ======== ======= ========== =========
+
+The clone takes 0.567 ns, where a middle buffer takes about 0.35 ns. The clock check's
+report gives each level's worst input transition at ss: 0.409 ns at the clones and 0.411
+ns at the leaves, over the aim of about 0.30 ns, where the spine, pads, hubs, branches and
+middles stay at 0.20 to 0.35 ns. In r85 a clone behind a gated branch of 1,229 um took
+0.698 ns. The distribution has 6,036 cells and 147,219 um2 in the base revision, against
+5,123 cells and 122,329 um2 for trial c13c with clones as leaves.
+
+Sign-off's preview of r85 (parasitics, slack, clocks, electrical) passed the clock check
+(slew at the sinks and port skew) and the electrical check, and failed recovery in the
+scan shift mode by 1.003 ns at ss from ``rst_n``: the clock stage's repairs had strung the
+wire from the core reset's bypass mux to its tree trunk into about 20 single buffers at
+one spot. Commit 4947c82 holds that wire as placement buffered it (r87, r88); the
+recovery then passed with +4.754 ns on the final revision. The base revision (r87) then
+missed the slew limit at ss by 4 ps on one reset tree input, ``reset_tree_29355/A``,
+whose net ran 2,354 um for a box of 685 um round a macro; the ECO stage now gives such a
+detoured tree net a repeater for its far load (run r89, section 5 of
+``runs/s18_signoff.rst``).

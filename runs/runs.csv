@@ -170,3 +170,15 @@ g02,2026-12-25,final,0eb4efc,gatesim,,,,,,,,,"probe with the kit's functional ce
 m02,2026-12-25,final,641f37c,mutants,,,,,,,,,"make mutant-ldpc_ap_request and mutant-ldpc_ap_abort (MUTANT_JOBS=2): ldpc_ap_tb passes 60 checks on the RTL; fails 2 of 60 on the request copy and on the queue assertion at 2,370,125 ns on the abort copy"
 s16,2026-12-25,base,0eb4efc,signoff,0.350,,0.081,,0,,,,"--release run of r83 from the clone of s13, machine to itself: SIGNOFF PASS, 31 passed; goals 8 of 8, record 19 of 19 with every figure equal to s13's; 4,686 s"
 s17,2026-12-25,final,0eb4efc,signoff,0.369,,0.105,,0,,,,"--release run of r84 from the same clone: SIGNOFF PASS, 31 passed; goals 8 of 8, record 19 of 19 with every figure equal to s15's; parity runs 777 to 897 s; 5,127 s"
+g03,2026-12-25,final,0eb4efc,gatesim,,,,,,,,,"sign-off's own gate-level model of r84 (its flattened netlist and simulator command), +test=parity for 150,000 cycles on a core of its own: 9.78 us/s as built with 3,146 clock-gate latches, 106.8 us/s with every latch whose clock and enables repeat an earlier one's merged into it (42 left); same checks and stop in both (runs/c15_clone_leaves.rst)"
+c15a,2026-12-25,final,5437c11,cts,0.226,0.00,0.100,,,,,,"clones ahead of clkbuf_16 leaves, 3 leaves within 120 um, on r84's placement: 1,397 clones; ss 3.803 / 0.650 ns on estimated wires; no sink over 150 ps at tt; working tree"
+c15b,2026-12-25,final,5437c11,cts,0.274,0.00,0.100,,,,,,"the same with 4 leaves within 150 um: 1,018 clones; ss 3.915 / 0.654 ns; leaf inputs behind clones up to 0.27 ns at tt"
+c15c,2026-12-25,final,5437c11,cts,,,,,,,,,"the same with 4 leaves within 120 um: 1,317 clones, latest branch 4.052 ns at the pads; stopped"
+c15d,2026-12-25,final,5437c11,cts,0.275,0.00,0.100,,,,,,"the same with 3 leaves within 150 um: 1,220 clones; ss 3.870 / 0.563 ns, tt 0 sinks over 150 ps; kept"
+c15e,2026-12-25,final,5437c11,cts,0.398,0.00,0.100,,,,,,"the same with 3 leaves within 180 um: 1,130 clones; ss 3.918 / 0.619 ns; leaf inputs behind clones up to 0.30 ns at tt"
+r85,2026-12-25,base,9579d1d,final,0.129,0.00,0.106,,0,,,,"c15d on release 1.2's placement: 1,232 clones; clock at ss 4.013 / 0.646 ns, tt 2.247 / 0.375, ff 1.498 / 0.242; sign-off preview (slack, clocks, electrical): recovery in scan_shift at ss -1.003 ns from rst_n (825 endpoints) through about 20 repair buffers at one spot between the reset mux and the tree trunk; clocks and electrical pass"
+r86,2026-12-25,final,9579d1d,final,0.185,0.00,0.092,,0,,,,"the same for the final revision: 1,220 clones; clock at ss 3.920 / 0.613 ns, tt 2.205 / 0.354, ff 1.484 / 0.244; preview stopped for r88"
+r87,2026-12-25,base,4947c82,final,0.194,0.00,0.108,,0,,,,"r85 with the reset feeds held after placement (9 nets): clock at ss 3.992 / 0.654 ns, tt 2.244 / 0.388, ff 1.502 / 0.257"
+r88,2026-12-25,final,4947c82,final,0.157,0.00,0.098,,0,,,,"r86 with the reset feeds held after placement (7 nets): clock at ss 3.992 / 0.633 ns, tt 2.246 / 0.382, ff 1.505 / 0.253"
+r89,2026-12-25,base,c875a5b,final,0.194,0.00,0.108,,0,,,,"r87 with a held repeater for the detoured tree net reset_tree_39443 (2,354 um for a box of 685 um); clock at ss 3.992 / 0.654 ns as r87; sign-off preview: slack (setup +0.138 ns at ss, scan shift recovery +2.604), parasitics and electrical pass; c875a5b's ECO script on r88's routed database gave r88's DEF again"
+s18,2026-12-25,final,c875a5b,signoff,0.507,,0.093,,0,,,,"whole sign-off of r88 with --record (3,724 s): SIGNOFF PASS, 30 passed; gate-level check 22 of 22 in 1,447 s, parity runs 297 to 368 s; worst slew 1.366 ns, clock pin slew 107 ps at tt, power 181.1 mW (56.0 clock), drop 1.80% / 1.56%; a first start was killed by the out-of-memory handler after 14 minutes"
