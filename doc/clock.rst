@@ -58,8 +58,10 @@ gate's registers get leaves of their own, and the gate is cloned for every group
 3 of its leaves within 150 um (about 1,200 clones). A clone is the same cell kind in a
 stronger size, with the same enable, and stands among its leaves in the place of the free
 registers' middle buffer, so every sink below a branch point has the same count of stages.
-The clones are logically the gate: their clock and enable are the gate's nets, and their
-test enable is the scan enable tree's leaf of the first register behind them.
+The clones are logically the gate: their clock is the gate's net, their enable is the
+gate's signal (the repair buffers it for about 900 of them), and their test enable is the
+scan enable tree's leaf of the first register behind them. The 42 gates themselves keep
+their own test enable net, whose tree leaf can stand up to 1 mm away.
 
 Up to release 1.2 each clone was the leaf of at most 5 registers within 70 um (3,104
 clones in the final revision). Sign-off's gate-level model spent about nine tenths of its

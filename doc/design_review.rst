@@ -519,3 +519,95 @@ break with concrete cases. Its findings follow. Every figure is on the trial's e
      - Not changed: the routed ECO's figures and sign-off's slack check judge timing.
      - slack check of the whole sign-offs
 
+
+6 Review of the clones ahead of leaves
+======================================
+
+After both revisions were routed with the clones ahead of leaves (runs r88 and r89,
+``runs/c15_clone_leaves.rst``), the change was given to a reviewer that had no part in it,
+with the routed databases, the clock check's reports and the final revision's sign-off
+reports (s18), to break with concrete cases. Its findings follow, on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Polarity: a walk of the routed netlist from ``clk`` found every register, all 20
+       macro clock pins and every clone's clock input behind ten inverters, every gated
+       register behind a clone of its own gate, no leaf that mixes gates, and each clone's
+       test enable and enable traced without inversion to its gate's sources.
+     - none
+     - None needed.
+     - clock check parity rules (r88, r89); sign-off's equivalence check (s18)
+   * - L2
+     - High phase at ``clk1`` at ss: 6.840 to 6.881 ns on the final revision, 30 to 50 ps
+       longer than trial c13c's; the worst read path keeps 4.225 ns of slack, and the
+       capture registers are siblings of the ``clk1`` leaf, all free registers.
+     - minor
+     - Not changed while the read paths keep that slack. ``doc/clock.rst`` section 2 gives
+       trial c13c's figures and says so.
+     - slack check of s18
+   * - L3
+     - Slew at tt: no register or macro clock pin over 150 ps (worst 107 ps final, 114 ps
+       base), but 167 of 1,262 clone outputs (worst 229 ps, 77 fF with 53 fF of wire) and
+       490 of 2,712 leaf inputs behind clones are over 150 ps; at ss a leaf input reaches
+       0.401 ns against the 0.30 ns aim.
+     - minor
+     - Not changed here; it is the cause that the ``clock_insertion`` row names, whose next
+       step bounds each clone's leaves by load.
+     - sign-off's clocks check (s18); clock check's level table
+   * - L4
+     - Hold at ff across gated and free registers: worst data path 0.158 ns, worst scan
+       path 0.093 ns (gated to gated across gates, 3,967 of 7,426 such endpoints under
+       0.2 ns); the clones' enable checks keep 4.122 ns of setup at ss and 0.608 ns of hold
+       at ff.
+     - none
+     - None needed; the scan hold margins are those of release 1.2.
+     - slack check of s18 and s19
+   * - L5
+     - 901 of 1,262 clones take their gate's enable through 1 to 4 repair buffers (161
+       enable nets for 42 gates), up to 0.634 ns of edge at tt; the clock document said the
+       clones' enable was the gate's net.
+     - minor
+     - ``doc/clock.rst`` now says the enable is the gate's signal, buffered by the repair;
+       the enable checks keep over 4 ns of setup.
+     - slack check of s18 and s19 (gating checks)
+   * - L6
+     - The 42 original gates keep their first test enable net when they move to their first
+       group, so the tree leaf that drives it can be up to 1,061 um away (18 loads over
+       1,266 um, 0.897 ns at ss with the case analysis lifted). Sign-off times no clone test
+       enable path, since ``scan_en`` is constant in both modes.
+     - minor
+     - Not changed here; listed with the clock distribution's open items in the README.
+     - not covered by a run
+   * - L7
+     - Scan shift: worst hold 0.093 ns at ff, setup 17.56 ns and recovery 4.75 ns at ss;
+       chains 5 to 15 mix 526 to 1,083 gated registers with free ones and need no lockup
+       latch on one clock.
+     - none
+     - None needed.
+     - slack check of s18; scan shift check (r88, r89)
+   * - L8
+     - Structure: 166 gated branches of at most 8 clones, no clone over 135 um from its
+       farthest leaf; gated registers get 3.2 to a leaf (752 leaves drive one register)
+       against 12.3 for free ones, 3,763 leaves and 94,165 um2 in all.
+     - minor
+     - Not changed: the leaves are per gate so that each clone drives one gate's
+       registers; clock power fell to 56.0 mW in s18 against 63.6 mW in s15.
+     - power check of s18
+   * - L9
+     - Insertion delay at ss 3.992 ns on both revisions against 3.6 ns, 0.32 to 0.36 ns
+       over release 1.2, behind a gated branch with a pad.
+     - serious
+     - Listed in ``signoff/pending`` (``clock_insertion``) with its cause and next step.
+     - clock check at ss (r88, r89)
+
+The review did not check the base revision's equivalence (its sign-off s19 does), capture
+mode or ``scan_en`` transitions, or the macros' corners other than typical, which have no
+views.

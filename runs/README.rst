@@ -28,7 +28,11 @@ with the files of that commit); runs r83, r84 and the sign-offs that follow them
 from a clean clone of commit 0eb4efc with an empty build (s13 and s15 with ``--record``,
 s16 and s17 with ``--release``). Profile g01 and probe g02 used the final revision's
 gate-level model of s15 and the netlists of r84, and the mutant answers of run m02 ran on
-the working tree of commit 641f37c.
+the working tree of commit 641f37c. Probe g03 used sign-off's gate-level model of s15.
+Trials c15a to c15e ran the clock stage on r84's placement with the working tree after
+commit 5437c11. Runs r85 to r89 were built in the working build from the placements of r83
+and r84, from the clock stage on (r89 from the ECO stage, on r87's route), with the files
+of the commit that their row names; the sign-offs s18 and s19 judged r88 and r89 there.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

@@ -64,12 +64,13 @@ Trial    Clones                        Count  ss insertion Sinks over Clone     
 r84      leaf of 5 registers in 70 um  3,104  3.594, 0.583 0          below 0.15 none
 c15a     3 leaves within 120 um        1,397  3.803, 0.650 0          0.28       0.21
 c15b     4 leaves within 150 um        1,018  3.915, 0.654 0          0.23       0.27
-c15c     4 leaves within 120 um        1,317  (latest branch 4.052 ns at the pads; stopped)
+c15c     4 leaves within 120 um        1,317  not run      not run    not run    not run
 c15d     3 leaves within 150 um        1,220  3.870, 0.563 0          0.23       0.25
 c15e     3 leaves within 180 um        1,130  3.918, 0.619 0          0.24       0.30
 ======== ============================= ====== ============ ========== ========== ==========
 
-c15d was kept: it has the lowest skew, about 1,200 clones (a ``parity`` run of about 360 s
+Trial c15c was stopped after its clock stage, whose latest branch came at 4.052 ns on the
+placement's estimates, later than c15a and c15b. c15d was kept: it has the lowest skew, about 1,200 clones (a ``parity`` run of about 360 s
 by section 1), and an insertion delay 0.28 ns above r84's on the same estimates. Trial
 c13b had the same structure with 3 leaves within 120 um before the branch pads were
 rounded down (3.955 ns, 1,411 clones). The later insertion delay is the clone's own: an
@@ -101,19 +102,19 @@ The base revision's latest sink on the routed database of r89 (the distribution 
 with one more reset repeater) is given below, at ss on extracted wires: arrival at each
 stage's output, its delay and input transition in ns, and the wire it drives in um.
 
-================== ========================= ======== ======= ========== =========
-Level              Stage                     Out      Step    In slew    Wire
-================== ========================= ======== ======= ========== =========
-root               clk_root16565             0.421    0.421   0.069      760
-spine, 3 pairs     clock_spine_4471 to 4466  1.789    1.368   up to 0.343 up to 1,011
-hub, two levels    clock_hub_4463, 4448      2.445    0.656   0.346      78, 64
-branch pad         clock_pad_466320792       2.720    0.274   0.149      21
-branch pair        clock_branch_4253, 4252   3.091    0.371   0.076      86, 1,057
-gate clone         clock_gate_clone_391      3.658    0.567   0.323      9
-leaf               clock_leaf_90917554       3.991    0.333   0.220      48
-sink               u_ldpc.u_core.g_slot[7]   3.992    0.001   0.109      0
+================== ========================= ======== ======= ============ ============
+Level              Stage                     Out      Step    In slew      Wire
+================== ========================= ======== ======= ============ ============
+root               clk_root16565             0.421    0.421   0.069        760
+spine, 3 pairs     clock_spine_4471 to 4466  1.789    1.368   up to 0.343  up to 1,011
+hub, two levels    clock_hub_4463, 4448      2.445    0.656   0.346        78, 64
+branch pad         clock_pad_466320792       2.720    0.274   0.149        21
+branch pair        clock_branch_4253, 4252   3.091    0.371   0.076        86, 1,057
+gate clone         clock_gate_clone_391      3.658    0.567   0.323        9
+leaf               clock_leaf_90917554       3.991    0.333   0.220        48
+sink               u_ldpc.u_core.g_slot[7]   3.992    0.001   0.109        0
                    .stored[93]
-================== ========================= ======== ======= ========== =========
+================== ========================= ======== ======= ============ ============
 
 The clone takes 0.567 ns, where a middle buffer takes about 0.35 ns. The clock check's
 report gives each level's worst input transition at ss: 0.409 ns at the clones and 0.411

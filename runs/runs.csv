@@ -182,3 +182,4 @@ r87,2026-12-25,base,4947c82,final,0.194,0.00,0.108,,0,,,,"r85 with the reset fee
 r88,2026-12-25,final,4947c82,final,0.157,0.00,0.098,,0,,,,"r86 with the reset feeds held after placement (7 nets): clock at ss 3.992 / 0.633 ns, tt 2.246 / 0.382, ff 1.505 / 0.253"
 r89,2026-12-25,base,c875a5b,final,0.194,0.00,0.108,,0,,,,"r87 with a held repeater for the detoured tree net reset_tree_39443 (2,354 um for a box of 685 um); clock at ss 3.992 / 0.654 ns as r87; sign-off preview: slack (setup +0.138 ns at ss, scan shift recovery +2.604), parasitics and electrical pass; c875a5b's ECO script on r88's routed database gave r88's DEF again"
 s18,2026-12-25,final,c875a5b,signoff,0.507,,0.093,,0,,,,"whole sign-off of r88 with --record (3,724 s): SIGNOFF PASS, 30 passed; gate-level check 22 of 22 in 1,447 s, parity runs 297 to 368 s; worst slew 1.366 ns, clock pin slew 107 ps at tt, power 181.1 mW (56.0 clock), drop 1.80% / 1.56%; a first start was killed by the out-of-memory handler after 14 minutes"
+s19,2026-12-25,base,c875a5b,signoff,0.138,,0.101,,0,,,,"whole sign-off of r89 with --record (4,019 s), after s18: SIGNOFF PASS, 30 passed; gate-level check 20 of 20 in 1,482 s; worst slew 1.468 ns, clock pin slew 114 ps at tt, power 179.4 mW (55.3 clock), drop 1.78% / 1.55%; worst setup path cell_valid to u_peq.magnitude_stage[7]"

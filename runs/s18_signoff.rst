@@ -2,9 +2,9 @@
 .. s18_signoff.rst: whole sign-offs of the layouts with clones ahead of leaves
 .. ============================================================================
 
-=====================================================
+=======================================================
 s18 and s19 Sign-off of the clone-ahead-of-leaf layouts
-=====================================================
+=======================================================
 
 1 Runs
 ======
@@ -61,7 +61,33 @@ distribution gained about 2,700 leaves.
 3 Base revision (s19)
 =====================
 
-FILL
+Run s19 signed off r89 in 4,019 s, after s18 had ended.
+
+.. code-block:: text
+
+   SIGNOFF PASS takin_l1d-base: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its main figures are given below against s13 (release 1.2, r83).
+
+================================= ====================== ======================
+Figure                            s13 (r83)              s19 (r89)
+================================= ====================== ======================
+Setup slack at ss (func)          +0.350 ns              +0.138 ns
+Hold slack at ff                  +0.081 ns              +0.101 ns
+Scan shift recovery at ss         +1.131 ns              +2.604 ns
+Worst slew at ss                  1.491 ns               1.468 ns
+Worst clock pin slew at tt        137 ps                 114 ps
+Port skew at ss (clk)             0.153 ns               0.191 ns
+Power (estimate)                  186.8 mW               179.4 mW (55.3 clock)
+Drop, VDD and VSS (estimate)      1.83%, 1.64%           1.78%, 1.55%
+Cell area                         1,272,080 um2          1,283,681 um2
+DRC, LVS, antenna                 0, 10 of 10, 0         0, 10 of 10, 0
+Gate-level check                  20 of 20, 1,950 s      20 of 20, 1,482 s
+================================= ====================== ======================
+
+The setup slack fell by 0.21 ns. The worst path runs from ``cell_valid`` to
+``u_peq.magnitude_stage[7]`` (+0.138 ns), the next from ``u_ldpc.u_core.result_a[180]`` to
+``u_ldpc.dirty`` (+0.252 ns); they were not taken apart further.
 
 4 Gate-level run times
 ======================
@@ -74,7 +100,27 @@ second, against 759 to 914 s at 8.2 to 9.9 in s15, with the same bench and check
 5 Own checks
 ============
 
-FILL
+The project's own checks ran on both layouts before their sign-offs. The results are given
+below.
+
+============================== =============================== ===============================
+Check                          Base (r89)                      Final (r88)
+============================== =============================== ===============================
+Clock check, ss                insertion 3.992 ns (FAIL, cap   insertion 3.992 ns (FAIL, cap
+                               3.6), skew 0.654 ns             3.6), skew 0.633 ns
+Clock check, tt                2.244, 0.388 ns                 2.246, 0.382 ns
+Clock check, ff                1.502, 0.257 ns                 1.505, 0.253 ns
+Clock parity rules             pass                            pass
+Scan shift, 16 chains          PASS (1,937 s)                  PASS (1,920 s)
+Four-state reset check         PASS                            PASS
+Hand-off views                 built                           built
+Revision check                 44 checks, 2 failed: the        (one check of both layouts)
+                               insertion caps at ss
+============================== =============================== ===============================
+
+The revision check was run by its script on both routed DEFs and clock reports, and found
+outline, pins, pin order on every edge, macros and grid identical. The floorplan check was
+not run again: the placements are release 1.2's, which passed 95 of 95 items.
 
 6 Not run
 =========
