@@ -177,18 +177,23 @@ ci-flow: check equivalence
 	@echo "ci-flow: $(BUILD)/4_place.def"
 	@cat $(BUILD)/logs/*.time | awk '{ total += $$2 } END { print "ci-flow: " total " s in stages" }'
 
-# Sign-off of the sources (lock, design description, bench, mutants, coverage), then the
-# flow, then the early sign-off run on the placed DEF: its constraints and taps in
-# every mode and corner. Each sign-off run has its own output folder.
+# Sign-off of the sources (lock, design description, bench, mutants, coverage) of both
+# revisions, then this revision's flow, then the early sign-off run on the placed DEF:
+# its constraints and taps in every mode and corner. Each sign-off run has its own
+# output folder.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := build/signoff/$(DESIGN)-$(REVISION)
 SIGNOFF_CORES  ?= 12
+OTHER_REVISION := $(if $(filter final,$(REVISION)),base,final)
 
-.PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-function-other ci-early
+ci: ci-function ci-function-other ci-flow ci-early
 
 ci-function: $(SRAM_LIB)
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT).function
+
+ci-function-other: $(SRAM_LIB)
+	$(OTHER_MAKE) REVISION=$(OTHER_REVISION) BUILD=$(dir $(BUILD))$(DESIGN)-$(OTHER_REVISION) ci-function
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT).early
