@@ -167,9 +167,11 @@ does not apply to them. In the functional mode ``test_mode`` and ``scan_en`` are
 5 Clock insertion delay
 =======================
 
-The clock latency of the Liberty models, their clock tree path from each clock pin to
-the block's registers, is what the chip's clock tree balances against its other sinks.
-Its values for a rising clock at the smallest input transition of the tables, from the
+The clock latency of the Liberty models is their clock tree path from each clock pin to
+the block's registers. The chip balances ``clk`` at the block pin with the latency of the
+views and delivers ``axil_clk`` to its pin 0.2 to 0.7 ns after ``clk`` at every corner
+(section 4.1). The ``axil_clk`` latency of the views is not balanced on its own. The
+latencies for a rising clock at the smallest input transition of the tables, from the
 views of release 1.2 (runs r83 and r84, commit 0eb4efc), are given below, base / final.
 
 ======================================== =============== =============== ===============
@@ -198,8 +200,8 @@ Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1
 ======================================== ============== ============== ============== ========
 
 Both revisions miss the specification's 3.6 ns at the slow corner, by 74 ps on the base and
-30 ps on the final revision, and meet every other cap. The chip balances the latency as
-the views give it. The cause, and a trial that met every cap, are in ``doc/clock.rst``
+30 ps on the final revision, and meet every other cap. The cause, and a trial that met
+every cap, are in ``doc/clock.rst``
 section 5. The latest ``clk`` sinks are registers of the decoder's core behind the east
 branch point (``doc/clock.rst`` section 2). ``clk`` reaches 21,032 sinks in the base
 revision and 21,340 in the final one, ``axil_clk`` 135 in both. Every ``clk`` sink is
