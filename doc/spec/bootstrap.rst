@@ -112,7 +112,8 @@ The sample pins are registered in a one-sample holding register, and ``smp_ready
 a flip-flop. ``smp_ready`` is low during reset and whenever the holding register is full. The
 detector processes one sample in a slot of 12 cycles, so it takes at most 6.25 Msps and keeps
 up with the 6.144 Msps stream. With ``smp_valid`` held high, a sample is accepted every 12
-cycles.
+cycles, after the holding register has taken the second sample of a burst 2 cycles after the
+first.
 
 Samples are counted from reset, modulo 2^24, over every accepted sample. Samples are also
 accepted while ``cfg_enable`` is low, are counted, and take no part in the correlation.
@@ -136,7 +137,8 @@ Rotated v(n)           r(n) w(n) / 64, rounded half up, saturated               
 Product q(n)           v(n) conj(r(n - 504))                                         17-bit I, Q
 Correlation S(n)       S(n - 1) + q(n) - q(n - 504)                                  25-bit I, Q
 Power P(n)             P(n - 1) + abs(r(n))^2 - abs(r(n - 1008))^2                   26-bit
-Magnitude A(n)         larger + 3/8 smaller of the folded components of S(n)         26-bit
+Magnitude A(n)         larger + floor(smaller / 4) + floor(smaller / 8) of the       26-bit
+                       folded components of S(n)
 Metric m(n)            floor(1024 A(n) / P(n)), 1,023 when P(n) = 0                    10-bit
 =====================  ============================================================  ==========
 
@@ -191,12 +193,12 @@ are listed below; each step is taken once per sample.
 State      Action
 =========  ==================================================================================
 IDLE       the first hit starts SEARCH with this sample as the best
-SEARCH     for 504 samples from the first hit, a hit with a larger metric becomes the best
-           (the earliest of equal metrics is kept)
+SEARCH     for the first hit and the 503 samples after it, a hit with a larger metric becomes
+           the best (the earliest of equal metrics is kept)
 CONFIRM    a hit 992 to 1,024 samples after the best sample reports the best and enters HOLD;
            with none by 1,024 samples the detector returns to IDLE
-HOLD       the remaining symbols of the bootstrap are ignored until 9,216 samples after
-           the best sample, then IDLE
+HOLD       samples up to 9,216 after the best sample are ignored (the remaining symbols of
+           the bootstrap), and the next one is the first in IDLE
 =========  ==================================================================================
 
 A detector enabled in the middle of a bootstrap finds a later symbol first, fails the
@@ -318,7 +320,8 @@ the 37,500 cycles between symbols.
 ------------------
 
 The last stage is not written back. Its outputs go straight to a peak search on the magnitude
-larger + 3/8 smaller of the absolute components. The peak is the largest magnitude; of equal
+larger + floor(smaller / 4) + floor(smaller / 8) of the absolute components. The peak is the
+largest magnitude; of equal
 ones the lowest position x wins. The peak time is n = bitreverse11(x), and the absolute shift
 is M = -n modulo 2,048. Any common timing offset of the FFT windows moves every M alike and
 drops out of the relative shifts.
