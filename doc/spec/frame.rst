@@ -227,8 +227,8 @@ payload. The words are listed below.
 ============== ============================================================================
 Word           Content
 ============== ============================================================================
-header         [27:24] frame number (counts frames, from 1 after reset), [20:18] FEC mode,
-               [17:13] segment, [12:0] payload bits (64 for a bootstrap record)
+header         [27:24] frame number (counts frames modulo 16, from 1 after reset), [20:18]
+               FEC mode, [17:13] segment, [12:0] payload bits (64 for a bootstrap record)
 payload        32 decoded bits each, the first bit in bit 31, the last word zero-filled
 bootstrap      two payload words, ``fields`` and then {``tim_metric``, ``tim_sample``}
 trailer        [31] failed, [30] BCH ok, [29] decoder converged, [28] equalizer overrun,
@@ -237,8 +237,9 @@ trailer        [31] failed, [30] BCH ok, [29] decoder converged, [28] equalizer 
 
 A bootstrap record has no trailer and its second payload word carries ``m_axis_tlast``. Its
 ``m_axis_tuser[2]`` is set on all three words when ``preamble_structure`` is 160 or above.
-A codeword that is not decoded (FEC mode 4 or above) gives a header and a trailer with bits
-31 and 27 set. A codeword fails when the BCH decoder reports it uncorrectable, when the
+A bootstrap record's header has FEC mode 0 and segment 0. A codeword that is not decoded
+(FEC mode 4 or above) gives its K_sig in the header, no payload, and a trailer with bits 31
+and 27 set. A codeword fails when the BCH decoder reports it uncorrectable, when the
 equalizer overran, or when it is not decoded.
 
 8.2 Stream
@@ -260,7 +261,8 @@ Event                                            Outcome
 ================================================ ================================================================
 ``bootstrap_found`` while a frame is in work     the new frame is dropped and counted (event 1), the frame in work
                                                  goes on
-``bootstrap_found`` while waiting for fields     the new bootstrap replaces the waiting one, not counted as dropped
+``bootstrap_found`` while waiting for fields     the new bootstrap replaces the waiting one and takes its frame
+                                                 number, not counted as dropped
 ``bootstrap_found`` with ``cfg_frame_enable`` 0  ignored (counted as a bootstrap only), in the final revision P'
                                                  set to 0
 ``preamble_structure`` 160 or above              bootstrap record with ``tuser[2]`` set, the frame ends
@@ -269,9 +271,11 @@ L1-Detail segment fails or is not decoded        its record is failed, the later
                                                  additional parity is captured
 long stream back-pressure                        decoding stops where it is and resumes when words are taken,
                                                  bootstraps meanwhile are dropped and counted
-``cmd_redecode`` while idle after a frame        the last frame is decoded again, L1-Basic from a repeated
-                                                 symbol 8, under a new frame number, and the decoder combines
-                                                 the held parity from its first share again (final revision)
+``cmd_redecode`` while idle after a frame        the last frame is decoded again from its bootstrap record on,
+                                                 with the fields and timing of its first pass, L1-Basic from a
+                                                 repeated symbol 8, under a new frame number, and the decoder
+                                                 combines the held parity from its first share again (final
+                                                 revision)
 ``cmd_redecode`` while busy or before any frame  rejected, event 6
 equalizer overrun                                the codeword fails (trailer bit 28), event 7
 ``bootstrap_found`` before the parity capture    the new frame is dropped and counted, the frame in work ends
