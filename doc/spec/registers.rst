@@ -62,10 +62,11 @@ Address Name             Access Side         Reset    Content
 0x04    CONTROL          RW     bus          0        [0] detector enable, [1] frame enable
 0x08    STATUS           RO     ``clk``               [0] frame in work
 0x0C    EVENTS           W1C    bus          0        [7:0] events, section 3.1
-0x10    ITERATIONS       RW     bus          30       [5:0] LDPC maximum iterations
+0x10    ITERATIONS       RW     bus          30       [5:0] LDPC maximum iterations, taken at each
+                                                      codeword's start
 0x14    THRESHOLD        RW     bus          0x0428   [15:0] detector threshold (``doc/spec/bootstrap.rst``)
-0x18    COMMAND          WO     bus          0        [0] clear counters, [1] clear statistics, [2] decode
-                                                      the last frame again, reads as 0
+0x18    COMMAND          WO     bus          0        [0] clear counters, [1] clear statistics (both fields
+                                                      of LDPC), [2] decode the last frame again, reads as 0
 0x20    BOOTSTRAPS       RO     ``clk``      0        [15:0] bootstraps found
 0x24    DROPPED          RO     ``clk``      0        [15:0] frames dropped
 0x28    BASIC_GOOD       RO     ``clk``      0        [15:0] L1-Basic codewords decoded
@@ -82,6 +83,9 @@ Address Name             Access Side         Reset    Content
 
 Byte strobes apply to CONTROL, ITERATIONS, THRESHOLD, EVENTS and COMMAND, which use bytes 0
 and 1 only. The counters wrap at 65,535.
+
+BOOT_FIELDS, BOOT_TIMING and BASIC are not reset. They are undefined until the first frame
+sets them, and a bootstrap that starts no frame leaves them unchanged.
 
 3.1 Events
 ----------
