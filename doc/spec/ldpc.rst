@@ -136,7 +136,7 @@ Position                       Initial posterior
 Padded                         +7
 Punctured                      0
 Received once                  the received LLR
-Received twice (repetition)    sat7 of the sum, the second LLR added to the first
+Received more than once        sat7 after each addition, in arrival order
 ============================== =====================================================
 
 ``l1fec.fec_positions`` gives the codeword position of each stream index, and
