@@ -87,9 +87,10 @@ stored.
 3.2 Channel estimates
 ---------------------
 
-The grid pilots of a symbol, after reference removal (section 3.3), are cut to the upper 8
-bits of I and Q and summed in groups of 2^n consecutive pilots, where n is the decimation
-below. The group mean G[g] (the sum shifted right by n) is an estimate of the channel at the
+The grid pilots of a symbol are cut to the upper 8 bits of I and Q, negated where the
+reference bit is 1 (section 3.3), and summed in groups of 2^n consecutive pilots, where n is
+the decimation below. The group mean G[g] (the sum shifted right by n) is an estimate of
+the channel at the
 centre of the group, and averaging instead of dropping pilots lowers the estimation noise
 by 2^n. Entry g of the store then holds the mean of two neighbouring groups,
 (G[g] + G[g+1]) / 2 (rounded down per component), which halves the noise again. The last
