@@ -299,26 +299,32 @@ module peq_top (
   // ==========================================================================
 
   logic [14:0]  cells_left;
+  logic [3:0]   run_symbol;
   logic         target_seen;
   logic         late_sent;
+  logic         range_first;
   logic         emit;
   logic         emit_last;
   logic         erase;
   logic         memory_lost;
-  logic         pilot_lost;
+  logic         send_lost;
+
+  assign range_first = data_cell & target_seen & (symbol_tag == target_symbol) & (data_index == target_cell);
 
   // A pilot write or cell read that meets the signaling decoder's use of the macros is lost.
   // Before the range starts the symbol is asked for again, once it has started the rest of
-  // the range is sent as erasures.
-  assign pilot_lost  = store_request & store_event & (range_state == RANGE_ARMED) & (cell_symbol == target_symbol);
-  assign memory_lost = store_request & (store_event | emit) & (range_state == RANGE_RUN);
+  // the range is sent as erasures. Pilots of other symbols are no part of the range.
+  assign send_lost   = store_request & (range_state == RANGE_ARMED) &
+                       ((store_event & (cell_symbol == target_symbol)) | range_first);
+  assign memory_lost = store_request & (range_state == RANGE_RUN) &
+                       ((store_event & (cell_symbol == run_symbol)) | emit);
 
+  // A running range takes only the symbol after the one it has finished, not a resend.
   always_comb begin
     emit = 1'b0;
     case (range_state)
-      RANGE_ARMED: emit = data_cell & target_seen & ~store_request & (symbol_tag == target_symbol) &
-                          (data_index == target_cell);
-      RANGE_RUN:   emit = data_cell;
+      RANGE_ARMED: emit = range_first & ~store_request;
+      RANGE_RUN:   emit = data_cell & (symbol_tag == run_symbol);
       RANGE_FLUSH: emit = 1'b1;
       default:     emit = 1'b0;
     endcase
@@ -331,6 +337,7 @@ module peq_top (
     if (!rst_n) begin
       range_state <= RANGE_IDLE;
       cells_left  <= 15'd0;
+      run_symbol  <= 4'd8;
       target_seen <= 1'b0;
       late_sent   <= 1'b0;
       need_symbol <= 1'b0;
@@ -357,11 +364,13 @@ module peq_top (
           end
         end
 
-        // The symbol is asked for again when its first cell has already gone by.
+        // The symbol is asked for again when its first cell has already gone by, and once for
+        // every send that is lost. A lost first pilot asks even while late_sent still holds
+        // from the send before.
         RANGE_ARMED: begin
-          if (pilot_lost) begin
+          if (send_lost) begin
             target_seen <= 1'b0;
-            if (!late_sent) begin
+            if (!late_sent || first_pilot) begin
               late_sent   <= 1'b1;
               need_symbol <= 1'b1;
               need_tag    <= target_symbol;
@@ -376,10 +385,16 @@ module peq_top (
           end
           if (emit) begin
             cells_left  <= target_cells - 15'd1;
+            run_symbol  <= symbol_tag;
             if (emit_last) begin
               range_state <= RANGE_IDLE;
             end else begin
               range_state <= RANGE_RUN;
+              if (symbol_last_cell) begin
+                need_symbol <= 1'b1;
+                need_tag    <= symbol_tag + 4'd1;
+                run_symbol  <= symbol_tag + 4'd1;
+              end
             end
           end
         end
@@ -395,6 +410,7 @@ module peq_top (
             end else if (symbol_last_cell) begin
               need_symbol <= 1'b1;
               need_tag    <= symbol_tag + 4'd1;
+              run_symbol  <= symbol_tag + 4'd1;
             end
           end
         end

@@ -155,14 +155,18 @@ does not need. In the model at 0 dB SNR the mean LLR magnitude lies between abou
 ``cfg_start`` arms a range. The range starts at data cell ``cfg_first_cell`` of the symbol
 ``cfg_symbol``, counted from 0 after the symbol's pilots, and only once the first cell of
 that symbol has been seen while armed. It continues through the data cells of the following
-symbols until ``cfg_cells`` cells have been sent. The number of data cells in a symbol is
-the index of its last pilot plus 1 minus its pilot count.
+symbols until ``cfg_cells`` cells have been sent. After the last data cell of a symbol the
+range continues only with the symbol of the next tag, from its data cell 0, and the cells
+of any other symbol, a resend of a finished symbol included, are not part of the range. The
+number of data cells in a symbol is the index of its last pilot plus 1 minus its pilot
+count.
 
 ``need_symbol`` asks for a symbol in two cases. When a cell of the armed symbol arrives
-before its first cell has been seen, the symbol is asked for again. When a running range
-reaches the end of a symbol, the next symbol is asked for. Frame control turns both into
-``fft_req``. After the last cell, ``end_symbol`` and ``end_cell`` give the position of the
-next cell, where the following L1-Detail segment starts.
+before its first cell has been seen, the symbol is asked for again. When a range with cells
+left reaches the end of a symbol, the next symbol is asked for, also where the range starts
+on the last data cell of the symbol. Frame control turns both into ``fft_req``. After the
+last cell, ``end_symbol`` and ``end_cell`` give the position of the next cell, where the
+following L1-Detail segment starts.
 
 4.2 Interpolation
 -----------------
@@ -209,11 +213,12 @@ The cases below are defined.
 ============================================== =================================================================
 Case                                           Behavior
 ============================================== =================================================================
-pilot of the armed symbol during               the pilot is lost, the symbol is asked for again with
-``store_request``                              ``need_symbol``, the range waits for its first cell
-cell or pilot during ``store_request`` while   that cell and all remaining cells are sent as erasures at one
-a range is running                             beat per cycle, ``overrun`` is set, ``end_symbol`` and
-                                               ``end_cell`` keep their values
+pilot of the armed symbol, or the first cell   the send is lost, the symbol is asked for again with
+of the range, during ``store_request``         ``need_symbol`` once for every lost send, the range waits
+                                               for its first cell
+cell of a running range, or pilot of the       that cell and all remaining cells are sent as erasures at one
+symbol that it is in or waits for, during      beat per cycle, ``overrun`` is set, ``end_symbol`` and
+``store_request``                              ``end_cell`` keep their values
 more than 2,048 pilot groups                   groups beyond 2,048 are not stored
 ``cfg_cells`` = 0                              the range is not armed
 ``cfg_start`` while a range is armed or        ignored
