@@ -27,6 +27,7 @@ CARRIERS = ((6913, 6817, 6721, 6625, 6529),
 FIRST_SYMBOL_REDUCTION = 4
 REFERENCE_INIT = 0x1B
 PILOT_LIMIT = 2048
+UNIT_LOG = 12
 CELL_SCALE = 1024.0
 QPSK_LEVEL = 724
 
@@ -252,15 +253,18 @@ class Equalizer:
         return groups, magnitude
 
     def _scale(self, stored, magnitude):
-        """Final shift and the 0.75 channel factor, from the mean pilot magnitude in half octaves."""
+        """Final shift and the 0.75 channel factor, from the mean pilot magnitude in half octaves.
+        Below UNIT_LOG (a mean of 64, unit power) the correlation falls with the data level as
+        well, so the shift falls a whole step per half octave and weak cells get the LLRs of a
+        log of 14."""
         if stored == 0:
             return 4, 0
         power_msb, count_msb = _msb(magnitude), _msb(stored)
         power_half = (magnitude >> (power_msb - 1)) & 1 if power_msb > 0 else 0
         count_half = (stored >> (count_msb - 1)) & 1 if count_msb > 0 else 0
         log = 2 * (power_msb - count_msb) + power_half - count_half
-        if log < 0:
-            return 4, 0
+        if log < UNIT_LOG:
+            return max(log - 3, 1), 0
         return (log >> 1) + 4, log & 1
 
     def _cell_llrs(self, index, re, im, scale):

@@ -700,9 +700,13 @@ module peq_top (
   // Scale from the pilot magnitudes
   // ==========================================================================
 
-  // The scale is the base-2 logarithm of the mean stored pilot magnitude (|I| + |Q|) in half
-  // steps, taken from the two leading bits of the magnitude sum and of the pilot count. Its
-  // integer part plus 4 is the final shift, and an odd half step scales the channel by 0.75.
+  // The scale is the base-2 logarithm G of the mean stored pilot magnitude (|I| + |Q|) in
+  // half steps, taken from the two leading bits of the magnitude sum and of the pilot count.
+  // From G = 12 (a mean of 64, the level of unit power) up, floor(G / 2) + 4 is the final
+  // shift and an odd G scales the channel by 0.75. Below 12 the correlation falls with the
+  // data level as well as with the pilot level, so the shift falls by a whole step per half
+  // step. G - 3 gives the LLRs of G = 14, the usual level of boosted pilots, and the shift
+  // stays at 1 or more.
   logic data_first_stage;
   logic [19:0] power_final;
   logic [11:0] count_final;
@@ -711,6 +715,10 @@ module peq_top (
   logic        power_half;
   logic        count_half;
   logic [6:0]  power_log;
+  logic [6:0]  level_log;
+  logic        level_empty;
+  logic        level_low;
+  logic        level_floor;
   logic [4:0]  scale_next;
   logic        odd_next;
   logic [4:0]  scale;
@@ -739,13 +747,28 @@ module peq_top (
 
   assign power_log = {1'b0, power_msb, power_half} - {2'd0, count_msb, count_half};
 
+  // G is registered ahead of the choice of shift to keep both stages shallow.
   always_ff @(posedge clk) begin
-    if (power_log[6] || count_final == 12'd0) begin
+    level_log   <= power_log;
+    level_empty <= (count_final == 12'd0);
+  end
+
+  assign level_low   = level_log[6] | (level_log[5:2] < 4'd3);
+  assign level_floor = level_log[6] | (level_log[5:2] == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (level_empty) begin
       scale_next <= 5'd4;
       odd_next   <= 1'b0;
+    end else if (level_floor) begin
+      scale_next <= 5'd1;
+      odd_next   <= 1'b0;
+    end else if (level_low) begin
+      scale_next <= {1'b0, level_log[3:0] - 4'd3};
+      odd_next   <= 1'b0;
     end else begin
-      scale_next <= power_log[5:1] + 5'd4;
-      odd_next   <= power_log[0];
+      scale_next <= level_log[5:1] + 5'd4;
+      odd_next   <= level_log[0];
     end
     if (slot_scale[8]) begin
       odd <= odd_next;

@@ -140,11 +140,17 @@ one of each (msb) and the bit below it (half).
 
     G = 2 * (msb(S) - msb(C)) + half(S) - half(C)
 
-The shift for the whole symbol is k = floor(G / 2) + 4, and an odd G scales the channel
-estimate by 0.75 (section 4.2). A negative G or C = 0 gives k = 4 without the factor. The
-scale follows the received level and does not estimate the noise, which a min-sum decoder
-does not need. In the model at 0 dB SNR the mean LLR magnitude lies between about 2.6 and
-3.1 for 8K, 16K and 32K preambles with one- and two-path channels.
+The shift k applies to the whole symbol. From G = 12 up, a mean pilot magnitude of 64 or
+more (unit power after the cut to 8 bits), k = floor(G / 2) + 4, and an odd G scales the
+channel estimate by 0.75 (section 4.2). Below 12, k = G - 3 without the factor, and never
+less than 1. The correlation grows with the data level as well as with the pilot level,
+and the data cells fall with the pilots, so below the nominal level the shift falls by a
+whole step for each half step of G and weak cells get the LLRs of G = 14. C = 0 gives k = 4
+without the factor. The scale follows the received level and does not estimate the noise,
+which a min-sum decoder does not need. In the model at 0 dB SNR the mean LLR magnitude lies
+between about 2.6 and 3.1 for 8K, 16K and 32K preambles with one- and two-path channels.
+Cells more than about 33 dB under unit power keep little more than their sign after the cut
+to 8 bits, and most of their LLRs are then 0 even at k = 1.
 
 4 Data cells
 ============
@@ -179,7 +185,7 @@ L = q' / 64 and the weight w = q' mod 64. The channel estimate of each component
 
     H = E[L] + floor((E[L+1] - E[L]) * w / 64)
 
-in 8-bit two's complement, with E the stored entries. When G is odd, E[L] and the
+in 8-bit two's complement, with E the stored entries. With the factor 0.75, E[L] and the
 difference E[L+1] - E[L] are each first reduced by a quarter (x - floor(x / 4)). The
 highest carriers of a symbol interpolate towards the last entry, which holds the last pilot
 itself, so every read finds a written entry.
