@@ -140,17 +140,27 @@ one of each (msb) and the bit below it (half).
 
     G = 2 * (msb(S) - msb(C)) + half(S) - half(C)
 
-The shift k applies to the whole symbol. From G = 12 up, a mean pilot magnitude of 64 or
-more (unit power after the cut to 8 bits), k = floor(G / 2) + 4, and an odd G scales the
-channel estimate by 0.75 (section 4.2). Below 12, k = G - 3 without the factor, and never
-less than 1. The correlation grows with the data level as well as with the pilot level,
-and the data cells fall with the pilots, so below the nominal level the shift falls by a
-whole step for each half step of G and weak cells get the LLRs of G = 14. C = 0 gives k = 4
-without the factor. The scale follows the received level and does not estimate the noise,
-which a min-sum decoder does not need. In the model at 0 dB SNR the mean LLR magnitude lies
-between about 2.6 and 3.1 for 8K, 16K and 32K preambles with one- and two-path channels.
-Cells more than about 33 dB under unit power keep little more than their sign after the cut
-to 8 bits, and most of their LLRs are then 0 even at k = 1.
+The shift k for the whole symbol, and whether the channel estimate is scaled by 0.75
+(section 4.2), are given below.
+
+============== ================= =================
+G              k                 Factor 0.75
+============== ================= =================
+12 or more     floor(G / 2) + 4  when G is odd
+4 to 11        G - 3             no
+below 4        1                 no
+C = 0          4                 no
+============== ================= =================
+
+G = 12 is a mean pilot magnitude of 64, the level of unit power after the cut to 8 bits.
+The correlation grows with the data level as well as with the pilot level, and the data
+cells fall with the pilots, so below that level the shift falls by a whole step for each
+half step of G and weak cells get the LLRs of G = 14. The scale follows the received level
+and does not estimate the noise, which a min-sum decoder does not need. In the model at
+0 dB SNR the mean LLR magnitude lies between about 2.6 and 3.1 for 8K, 16K and 32K
+preambles with one- and two-path channels. Cells more than about 33 dB under unit power
+keep little more than their sign after the cut to 8 bits, and most of their LLRs are then
+0 even at k = 1.
 
 4 Data cells
 ============
