@@ -299,26 +299,32 @@ module peq_top (
   // ==========================================================================
 
   logic [14:0]  cells_left;
+  logic [3:0]   run_symbol;
   logic         target_seen;
   logic         late_sent;
+  logic         range_first;
   logic         emit;
   logic         emit_last;
   logic         erase;
   logic         memory_lost;
-  logic         pilot_lost;
+  logic         send_lost;
+
+  assign range_first = data_cell & target_seen & (symbol_tag == target_symbol) & (data_index == target_cell);
 
   // A pilot write or cell read that meets the signaling decoder's use of the macros is lost.
   // Before the range starts the symbol is asked for again, once it has started the rest of
-  // the range is sent as erasures.
-  assign pilot_lost  = store_request & store_event & (range_state == RANGE_ARMED) & (cell_symbol == target_symbol);
-  assign memory_lost = store_request & (store_event | emit) & (range_state == RANGE_RUN);
+  // the range is sent as erasures. Pilots of other symbols are no part of the range.
+  assign send_lost   = store_request & (range_state == RANGE_ARMED) &
+                       ((store_event & (cell_symbol == target_symbol)) | range_first);
+  assign memory_lost = store_request & (range_state == RANGE_RUN) &
+                       ((store_event & (cell_symbol == run_symbol)) | emit);
 
+  // A running range takes only the symbol after the one it has finished, not a resend.
   always_comb begin
     emit = 1'b0;
     case (range_state)
-      RANGE_ARMED: emit = data_cell & target_seen & ~store_request & (symbol_tag == target_symbol) &
-                          (data_index == target_cell);
-      RANGE_RUN:   emit = data_cell;
+      RANGE_ARMED: emit = range_first & ~store_request;
+      RANGE_RUN:   emit = data_cell & (symbol_tag == run_symbol);
       RANGE_FLUSH: emit = 1'b1;
       default:     emit = 1'b0;
     endcase
@@ -331,6 +337,7 @@ module peq_top (
     if (!rst_n) begin
       range_state <= RANGE_IDLE;
       cells_left  <= 15'd0;
+      run_symbol  <= 4'd8;
       target_seen <= 1'b0;
       late_sent   <= 1'b0;
       need_symbol <= 1'b0;
@@ -357,11 +364,13 @@ module peq_top (
           end
         end
 
-        // The symbol is asked for again when its first cell has already gone by.
+        // The symbol is asked for again when its first cell has already gone by, and once for
+        // every send that is lost. A lost first pilot asks even while late_sent still holds
+        // from the send before.
         RANGE_ARMED: begin
-          if (pilot_lost) begin
+          if (send_lost) begin
             target_seen <= 1'b0;
-            if (!late_sent) begin
+            if (!late_sent || first_pilot) begin
               late_sent   <= 1'b1;
               need_symbol <= 1'b1;
               need_tag    <= target_symbol;
@@ -376,10 +385,16 @@ module peq_top (
           end
           if (emit) begin
             cells_left  <= target_cells - 15'd1;
+            run_symbol  <= symbol_tag;
             if (emit_last) begin
               range_state <= RANGE_IDLE;
             end else begin
               range_state <= RANGE_RUN;
+              if (symbol_last_cell) begin
+                need_symbol <= 1'b1;
+                need_tag    <= symbol_tag + 4'd1;
+                run_symbol  <= symbol_tag + 4'd1;
+              end
             end
           end
         end
@@ -395,6 +410,7 @@ module peq_top (
             end else if (symbol_last_cell) begin
               need_symbol <= 1'b1;
               need_tag    <= symbol_tag + 4'd1;
+              run_symbol  <= symbol_tag + 4'd1;
             end
           end
         end
@@ -684,9 +700,13 @@ module peq_top (
   // Scale from the pilot magnitudes
   // ==========================================================================
 
-  // The scale is the base-2 logarithm of the mean stored pilot magnitude (|I| + |Q|) in half
-  // steps, taken from the two leading bits of the magnitude sum and of the pilot count. Its
-  // integer part plus 4 is the final shift, and an odd half step scales the channel by 0.75.
+  // The scale is the base-2 logarithm G of the mean stored pilot magnitude (|I| + |Q|) in
+  // half steps, taken from the two leading bits of the magnitude sum and of the pilot count.
+  // From G = 12 (a mean of 64, the level of unit power) up, floor(G / 2) + 4 is the final
+  // shift and an odd G scales the channel by 0.75. Below 12 the correlation falls with the
+  // data level as well as with the pilot level, so the shift falls by a whole step per half
+  // step. G - 3 gives the LLRs of G = 14, the usual level of boosted pilots, and the shift
+  // stays at 1 or more.
   logic data_first_stage;
   logic [19:0] power_final;
   logic [11:0] count_final;
@@ -695,6 +715,10 @@ module peq_top (
   logic        power_half;
   logic        count_half;
   logic [6:0]  power_log;
+  logic [6:0]  level_log;
+  logic        level_empty;
+  logic        level_low;
+  logic        level_floor;
   logic [4:0]  scale_next;
   logic        odd_next;
   logic [4:0]  scale;
@@ -723,13 +747,28 @@ module peq_top (
 
   assign power_log = {1'b0, power_msb, power_half} - {2'd0, count_msb, count_half};
 
+  // G is registered ahead of the choice of shift to keep both stages shallow.
   always_ff @(posedge clk) begin
-    if (power_log[6] || count_final == 12'd0) begin
+    level_log   <= power_log;
+    level_empty <= (count_final == 12'd0);
+  end
+
+  assign level_low   = level_log[6] | (level_log[5:2] < 4'd3);
+  assign level_floor = level_log[6] | (level_log[5:2] == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (level_empty) begin
       scale_next <= 5'd4;
       odd_next   <= 1'b0;
+    end else if (level_floor) begin
+      scale_next <= 5'd1;
+      odd_next   <= 1'b0;
+    end else if (level_low) begin
+      scale_next <= {1'b0, level_log[3:0] - 4'd3};
+      odd_next   <= 1'b0;
     end else begin
-      scale_next <= power_log[5:1] + 5'd4;
-      odd_next   <= power_log[0];
+      scale_next <= level_log[5:1] + 5'd4;
+      odd_next   <= level_log[0];
     end
     if (slot_scale[8]) begin
       odd <= odd_next;

@@ -141,11 +141,27 @@ one of each (msb) and the bit below it (half).
 
     G = 2 * (msb(S) - msb(C)) + half(S) - half(C)
 
-The shift for the whole symbol is k = floor(G / 2) + 4, and an odd G scales the channel
-estimate by 0.75 (section 4.2). A negative G or C = 0 gives k = 4 without the factor. The
-scale follows the received level and does not estimate the noise, which a min-sum decoder
-does not need. In the model at 0 dB SNR the mean LLR magnitude lies between about 2.6 and
-3.1 for 8K, 16K and 32K preambles with one- and two-path channels.
+The shift k for the whole symbol, and whether the channel estimate is scaled by 0.75
+(section 4.2), are given below.
+
+============== ================= =================
+G              k                 Factor 0.75
+============== ================= =================
+12 or more     floor(G / 2) + 4  when G is odd
+4 to 11        G - 3             no
+below 4        1                 no
+C = 0          4                 no
+============== ================= =================
+
+G = 12 is a mean pilot magnitude of 64, the level of unit power after the cut to 8 bits.
+The correlation grows with the data level as well as with the pilot level, and the data
+cells fall with the pilots, so below that level the shift falls by a whole step for each
+half step of G and weak cells get the LLRs of G = 14. The scale follows the received level
+and does not estimate the noise, which a min-sum decoder does not need. In the model at
+0 dB SNR the mean LLR magnitude lies between about 2.6 and 3.1 for 8K, 16K and 32K
+preambles with one- and two-path channels. Cells more than about 33 dB under unit power
+keep little more than their sign after the cut to 8 bits, and most of their LLRs are then
+0 even at k = 1.
 
 4 Data cells
 ============
@@ -156,14 +172,18 @@ does not need. In the model at 0 dB SNR the mean LLR magnitude lies between abou
 ``cfg_start`` arms a range. The range starts at data cell ``cfg_first_cell`` of the symbol
 ``cfg_symbol``, counted from 0 after the symbol's pilots, and only once the first cell of
 that symbol has been seen while armed. It continues through the data cells of the following
-symbols until ``cfg_cells`` cells have been sent. The number of data cells in a symbol is
-the index of its last pilot plus 1 minus its pilot count.
+symbols until ``cfg_cells`` cells have been sent. After the last data cell of a symbol the
+range continues only with the symbol of the next tag, from its data cell 0, and the cells
+of any other symbol, a resend of a finished symbol included, are not part of the range. The
+number of data cells in a symbol is the index of its last pilot plus 1 minus its pilot
+count.
 
 ``need_symbol`` asks for a symbol in two cases. When a cell of the armed symbol arrives
-before its first cell has been seen, the symbol is asked for again. When a running range
-reaches the end of a symbol, the next symbol is asked for. Frame control turns both into
-``fft_req``. After the last cell, ``end_symbol`` and ``end_cell`` give the position of the
-next cell, where the following L1-Detail segment starts.
+before its first cell has been seen, the symbol is asked for again. When a range with cells
+left reaches the end of a symbol, the next symbol is asked for, also where the range starts
+on the last data cell of the symbol. Frame control turns both into ``fft_req``. After the
+last cell, ``end_symbol`` and ``end_cell`` give the position of the next cell, where the
+following L1-Detail segment starts.
 
 4.2 Interpolation
 -----------------
@@ -176,7 +196,7 @@ L = q' / 64 and the weight w = q' mod 64. The channel estimate of each component
 
     H = E[L] + floor((E[L+1] - E[L]) * w / 64)
 
-in 8-bit two's complement, with E the stored entries. When G is odd, E[L] and the
+in 8-bit two's complement, with E the stored entries. With the factor 0.75, E[L] and the
 difference E[L+1] - E[L] are each first reduced by a quarter (x - floor(x / 4)). The
 highest carriers of a symbol interpolate towards the last entry, which holds the last pilot
 itself, so every read finds a written entry.
@@ -210,11 +230,12 @@ The cases below are defined.
 ============================================== =================================================================
 Case                                           Behavior
 ============================================== =================================================================
-pilot of the armed symbol during               the pilot is lost, the symbol is asked for again with
-``store_request``                              ``need_symbol``, the range waits for its first cell
-cell or pilot during ``store_request`` while   that cell and all remaining cells are sent as erasures at one
-a range is running                             beat per cycle, ``overrun`` is set, ``end_symbol`` and
-                                               ``end_cell`` keep their values
+pilot of the armed symbol, or the first cell   the send is lost, the symbol is asked for again with
+of the range, during ``store_request``         ``need_symbol`` once for every lost send, the range waits
+                                               for its first cell
+cell of a running range, or pilot of the       that cell and all remaining cells are sent as erasures at one
+symbol that it is in or waits for, during      beat per cycle, ``overrun`` is set, ``end_symbol`` and
+``store_request``                              ``end_cell`` keep their values
 more than 2,048 pilot groups                   groups beyond 2,048 are not stored
 ``cfg_cells`` = 0                              the range is not armed
 ``cfg_start`` while a range is armed or        ignored
