@@ -352,15 +352,19 @@ def bootstrap_part(preamble_structure, seed, bootstrap_snr_db, lead=SAMPLE_LEAD)
 
 
 def build_frame(preamble_structure, variants, seed=1, max_iterations=30,
-                bootstrap_snr_db=None, paths=((1.0, 0.0), (0.3, 2.5))):
+                bootstrap_snr_db=None, paths=((1.0, 0.0), (0.3, 2.5)), sample_lead=SAMPLE_LEAD,
+                boost_db=None):
     """A frame from samples to records.
 
     variants: list of (detail_size_bytes, detail_mode, symbol_carriers, snr_db); the
     first is sent with the bootstrap, each further one answers a re-decode command.
+    boost_db, if given, replaces the pilot boost of the structure's row.
     """
     rng = np.random.default_rng(seed)
     structure_info = preamble.structure(preamble_structure)
-    built = bootstrap_part(preamble_structure, seed, bootstrap_snr_db)
+    if boost_db is not None:
+        structure_info = dict(structure_info, boost_db=boost_db)
+    built = bootstrap_part(preamble_structure, seed, bootstrap_snr_db, sample_lead)
 
     decodes = []
     words = []
