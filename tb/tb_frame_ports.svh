@@ -167,12 +167,22 @@ end
 // After a bootstrap report the engine sends bootstrap symbols 0 to 3 and then the preamble
 // symbols of the current variant, and every symbol asked for on fft_req after that. Symbols
 // go out whole, one cell a cycle, in the order they were queued.
+//
+// Optional behaviours, all off by default: fft_cell_gap idle cycles after each preamble cell,
+// fft_hold_requests keeps the symbols asked for until the next bootstrap report and then
+// sends them ahead of its bootstrap symbols, fft_boot_preamble 0 sends a bootstrap's symbols
+// 0 to 3 without a preamble, and fft_symbol3_gap shortens the gap after bootstrap symbol 3.
 bit          fft_engine_on     = 1'b0;
 int          fft_variant       = 0;
 int          fft_first_delay   = 600;
 int          fft_bootstrap_gap = 11_500;
+int          fft_symbol3_gap   = 11_500;
 int          fft_preamble_gap  = 64;
 int          fft_request_delay = 150;
+int          fft_cell_gap      = 0;
+bit          fft_hold_requests = 1'b0;
+bit          fft_boot_preamble = 1'b1;
+bit          fft_send_notes    = 1'b0;
 int          cells_sent        = 0;
 int          symbols_sent      = 0;
 int          symbols_queued    = 0;
@@ -180,6 +190,7 @@ int          fft_requests      = 0;
 longint      fft_next_cycle    = 0;
 logic [3:0]  symbol_queue [$];
 logic [3:0]  requested_tags [$];
+logic [3:0]  held_tags [$];
 
 function automatic int find_symbol(input logic [3:0] tag, input int variant);
   for (int k = 0; k < SYMBOL_CAPACITY; k++) begin
@@ -203,11 +214,16 @@ always @(negedge clk) begin
   if (run_started && rst_n && fft_engine_on) begin
     if (tim_valid === 1'b1) begin
       fft_next_cycle = clk_cycle + fft_first_delay;
+      fft_hold_requests = 1'b0;
+      while (held_tags.size() > 0) begin
+        symbol_queue.push_back(held_tags.pop_front());
+        symbols_queued++;
+      end
       for (int tag = 0; tag < 4; tag++) begin
         symbol_queue.push_back(4'(tag));
         symbols_queued++;
       end
-      for (int tag = 0; tag < variant_symbols(fft_variant); tag++) begin
+      for (int tag = 0; tag < variant_symbols(fft_variant) && fft_boot_preamble; tag++) begin
         symbol_queue.push_back(4'(8 + tag));
         symbols_queued++;
       end
@@ -215,10 +231,14 @@ always @(negedge clk) begin
     if (fft_req === 1'b1) begin
       fft_requests++;
       requested_tags.push_back(fft_req_symbol);
-      symbol_queue.push_back(fft_req_symbol);
-      symbols_queued++;
-      if (fft_next_cycle < clk_cycle + fft_request_delay) begin
-        fft_next_cycle = clk_cycle + fft_request_delay;
+      if (fft_hold_requests) begin
+        held_tags.push_back(fft_req_symbol);
+      end else begin
+        symbol_queue.push_back(fft_req_symbol);
+        symbols_queued++;
+        if (fft_next_cycle < clk_cycle + fft_request_delay) begin
+          fft_next_cycle = clk_cycle + fft_request_delay;
+        end
       end
       note($sformatf("fft_req for symbol tag %0d", fft_req_symbol));
     end
@@ -228,6 +248,7 @@ end
 always @(negedge rst_n) begin
   symbols_queued -= symbol_queue.size();
   symbol_queue.delete();
+  held_tags.delete();
 end
 
 initial begin : fft_engine
@@ -239,8 +260,11 @@ initial begin : fft_engine
     clk_drive();
     if (fft_engine_on && rst_n && symbol_queue.size() > 0 && clk_cycle >= fft_next_cycle) begin
       automatic logic [3:0] tag = symbol_queue.pop_front();
+      if (fft_send_notes) begin
+        note($sformatf("symbol tag %0d sent from clk cycle %0d", tag, clk_cycle));
+      end
       send_symbol(tag, fft_variant);
-      fft_next_cycle = clk_cycle + (tag < 4'd4 ? fft_bootstrap_gap : fft_preamble_gap);
+      fft_next_cycle = clk_cycle + (tag == 4'd3 ? fft_symbol3_gap : tag < 4'd4 ? fft_bootstrap_gap : fft_preamble_gap);
     end
   end
 end
@@ -282,6 +306,10 @@ task automatic send_symbol(input logic [3:0] tag, input int variant);
     end
     cells_sent++;
     clk_drive();
+    if (dx != 0 && fft_cell_gap > 0) begin
+      fft_valid = 1'b0;
+      clk_drive(fft_cell_gap);
+    end
   end
   fft_valid  = 1'b0;
   fft_first  = 1'b0;
