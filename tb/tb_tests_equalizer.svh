@@ -307,7 +307,8 @@ task automatic test_peq_weak();
   expect_entry(REG_BASIC_FAILED,  32'(failed[0]),   "weak");
   expect_entry(REG_DETAIL_GOOD,   32'(good[1]),     "weak");
   expect_entry(REG_DETAIL_FAILED, 32'(failed[1]),   "weak");
+  expect_entry(REG_EVENTS, {26'h0, failed[1] > 0, good[1] > 0, failed[0] > 0, good[0] > 0, 2'b01}, "weak");
   read_register(REG_BASIC, summary);
-  note($sformatf("weak: %0d codewords, the last %s, BASIC 0x%08h, %0d fft_req", segment,
-                 decoded ? "decoded" : "failed", summary, fft_requests));
+  note($sformatf("weak: %0d codewords, %0d decoded, BASIC 0x%08h, %0d fft_req", segment, good[0] + good[1],
+                 summary, fft_requests));
 endtask
