@@ -42,9 +42,10 @@ def outer_codeword(info_bits, detail, mode):
 def transmit_codeword(info_bits, detail, mode):
     """QPSK cells (L1 cell order) of one codeword carrying info_bits.
 
-    Shortening, puncturing, repetition and bit order follow model/l1fec.py.
+    Shortening, puncturing, repetition and the L1 bit interleaver follow model/l1fec.py,
+    so cell r carries FEC bits r and R + r (ATSC A/322, section 6.5).
     """
-    sent = l1fec.encode_l1(outer_codeword(info_bits, detail, mode), detail, mode)
+    sent = l1fec.encode_l1(outer_codeword(info_bits, detail, mode), detail, mode, order="cell")
     return preamble.qpsk_cells(sent)
 
 
@@ -55,12 +56,24 @@ def beat_values(beats):
     return llrs
 
 
+def fec_order(llrs, detail, mode, ksig):
+    """LLRs of one codeword in FEC order, from the cell order in which the equalizer
+    delivers them, as the decoder receives them once the L1 bit interleaver is undone."""
+    order = l1fec.cell_order(l1fec.parameters(detail, mode, ksig))
+    received = np.asarray(llrs)
+    if received.size != order.size:
+        raise ValueError("expected %d LLRs, got %d" % (order.size, received.size))
+    fec = np.empty_like(received)
+    fec[order] = received
+    return fec
+
+
 def receive_codeword(beats, detail, mode, ksig, max_iterations, parity=None):
     """Decoder and BCH results of one codeword from the equalizer's LLR beats.
 
     parity holds the additional-parity values combined into the codeword, if any.
     """
-    llrs = beat_values(beats)
+    llrs = fec_order(beat_values(beats), detail, mode, ksig)
     if parity is not None and len(parity):
         hard, converged, iterations = ldpc_ap.decode(np.array(llrs), detail, mode, ksig, max_iterations, parity)
     else:

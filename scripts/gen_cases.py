@@ -34,14 +34,14 @@ CASES = {
     "decode": dict(structure=0, seed=12, max_iterations=16, variants=[
         (25, 1, [1601] * 5, 3.0),
         (384, 2, [1601] * 6, 3.5),
-        (25, 2, [1601] * 4, 2.5),
-        (790, 3, [1601] * 8, 8.5),
+        (25, 2, [1601] * 4, 3.0),
+        (790, 3, [1601] * 8, 7.7),
     ]),
 
     # 32K with Dx 3 (equalizer decimation 3), L1-Basic mode 3. L1-Detail mode 3 at the
     # noise edge, where same-word pairs saturate and the segment fails, then mode 1 with
     # K_sig 296, whose kept parity ends four rows into a layer; the second L1-Basic
-    # codeword needs five BCH corrections
+    # codeword needs seven BCH corrections
     "corner": dict(structure=137, seed=24, max_iterations=16, variants=[
         (300, 3, [1603] * 8, 5.0),
         (37, 1, [1603] * 5, 3.0),
@@ -61,7 +61,7 @@ CHAINS = {
     # Frame 3, K 0: frame 4 asks for its share of an empty store
     # Frame 4, K 1, then a reset: frame 5 combines nothing
     # Frames 1 and 4 are at 20 dB, because only their capture and share matter. Their
-    # segments take 9 and 8 iterations.
+    # segments take 11 and 9 iterations.
     # Frames 2 and 3 fail without the parity, and frame 5 would take 6 iterations with it.
     # The model gives other records for frame 2 with 2-bit codes, and for frame 3 with 4-bit
     # values or with the values past 8,560 combined as well.
