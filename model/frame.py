@@ -365,7 +365,7 @@ def bootstrap_part(preamble_structure, seed, bootstrap_snr_db, lead=SAMPLE_LEAD)
 
 
 def build_frame(preamble_structure, variants, seed=1, max_iterations=30,
-                bootstrap_snr_db=None, paths=((1.0, 0.0), (0.3, 2.5))):
+                bootstrap_snr_db=None, paths=((1.0, 0.0), (0.3, 2.5)), sample_lead=SAMPLE_LEAD):
     """A frame from samples to records.
 
     variants: list of (detail_size_bytes, detail_mode, symbol_carriers, snr_db); the
@@ -373,7 +373,7 @@ def build_frame(preamble_structure, variants, seed=1, max_iterations=30,
     """
     rng = np.random.default_rng(seed)
     structure_info = preamble.structure(preamble_structure)
-    built = bootstrap_part(preamble_structure, seed, bootstrap_snr_db)
+    built = bootstrap_part(preamble_structure, seed, bootstrap_snr_db, sample_lead)
 
     decodes = []
     words = []

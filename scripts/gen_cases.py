@@ -48,6 +48,14 @@ CASES = {
     ]),
 }
 
+# One clean frame for each QPSK L1-Basic mode (preamble_structure 0 to 2), each with a short
+# L1-Detail segment of the same FEC mode, on a flat channel without noise. The stream starts
+# 100 samples ahead of symbol 0.
+for basic_mode, carriers in ((1, [4001, 3201]), (2, [1601, 801]), (3, [801, 801])):
+    CASES["interleave_%d" % basic_mode] = dict(structure=basic_mode - 1, seed=50 + basic_mode, max_iterations=30,
+                                               sample_lead=100, paths=((1.0, 0.0),),
+                                               variants=[(25, basic_mode, carriers, None)])
+
 # Frames of the final revision, each from its own bootstrap: (L1-Detail bytes, FEC mode,
 # carriers of each preamble symbol, SNR in dB overall or per symbol, additional parity
 # mode K, core reset ahead of the bootstrap). The parity that a frame carries belongs to
@@ -177,7 +185,9 @@ def main():
                                       sample_lead=case.get("sample_lead", frame.SAMPLE_LEAD))
         else:
             built = frame.build_frame(case["structure"], case["variants"], seed=case["seed"],
-                                      max_iterations=case["max_iterations"])
+                                      max_iterations=case["max_iterations"],
+                                      paths=case.get("paths", ((1.0, 0.0), (0.3, 2.5))),
+                                      sample_lead=case.get("sample_lead", frame.SAMPLE_LEAD))
         size = write_case(name, built)
         total += size
         print("%-10s %7d bytes, tim_sample %d, metric %d, fields 0x%08x, %d record words" %

@@ -176,6 +176,7 @@ module takin_l1d_tb;
 `ifdef TAKIN_FINAL
   `include "tb_tests_parity.svh"
 `endif
+  `include "tb_tests_ldpc.svh"
 
   // ==========================================================================
   // Run selection
@@ -183,11 +184,12 @@ module takin_l1d_tb;
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
 `ifdef TAKIN_FINAL
-  localparam string RUN_NAMES [10] = '{"workload", "decode", "backpressure", "registers", "reset_core",
-                                       "reset_axil", "reset_both", "reset_sweep", "corner", "parity"};
+  localparam string RUN_NAMES [11] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+                                       "reset_axil", "reset_both", "reset_sweep", "corner", "parity",
+                                       "interleave"};
 `else
-  localparam string RUN_NAMES [9] = '{"workload", "decode", "backpressure", "registers", "reset_core",
-                                      "reset_axil", "reset_both", "reset_sweep", "corner"};
+  localparam string RUN_NAMES [10] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+                                       "reset_axil", "reset_both", "reset_sweep", "corner", "interleave"};
 `endif
   int run_number = -1;
 
@@ -203,6 +205,7 @@ module takin_l1d_tb;
 `ifdef TAKIN_FINAL
   initial begin wait (run_number == 9); test_parity();       test_done = 1'b1; end
 `endif
+  initial begin wait (run_number == $size(RUN_NAMES) - 1); test_interleave(); test_done = 1'b1; end
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
