@@ -155,16 +155,20 @@ endfunction
 // ============================================================================
 
 // One frame at the sample and cell rates of the ports: an L1-Basic codeword and one
-// unshortened 6/15 L1-Detail segment (K_sig 6,312). The longest iteration comes from the
-// LDPC register.
+// unshortened 6/15 L1-Detail segment (K_sig 6,312). The final revision then plays two
+// frames that combine a full parity store at 3/15. The longest iteration is the largest
+// LDPC[31:16] of the frames.
 task automatic test_workload();
-  logic [31:0] ldpc;
+  int longest = 0;
   start_frame_case("workload");
   ready_pattern = 0;
   run_variants("workload");
   check_frame_results("workload", 1, 0);
-  read_register(REG_LDPC, ldpc);
-  $display("FIGURE iteration_cycles %0d", ldpc[31:16]);
+  check_iteration_cycles("workload", longest);
+`ifdef TAKIN_FINAL
+  play_full_store(longest);
+`endif
+  $display("FIGURE iteration_cycles %0d", longest);
   $display("FIGURE decoder_lanes %0d", DECODER_LANES);
 endtask
 
