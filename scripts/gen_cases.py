@@ -36,14 +36,14 @@ CASES = {
     "decode": dict(structure=0, seed=12, max_iterations=16, variants=[
         (25, 1, [1601] * 5, 3.0),
         (384, 2, [1601] * 6, 3.5),
-        (25, 2, [1601] * 4, 2.5),
-        (790, 3, [1601] * 8, 8.5),
+        (25, 2, [1601] * 4, 3.0),
+        (790, 3, [1601] * 8, 7.7),
     ]),
 
     # 32K with Dx 3 (equalizer decimation 3), L1-Basic mode 3. L1-Detail mode 3 at the
     # noise edge, where same-word pairs saturate and the segment fails, then mode 1 with
     # K_sig 296, whose kept parity ends four rows into a layer; the second L1-Basic
-    # codeword needs five BCH corrections
+    # codeword needs seven BCH corrections
     "corner": dict(structure=137, seed=24, max_iterations=16, variants=[
         (300, 3, [1603] * 8, 5.0),
         (37, 1, [1603] * 5, 3.0),
@@ -66,6 +66,14 @@ CASES = {
                  variants=[(25, 3, [1601], 30.0)]),
 }
 
+# One clean frame for each QPSK L1-Basic mode (preamble_structure 0 to 2), each with a short
+# L1-Detail segment of the same FEC mode, on a flat channel without noise. The stream starts
+# 100 samples ahead of symbol 0.
+for basic_mode, carriers in ((1, [4001, 3201]), (2, [1601, 801]), (3, [801, 801])):
+    CASES["interleave_%d" % basic_mode] = dict(structure=basic_mode - 1, seed=50 + basic_mode, max_iterations=30,
+                                               sample_lead=100, paths=((1.0, 0.0),),
+                                               variants=[(25, basic_mode, carriers, None)])
+
 # Frames of the final revision, each from its own bootstrap: (L1-Detail bytes, FEC mode,
 # carriers of each preamble symbol, SNR in dB overall or per symbol, additional parity
 # mode K, core reset ahead of the bootstrap). The parity that a frame carries belongs to
@@ -79,7 +87,7 @@ CHAINS = {
     # Frame 3, K 0: frame 4 asks for its share of an empty store
     # Frame 4, K 1, then a reset: frame 5 combines nothing
     # Frames 1 and 4 are at 20 dB, because only their capture and share matter. Their
-    # segments take 9 and 8 iterations.
+    # segments take 11 and 9 iterations.
     # Frames 2 and 3 fail without the parity, and frame 5 would take 6 iterations with it.
     # The model gives other records for frame 2 with 2-bit codes, and for frame 3 with 4-bit
     # values or with the values past 8,560 combined as well.
@@ -89,6 +97,15 @@ CHAINS = {
         (789, 3, [3201] * 3, [10.0, 3.0, 3.0], 0, False),
         (395, 3, [3201] * 2, 20.0, 1, False),
         (395, 3, [3201] * 2, [10.0, 5.0], 0, True),
+    ]),
+
+    # The longest 3/15 iteration: frame 1 captures 29,144 values for an L1-Detail segment
+    # of mode 1 with K_sig 2,144 (14,572 cells), and frame 2 combines the 8,560 that the
+    # store keeps into the same segment. At -6 dB frame 2 fails without them. Symbols of
+    # 4,801 carriers keep frame 1 within the eight preamble tags.
+    "full_store": dict(structure=2, seed=41, max_iterations=30, sample_lead=100, frames=[
+        (268, 1, [4801] * 7, 20.0, 2, False),
+        (268, 1, [4801] * 4, [10.0] + [-6.0] * 3, 0, False),
     ]),
 }
 

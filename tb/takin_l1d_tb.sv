@@ -177,6 +177,7 @@ module takin_l1d_tb;
 `ifdef TAKIN_FINAL
   `include "tb_tests_parity.svh"
 `endif
+  `include "tb_tests_ldpc.svh"
 
   // ==========================================================================
   // Run selection
@@ -184,15 +185,15 @@ module takin_l1d_tb;
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
 `ifdef TAKIN_FINAL
-  localparam string RUN_NAMES [13] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [14] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner", "parity",
-                                       "peq_ranges", "peq_lost", "peq_weak"};
+                                       "interleave", "peq_ranges", "peq_lost", "peq_weak"};
 `else
-  localparam string RUN_NAMES [12] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [13] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner",
-                                       "peq_ranges", "peq_lost", "peq_weak"};
+                                       "interleave", "peq_ranges", "peq_lost", "peq_weak"};
 `endif
-  localparam int EQUALIZER_RUNS = $size(RUN_NAMES) - 3;
+  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 4;
   int run_number = -1;
 
   initial begin wait (run_number == 0); test_workload();     test_done = 1'b1; end
@@ -207,9 +208,10 @@ module takin_l1d_tb;
 `ifdef TAKIN_FINAL
   initial begin wait (run_number == 9); test_parity();       test_done = 1'b1; end
 `endif
-  initial begin wait (run_number == EQUALIZER_RUNS);     test_peq_ranges(); test_done = 1'b1; end
-  initial begin wait (run_number == EQUALIZER_RUNS + 1); test_peq_lost();   test_done = 1'b1; end
-  initial begin wait (run_number == EQUALIZER_RUNS + 2); test_peq_weak();   test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS);     test_interleave(); test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 1); test_peq_ranges(); test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 2); test_peq_lost();   test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 3); test_peq_weak();   test_done = 1'b1; end
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));

@@ -155,16 +155,20 @@ endfunction
 // ============================================================================
 
 // One frame at the sample and cell rates of the ports: an L1-Basic codeword and one
-// unshortened 6/15 L1-Detail segment (K_sig 6,312). The longest iteration comes from the
-// LDPC register.
+// unshortened 6/15 L1-Detail segment (K_sig 6,312). The final revision then plays two
+// frames that combine a full parity store at 3/15. The longest iteration is the largest
+// LDPC[31:16] of the frames.
 task automatic test_workload();
-  logic [31:0] ldpc;
+  int longest = 0;
   start_frame_case("workload");
   ready_pattern = 0;
   run_variants("workload");
   check_frame_results("workload", 1, 0);
-  read_register(REG_LDPC, ldpc);
-  $display("FIGURE iteration_cycles %0d", ldpc[31:16]);
+  check_iteration_cycles("workload", longest);
+`ifdef TAKIN_FINAL
+  play_full_store(longest);
+`endif
+  $display("FIGURE iteration_cycles %0d", longest);
   $display("FIGURE decoder_lanes %0d", DECODER_LANES);
 endtask
 
@@ -188,7 +192,7 @@ endtask
 
 // A 32K preamble with Dx 3, which the equalizer stores at decimation 3. The first decode
 // ends in a failed L1-Detail segment of mode 3, whose payload follows every rounding of the
-// same-word pairs; the second needs five BCH corrections in L1-Basic and decodes mode 1
+// same-word pairs; the second needs seven BCH corrections in L1-Basic and decodes mode 1
 // with its kept parity ending four rows into a layer.
 task automatic test_corner();
   start_frame_case("corner");
