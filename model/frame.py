@@ -58,13 +58,17 @@ def beat_values(beats):
 def receive_codeword(beats, detail, mode, ksig, max_iterations, parity=None):
     """Decoder and BCH results of one codeword from the equalizer's LLR beats.
 
-    parity holds the additional-parity values combined into the codeword, if any.
+    The beats carry the LLRs in cell order, which the decoder takes as its
+    stream order (l1fec.stream_order). parity holds the additional-parity
+    values combined into the codeword, if any.
     """
     llrs = beat_values(beats)
     if parity is not None and len(parity):
-        hard, converged, iterations = ldpc_ap.decode(np.array(llrs), detail, mode, ksig, max_iterations, parity)
+        hard, converged, iterations = ldpc_ap.decode(np.array(llrs), detail, mode, ksig, max_iterations, parity,
+                                                     order="stream")
     else:
-        hard, converged, iterations = ldpc.decode(np.array(llrs), detail, mode, ksig, max_iterations)
+        hard, converged, iterations = ldpc.decode(np.array(llrs), detail, mode, ksig, max_iterations,
+                                                  order="stream")
     p = l1fec.parameters(detail, mode, ksig)
     outer = hard[~l1fec.padded_mask(p)]
     n_bch = l1.bch_bits(detail, mode)

@@ -169,6 +169,22 @@ def cell_order(p):
     return column * rows + cell
 
 
+def cell_fec_indices(p):
+    """FEC bit index of each bit of every cell, one row per cell (label bit 0
+    first). For QPSK, cell r carries FEC bits r and R + r, R = N_sent / 2."""
+    return cell_order(p).reshape(-1, p["bits_per_cell"])
+
+
+def stream_order(p):
+    """FEC bit index of every value of the decoder's input stream.
+
+    The decoder takes value 2 r as FEC bit r and value 2 r + 1 as FEC bit
+    R + r in every mode. This is the QPSK cell order; the higher-order modes
+    reach the decoder only as erasures, whose order does not matter.
+    """
+    return np.arange(p["n_sent"]).reshape(2, -1).T.ravel()
+
+
 # ----------------------------------------------------------------------------
 # Transmit side
 # ----------------------------------------------------------------------------
@@ -198,11 +214,14 @@ def fec_positions(detail, mode, ksig):
 
 
 def load_map(detail, mode, ksig, order="fec"):
-    """Codeword position of every received LLR, in cell order or FEC order."""
+    """Codeword position of every received LLR, in cell order, the decoder's
+    stream order or FEC order."""
     p = parameters(detail, mode, ksig)
     position = sent_positions(p)
     if order == "cell":
         position = position[cell_order(p)]
+    elif order == "stream":
+        position = position[stream_order(p)]
     return p, position
 
 

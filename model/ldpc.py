@@ -197,7 +197,9 @@ def run(posterior, layout, max_iterations=30):
 # ----------------------------------------------------------------------------
 
 def load(llrs_received, detail, mode, ksig, order="fec"):
-    """Initial posteriors (16200) from the received LLRs."""
+    """Initial posteriors (16200) from the received LLRs. A position that
+    receives several LLRs adds them in the given order, saturating after each
+    addition."""
     p, position = l1fec.load_map(detail, mode, ksig, order)
     llrs = np.asarray(llrs_received, dtype=np.int16)
     if llrs.size != position.size:

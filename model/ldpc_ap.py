@@ -162,9 +162,9 @@ def combine(posterior, detail, mode, ksig, values):
     return filled
 
 
-def decode(llrs_received, detail, mode, ksig, max_iterations, values):
+def decode(llrs_received, detail, mode, ksig, max_iterations, values, order="fec"):
     """Hard decisions of the N_bch systematic bits, converged, iterations."""
-    p, posterior = ldpc.load(llrs_received, detail, mode, ksig)
+    p, posterior = ldpc.load(llrs_received, detail, mode, ksig, order)
     filled = combine(posterior, detail, mode, ksig, np.asarray(values, dtype=np.int16))
     _, layout = ldpc.layout_for(detail, mode, ksig, filled)
     final, converged, iterations = ldpc.run(posterior[None, :], layout, max_iterations=max_iterations)
