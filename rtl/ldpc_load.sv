@@ -51,8 +51,8 @@ module ldpc_load
   localparam int CHUNK   = CHUNK_VALUES;
   localparam int CHUNKS  = GROUPS * MACROS;
 
-  // Cursor 1 cannot place a value before the sizes are known, about 40 cycles
-  // after start, so its queue also holds the values of that wait.
+  // Cursor 1 cannot place a value before the sizes are known, 35 cycles after
+  // start, so its queue also holds the values of that wait and of its seek.
   localparam int QUEUE_DEPTH [CURSORS] = '{32, 64};
 
   typedef enum logic [3:0] {
@@ -462,10 +462,10 @@ module ldpc_load
           end
         end
         SECTION_PLACE: begin
-          section[1]   <= seek_section;
-          slot[1]      <= seek_slot;
-          chunk[1]     <= place_chunk;
-          position[1]  <= place_position;
+          section[1]  <= seek_section;
+          slot[1]     <= seek_slot;
+          chunk[1]    <= place_chunk;
+          position[1] <= place_position;
         end
         default: begin
         end
