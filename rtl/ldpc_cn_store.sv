@@ -15,7 +15,7 @@ module ldpc_cn_store
   input  logic [8:0]                   records_per_iteration,
 
   // Records ahead of the lanes
-  output logic [1:0]                   fetch_count,
+  output logic [2:0]                   fetch_count,
   input  logic                         fetch_pop,
   output logic [LANES*RECORD_BITS-1:0] fetch_record,
 
@@ -27,6 +27,7 @@ module ldpc_cn_store
   localparam int RECORD_BYTES = LANES * RECORD_BITS / 8;
   localparam int ROWS         = 2;
   localparam int QUEUE_ROWS   = 6;
+  localparam int AHEAD        = 4;
 
   // ==========================================================================
   // Fetch
@@ -35,6 +36,8 @@ module ldpc_cn_store
   // A record block of 80 bits starts on a 16-bit boundary, so it spans
   // exactly two 64-bit rows (both macros at one address). The rows are read
   // back to back, and a block is pushed when its second row has arrived.
+  // Four blocks are kept ahead because a 3/15 sub-layer can issue in three
+  // cycles, and a block takes four from its first read to the queue.
   logic [11:0] fetch_address;
   logic [8:0]  fetch_records;
   logic [1:0]  fetch_row;
@@ -47,12 +50,12 @@ module ldpc_cn_store
   logic [63:0] row_data;
   logic [63:0] read_data;
   logic [127:0] window;
-  logic [LANES*RECORD_BITS-1:0] fifo [2];
-  logic        fifo_head;
+  logic [LANES*RECORD_BITS-1:0] fifo [AHEAD];
+  logic [1:0]  fifo_head;
   logic        fifo_push;
   logic [LANES*RECORD_BITS-1:0] fifo_data;
 
-  assign fetch_issue    = active && ((fetch_row != 2'd0) || ((32'(fetch_count) + 32'(fetch_inflight)) < 2));
+  assign fetch_issue    = active && ((fetch_row != 2'd0) || ((32'(fetch_count) + 32'(fetch_inflight)) < AHEAD));
   assign fetch_read_row = fetch_address[11:3] + 9'(fetch_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,25 +122,25 @@ module ldpc_cn_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_count <= '0;
-      fifo_head   <= 1'b0;
+      fifo_head   <= '0;
     end else if (restart) begin
       fetch_count <= '0;
-      fifo_head   <= 1'b0;
+      fifo_head   <= '0;
     end else begin
       case ({fifo_push, fetch_pop})
-        2'b10:   fetch_count <= fetch_count + 2'd1;
-        2'b01:   fetch_count <= fetch_count - 2'd1;
+        2'b10:   fetch_count <= fetch_count + 3'd1;
+        2'b01:   fetch_count <= fetch_count - 3'd1;
         default: fetch_count <= fetch_count;
       endcase
       if (fetch_pop) begin
-        fifo_head <= !fifo_head;
+        fifo_head <= fifo_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo[fifo_head ^ fetch_count[0]] <= fifo_data;
+      fifo[fifo_head + 2'(fetch_count)] <= fifo_data;
     end
   end
 

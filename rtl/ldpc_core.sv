@@ -12,6 +12,7 @@ module ldpc_core
   input  logic       scan_en,
 
   // Control
+  input  logic       code,
   input  logic       restart,
   input  logic       decoding,
   input  logic [8:0] records_per_iteration,
@@ -36,10 +37,11 @@ module ldpc_core
   output word_t      write_data
 );
 
-  localparam int EW = LANES * EXT_BITS;
-  localparam int SW = LANES * SUM_BITS;
-  localparam int MW = LANES * $bits(minima_t);
-  localparam int RW = LANES * RECORD_BITS;
+  localparam int EW       = LANES * EXT_BITS;
+  localparam int SW       = LANES * SUM_BITS;
+  localparam int MW       = LANES * $bits(minima_t);
+  localparam int RW       = LANES * RECORD_BITS;
+  localparam int SEGMENTS = 3;
 
   typedef struct packed {
     logic [EW-1:0]    ext;
@@ -98,7 +100,7 @@ module ldpc_core
           hazard = 1'b1;
         end
         if (issue.b_valid && issue.b_source != SOURCE_PAIR && reads_word(slot_step[slot], issue.b_address)
-            && !(issue.b_source == SOURCE_RF && slot_rf_ready[slot])) begin
+            && !((issue.b_source == SOURCE_RF || issue.b_source == SOURCE_KEEP) && slot_rf_ready[slot])) begin
           hazard = 1'b1;
         end
       end
@@ -225,7 +227,8 @@ module ldpc_core
   // ==========================================================================
 
   // Register files: group 0 of rate 6/15 for the whole decode, and the parity
-  // group that two consecutive layers share
+  // group that two consecutive layers share. At rate 3/15 they hold groups 9
+  // and 10 (words 81 to 98) for the whole decode.
   logic       rf_write_enable;
   logic [3:0] rf_write_index;
   word_t      rf_write_data;
@@ -240,15 +243,28 @@ module ldpc_core
 
   logic       fill_active;
   logic       writeback_active;
-  logic [3:0] fill_count;
-  logic [3:0] writeback_count;
+  logic [4:0] fill_count;
+  logic [4:0] writeback_count;
   logic [1:0] fill_capture;
-  logic [3:0] fill_index   [2];
+  logic [4:0] fill_index   [2];
+  logic [4:0] rf_last;
+  logic [8:0] rf_base;
+  logic [8:0] fill_address;
+  logic       fill_to_hold;
+  logic       writeback_hold;
+  logic [3:0] hold_read_index;
+
+  assign rf_last        = code ? 5'(GROUP_WORDS - 1) : 5'(2 * GROUP_WORDS - 1);
+  assign rf_base        = code ? 9'd0 : 9'(KEPT_GROUP) * 9'(GROUP_WORDS);
+  assign fill_to_hold   = fill_index[1] >= 5'(GROUP_WORDS);
+  assign writeback_hold = writeback_count >= 5'(GROUP_WORDS);
 
   always_comb begin
-    rf_read_index = stage_step[1].a_rf ? stage_step[1].a_word : stage_step[1].b_word;
+    rf_read_index   = stage_step[1].a_rf ? stage_step[1].a_word : stage_step[1].b_word;
+    hold_read_index = stage_step[1].b_word;
     if (writeback_active) begin
-      rf_read_index = writeback_count;
+      rf_read_index   = 4'(writeback_count);
+      hold_read_index = 4'(writeback_count - 5'(GROUP_WORDS));
     end
   end
 
@@ -268,7 +284,7 @@ module ldpc_core
     .write_enable (hold_write_enable),
     .write_index  (hold_write_index),
     .write_data   (hold_write_data),
-    .read_index   (stage_step[1].b_word),
+    .read_index   (hold_read_index),
     .read_data    (hold_read_data)
   );
 
@@ -282,7 +298,7 @@ module ldpc_core
     read_address = stage_step[0].a_address;
     if (fill_active) begin
       read_enable  = 1'b1;
-      read_address = 9'(fill_count);
+      read_address = fill_address;
     end
   end
 
@@ -296,7 +312,7 @@ module ldpc_core
   word_t            b_rotated;
   word_t            lane_a;
   word_t            lane_b;
-  logic [LANES-1:0] pair_negative [2];
+  logic [LANES-1:0] pair_negative [SEGMENTS];
 
   assign a_source = stage_step[2].a_rf ? rf_word : read_data;
 
@@ -304,6 +320,7 @@ module ldpc_core
     case (stage_step[2].b_source)
       SOURCE_RF:   b_source = rf_word;
       SOURCE_HOLD: b_source = hold_word;
+      SOURCE_KEEP: b_source = hold_word;
       default:     b_source = read_data;
     endcase
   end
@@ -345,7 +362,7 @@ module ldpc_core
   logic [RW-1:0]    record_current;
   logic [RW-1:0]    record_next;
   logic [RW-1:0]    fetch_record;
-  logic [1:0]       fetch_count;
+  logic [2:0]       fetch_count;
   logic [LANES-1:0] lane_a_valid;
   logic [LANES-1:0] lane_b_valid;
   logic [EW-1:0]    lane_a_ext;
@@ -353,8 +370,8 @@ module ldpc_core
   logic [EW-1:0]    lane_b_old;
   logic [MW-1:0]    lane_minima;
   logic [LANES-1:0] lane_parity;
-  logic [EW-1:0]    pair_old [2];
-  logic             minima_select;
+  logic [EW-1:0]    pair_old [SEGMENTS];
+  logic [1:0]       minima_select;
 
   assign lane_valid   = stage_valid[3];
   assign lane_step    = stage_step[3];
@@ -376,7 +393,7 @@ module ldpc_core
 
   // Update side signals, driven by the output stages below
   issue_t           update_step;
-  logic             update_segment;
+  logic [1:0]       update_segment;
   entry_data_t      update_a;
   entry_data_t      update_b;
   logic [MW-1:0]    update_minima;
@@ -467,8 +484,8 @@ module ldpc_core
     assign slot_b[slot] = stored;
   end
 
-  // One same-word pair per sub-layer at most; the next sub-layer's pair can
-  // enter the lanes before this one's update, so the pair state alternates
+  // One same-word pair per sub-layer at most; later sub-layers' pairs can
+  // enter the lanes before this one's update, so the pair state rotates
   // with the minima banks.
   always_ff @(posedge clk) begin
     if (lane_valid && lane_step.b_valid && lane_step.b_source == SOURCE_PAIR) begin
@@ -514,29 +531,42 @@ module ldpc_core
   // Sub-layers leave in order. The last sub-layer of a layer leaves in reverse
   // so that the words the next layer reads, read last, are written first. A
   // segment's first update may take its entry straight from the lane stage.
+  // Up to three closed segments wait or update, one active and two queued,
+  // because a 3/15 sub-layer of three steps closes every three cycles.
   logic [3:0]    segment_first;
-  logic [MW-1:0] minima_bank [2];
+  logic [MW-1:0] minima_bank [SEGMENTS];
   logic          pending_valid;
   logic [3:0]    pending_first;
   logic [3:0]    pending_last;
   logic          pending_lifo;
-  logic          pending_segment;
+  logic [1:0]    pending_segment;
+  logic          waiting_valid;
+  logic [3:0]    waiting_first;
+  logic [3:0]    waiting_last;
+  logic          waiting_lifo;
+  logic [1:0]    waiting_segment;
+  logic          pending_take;
+  logic          segment_queued;
+  logic          queue_to_pending;
   logic          active_valid;
   logic [3:0]    cursor;
   logic [3:0]    cursor_stop;
   logic          cursor_down;
-  logic          active_segment;
+  logic [1:0]    active_segment;
   logic          select_valid;
   logic          select_bypass;
   logic [3:0]    select_slot;
-  logic          select_segment;
+  logic [1:0]    select_segment;
   logic          active_ends;
   logic [3:0]    new_first;
   logic [1:0]    live_segments;
   logic [1:0]    lasts_in_flight;
 
-  assign new_first   = lane_step.first ? stage_slot[3] : segment_first;
-  assign active_ends = active_valid && cursor == cursor_stop;
+  assign new_first        = lane_step.first ? stage_slot[3] : segment_first;
+  assign active_ends      = active_valid && cursor == cursor_stop;
+  assign pending_take     = !active_valid && pending_valid;
+  assign segment_queued   = segment_done && (active_valid || pending_valid);
+  assign queue_to_pending = !pending_valid || (pending_take && !waiting_valid);
 
   always_ff @(posedge clk) begin
     if (lane_valid && lane_step.first) begin
@@ -575,18 +605,20 @@ module ldpc_core
     if (!rst_n) begin
       active_valid   <= 1'b0;
       pending_valid  <= 1'b0;
-      minima_select  <= 1'b0;
+      waiting_valid  <= 1'b0;
+      minima_select  <= '0;
       cursor         <= '0;
       cursor_stop    <= '0;
       cursor_down    <= 1'b0;
-      active_segment <= 1'b0;
+      active_segment <= '0;
     end else if (restart) begin
       active_valid  <= 1'b0;
       pending_valid <= 1'b0;
-      minima_select <= 1'b0;
+      waiting_valid <= 1'b0;
+      minima_select <= '0;
     end else begin
       if (segment_done) begin
-        minima_select <= !minima_select;
+        minima_select <= (minima_select == 2'(SEGMENTS - 1)) ? 2'd0 : minima_select + 2'd1;
       end
 
       if (active_valid) begin
@@ -609,20 +641,30 @@ module ldpc_core
         active_segment <= minima_select;
       end
 
-      if (segment_done && (active_valid || pending_valid)) begin
-        pending_valid <= 1'b1;
-      end else if (!active_valid && pending_valid) begin
-        pending_valid <= 1'b0;
-      end
+      pending_valid <= (pending_valid && !pending_take) || (pending_take && waiting_valid)
+                    || (segment_queued && queue_to_pending);
+      waiting_valid <= (waiting_valid && !pending_take) || (segment_queued && !queue_to_pending);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (segment_done && (active_valid || pending_valid)) begin
+    if (pending_take) begin
+      pending_first   <= waiting_first;
+      pending_last    <= waiting_last;
+      pending_lifo    <= waiting_lifo;
+      pending_segment <= waiting_segment;
+    end
+    if (segment_queued && queue_to_pending) begin
       pending_first   <= new_first;
       pending_last    <= stage_slot[3];
       pending_lifo    <= lane_step.lifo;
       pending_segment <= minima_select;
+    end
+    if (segment_queued && !queue_to_pending) begin
+      waiting_first   <= new_first;
+      waiting_last    <= stage_slot[3];
+      waiting_lifo    <= lane_step.lifo;
+      waiting_segment <= minima_select;
     end
   end
 
@@ -633,10 +675,12 @@ module ldpc_core
         lasts_in_flight = lasts_in_flight + 2'd1;
       end
     end
-    live_segments = 2'(active_valid) + 2'(pending_valid);
+    live_segments = 2'(active_valid) + 2'(pending_valid) + 2'(waiting_valid);
   end
 
-  assign output_full = (32'(live_segments) + 32'(lasts_in_flight)) >= 2;
+  // The last sub-layer of a layer closes behind one segment at most, so that
+  // its reversed writes still follow its last read by six cycles.
+  assign output_full = (32'(live_segments) + 32'(lasts_in_flight)) >= (issue.layer_end ? 2 : SEGMENTS);
 
   // ==========================================================================
   // Posterior update
@@ -675,7 +719,7 @@ module ldpc_core
   logic [SW-1:0] result_a;
   logic [SW-1:0] result_b;
   logic          result_flip;
-  logic          result_segment;
+  logic [1:0]    result_segment;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -758,15 +802,17 @@ module ldpc_core
       memory_write <= (result_valid && (a_to_memory || b_to_memory)) || writeback_active;
       group0_write <= (result_valid && ((result_step.a_valid && result_step.a_rf)
                                      || (result_step.b_valid && result_step.b_source == SOURCE_RF)))
-                   || fill_capture[1];
-      hold_write   <= result_valid && result_step.a_valid && result_step.a_hold;
+                   || (fill_capture[1] && !fill_to_hold);
+      hold_write   <= (result_valid && ((result_step.a_valid && result_step.a_hold)
+                                     || (result_step.b_valid && result_step.b_source == SOURCE_KEEP)))
+                   || (fill_capture[1] && fill_to_hold);
     end
   end
 
   always_ff @(posedge clk) begin
     if (writeback_active) begin
-      write_address <= 9'(writeback_count);
-      write_data    <= rf_read_data;
+      write_address <= rf_base + 9'(writeback_count);
+      write_data    <= writeback_hold ? hold_read_data : rf_read_data;
     end else if (a_to_memory) begin
       write_address <= result_step.a_address;
       write_data    <= is_pair ? merged : back_a_value;
@@ -775,7 +821,7 @@ module ldpc_core
       write_data    <= back_b_value;
     end
     if (fill_capture[1]) begin
-      rf_write_index <= fill_index[1];
+      rf_write_index <= 4'(fill_index[1]);
       rf_write_data  <= read_data;
     end else if (result_step.a_valid && result_step.a_rf) begin
       rf_write_index <= result_step.a_word;
@@ -784,8 +830,16 @@ module ldpc_core
       rf_write_index <= result_step.b_word;
       rf_write_data  <= back_b_value;
     end
-    hold_write_index <= result_step.a_word;
-    hold_write_data  <= back_a_value;
+    if (fill_capture[1]) begin
+      hold_write_index <= 4'(fill_index[1] - 5'(GROUP_WORDS));
+      hold_write_data  <= read_data;
+    end else if (result_step.b_valid && result_step.b_source == SOURCE_KEEP) begin
+      hold_write_index <= result_step.b_word;
+      hold_write_data  <= back_b_value;
+    end else begin
+      hold_write_index <= result_step.a_word;
+      hold_write_data  <= back_a_value;
+    end
   end
 
   assign write_enable      = memory_write;
@@ -815,8 +869,8 @@ module ldpc_core
         fill_active <= 1'b1;
         fill_count  <= '0;
       end else if (fill_active) begin
-        fill_count <= fill_count + 4'd1;
-        if (fill_count == 4'(GROUP_WORDS - 1)) begin
+        fill_count <= fill_count + 5'd1;
+        if (fill_count == rf_last) begin
           fill_active <= 1'b0;
         end
       end
@@ -824,17 +878,24 @@ module ldpc_core
         writeback_active <= 1'b1;
         writeback_count  <= '0;
       end else if (writeback_active) begin
-        writeback_count <= writeback_count + 4'd1;
-        if (writeback_count == 4'(GROUP_WORDS - 1)) begin
+        writeback_count <= writeback_count + 5'd1;
+        if (writeback_count == rf_last) begin
           writeback_active <= 1'b0;
         end
       end
     end
   end
 
+  // The fill address is a register of its own, to keep the adder off the
+  // macros' address pins.
   always_ff @(posedge clk) begin
     fill_index[0] <= fill_count;
     fill_index[1] <= fill_index[0];
+    if (rf_fill_start) begin
+      fill_address <= rf_base;
+    end else if (fill_active) begin
+      fill_address <= fill_address + 9'd1;
+    end
   end
 
   assign rf_busy = fill_active || fill_capture[0] || fill_capture[1] || writeback_active;
@@ -844,7 +905,7 @@ module ldpc_core
   // ==========================================================================
 
   always_comb begin
-    idle = !active_valid && !pending_valid && !update_valid && !result_valid
+    idle = !active_valid && !pending_valid && !waiting_valid && !update_valid && !result_valid
         && !memory_write && !group0_write && !hold_write && !rf_busy;
     for (int stage = 0; stage < 4; stage++) begin
       if (stage_valid[stage]) begin
@@ -866,6 +927,13 @@ module ldpc_core
           assert (!(issue.a_valid && reads_word(slot_step[slot], issue.a_address)));
         end
       end
+    end
+  end
+
+  // No closed segment beyond the queue
+  always_ff @(posedge clk) begin
+    if (rst_n && segment_queued) begin
+      assert (!(pending_valid && waiting_valid && !pending_take));
     end
   end
 
@@ -897,7 +965,8 @@ module ldpc_core
 
   assign result_shared  = !result_step.early && (a_to_memory && result_step.a_shared)
                        || (!result_step.early && result_step.a_valid && result_step.a_rf && result_step.a_shared)
-                       || (!result_step.early && result_step.b_valid && result_step.b_source == SOURCE_RF
+                       || (!result_step.early && result_step.b_valid
+                           && (result_step.b_source == SOURCE_RF || result_step.b_source == SOURCE_KEEP)
                            && result_step.b_shared);
   assign result_private = !result_step.early && !result_shared && (a_to_memory || b_to_memory);
 

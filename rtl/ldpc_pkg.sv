@@ -35,6 +35,12 @@ package ldpc_pkg;
   localparam logic [1:0] SOURCE_RF   = 2'd0;
   localparam logic [1:0] SOURCE_HOLD = 2'd1;
   localparam logic [1:0] SOURCE_PAIR = 2'd2;
+  localparam logic [1:0] SOURCE_KEEP = 2'd3;
+
+  // Rate 3/15 keeps the dual-diagonal groups 9 and 10 in the two register
+  // files for the whole decode, group 10 in the hold file
+  localparam logic [5:0] KEPT_GROUP      = 6'd9;
+  localparam logic [5:0] KEPT_HOLD_GROUP = 6'd10;
 
   localparam int STEP_LIMIT  = LDPC_ENTRY_COUNT;
   localparam int LAYER_STEPS = 16;
@@ -80,6 +86,20 @@ package ldpc_pkg;
             LDPC_ENTRY[index][LDPC_E_Q_LSB +: 6], LDPC_ENTRY[index][LDPC_E_R_LSB +: 4]};
   endfunction
 
+  // Entries that a register file serves: group 0 at 6/15, groups 9 and 10
+  // at 3/15 except the wrap entry, whose missing edge only slot A knows
+  function automatic logic register_entry(int code, int index);
+    if (code == 1) begin
+      return entry_group(index) == 6'd0;
+    end
+    return entry_kind(index) != LDPC_KIND_WRAP
+        && (entry_group(index) == KEPT_GROUP || entry_group(index) == KEPT_HOLD_GROUP);
+  endfunction
+
+  function automatic logic [1:0] register_source(int code, int index);
+    return (code == 0 && entry_group(index) == KEPT_HOLD_GROUP) ? SOURCE_KEEP : SOURCE_RF;
+  endfunction
+
   // Entry early_entry of an adjacent pair writes, in sub-layer t, the word
   // that late_entry reads in sub-layer t + 1
   function automatic logic early_of(int early_entry, int late_entry);
@@ -92,8 +112,11 @@ package ldpc_pkg;
 
   // Rate 6/15 keeps group 0 in a register file and hands the parity group of
   // layer i to layer i + 1 in a second one. The hold write (A) and the hold
-  // read (B) share a step so that one memory write leaves per step. Returns
-  // the step count when want < 0, else step number want of the layer.
+  // read (B) share a step so that one memory write leaves per step. Rate 3/15
+  // has no hold and keeps groups 9 and 10 in the two files instead. Every
+  // 3/15 layer has at least as many memory entries as kept ones, so a kept
+  // entry always finds a free slot B. Returns the step count when want < 0,
+  // else step number want of the layer.
   function automatic logic [STEP_BITS-1:0] pack_layer(int code, int layer, int want);
     int   first;
     int   stop;
@@ -111,7 +134,7 @@ package ldpc_pkg;
     int   b_kind [LAYER_STEPS];
     int   steps;
     int   target;
-    logic register_files;
+    logic hold_parity;
     logic [16:0] a_slot;
     logic [16:0] b_slot;
     int   order [LAYER_STEPS];
@@ -134,7 +157,7 @@ package ldpc_pkg;
     stop           = int'(LDPC_LAYER_START[int'(LDPC_CODE_LAYER_BASE[code]) + layer + 1]);
     info           = int'(LDPC_CODE_INFO_GROUPS[code]);
     count          = int'(LDPC_CODE_LAYER_COUNT[code]);
-    register_files = code == 1;
+    hold_parity = code == 1;
     early_entry    = -1;
     late_entry     = -1;
     moved          = 0;
@@ -160,12 +183,12 @@ package ldpc_pkg;
     end
 
     for (int index = first; index < stop; index++) begin
-      if (register_files && entry_kind(index) == LDPC_KIND_PARITY && int'(entry_group(index)) == info + layer - 1) begin
+      if (hold_parity && entry_kind(index) == LDPC_KIND_PARITY && int'(entry_group(index)) == info + layer - 1) begin
         hold_read = index;
-      end else if (register_files && entry_kind(index) == LDPC_KIND_PARITY && int'(entry_group(index)) == info + layer
+      end else if (hold_parity && entry_kind(index) == LDPC_KIND_PARITY && int'(entry_group(index)) == info + layer
                    && layer < count - 1) begin
         hold_write = index;
-      end else if (register_files && entry_group(index) == 6'd0) begin
+      end else if (register_entry(code, index)) begin
         group0[group0_count]     = index;
         group0_all[group0_count] = index;
         group0_count++;
@@ -186,7 +209,7 @@ package ldpc_pkg;
     end
 
     for (int index = first; index < stop; index++) begin
-      if (index != hold_write && index != hold_read && !(register_files && entry_group(index) == 6'd0)
+      if (index != hold_write && index != hold_read && !register_entry(code, index)
           && !entry_flag(index, LDPC_E_SAME_WORD_SECOND_LSB)) begin
         a_index[steps] = index;
         if (entry_flag(index, LDPC_E_SAME_WORD_FIRST_LSB)) begin
@@ -278,21 +301,26 @@ package ldpc_pkg;
     for (int entry = 0; entry < LAYER_STEPS; entry++) begin
       if (entry < group0_count && group0[entry] >= 0) begin
         logic early;
+        logic front;
         early = 1'b0;
         for (int other = 0; other < LAYER_STEPS; other++) begin
           if (other < group0_count && other != entry && early_of(group0[entry], group0_all[other])) begin
             early = 1'b1;
           end
         end
+        // A kept 3/15 entry that the next layer does not read takes the
+        // first free step, so that the reversed last sub-layer writes it
+        // after the shared words.
+        front  = early || (code == 0 && !entry_flag(group0[entry], LDPC_E_SHARED_LSB));
         target = -1;
         for (int step = 0; step < LAYER_STEPS; step++) begin
-          if (step < steps && b_index[step] < 0 && (target < 0 || !early)) begin
+          if (step < steps && b_index[step] < 0 && (target < 0 || !front)) begin
             target = step;
           end
         end
         if (target >= 0) begin
           b_index[target] = group0[entry];
-          b_kind[target]  = int'(SOURCE_RF);
+          b_kind[target]  = int'(register_source(code, group0[entry]));
           if (early) begin
             early_step[target] = 1;
           end

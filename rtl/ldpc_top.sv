@@ -374,6 +374,7 @@ module ldpc_top
     .rst_n                 (rst_n),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
+    .code                  (code),
     .restart               (core_restart),
     .decoding              (state == ITERATE),
     .records_per_iteration (records_per_iteration),
@@ -525,18 +526,8 @@ module ldpc_top
             core_restart    <= 1'b1;
             iteration_count <= '0;
             first_iteration <= 1'b1;
-            if (code) begin
-              state         <= FILL;
-              rf_fill_start <= 1'b1;
-            end else if (max_iterations == '0) begin
-              state <= FINISH;
-            end else begin
-              state          <= ITERATE;
-              schedule_start <= 1'b1;
-              launched       <= 1'b0;
-              dirty          <= 1'b0;
-              cycles         <= '0;
-            end
+            state           <= FILL;
+            rf_fill_start   <= 1'b1;
           end
         end
         FILL: begin
@@ -571,13 +562,9 @@ module ldpc_top
               iteration_cycles <= cycles;
             end
             if (!dirty || iteration_count + 6'd1 == max_iterations) begin
-              converged <= !dirty;
-              if (code) begin
-                state              <= WRITEBACK;
-                rf_writeback_start <= 1'b1;
-              end else begin
-                state <= FINISH;
-              end
+              converged          <= !dirty;
+              state              <= WRITEBACK;
+              rf_writeback_start <= 1'b1;
             end else begin
               schedule_start <= 1'b1;
               launched       <= 1'b0;

@@ -40,6 +40,7 @@ module ldpc_core_tb;
     .rst_n                 (rst_n),
     .test_mode             (1'b0),
     .scan_en               (1'b0),
+    .code                  (1'b1),
     .restart               (restart),
     .decoding              (decoding),
     .records_per_iteration (records_per_iteration),
