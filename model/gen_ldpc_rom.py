@@ -198,6 +198,7 @@ def generate():
             "  localparam logic [1:0] LDPC_B_REGISTER_FILE = 2'd0;",
             "  localparam logic [1:0] LDPC_B_HOLD          = 2'd1;",
             "  localparam logic [1:0] LDPC_B_PAIR          = 2'd2;",
+            "  localparam logic [1:0] LDPC_B_KEEP          = 2'd3;",
             ""]
 
     out += ["  // " + "-" * 74, "  // Layers and steps (code 0 = 3/15, code 1 = 6/15)", "  // " + "-" * 74, ""]

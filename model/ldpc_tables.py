@@ -249,80 +249,125 @@ def schedule(code):
 # the held parity group of the previous layer, or the second entry of a
 # same-word pair). At 6/15 the parity group of layer i goes to the hold
 # registers (A) and comes back from them in layer i + 1 (B), where it is
-# written to memory, so each step writes at most one memory word.
+# written to memory, so each step writes at most one memory word. At 3/15 the
+# two register files keep groups 9 and 10 for the whole decode, and their
+# entries ride in B beside the memory entries.
 
 SOURCE_REGISTER_FILE = 0
 SOURCE_HOLD = 1
 SOURCE_PAIR = 2
+SOURCE_KEEP = 3
+
+KEPT_GROUPS = {9: SOURCE_REGISTER_FILE, 10: SOURCE_KEEP}
 
 
-def _slot(entry, shared, **flags):
-    group, offset, kind = entry
-    slot = dict(group=group, offset=offset, wrap=kind == ENTRY_WRAP, shared=shared,
-                register_file=False, hold=False)
+def _early_of(early, late):
+    """Entry early of an adjacent pair writes in sub-layer t the word that late
+    reads in sub-layer t + 1."""
+    return early["group"] == late["group"] and (early["r"] - late["r"]) % WORDS_PER_GROUP == 1
+
+
+def _entry_slot(entry, **flags):
+    slot = dict(group=entry["group"], offset=entry["offset"], wrap=entry["kind"] == ENTRY_WRAP,
+                shared=entry["shared"], register_file=False, hold=False)
     slot.update(flags)
     return slot
 
 
-def steps(code):
-    """Per layer: list of steps, each a dict with slots 'a' and 'b' (or None)."""
-    plain = layers(code)
-    count = len(plain)
+def _pack_layer(code, layer, entries):
+    """Steps of one layer in the order that the RTL packs them."""
+    count = layer_count(code)
     k_groups = info_groups(code)
     held = code == "6/15"
+    hold_read = hold_write = None
+    register = []
+    for e in entries:
+        if held and e["kind"] == ENTRY_PARITY and e["group"] == k_groups + layer - 1:
+            hold_read = e
+        elif held and e["kind"] == ENTRY_PARITY and e["group"] == k_groups + layer and layer < count - 1:
+            hold_write = e
+        elif (held and e["group"] == 0) or (not held and e["group"] in KEPT_GROUPS and e["kind"] != ENTRY_WRAP):
+            register.append(e)
+
+    # the hold step first, then the memory entries with their same-word partners
+    out = []
+    if hold_write is not None:
+        b = _entry_slot(hold_read, source=SOURCE_HOLD) if hold_read is not None else None
+        out.append(dict(a=_entry_slot(hold_write, hold=True), b=b, early=False, kind="hold"))
+    for index, e in enumerate(entries):
+        if e is hold_write or e is hold_read or any(e is x for x in register) or e["same_word_second"]:
+            continue
+        b = _entry_slot(entries[index + 1], source=SOURCE_PAIR) if e["same_word_first"] else None
+        out.append(dict(a=_entry_slot(e), b=b, early=False, kind="memory", entry=e))
+
+    # an adjacent pair: the early entry leads, the late one closes
+    pair = None
+    for left in out:
+        for right in out:
+            if (left is not right and left["kind"] == right["kind"] == "memory" and left["b"] is None
+                    and right["b"] is None and _early_of(left["entry"], right["entry"])):
+                pair = (left, right)
+    if pair is not None:
+        rest = [x for x in out if x is not pair[0] and x is not pair[1]]
+        pair[0]["early"] = True
+        out = [pair[0]] + rest + [pair[1]]
+
+    # the last 6/15 layer pairs its hold read with a group-0 entry in A
+    early = [any(_early_of(e, x) for x in register if x is not e) for e in register]
+    remaining = list(zip(register, early))
+    if hold_read is not None and hold_write is None:
+        used = min(index for index, flag in enumerate(early) if not flag)
+        out.append(dict(a=_entry_slot(register[used], register_file=True),
+                        b=_entry_slot(hold_read, source=SOURCE_HOLD), early=False, kind="register"))
+        remaining.pop(used)
+
+    # register-file entries in B: shared ones (and 6/15 ones) on the last free
+    # step, early and private 3/15 ones on the first
+    for e, is_early in remaining:
+        front = is_early or (not held and not e["shared"])
+        free = [x for x in out if x["b"] is None]
+        source = KEPT_GROUPS[e["group"]] if not held else SOURCE_REGISTER_FILE
+        if free:
+            target = free[0] if front else free[-1]
+            target["b"] = _entry_slot(e, register_file=True, source=source)
+            target["early"] = target["early"] or is_early
+        else:
+            out.append(dict(a=_entry_slot(e, register_file=True), b=None, early=False, kind="register"))
+
+    # a step carrying an early group-0 entry leads the sub-layer
+    lead = [x for x in out[1:] if x["early"] and x["b"] is not None
+            and x["b"]["source"] == SOURCE_REGISTER_FILE]
+    if lead:
+        out.remove(lead[0])
+        out.insert(0, lead[0])
+    return out
+
+
+def steps(code):
+    """Per layer: list of steps, each a dict with slots 'a' and 'b' (or None),
+    in the order of the RTL (rtl/ldpc_pkg.sv and the last-layer order of
+    rtl/ldpc_schedule.sv)."""
     result = []
+    plain = schedule(code)
     for layer, entries in enumerate(plain):
-        following = {g for g, _, _ in plain[(layer + 1) % count]}
-        hold_read = hold_write = None
-        memory, register_file = [], []
-        for e in entries:
-            g, d, kind = e
-            if held and kind == ENTRY_PARITY and g == k_groups + layer - 1:
-                hold_read = e
-            elif held and kind == ENTRY_PARITY and g == k_groups + layer and layer < count - 1:
-                hold_write = e
-            elif held and g == 0:
-                register_file.append(e)
-            else:
-                memory.append(e)
+        out = _pack_layer(code, layer, entries)
 
-        # same-word pairs ride in B beside their partner
-        memory.sort(key=lambda e: (e[0] in following, e[0], e[1]))
-        a_slots, b_fixed = [], {}
-        for e in memory:
-            partner = [x for x in memory if x[0] == e[0] and x is not e
-                       and (x[1] - e[1]) % WORDS_PER_GROUP == 0]
-            if partner and partner[0] in [m for m in memory[:memory.index(e)]]:
-                b_fixed[len(a_slots) - 1] = _slot(e, e[0] in following, source=SOURCE_PAIR)
-                continue
-            a_slots.append(_slot(e, e[0] in following))
-
-        b_free = [_slot(e, e[0] in following, register_file=True, source=SOURCE_REGISTER_FILE)
-                  for e in register_file]
-        first_a = first_b = None
-        if hold_write is not None:
-            first_a = _slot(hold_write, True, hold=True)
-        if hold_read is not None:
-            first_b = _slot(hold_read, hold_read[0] in following, source=SOURCE_HOLD)
-            if first_a is None:
-                # the held group goes to memory, so A must not write memory here
-                moved = b_free.pop(0)
-                first_a = dict(moved, register_file=True)
-                first_a.pop("source")
-
-        layer_steps = []
-        if first_a is not None or first_b is not None:
-            if first_b is None and b_free:
-                first_b = b_free.pop(0)
-            layer_steps.append(dict(a=first_a, b=first_b))
-        for index, a in enumerate(a_slots):
-            b = b_fixed.get(index)
-            if b is None and b_free:
-                b = b_free.pop(0)
-            layer_steps.append(dict(a=a, b=b))
-        for b in b_free:
-            layer_steps.append(dict(a=None, b=b))
-        result.append(layer_steps)
+        # The last 6/15 layer moves its hold read to the front with slot A
+        # empty, and its group-0 entry to the free slot B of the last plain
+        # memory step.
+        if code == "6/15" and layer == len(plain) - 1:
+            hold = [x for x in out if x["a"] is not None and x["a"]["register_file"]
+                    and x["b"] is not None and x["b"]["source"] == SOURCE_HOLD]
+            target = [x for x in out if x["a"] is not None and not x["a"]["register_file"]
+                      and not x["a"]["hold"] and x["b"] is None and not x["early"]]
+            if hold and target:
+                hold, target = hold[0], target[-1]
+                target["b"] = dict(hold["a"], source=SOURCE_REGISTER_FILE)
+                hold["a"] = None
+                hold["early"] = False
+                out.remove(hold)
+                out.insert(1 if out[0]["early"] else 0, hold)
+        result.append([dict(a=x["a"], b=x["b"], early=x["early"]) for x in out])
     return result
 
 
