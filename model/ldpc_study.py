@@ -17,11 +17,12 @@ from model import ldpc_tables as tables
 SPEC = pathlib.Path(__file__).resolve().parent.parent / "doc" / "spec" / "ldpc.rst"
 BEGIN = ".. tables written by model/ldpc_study.py begin"
 END = ".. tables written by model/ldpc_study.py end"
+SCHEDULE_BEGIN = ".. schedule tables written by model/ldpc_study.py begin"
+SCHEDULE_END = ".. schedule tables written by model/ldpc_study.py end"
 
 CYCLE_TARGET = 1400
 SPARE_VALUES = 107 * tables.LANES
 CN_BITS = 2 * 512 * 32
-WRITE_LATENCY = 3
 
 # ----------------------------------------------------------------------------
 # Alternative check-node rules
@@ -204,16 +205,30 @@ def check_chosen_equals_variant(seed=7):
 # ----------------------------------------------------------------------------
 # Schedule model
 # ----------------------------------------------------------------------------
-# One lane-array step per cycle, one read (port 1) and one write (port 0) per
-# cycle. A sub-layer's writes start WRITE_LATENCY cycles after its last step,
-# words the next layer reads first. A read waits until every earlier write of
-# its word has been issued at least one cycle before.
+# One lane-array step per cycle, and a cycle of the fetch for every step whose
+# entries are all padded and for every skipped layer. A sub-layer closes in the lanes LANE_DELAY cycles
+# after its last step issues, and its updates leave one per cycle in step order
+# (reversed in the last sub-layer of a layer) once the sub-layer before has
+# left. A memory word is written WRITE_DELAY cycles after its update, and a
+# register-file word can be read again one cycle earlier. A read waits for the
+# write of its word. The last step of a sub-layer waits while SEGMENTS closed
+# sub-layers are still in the lanes or updating (two at the end of a layer).
+
+LANE_DELAY = 4
+WRITE_DELAY = 3
+SEGMENTS = 3
+FETCH_DELAY = 3
+DRAIN = 5
+
 
 def sublayer_program(code, skipped_groups, row_limit):
-    """Per processed sub-layer: list of steps as (read word or None, write word or None, shared)."""
+    """Per processed sub-layer: (steps, layer end), each step a list of (word,
+    in memory, shared with the next layer) for the words it reads, or None when
+    all its entries are padded. A skipped layer is one step with no entry."""
     program = []
     for layer, layer_steps in enumerate(tables.steps(code)):
         if row_limit[layer] == 0:
+            program.append(([None], False))
             continue
         for t in range(tables.WORDS_PER_GROUP):
             if t >= row_limit[layer]:
@@ -224,65 +239,83 @@ def sublayer_program(code, skipped_groups, row_limit):
                 a = a if a is not None and a["group"] not in skipped_groups else None
                 b = b if b is not None and b["group"] not in skipped_groups else None
                 if a is None and b is None:
+                    cycle_steps.append(None)
                     continue
-                read = write = None
-                shared = False
-                if a is not None and not a["register_file"]:
-                    read = 9 * a["group"] + (t + a["offset"]) % 9
-                    if not a["hold"]:
-                        write, shared = read, a["shared"]
-                if b is not None and b.get("source") == tables.SOURCE_HOLD:
-                    write = 9 * b["group"] + (t + b["offset"]) % 9
-                    shared = b["shared"]
-                cycle_steps.append((read, write, shared))
+                words = []
+                for slot in (a, b):
+                    if slot is None or slot.get("source") == tables.SOURCE_PAIR:
+                        continue
+                    word = 9 * slot["group"] + (t + slot["offset"]) % 9
+                    words.append((word, not slot["register_file"], slot["shared"]))
+                cycle_steps.append(words)
             program.append((cycle_steps, t == min(tables.WORDS_PER_GROUP, row_limit[layer]) - 1))
     return program
 
 
 def iteration_cycles(program, iterations=3, detail=False):
     """Cycles of the last of a few back-to-back iterations, and the latest
-    write of a shared word after its layer's last read."""
-    cycle = 0
-    port_free = 0
-    last_write = {}
-    start = 0
+    write of a word that the next layer reads after its layer's last read."""
+    ready = {}
+    start = total = 0
     shared_delay = 0
     for _ in range(iterations):
-        start = cycle
+        start = total
+        cycle = total + FETCH_DELAY
+        closes = []
+        update_end = cycle - 1
+        layer_words = set()
         for cycle_steps, layer_end in program:
-            writes = []
-            for read, write, shared in cycle_steps:
-                if read is not None and read in last_write:
-                    cycle = max(cycle, last_write[read] + 1)
-                if write is not None:
-                    writes.append((not shared, write))
-                    last_write[write] = 1 << 40
+            issued = [words for words in cycle_steps if words is not None]
+            cycle += len(cycle_steps) - len(issued)
+            if not issued:
+                continue
+            for position, words in enumerate(issued):
+                for word, _, _ in words:
+                    cycle = max(cycle, ready.get(word, 0))
+                if position == len(issued) - 1:
+                    limit = 2 if layer_end else SEGMENTS
+                    while sum(1 for close, end in closes if close < cycle <= end) >= limit:
+                        cycle += 1
+                for word, _, _ in words:
+                    ready[word] = 1 << 40
                 cycle += 1
             last_read = cycle - 1
-            first = max(last_read + WRITE_LATENCY, port_free)
-            for offset, (later, word) in enumerate(sorted(writes, key=lambda w: w[0])):
-                last_write[word] = first + offset
-                if layer_end and not later:
-                    shared_delay = max(shared_delay, first + offset - last_read)
-            port_free = first + len(writes)
-    total = max(cycle, port_free) - start
-    return (total, shared_delay) if detail else total
+            first = max(last_read + LANE_DELAY, update_end + 1)
+            order = list(enumerate(issued))
+            if layer_end:
+                order.reverse()
+            for offset, (_, words) in enumerate(order):
+                for word, memory, shared in words:
+                    ready[word] = first + offset + (WRITE_DELAY if memory else WRITE_DELAY - 1)
+                    if layer_end and shared:
+                        shared_delay = max(shared_delay, first + offset + WRITE_DELAY - last_read)
+            update_end = first + len(issued) - 1
+            closes.append((last_read, update_end))
+        total = max(cycle, update_end + DRAIN)
+    return (total - start, shared_delay) if detail else total - start
 
 
-def decode_cycles(detail, mode, ksig, with_delay=False):
-    p, layout = ldpc.layout_for(detail, mode, ksig)
+def decode_cycles(detail, mode, ksig, with_delay=False, filled=None):
+    p, layout = ldpc.layout_for(detail, mode, ksig, filled)
     skipped = set(p["shortening"][:p["n_pad"]])
     return iteration_cycles(sublayer_program(p["code"], skipped, layout.row_limit), detail=with_delay)
 
 
-def largest_segment(detail, mode):
+def parity_cycles(mode, ksig, k=2, with_delay=False):
+    """Cycles of an L1-Detail segment that combines the stored parity of a
+    frame of that one segment."""
+    return decode_cycles(1, mode, ksig, with_delay, filled=stored_parity(mode, ksig, k))
+
+
+def largest_segment(detail, mode, cycles=None):
+    cycles = cycles or (lambda ksig: decode_cycles(detail, mode, ksig))
     top = l1fec.MODES[(detail, mode)].get("segment", l1fec.L1_BASIC_BITS)
     low, high = 1, top
-    if decode_cycles(detail, mode, top) <= CYCLE_TARGET:
+    if cycles(top) <= CYCLE_TARGET:
         return top
     while high - low > 1:
         middle = (low + high) // 2
-        if decode_cycles(detail, mode, middle) <= CYCLE_TARGET:
+        if cycles(middle) <= CYCLE_TARGET:
             low = middle
         else:
             high = middle
@@ -302,6 +335,15 @@ def rows_kept(detail, mode, ksig, filled=None):
 def additional_parity(detail, mode, ksig, k):
     p = l1fec.parameters(detail, mode, ksig, ap_k=k)
     return p["n_ap"]
+
+
+def stored_parity(mode, ksig, k):
+    """Positions filled by the stored parity of a frame of one segment."""
+    p = l1fec.parameters(1, mode, ksig, ap_k=k)
+    stored = min(p["n_ap"], 2 * SPARE_VALUES)
+    filled = np.zeros(tables.N_LDPC, dtype=bool)
+    filled[l1fec.additional_parity_positions(p)[:stored]] = True
+    return filled
 
 
 # ----------------------------------------------------------------------------
@@ -333,27 +375,37 @@ def capacity_tables():
                 p = l1fec.parameters(detail, mode, ksig)
                 kept, blocks = rows_kept(detail, mode, ksig)
                 cycles, delay = decode_cycles(detail, mode, ksig, with_delay=True)
-                rows.append(("L1-Detail" if detail else "L1-Basic", mode, p["code"], ksig,
-                             p["n_punc"], kept, blocks, 80 * blocks, cycles, delay))
+                row = ["L1-Detail" if detail else "L1-Basic", mode, p["code"], ksig,
+                       p["n_punc"], kept, blocks, 80 * blocks, cycles, delay, "-", "-"]
+                if detail:
+                    kept, _ = rows_kept(detail, mode, ksig, stored_parity(mode, ksig, 2))
+                    row[-2:] = [kept, parity_cycles(mode, ksig)]
+                rows.append(row)
     out.append("The rows kept, the record blocks used (80 bits each, 409 available), the cycles "
                "of one iteration and the latest write of a word that the next layer reads, in "
                "cycles after the layer's last read, are given below from the schedule model for "
-               "each mode and a set of segment sizes.")
+               "each mode and a set of segment sizes. The last two columns give the rows kept and "
+               "the cycles when the segment combines the stored additional parity (K = 2) of a "
+               "frame of that one segment.")
     out.append("")
     out += rst_table(("Signaling", "Mode", "Code", "K_sig", "N_punc", "Rows kept", "Blocks",
-                      "Record bits", "Cycles", "Shared write"), rows)
+                      "Record bits", "Cycles", "Shared write", "Rows, parity",
+                      "Cycles, parity"), rows)
     out.append("")
 
     rows = []
     for mode in range(1, 8):
-        rows.append((mode, l1fec.MODES[(1, mode)]["code"], l1fec.MODES[(1, mode)]["segment"],
-                     decode_cycles(1, mode, l1fec.MODES[(1, mode)]["segment"]),
-                     largest_segment(1, mode)))
+        top = l1fec.MODES[(1, mode)]["segment"]
+        rows.append((mode, l1fec.MODES[(1, mode)]["code"], top, decode_cycles(1, mode, top),
+                     largest_segment(1, mode), parity_cycles(mode, top),
+                     largest_segment(1, mode, lambda ksig: parity_cycles(mode, ksig))))
     out.append("The largest L1-Detail segment (K_sig) whose iteration meets the 1,400-cycle "
-               "target in the schedule model is given per mode.")
+               "target in the schedule model is given per mode, without and with the stored "
+               "additional parity (K = 2) of a frame of that one segment.")
     out.append("")
     out += rst_table(("L1-Detail mode", "Code", "Largest K_sig", "Cycles at largest K_sig",
-                      "Largest K_sig within 1,400"), rows)
+                      "Largest K_sig within 1,400", "Cycles with parity",
+                      "Largest K_sig within 1,400 with parity"), rows)
     out.append("")
 
     # one segment per frame, so the announced count is N_AP
@@ -362,19 +414,17 @@ def capacity_tables():
         top = l1fec.MODES[(1, mode)]["segment"]
         for k in (1, 2):
             n_ap = additional_parity(1, mode, top, k)
-            p = l1fec.parameters(1, mode, top, ap_k=k)
             stored = min(n_ap, 2 * SPARE_VALUES)
-            filled = np.zeros(tables.N_LDPC, dtype=bool)
-            filled[l1fec.additional_parity_positions(p)[:stored]] = True
-            kept, blocks = rows_kept(1, mode, top, filled)
+            kept, blocks = rows_kept(1, mode, top, stored_parity(mode, top, k))
             rows.append((mode, k, top, n_ap, "4-bit" if n_ap <= SPARE_VALUES else "2-bit", stored,
-                         n_ap - stored, kept, 80 * blocks))
+                         n_ap - stored, kept, 80 * blocks, parity_cycles(mode, top, k)))
     out.append("The additional parity of one largest segment, sent as a frame of one segment, is "
                "compared below with the spare words (4,280 values of 4 bits, or 8,560 of 2 bits), "
-               "together with the rows and record bits kept when the stored values are combined.")
+               "together with the rows and record bits kept and the cycles of one iteration when "
+               "the stored values are combined.")
     out.append("")
     out += rst_table(("Mode", "K", "K_sig", "N_AP", "Format", "Stored", "Dropped", "Rows kept",
-                      "Record bits"), rows)
+                      "Record bits", "Cycles"), rows)
     out.append("")
     return out
 
@@ -402,10 +452,10 @@ def limit(results, rule, key="fer", threshold=0.1):
     return found
 
 
-def write_spec(lines):
+def write_spec(lines, begin=BEGIN, end=END):
     text = SPEC.read_text()
-    pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
-    body = BEGIN + "\n\n" + "\n".join(lines) + "\n\n" + END
+    pattern = re.compile(re.escape(begin) + ".*?" + re.escape(end), re.S)
+    body = begin + "\n\n" + "\n".join(lines) + "\n\n" + end
     SPEC.write_text(pattern.sub(lambda _: body, text))
 
 
@@ -415,7 +465,17 @@ def main():
     parser.add_argument("--iterations", type=int, default=30)
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--write", action="store_true", help="rewrite the tables in doc/spec/ldpc.rst")
+    parser.add_argument("--schedule", action="store_true",
+                        help="only the schedule tables, without the rule study")
     args = parser.parse_args()
+
+    schedule_lines = capacity_tables()
+    if args.schedule:
+        for line in schedule_lines:
+            print(line)
+        if args.write:
+            write_spec(schedule_lines, SCHEDULE_BEGIN, SCHEDULE_END)
+        return
 
     print("chosen rule equals variant core:", check_chosen_equals_variant())
 
@@ -451,11 +511,11 @@ def main():
                        [(name,) + tuple("-" if v is None else f"{v:.1f} dB" for v in values)
                         for name, *values in summary])
     lines.append("")
-    lines += capacity_tables()
-    for line in lines:
+    for line in lines + schedule_lines:
         print(line)
     if args.write:
         write_spec(lines)
+        write_spec(schedule_lines, SCHEDULE_BEGIN, SCHEDULE_END)
 
 
 if __name__ == "__main__":
