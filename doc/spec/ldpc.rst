@@ -196,12 +196,35 @@ At 6/15 column group 0, which carries 30 of the 145 information circulants, is h
 9-word register file for the whole decode and written back to memory at the end. The parity
 group of layer i is read from memory in layer i, kept in hold registers and written back in
 layer i + 1, so that each dual-diagonal group is read and written once per iteration and no step
-writes more than one memory word. A sub-layer takes 11 steps (3/15 layers 0 to 2), 4 or 5 steps
-(3/15 layers 3 to 35) or 5 or 6 steps (6/15). An unshortened 6/15 iteration has 1,287 steps,
-1,278 memory reads and 1,278 memory writes, against 1,548 writes without the register file.
+writes more than one memory word. An unshortened 6/15 iteration has 1,287 steps, 1,278 memory
+reads and 1,278 memory writes, against 1,548 writes without the register file.
+
+At 3/15 the two register files hold the dual-diagonal groups 9 and 10 (words 81 to 98) for the
+whole decode instead, group 10 in the hold file. They are filled after the load and written back
+after the last iteration, 18 words each way. Each of the two groups has 12 entries, which ride in
+slot B beside a memory entry of their layer. Every 3/15 layer has at least as many memory
+entries as entries of groups 9 and 10, so slot B always has room. An unshortened 3/15 iteration
+that keeps every check row has 1,296 steps instead of 1,512.
+
+The steps per sub-layer are given below.
+
+====================== ============== =========================
+Code                   Layers         Steps per sub-layer
+====================== ============== =========================
+3/15                   0 to 2         9 or 10
+3/15                   3 to 35        3 to 5
+6/15                   0 to 26        5 or 6
+====================== ============== =========================
 
 Memory entries are ordered so that the column groups that the next layer does not read come
-first and the shared ones last.
+first and the shared ones last. A register-file entry goes to the last free slot B of its layer,
+except an early entry of an adjacent pair at 6/15 and, at 3/15, an entry whose group the next
+layer does not read. Those take the first free slot B.
+
+A sub-layer's updates start when its last step reaches the lanes, 4 cycles after its issue, and
+leave one per cycle. Up to three sub-layers that have closed in the lanes wait or update, so
+sub-layers of three steps issue back to back. The check-node store fetches four record blocks
+ahead for the same reason.
 
 5.2 Hazard rules
 ----------------
@@ -216,13 +239,14 @@ The rules below keep the layered order exact, so that the result equals the mode
 * Adjacent-word pairs read in the next sub-layer the word that the previous one writes. The read
   stalls for, or is forwarded from, that write.
 * Every word that the next layer reads is written ahead of the words that the next layer does
-  not read. The first write follows the layer's last read by 6 cycles, so the first three shared
-  words are written within 8 cycles of that read, and the RTL asserts this on every layer. A
+  not read. The last sub-layer of a layer closes only while at most one other closed sub-layer
+  is live, so its first write follows the layer's last read by 6 cycles, and the first three
+  shared words are written within 8 cycles of that read. The RTL asserts this on every layer. A
   layer with more shared words writes the fourth and later ones after 9 cycles or more: layers
   19 and 23 of 6/15, and layers 0 and 1 of 3/15, which share 10 column groups with the next
-  layer (up to 12 cycles). The next layer's reads of those words stall in the interlock, so the
-  result is unchanged, but the 8-cycle bound of the design review does not hold for them and is
-  listed as open. The schedule model of section 7 includes these stalls.
+  layer (up to 15 cycles in the schedule model). The next layer's reads of those words stall in
+  the interlock, so the result is unchanged, but the 8-cycle bound of the design review does not
+  hold for them and is listed as open. The schedule model of section 7 includes these stalls.
 * Entries of fully padded groups are skipped, and so is a step whose entries are all padded.
   When that step is the last of its sub-layer, the step before it closes the check rows, so the
   write-back of a layer's last sub-layer never starts with a cycle that writes nothing. At 3/15
@@ -318,10 +342,43 @@ The figures below come from ``python3 -m model.ldpc_study --write``, which rewri
 between the markers. They are estimates from the bit-exact model with small trial counts over an
 AWGN channel with QPSK, 4-bit channel LLRs (the LLR of 2 sqrt(2) y / N0 rounded and clipped to
 7), at the largest segment of one mode per code. Higher-order constellations, fading and
-additional parity were not run. The schedule model counts one lane-array step per cycle, one
-read on port 1 and one write on port 0 per cycle, the first write of a sub-layer 3 cycles after
-its last read with the shared words first, and a stall when a read meets a pending write. The
-register file and the hold registers are assumed to forward their own writes.
+additional parity were not run.
+
+The schedule model (``--schedule`` rewrites its tables alone) runs the steps of the RTL's own
+packing. It counts one step per cycle and a cycle for each step whose entries are all padded and
+for each skipped layer, starts the updates of a sub-layer 4 cycles after its last step, one per
+cycle and after those of the sub-layer before, writes a memory word 3 cycles after its update
+and releases a register-file word a cycle earlier, and stalls a read until the write of its word
+and the last step of a sub-layer while three closed sub-layers are live (two at the end of a
+layer). It does not model the slots of the core or the record fetch. On the 54 decodes measured
+for the table below it stays within 8 cycles of the RTL at 3/15, mostly below it, and within
+3 cycles at 6/15.
+
+The longest iteration measured in the additional-parity unit bench is given below, before and
+after the 3/15 register files and the deeper queues of section 5.1, for some points of the
+model's table. A full store is the K = 2 parity of a frame of that one segment, as in the model.
+Every decode matches the model bit for bit in both designs.
+
+=============== ============= ============= =========== ===========
+Signaling       K_sig         Parity        Before      After
+=============== ============= ============= =========== ===========
+L1-Basic 1      200           none          601         529
+L1-Basic 3      200           none          403         349
+L1-Basic 7      200           none          368         323
+L1-Detail 1     200           full store    1,147       986
+L1-Detail 1     588           full store    1,554       1,323
+L1-Detail 1     2,144         none          1,230       1,066
+L1-Detail 1     2,144         full store    1,567       1,355
+L1-Detail 1     2,352         none          1,301       1,120
+L1-Detail 1     2,352         full store    1,567       1,355
+L1-Detail 2     2,304         full store    1,573       1,357
+L1-Detail 2     3,072         none          1,035       845
+L1-Detail 2     3,072         full store    1,602       1,380
+L1-Detail 3     200           none          1,315       1,299
+L1-Detail 3     6,312         none          1,370       1,370
+L1-Detail 5     4,734         none          1,357       1,356
+L1-Detail 7     3,156         none          1,369       1,365
+=============== ============= ============= =========== ===========
 
 The chosen rule (section 6) decodes both codes without the divergence of the full take-back
 rules, but it stays behind exact layered min-sum by about 2 dB with the outer code counted, and
@@ -374,92 +431,96 @@ Code and mode           Exact min-sum  Chosen rule  Exact, outer code  Chosen, o
 3/15, L1-Detail mode 2  -0.5 dB        1.5 dB       -0.5 dB            1.0 dB            
 ======================  =============  ===========  =================  ==================
 
-The rows kept, the record blocks used (80 bits each, 409 available), the cycles of one iteration and the latest write of a word that the next layer reads, in cycles after the layer's last read, are given below from the schedule model for each mode and a set of segment sizes.
-
-=========  ====  ====  =====  ======  =========  ======  ===========  ======  ============
-Signaling  Mode  Code  K_sig  N_punc  Rows kept  Blocks  Record bits  Cycles  Shared write
-=========  ====  ====  =====  ======  =========  ======  ===========  ======  ============
-L1-Basic   1     3/15  200    9360    3600       90      7200         344     5           
-L1-Basic   2     3/15  200    11460   2580       72      5760         261     5           
-L1-Basic   3     3/15  200    12360   1680       45      3600         171     5           
-L1-Basic   4     3/15  200    12292   1748       45      3600         171     5           
-L1-Basic   5     3/15  200    12350   1690       45      3600         171     5           
-L1-Basic   6     3/15  200    12432   1608       45      3600         171     5           
-L1-Basic   7     3/15  200    12760   1280       36      2880         144     5           
-L1-Detail  1     3/15  200    10052   3988       108     8640         364     5           
-L1-Detail  1     3/15  588    8694    5346       135     10800        494     6           
-L1-Detail  1     3/15  1176   6636    6684       171     13680        650     7           
-L1-Detail  1     3/15  1764   4578    8742       225     18000        931     9           
-L1-Detail  1     3/15  2352   2520    10440      261     20880        1112    10          
-L1-Detail  2     3/15  200    11780   1800       45      3600         189     5           
-L1-Detail  2     3/15  768    10644   2316       63      5040         292     6           
-L1-Detail  2     3/15  1536   9108    3852       99      7920         498     8           
-L1-Detail  2     3/15  2304   7572    5388       135     10800        709     10          
-L1-Detail  2     3/15  3072   6036    6924       180     14400        953     12          
-L1-Detail  3     6/15  200    8854    9720       243     19440        339     3           
-L1-Detail  3     6/15  1578   7906    9720       243     19440        679     5           
-L1-Detail  3     6/15  3156   6822    9720       243     19440        833     6           
-L1-Detail  3     6/15  4734   5736    9720       243     19440        1212    6           
-L1-Detail  3     6/15  6312   4652    9720       243     19440        1299    6           
-L1-Detail  4     6/15  200    8736    9720       243     19440        339     3           
-L1-Detail  4     6/15  1578   7490    9720       243     19440        680     5           
-L1-Detail  4     6/15  3156   6060    9720       243     19440        860     6           
-L1-Detail  4     6/15  4734   4630    9720       243     19440        1213    6           
-L1-Detail  4     6/15  6312   3200    9720       243     19440        1299    6           
-L1-Detail  5     6/15  200    8864    9720       243     19440        341     4           
-L1-Detail  5     6/15  1578   7830    9720       243     19440        572     3           
-L1-Detail  5     6/15  3156   6648    9720       243     19440        689     3           
-L1-Detail  5     6/15  4734   5466    9720       243     19440        990     5           
-L1-Detail  5     6/15  6312   4284    9720       243     19440        1299    6           
-L1-Detail  6     6/15  200    9096    9720       243     19440        339     3           
-L1-Detail  6     6/15  1578   8154    9720       243     19440        680     5           
-L1-Detail  6     6/15  3156   7068    9720       243     19440        860     6           
-L1-Detail  6     6/15  4734   5982    9720       243     19440        1213    6           
-L1-Detail  6     6/15  6312   4896    9720       243     19440        1299    6           
-L1-Detail  7     6/15  200    9408    9720       243     19440        571     4           
-L1-Detail  7     6/15  1578   9146    9720       243     19440        903     6           
-L1-Detail  7     6/15  3156   8844    9720       243     19440        1156    6           
-L1-Detail  7     6/15  4734   8542    9720       243     19440        1228    6           
-L1-Detail  7     6/15  6312   8240    9720       243     19440        1299    6           
-=========  ====  ====  =====  ======  =========  ======  ===========  ======  ============
-
-The largest L1-Detail segment (K_sig) whose iteration meets the 1,400-cycle target in the schedule model is given per mode.
-
-==============  ====  =============  =======================  ==========================
-L1-Detail mode  Code  Largest K_sig  Cycles at largest K_sig  Largest K_sig within 1,400
-==============  ====  =============  =======================  ==========================
-1               3/15  2352           1112                     2352                      
-2               3/15  3072           953                      3072                      
-3               6/15  6312           1299                     6312                      
-4               6/15  6312           1299                     6312                      
-5               6/15  6312           1299                     6312                      
-6               6/15  6312           1299                     6312                      
-7               6/15  6312           1299                     6312                      
-==============  ====  =============  =======================  ==========================
-
-The additional parity of one largest segment, sent as a frame of one segment, is compared below with the spare words (4,280 values of 4 bits, or 8,560 of 2 bits), together with the rows and record bits kept when the stored values are combined.
-
-====  =  =====  =====  ======  ======  =======  =========  ===========
-Mode  K  K_sig  N_AP   Format  Stored  Dropped  Rows kept  Record bits
-====  =  =====  =====  ======  ======  =======  =========  ===========
-1     1  2352   15833  2-bit   8560    7273     12960      25920      
-1     2  2352   31666  2-bit   8560    23106    12960      25920      
-2     1  3072   5082   2-bit   5082    0        12006      24480      
-2     2  3072   10164  2-bit   8560    1604     12960      25920      
-3     1  6312   5774   2-bit   5774    0        9720       19440      
-3     2  6312   11548  2-bit   8560    2988     9720       19440      
-4     1  6312   6500   2-bit   6500    0        9720       19440      
-4     2  6312   13000  2-bit   8560    4440     9720       19440      
-5     1  6312   5958   2-bit   5958    0        9720       19440      
-5     2  6312   11916  2-bit   8560    3356     9720       19440      
-6     1  6312   5652   2-bit   5652    0        9720       19440      
-6     2  6312   11304  2-bit   8560    2744     9720       19440      
-7     1  6312   3980   4-bit   3980    0        9720       19440      
-7     2  6312   7960   2-bit   7960    0        9720       19440      
-====  =  =====  =====  ======  ======  =======  =========  ===========
-
-
 .. tables written by model/ldpc_study.py end
+
+.. schedule tables written by model/ldpc_study.py begin
+
+The rows kept, the record blocks used (80 bits each, 409 available), the cycles of one iteration and the latest write of a word that the next layer reads, in cycles after the layer's last read, are given below from the schedule model for each mode and a set of segment sizes. The last two columns give the rows kept and the cycles when the segment combines the stored additional parity (K = 2) of a frame of that one segment.
+
+=========  ====  ====  =====  ======  =========  ======  ===========  ======  ============  ============  ==============
+Signaling  Mode  Code  K_sig  N_punc  Rows kept  Blocks  Record bits  Cycles  Shared write  Rows, parity  Cycles, parity
+=========  ====  ====  =====  ======  =========  ======  ===========  ======  ============  ============  ==============
+L1-Basic   1     3/15  200    9360    3600       90      7200         528     9             -             -             
+L1-Basic   2     3/15  200    11460   2580       72      5760         451     9             -             -             
+L1-Basic   3     3/15  200    12360   1680       45      3600         350     9             -             -             
+L1-Basic   4     3/15  200    12292   1748       45      3600         350     9             -             -             
+L1-Basic   5     3/15  200    12350   1690       45      3600         350     9             -             -             
+L1-Basic   6     3/15  200    12432   1608       45      3600         350     9             -             -             
+L1-Basic   7     3/15  200    12760   1280       36      2880         324     9             -             -             
+L1-Detail  1     3/15  200    10052   3988       108     8640         565     9             8842          980           
+L1-Detail  1     3/15  588    8694    5346       135     10800        674     10            12826         1318          
+L1-Detail  1     3/15  1176   6636    6684       171     13680        812     11            12960         1320          
+L1-Detail  1     3/15  1764   4578    8742       225     18000        998     13            12960         1334          
+L1-Detail  1     3/15  2352   2520    10440      261     20880        1113    14            12960         1348          
+L1-Detail  2     3/15  200    11780   1800       45      3600         360     9             2728          453           
+L1-Detail  2     3/15  768    10644   2316       63      5040         425     10            5568          701           
+L1-Detail  2     3/15  1536   9108    3852       99      7920         551     12            9408          1027          
+L1-Detail  2     3/15  2304   7572    5388       135     10800        688     13            12960         1354          
+L1-Detail  2     3/15  3072   6036    6924       180     14400        842     15            12960         1372          
+L1-Detail  3     6/15  200    8854    9720       243     19440        1299    8             9720          1299          
+L1-Detail  3     6/15  1578   7906    9720       243     19440        1313    10            9720          1313          
+L1-Detail  3     6/15  3156   6822    9720       243     19440        1314    11            9720          1314          
+L1-Detail  3     6/15  4734   5736    9720       243     19440        1329    12            9720          1329          
+L1-Detail  3     6/15  6312   4652    9720       243     19440        1369    12            9720          1369          
+L1-Detail  4     6/15  200    8736    9720       243     19440        1299    8             9720          1299          
+L1-Detail  4     6/15  1578   7490    9720       243     19440        1305    10            9720          1305          
+L1-Detail  4     6/15  3156   6060    9720       243     19440        1305    11            9720          1305          
+L1-Detail  4     6/15  4734   4630    9720       243     19440        1330    12            9720          1330          
+L1-Detail  4     6/15  6312   3200    9720       243     19440        1369    12            9720          1369          
+L1-Detail  5     6/15  200    8864    9720       243     19440        1299    9             9720          1299          
+L1-Detail  5     6/15  1578   7830    9720       243     19440        1338    11            9720          1338          
+L1-Detail  5     6/15  3156   6648    9720       243     19440        1338    11            9720          1338          
+L1-Detail  5     6/15  4734   5466    9720       243     19440        1354    12            9720          1354          
+L1-Detail  5     6/15  6312   4284    9720       243     19440        1369    12            9720          1369          
+L1-Detail  6     6/15  200    9096    9720       243     19440        1299    8             9720          1299          
+L1-Detail  6     6/15  1578   8154    9720       243     19440        1305    10            9720          1305          
+L1-Detail  6     6/15  3156   7068    9720       243     19440        1305    11            9720          1305          
+L1-Detail  6     6/15  4734   5982    9720       243     19440        1330    12            9720          1330          
+L1-Detail  6     6/15  6312   4896    9720       243     19440        1369    12            9720          1369          
+L1-Detail  7     6/15  200    9408    9720       243     19440        1304    9             9720          1304          
+L1-Detail  7     6/15  1578   9146    9720       243     19440        1323    11            9720          1323          
+L1-Detail  7     6/15  3156   8844    9720       243     19440        1365    12            9720          1365          
+L1-Detail  7     6/15  4734   8542    9720       243     19440        1367    12            9720          1367          
+L1-Detail  7     6/15  6312   8240    9720       243     19440        1369    12            9720          1369          
+=========  ====  ====  =====  ======  =========  ======  ===========  ======  ============  ============  ==============
+
+The largest L1-Detail segment (K_sig) whose iteration meets the 1,400-cycle target in the schedule model is given per mode, without and with the stored additional parity (K = 2) of a frame of that one segment.
+
+==============  ====  =============  =======================  ==========================  ==================  ======================================
+L1-Detail mode  Code  Largest K_sig  Cycles at largest K_sig  Largest K_sig within 1,400  Cycles with parity  Largest K_sig within 1,400 with parity
+==============  ====  =============  =======================  ==========================  ==================  ======================================
+1               3/15  2352           1113                     2352                        1348                2352                                  
+2               3/15  3072           842                      3072                        1372                3072                                  
+3               6/15  6312           1369                     6312                        1369                6312                                  
+4               6/15  6312           1369                     6312                        1369                6312                                  
+5               6/15  6312           1369                     6312                        1369                6312                                  
+6               6/15  6312           1369                     6312                        1369                6312                                  
+7               6/15  6312           1369                     6312                        1369                6312                                  
+==============  ====  =============  =======================  ==========================  ==================  ======================================
+
+The additional parity of one largest segment, sent as a frame of one segment, is compared below with the spare words (4,280 values of 4 bits, or 8,560 of 2 bits), together with the rows and record bits kept and the cycles of one iteration when the stored values are combined.
+
+====  =  =====  =====  ======  ======  =======  =========  ===========  ======
+Mode  K  K_sig  N_AP   Format  Stored  Dropped  Rows kept  Record bits  Cycles
+====  =  =====  =====  ======  ======  =======  =========  ===========  ======
+1     1  2352   15833  2-bit   8560    7273     12960      25920        1348  
+1     2  2352   31666  2-bit   8560    23106    12960      25920        1348  
+2     1  3072   5082   2-bit   5082    0        12006      24480        1300  
+2     2  3072   10164  2-bit   8560    1604     12960      25920        1372  
+3     1  6312   5774   2-bit   5774    0        9720       19440        1369  
+3     2  6312   11548  2-bit   8560    2988     9720       19440        1369  
+4     1  6312   6500   2-bit   6500    0        9720       19440        1369  
+4     2  6312   13000  2-bit   8560    4440     9720       19440        1369  
+5     1  6312   5958   2-bit   5958    0        9720       19440        1369  
+5     2  6312   11916  2-bit   8560    3356     9720       19440        1369  
+6     1  6312   5652   2-bit   5652    0        9720       19440        1369  
+6     2  6312   11304  2-bit   8560    2744     9720       19440        1369  
+7     1  6312   3980   4-bit   3980    0        9720       19440        1369  
+7     2  6312   7960   2-bit   7960    0        9720       19440        1369  
+====  =  =====  =====  ======  ======  =======  =========  ===========  ======
+
+
+.. schedule tables written by model/ldpc_study.py end
 
 8 Additional parity
 ===================
@@ -477,7 +538,7 @@ receives a value brings its check row back. When every information entry of such
 a padded group, its sub-layers keep the identity parity entry alone, and each row sends it +7
 (section 6.1), as the zero padding requires. With 2-bit records all 12,960 check rows of 3/15
 take 324 record blocks of the 409, so the check-node memory holds every amount of additional
-parity.
+parity. An iteration that keeps all 12,960 rows takes at most 1,380 cycles (section 7).
 
 The base revision has no store and decodes without additional parity. The final revision keeps
 the parity of one frame in the spare words of the posterior memory and combines it as described
