@@ -157,7 +157,7 @@ package ldpc_pkg;
     stop           = int'(LDPC_LAYER_START[int'(LDPC_CODE_LAYER_BASE[code]) + layer + 1]);
     info           = int'(LDPC_CODE_INFO_GROUPS[code]);
     count          = int'(LDPC_CODE_LAYER_COUNT[code]);
-    hold_parity = code == 1;
+    hold_parity    = code == 1;
     early_entry    = -1;
     late_entry     = -1;
     moved          = 0;
