@@ -2,7 +2,7 @@
 # ============================================================================
 # gen_cases.py: writes the top-level testbench frame cases
 # ============================================================================
-"""Run from the repository root: python3 scripts/gen_cases.py [--report]"""
+"""Run from the repository root: python3 scripts/gen_cases.py [--report] [case ...]"""
 
 import os
 import sys
@@ -71,6 +71,16 @@ CHAINS = {
         (789, 3, [3201] * 3, [10.0, 3.0, 3.0], 0, False),
         (395, 3, [3201] * 2, 20.0, 1, False),
         (395, 3, [3201] * 2, [10.0, 5.0], 0, True),
+    ]),
+
+    # Frame control cases. Frame 1 carries the parity of frame 2, whose bootstrap starts no
+    # frame in the bench (frames disabled, or dropped while frame 1 is decoded), so frame 3
+    # takes no share. Frame 3 is at the noise edge, where frame 2's parity fails its BCH
+    # check. Frame 3 alone, with no parity mode, also serves the runs of both revisions.
+    "control": dict(structure=2, seed=41, max_iterations=20, sample_lead=100, frames=[
+        (200, 2, [3201] * 3, 20.0, 2, False),
+        (200, 2, [3201] * 2, 20.0, 0, False),
+        (200, 2, [3201] * 2, [10.0, 1.0], 0, False),
     ]),
 }
 
@@ -167,9 +177,12 @@ def report_figures(built):
 
 def main():
     report = "--report" in sys.argv
+    wanted = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     total = 0
     cases = [(name, case, False) for name, case in CASES.items()]
     cases += [(name, case, True) for name, case in CHAINS.items()]
+    if wanted:
+        cases = [entry for entry in cases if entry[0] in wanted]
     for name, case, chain in cases:
         if chain:
             built = frame.build_chain(case["structure"], case["frames"], seed=case["seed"],
