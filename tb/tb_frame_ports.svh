@@ -166,8 +166,11 @@ end
 
 // After a bootstrap report the engine sends bootstrap symbols 0 to 3 and then the preamble
 // symbols of the current variant, and every symbol asked for on fft_req after that. Symbols
-// go out whole, one cell a cycle, in the order they were queued.
+// go out whole, one cell a cycle, in the order they were queued. fft_boot_mask and
+// fft_preamble_on leave out symbols of a bootstrap that the air did not carry.
 bit          fft_engine_on     = 1'b0;
+logic [3:0]  fft_boot_mask     = 4'hF;
+bit          fft_preamble_on   = 1'b1;
 int          fft_variant       = 0;
 int          fft_first_delay   = 600;
 int          fft_bootstrap_gap = 11_500;
@@ -204,10 +207,12 @@ always @(negedge clk) begin
     if (tim_valid === 1'b1) begin
       fft_next_cycle = clk_cycle + fft_first_delay;
       for (int tag = 0; tag < 4; tag++) begin
-        symbol_queue.push_back(4'(tag));
-        symbols_queued++;
+        if (fft_boot_mask[tag]) begin
+          symbol_queue.push_back(4'(tag));
+          symbols_queued++;
+        end
       end
-      for (int tag = 0; tag < variant_symbols(fft_variant); tag++) begin
+      for (int tag = 0; fft_preamble_on && tag < variant_symbols(fft_variant); tag++) begin
         symbol_queue.push_back(4'(8 + tag));
         symbols_queued++;
       end
@@ -296,8 +301,9 @@ endtask
 // ============================================================================
 
 // Ready patterns: 0 always ready, 1 random with the given percentage, 2 stalls of 20 to 3,000
-// cycles between stretches 75% ready
+// cycles between stretches 75% ready. stream_held holds m_axis_tready low over any pattern.
 int          ready_pattern   = 0;
+bit          stream_held     = 1'b0;
 int          ready_percent   = 100;
 int          stream_words    = 0;
 int          stream_records  = 0;
@@ -324,6 +330,9 @@ initial begin : record_sink
         end
       end
     endcase
+    if (stream_held) begin
+      m_axis_tready = 1'b0;
+    end
     @(negedge clk);
     if (rst_n && m_axis_tvalid === 1'b1) begin
       if (m_axis_tready) begin
