@@ -173,6 +173,7 @@ module takin_l1d_tb;
   `include "tb_tests_register.svh"
   `include "tb_tests_reset.svh"
   `include "tb_tests_frame.svh"
+  `include "tb_tests_control.svh"
 `ifdef TAKIN_FINAL
   `include "tb_tests_parity.svh"
 `endif
@@ -183,12 +184,15 @@ module takin_l1d_tb;
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
 `ifdef TAKIN_FINAL
-  localparam string RUN_NAMES [10] = '{"workload", "decode", "backpressure", "registers", "reset_core",
-                                       "reset_axil", "reset_both", "reset_sweep", "corner", "parity"};
+  localparam string RUN_NAMES [13] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+                                       "reset_axil", "reset_both", "reset_sweep", "corner", "parity",
+                                       "signaling_failed", "held_overrun", "parity_owner"};
 `else
-  localparam string RUN_NAMES [9] = '{"workload", "decode", "backpressure", "registers", "reset_core",
-                                      "reset_axil", "reset_both", "reset_sweep", "corner"};
+  localparam string RUN_NAMES [12] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+                                       "reset_axil", "reset_both", "reset_sweep", "corner",
+                                       "signaling_failed", "held_overrun", "parity_owner"};
 `endif
+  localparam int CONTROL_RUN = $size(RUN_NAMES) - 3;
   int run_number = -1;
 
   initial begin wait (run_number == 0); test_workload();     test_done = 1'b1; end
@@ -203,6 +207,9 @@ module takin_l1d_tb;
 `ifdef TAKIN_FINAL
   initial begin wait (run_number == 9); test_parity();       test_done = 1'b1; end
 `endif
+  initial begin wait (run_number == CONTROL_RUN);     test_signaling_failed(); test_done = 1'b1; end
+  initial begin wait (run_number == CONTROL_RUN + 1); test_held_overrun();     test_done = 1'b1; end
+  initial begin wait (run_number == CONTROL_RUN + 2); test_parity_owner();     test_done = 1'b1; end
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));

@@ -438,6 +438,9 @@ task automatic check_event_parities();
     fail("bootstrap reports did not meet both clk parities");
   end
 
+  // COMMAND writes that ask for nothing, with bootstraps counted
+  check_empty_commands();
+
   // Clear counters, commands on both channels' timing
   write_entry(REG_COMMAND, COMMAND_CLEAR_COUNTERS);
   axil_drive(4);
