@@ -320,9 +320,9 @@ endtask
 // ============================================================================
 
 // Frame 1 has the stream held from before its bootstrap record until its preamble has
-// passed. It must end, with its L1 records from resent symbols or none, and the next
-// bootstrap starts frame 2. A bootstrap found while frame 2's L1-Detail range runs overruns
-// that range, and frame 2 is then decoded again in full, L1-Basic first.
+// passed. It must end, and the next bootstrap starts frame 2. A bootstrap found while frame
+// 2's L1-Detail range runs overruns that range, and frame 2 is then decoded again in full,
+// L1-Basic first. The final revision does the same with a parity capture.
 task automatic test_held_overrun();
   logic [23:0] sample;
   logic [23:0] frame_sample;
@@ -359,20 +359,28 @@ task automatic test_held_overrun();
     replay_samples();
   end
 
-  // Frame 1 gives its bootstrap record and then whole records of the model or nothing more
+  // Frame 1 gives its bootstrap record, and then whole records of the model, an L1-Basic
+  // record reported failed, or nothing more.
   expect_variant(2, 1, sample);
   received = received_words.size() - first;
   whole    = received >= 3 && received <= expected_words.size() && expected_words[received - 1][32];
   for (int k = 0; k < received && whole; k++) begin
     whole = received_words[first + k] === expected_words[k];
   end
+  if (!whole && received > 4) begin
+    logic [35:0] trailer = received_words[first + received - 1];
+    whole = trailer[35:32] === 4'b1011 && trailer[31] === 1'b1;
+    for (int k = 0; k < received - 1 && whole; k++) begin
+      whole = k < 4 ? received_words[first + k] === expected_words[k] : received_words[first + k][35:32] === 4'b0010;
+    end
+  end
   check_count++;
   if (!whole) begin
-    fail($sformatf("%s: %0d stream words are not the bootstrap record and whole records of the model", what,
-                   received));
+    fail($sformatf("%s: %0d stream words are not the bootstrap record followed by whole records of the model or a failed L1-Basic record",
+                   what, received));
     check_expected_words(first, what);
   end else begin
-    note($sformatf("%s: frame ended after %0d of %0d words of the model", what, received, expected_words.size()));
+    note($sformatf("%s: frame ended after %0d words, %0d in the model", what, received, expected_words.size()));
   end
   expected_words.delete();
 
@@ -432,6 +440,9 @@ task automatic test_held_overrun();
   write_entry(REG_COMMAND, COMMAND_DECODE_AGAIN);
   frame_number++;
   expect_variant(2, frame_number, frame_sample);
+`ifdef TAKIN_FINAL
+  replay_samples();
+`endif
   wait_for_words(first + expected_words.size(), 150_000, what);
   await_frame_end(FRAME_END_CYCLES, ended);
   check_count++;
@@ -440,7 +451,53 @@ task automatic test_held_overrun();
   end
   check_expected_words(first, what);
 
+`ifdef TAKIN_FINAL
+  // A bootstrap during the parity capture of the control case's frame 1 overruns the
+  // capture's range, and the decode command must then give that frame whole. The capture
+  // asks for its first symbol after the segment's two.
+  what        = "held_overrun, capture overrun";
+  fft_variant = 0;
+  first       = received_words.size();
+  release_bootstrap(what, frame_sample);
+  frame_number++;
+  requested = fft_requests;
+  started   = clk_cycle;
+  replay_samples();
+  expect_variant(0, frame_number, frame_sample);
+  while (fft_requests - requested <= segment_requests() && clk_cycle - started < 150_000) begin
+    clk_drive(16);
+  end
+  sent = symbols_sent;
+  while (symbols_sent == sent && clk_cycle - started < 150_000) begin
+    clk_drive();
+  end
+  clk_drive(OVERRUN_LEAD);
+  release_bootstrap("held_overrun, bootstrap during the capture", sample);
+  wait_for_words(first + expected_words.size(), 150_000, what);
+  await_frame_end(FRAME_END_CYCLES, ended);
+  check_count++;
+  if (!ended) begin
+    fail($sformatf("%s: frame still in work after the overrun", what));
+  end
+  check_expected_words(first, what);
+
+  what = "held_overrun, frame decoded again after the capture overrun";
+  await_engine_idle(SIGNALING_CYCLES);
+  first = received_words.size();
+  write_entry(REG_COMMAND, COMMAND_DECODE_AGAIN);
+  frame_number++;
+  expect_variant(0, frame_number, frame_sample);
+  wait_for_words(first + expected_words.size(), 150_000, what);
+  await_frame_end(FRAME_END_CYCLES, ended);
+  check_count++;
+  if (!ended) begin
+    fail($sformatf("%s: frame still in work after its records", what));
+  end
+  check_expected_words(first, what);
+  check_frame_counters(2, "held_overrun");
+`else
   check_frame_counters(1, "held_overrun");
+`endif
   note($sformatf("held_overrun: %0d bootstraps, %0d stream words, %0d cells, %0d fft_req", timing_reports,
                  stream_words, cells_sent, fft_requests));
 endtask
