@@ -432,6 +432,7 @@ task automatic test_held_overrun();
     end
   end
   expected_words.delete();
+  expect_register(REG_EVENTS, 32'h0000_00A2, 32'h0000_00A2, {what, ", events 1, 5 and 7"});
 
   // Decode again once the dropped bootstrap's symbols have passed the signaling decoder
   what  = "held_overrun, frame 2 decoded again";
