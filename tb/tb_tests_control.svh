@@ -232,8 +232,8 @@ endtask
 // ============================================================================
 
 // Bootstraps without symbol 1 or 3, and one without any symbol, each followed by no
-// preamble. Each gives a bootstrap record of confidence 0 and a frame that ends, so that
-// the next bootstrap starts a frame. A complete frame decodes after them.
+// preamble. Each gives a bootstrap record of confidence 0 with tuser[2] set and a frame that
+// ends, so that the next bootstrap starts a frame. A complete frame decodes after them.
 task automatic test_signaling_failed();
   int          missing [3] = '{1, 3, -1};
   logic [23:0] sample;
@@ -278,11 +278,11 @@ task automatic test_signaling_failed();
     check_count++;
     if (received_words.size() >= first + 3) begin
       logic [35:0] fields = received_words[first + 1];
-      if (received_words[first][34:0] !== expected_words[0][34:0] || fields[34:32] !== 3'b000 ||
-          received_words[first + 2][34:0] !== expected_words[2][34:0]) begin
-        fail($sformatf("%s: bootstrap record %09h %09h %09h, expected header %09h and timing %09h", what,
-                       received_words[first], fields, received_words[first + 2], expected_words[0],
-                       expected_words[2]));
+      if (received_words[first] !== {1'b1, expected_words[0][34:0]} || fields[35:32] !== 4'b1000 ||
+          received_words[first + 2] !== {1'b1, expected_words[2][34:0]}) begin
+        fail($sformatf("%s: bootstrap record %09h %09h %09h, expected header %09h and timing %09h, all with tuser[2] set",
+                       what, received_words[first], fields, received_words[first + 2],
+                       {1'b1, expected_words[0][34:0]}, {1'b1, expected_words[2][34:0]}));
       end
       if (fields[31:24] !== 8'h00) begin
         fail($sformatf("%s: fields 0x%08h give confidence %0d, expected 0 for a failed signaling decode",
@@ -327,13 +327,11 @@ task automatic test_held_overrun();
   logic [23:0] sample;
   logic [23:0] frame_sample;
   int          first;
-  int          received;
   int          requested;
   int          sent;
   int          detail_header;
   longint      started;
   bit          ended;
-  bit          whole;
   string       what;
 
   // Stream held across the bootstrap record
@@ -359,30 +357,10 @@ task automatic test_held_overrun();
     replay_samples();
   end
 
-  // Frame 1 gives its bootstrap record, and then whole records of the model, an L1-Basic
-  // record reported failed, or nothing more.
+  // L1-Basic is taken from the first send of symbol 8 whatever the stream does, so frame 1
+  // gives every record of the model.
   expect_variant(2, 1, sample);
-  received = received_words.size() - first;
-  whole    = received >= 3 && received <= expected_words.size() && expected_words[received - 1][32];
-  for (int k = 0; k < received && whole; k++) begin
-    whole = received_words[first + k] === expected_words[k];
-  end
-  if (!whole && received > 4) begin
-    logic [35:0] trailer = received_words[first + received - 1];
-    whole = trailer[35:32] === 4'b1011 && trailer[31] === 1'b1;
-    for (int k = 0; k < received - 1 && whole; k++) begin
-      whole = k < 4 ? received_words[first + k] === expected_words[k] : received_words[first + k][35:32] === 4'b0010;
-    end
-  end
-  check_count++;
-  if (!whole) begin
-    fail($sformatf("%s: %0d stream words are not the bootstrap record followed by whole records of the model or a failed L1-Basic record",
-                   what, received));
-    check_expected_words(first, what);
-  end else begin
-    note($sformatf("%s: frame ended after %0d words, %0d in the model", what, received, expected_words.size()));
-  end
-  expected_words.delete();
+  check_expected_words(first, what);
 
   // Frame 2, whose L1-Detail range a bootstrap overruns. The next bootstrap's samples are
   // out about 13,000 cycles before the segment asks for its symbol.
@@ -509,7 +487,7 @@ endtask
 
 // Frame 1 carries additional parity for a frame 2 that the block never decodes, and frame 3
 // has no parity mode, so it must combine nothing. In pass 1 frame 2's bootstrap comes with
-// frames disabled and frame 1 is then decoded again, which captures once more. In pass 2
+// frames disabled and frame 1 is then decoded again, which must not capture. In pass 2
 // frame 2's bootstrap is dropped while frame 1's L1-Detail waits for the stream, and frame 1
 // must end without a capture. The base revision runs the same frames without parity.
 task automatic test_parity_owner();
@@ -565,8 +543,10 @@ task automatic test_parity_owner();
         fail($sformatf("%s: %0d stream words", what, received_words.size() - first));
       end
 
-      // Frame 1 again, capturing again
-      what = "parity_owner, pass 1, frame 1 decoded again";
+      // Frame 1 again, without a share and without a capture, because frame 2's bootstrap
+      // came before it
+      what      = "parity_owner, pass 1, frame 1 decoded again";
+      requested = fft_requests;
       write_entry(REG_COMMAND, COMMAND_DECODE_AGAIN);
       frame_number++;
       expect_variant(0, frame_number, owner_sample);
@@ -577,6 +557,11 @@ task automatic test_parity_owner();
         fail($sformatf("%s: frame still in work after its records", what));
       end
       check_expected_words(first, what);
+      check_count++;
+      if (fft_requests - requested != 1 + segment_requests()) begin
+        fail($sformatf("%s: %0d fft_req pulses, %0d expected for symbol 8 and the segment, without a capture",
+                       what, fft_requests - requested, 1 + segment_requests()));
+      end
     end else begin
       // The stream is held after the L1-Detail header, and the next bootstrap comes once
       // the segment's range has ended, because a bootstrap during the range overruns it.
