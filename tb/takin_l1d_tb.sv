@@ -174,6 +174,7 @@ module takin_l1d_tb;
   `include "tb_tests_reset.svh"
   `include "tb_tests_frame.svh"
   `include "tb_tests_equalizer.svh"
+  `include "tb_tests_control.svh"
 `ifdef TAKIN_FINAL
   `include "tb_tests_parity.svh"
 `endif
@@ -185,15 +186,17 @@ module takin_l1d_tb;
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
 `ifdef TAKIN_FINAL
-  localparam string RUN_NAMES [14] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [17] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner", "parity",
-                                       "interleave", "peq_ranges", "peq_lost", "peq_weak"};
+                                       "interleave", "peq_ranges", "peq_lost", "peq_weak",
+                                       "signaling_failed", "held_overrun", "parity_owner"};
 `else
-  localparam string RUN_NAMES [13] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [16] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner",
-                                       "interleave", "peq_ranges", "peq_lost", "peq_weak"};
+                                       "interleave", "peq_ranges", "peq_lost", "peq_weak",
+                                       "signaling_failed", "held_overrun", "parity_owner"};
 `endif
-  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 4;
+  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 7;
   int run_number = -1;
 
   initial begin wait (run_number == 0); test_workload();     test_done = 1'b1; end
@@ -208,10 +211,13 @@ module takin_l1d_tb;
 `ifdef TAKIN_FINAL
   initial begin wait (run_number == 9); test_parity();       test_done = 1'b1; end
 `endif
-  initial begin wait (run_number == REPAIR_RUNS);     test_interleave(); test_done = 1'b1; end
-  initial begin wait (run_number == REPAIR_RUNS + 1); test_peq_ranges(); test_done = 1'b1; end
-  initial begin wait (run_number == REPAIR_RUNS + 2); test_peq_lost();   test_done = 1'b1; end
-  initial begin wait (run_number == REPAIR_RUNS + 3); test_peq_weak();   test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS);     test_interleave();        test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 1); test_peq_ranges();        test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 2); test_peq_lost();          test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 3); test_peq_weak();          test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 4); test_signaling_failed();  test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 5); test_held_overrun();      test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 6); test_parity_owner();      test_done = 1'b1; end
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));

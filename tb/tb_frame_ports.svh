@@ -171,8 +171,10 @@ end
 // Optional behaviours, all off by default: fft_cell_gap idle cycles after each preamble cell,
 // fft_hold_requests keeps the symbols asked for until the next bootstrap report and then
 // sends them ahead of its bootstrap symbols, fft_boot_preamble 0 sends a bootstrap's symbols
-// 0 to 3 without a preamble, and fft_symbol3_gap shortens the gap after bootstrap symbol 3.
+// 0 to 3 without a preamble, fft_boot_mask leaves out bootstrap symbols that the air did not
+// carry, and fft_symbol3_gap shortens the gap after bootstrap symbol 3.
 bit          fft_engine_on     = 1'b0;
+logic [3:0]  fft_boot_mask     = 4'hF;
 int          fft_variant       = 0;
 int          fft_first_delay   = 600;
 int          fft_bootstrap_gap = 11_500;
@@ -220,8 +222,10 @@ always @(negedge clk) begin
         symbols_queued++;
       end
       for (int tag = 0; tag < 4; tag++) begin
-        symbol_queue.push_back(4'(tag));
-        symbols_queued++;
+        if (fft_boot_mask[tag]) begin
+          symbol_queue.push_back(4'(tag));
+          symbols_queued++;
+        end
       end
       for (int tag = 0; tag < variant_symbols(fft_variant) && fft_boot_preamble; tag++) begin
         symbol_queue.push_back(4'(8 + tag));
@@ -324,8 +328,9 @@ endtask
 // ============================================================================
 
 // Ready patterns: 0 always ready, 1 random with the given percentage, 2 stalls of 20 to 3,000
-// cycles between stretches 75% ready
+// cycles between stretches 75% ready. stream_held holds m_axis_tready low over any pattern.
 int          ready_pattern   = 0;
+bit          stream_held     = 1'b0;
 int          ready_percent   = 100;
 int          stream_words    = 0;
 int          stream_records  = 0;
@@ -352,6 +357,9 @@ initial begin : record_sink
         end
       end
     endcase
+    if (stream_held) begin
+      m_axis_tready = 1'b0;
+    end
     @(negedge clk);
     if (rst_n && m_axis_tvalid === 1'b1) begin
       if (m_axis_tready) begin
