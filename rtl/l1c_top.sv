@@ -253,6 +253,8 @@ module l1c_top (
   logic [3:0]  position_symbol;
   logic [14:0] position_cell;
   logic        overrun_seen;
+  logic        overrun_previous;
+  logic        overrun_rise;
   logic        decoder_finished;
 
   // L1-Basic fields that set up L1-Detail
@@ -336,10 +338,21 @@ module l1c_top (
                          ldpc_iterations & {6{codeword_supported}}};
 
   logic bootstrap_taken;
+  logic codeword_overrun;
 
   // A bootstrap found while the fields of the previous one are still awaited replaces it.
   assign bootstrap_taken = bootstrap_found & cfg_frame_enable &
                            ((frame_state == FRAME_IDLE) | (frame_state == FRAME_WAIT_FIELDS));
+
+  // The equalizer holds overrun until it takes its next start, which comes after the
+  // next codeword has cleared overrun_seen. Only the rising edge is taken, so that the
+  // flag of a range that lost the macros does not fail the codeword after it.
+  assign overrun_rise = peq_overrun & ~overrun_previous;
+`ifdef TAKIN_FINAL
+  assign codeword_overrun = overrun_rise & (frame_state != FRAME_PARITY_WAIT);
+`else
+  assign codeword_overrun = overrun_rise;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,6 +373,7 @@ module l1c_top (
       fft_req         <= 1'b0;
       fft_req_symbol  <= 4'd8;
       overrun_seen    <= 1'b0;
+      overrun_previous <= 1'b0;
       decoder_finished <= 1'b0;
       frame_events    <= 8'h00;
     end else begin
@@ -372,14 +386,15 @@ module l1c_top (
       frame_events[EVENT_BOOTSTRAP] <= bootstrap_found;
       frame_events[EVENT_DROPPED]   <= bootstrap_found & cfg_frame_enable & ~bootstrap_taken;
       frame_events[EVENT_REJECTED]  <= cmd_redecode & ((frame_state != FRAME_IDLE) | ~have_fields);
-      frame_events[EVENT_OVERRUN]   <= peq_overrun & ~overrun_seen & (frame_state == FRAME_DECODE);
+      frame_events[EVENT_OVERRUN]   <= codeword_overrun;
 
       if (peq_need_symbol) begin
         fft_req        <= 1'b1;
         fft_req_symbol <= peq_need_tag;
       end
 
-      if (peq_overrun) begin
+      overrun_previous <= peq_overrun;
+      if (codeword_overrun) begin
         overrun_seen <= 1'b1;
       end
 

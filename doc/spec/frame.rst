@@ -273,7 +273,9 @@ long stream back-pressure                        decoding stops where it is and 
                                                  symbol 8, under a new frame number, and the decoder combines
                                                  the held parity from its first share again (final revision)
 ``cmd_redecode`` while busy or before any frame  rejected, event 6
-equalizer overrun                                the codeword fails (trailer bit 28), event 7
+equalizer overrun                                the codeword whose range lost the macros fails (trailer bit 28),
+                                                 event 7, and later codewords are not affected. An overrun of
+                                                 the parity capture fails no codeword (final revision)
 ``bootstrap_found`` before the parity capture    the new frame is dropped and counted, the frame in work ends
                                                  without a capture (final revision)
 ``bootstrap_found`` during the parity capture    the new frame is dropped and counted, the decoder abandons the
