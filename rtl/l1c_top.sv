@@ -77,6 +77,7 @@ module l1c_top (
 
   // preamble_structure is the bootstrap symbol 3 byte of the signaling fields
   localparam int          STRUCTURE_LSB  = 16;
+  localparam int          CONFIDENCE_LSB = 24;
 
   localparam logic [1:0]  RECORD_BOOT    = 2'd0;
   localparam logic [1:0]  RECORD_BASIC   = 2'd1;
@@ -242,7 +243,8 @@ module l1c_top (
   logic [7:0]  structure_rest;
   logic [4:0]  structure_row;
   logic [2:0]  basic_mode;
-  logic        structure_bad;
+  logic        fields_failed;
+  logic        fields_bad;
   logic [1:0]  fft_size;
   logic        detail;
   logic [4:0]  segment;
@@ -340,6 +342,9 @@ module l1c_top (
   logic bootstrap_taken;
   logic codeword_overrun;
 
+  // A confidence of 0 marks a failed signaling decode, and no preamble can be placed.
+  assign fields_failed = (fields_held[STRUCTURE_LSB +: 8] >= 8'd160) | (fields_held[CONFIDENCE_LSB +: 8] == 8'd0);
+
   // A bootstrap found while the fields of the previous one are still awaited replaces it.
   assign bootstrap_taken = bootstrap_found & cfg_frame_enable &
                            ((frame_state == FRAME_IDLE) | (frame_state == FRAME_WAIT_FIELDS));
@@ -360,7 +365,7 @@ module l1c_top (
       replay          <= 1'b0;
       have_fields     <= 1'b0;
       frame_number    <= 4'd0;
-      structure_bad   <= 1'b0;
+      fields_bad      <= 1'b0;
       detail          <= 1'b0;
       segment         <= 5'd0;
       segment_count   <= 5'd0;
@@ -428,12 +433,12 @@ module l1c_top (
           if (structure_rest >= 8'd5) begin
             frame_state <= FRAME_STRUCTURE;
           end else begin
-            structure_bad      <= (fields_held[STRUCTURE_LSB +: 8] >= 8'd160);
+            fields_bad         <= fields_failed;
             detail             <= 1'b0;
             segment            <= 5'd0;
             codeword_mode      <= structure_rest[2:0] + 3'd1;
             codeword_bits      <= BASIC_BITS;
-            codeword_supported <= (structure_rest < 8'd3) & (fields_held[STRUCTURE_LSB +: 8] < 8'd160);
+            codeword_supported <= (structure_rest < 8'd3) & ~fields_failed;
             position_symbol    <= 4'd8;
             position_cell      <= 15'd0;
             frame_state        <= FRAME_BOOT_HEADER;
@@ -454,7 +459,7 @@ module l1c_top (
 
         FRAME_BOOT_TIMING: begin
           if (push_ready) begin
-            if (structure_bad) begin
+            if (fields_bad) begin
               frame_state <= FRAME_IDLE;
             end else begin
               frame_state <= FRAME_CODEWORD;
@@ -983,18 +988,18 @@ module l1c_top (
       FRAME_BOOT_HEADER: begin
         push_valid = 1'b1;
         push_data  = {4'd0, frame_number, 11'd0, 13'd64};
-        push_user  = {structure_bad, RECORD_BOOT};
+        push_user  = {fields_bad, RECORD_BOOT};
       end
       FRAME_BOOT_FIELDS: begin
         push_valid = 1'b1;
         push_data  = fields_held;
-        push_user  = {structure_bad, RECORD_BOOT};
+        push_user  = {fields_bad, RECORD_BOOT};
       end
       FRAME_BOOT_TIMING: begin
         push_valid = 1'b1;
         push_data  = {metric_held, sample_held};
         push_last  = 1'b1;
-        push_user  = {structure_bad, RECORD_BOOT};
+        push_user  = {fields_bad, RECORD_BOOT};
       end
       FRAME_HEADER: begin
         push_valid = 1'b1;

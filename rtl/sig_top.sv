@@ -50,10 +50,13 @@ module sig_top (
   logic        load_done;
   logic        transform_done;
   logic [15:0] idle_cycles;
+  logic        symbol_timeout;
 
   assign cell_take  = cell_valid && (cell_symbol < 4'd4) && (cell_index <= LAST_INDEX)
                    && ((state == WAIT) || (state == LOAD));
   assign cell_start = cell_take && cell_first;
+
+  assign symbol_timeout = (state == WAIT) && !cell_start && (idle_cycles == 16'hFFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +75,7 @@ module sig_top (
             idle_cycles <= idle_cycles + 16'd1;
             if (cell_start) begin
               state <= LOAD;
-            end else if (idle_cycles == 16'hFFFF) begin
+            end else if (symbol_timeout) begin
               state <= FINISH;
             end
           end
@@ -769,6 +772,9 @@ module sig_top (
           default: begin
           end
         endcase
+      end else if (symbol_timeout) begin
+        // A timeout means a missing symbol, also when none came at all.
+        in_order <= 1'b0;
       end else if (state == FINISH) begin
         fields_valid <= 1'b1;
         fields       <= {(in_order && expected == 2'd0) ? minimum_magnitude : 8'd0, signaling_bits};

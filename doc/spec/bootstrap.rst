@@ -348,7 +348,8 @@ Bits     Content
          0 when a symbol was missing, out of order, or not received in time
 =======  ==================================================================================
 
-A confidence of 0 marks a failed decode, and the signaling bytes are then not valid.
+A confidence of 0 marks a failed decode, also one in which no symbol arrived at all, and the
+signaling bytes are then not valid.
 
 5 Verification
 ==============

@@ -236,7 +236,8 @@ trailer        [31] failed, [30] BCH ok, [29] decoder converged, [28] equalizer 
 ============== ============================================================================
 
 A bootstrap record has no trailer and its second payload word carries ``m_axis_tlast``. Its
-``m_axis_tuser[2]`` is set on all three words when ``preamble_structure`` is 160 or above.
+``m_axis_tuser[2]`` is set on all three words when ``preamble_structure`` is 160 or above or
+the confidence (``fields[31:24]``) is 0.
 A codeword that is not decoded (FEC mode 4 or above) gives a header and a trailer with bits
 31 and 27 set. A codeword fails when the BCH decoder reports it uncorrectable, when the
 equalizer overran, or when it is not decoded.
@@ -264,6 +265,8 @@ Event                                            Outcome
 ``bootstrap_found`` with ``cfg_frame_enable`` 0  ignored (counted as a bootstrap only), in the final revision P'
                                                  set to 0
 ``preamble_structure`` 160 or above              bootstrap record with ``tuser[2]`` set, the frame ends
+failed signaling decode (confidence 0)           bootstrap record with ``tuser[2]`` set, the frame ends, because
+                                                 no preamble can be placed from invalid fields
 L1-Basic fails or is not decoded                 its record is failed, the frame ends without L1-Detail
 L1-Detail segment fails or is not decoded        its record is failed, the later segments are not decoded and no
                                                  additional parity is captured
