@@ -403,7 +403,7 @@ module l1c_top (
         overrun_seen <= 1'b1;
       end
 
-      // The decoder may finish while the header still waits for the stream.
+      // The decoder may finish while a record still waits for the stream.
       if (ldpc_done) begin
         decoder_finished <= 1'b1;
       end
@@ -441,7 +441,11 @@ module l1c_top (
             codeword_supported <= (structure_rest < 8'd3) & ~fields_failed;
             position_symbol    <= 4'd8;
             position_cell      <= 15'd0;
-            frame_state        <= FRAME_BOOT_HEADER;
+            if (fields_failed) begin
+              frame_state <= FRAME_BOOT_HEADER;
+            end else begin
+              frame_state <= FRAME_CODEWORD;
+            end
           end
         end
 
@@ -462,19 +466,23 @@ module l1c_top (
             if (fields_bad) begin
               frame_state <= FRAME_IDLE;
             end else begin
-              frame_state <= FRAME_CODEWORD;
+              frame_state <= FRAME_HEADER;
             end
           end
         end
 
+        // L1-Basic is started ahead of the bootstrap record, because a held stream must
+        // not delay it past the first send of symbol 8.
         FRAME_CODEWORD: begin
           overrun_seen     <= 1'b0;
           decoder_finished <= 1'b0;
           if (codeword_supported) begin
             ldpc_start  <= 1'b1;
             frame_state <= FRAME_EQUALIZER;
-          end else begin
+          end else if (detail) begin
             frame_state <= FRAME_HEADER;
+          end else begin
+            frame_state <= FRAME_BOOT_HEADER;
           end
         end
 
@@ -486,7 +494,11 @@ module l1c_top (
             fft_req        <= 1'b1;
             fft_req_symbol <= position_symbol;
           end
-          frame_state <= FRAME_HEADER;
+          if (detail) begin
+            frame_state <= FRAME_HEADER;
+          end else begin
+            frame_state <= FRAME_BOOT_HEADER;
+          end
         end
 
         FRAME_HEADER: begin

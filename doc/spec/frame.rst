@@ -95,7 +95,9 @@ A frame runs through the steps below.
 2. ``fields_valid`` gives the signaling fields. ``preamble_structure`` is divided by 5, one
    subtraction per cycle, into the row (FFT size, guard interval, Dx) and the L1-Basic FEC
    mode, as given in ATSC A/322, Physical Layer Protocol, Annex H.
-3. The bootstrap record is sent.
+3. The L1-Basic codeword is started as in step 4, and then the bootstrap record is sent
+   ahead of the codeword's header word. Nothing before the start waits for the stream, so a
+   held stream cannot make L1-Basic miss the first send of symbol 8.
 4. For each codeword the LDPC decoder is started, one cycle later the equalizer, and for a
    repeated symbol ``fft_req`` is sent at the same time. The codeword's header word is sent.
    When the equalizer asks for a symbol (``need_symbol``), ``fft_req`` follows one cycle
