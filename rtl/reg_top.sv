@@ -293,10 +293,16 @@ module reg_top (
   logic [7:0]  events_in;
   logic [2:0]  command;
   logic        write_accept;
+  logic        write_command;
   logic        bus_local;
   logic [31:0] bus_local_data;
 
   assign write_accept = start_write & ~write_refused;
+
+  // Only a COMMAND write that sets a command bit goes to the clk side, which answers
+  // only a command that is not 0.
+  assign write_command = ~write_refused & (write_address == ADDR_COMMAND) & write_strobe[0] &
+                         (write_data[2:0] != 3'b000);
 
   always_ff @(posedge axil_clk) begin
     if (!axil_sync_n) begin
@@ -411,7 +417,7 @@ module reg_top (
               bus_state            <= BUS_READ_CORE;
             end
           end else if (start_write) begin
-            if (!write_refused && write_address == ADDR_COMMAND) begin
+            if (write_command) begin
               bus_state <= BUS_WRITE_CORE;
             end else begin
               bresp_q   <= write_refused ? RESP_SLVERR : RESP_OKAY;
@@ -471,7 +477,7 @@ module reg_top (
   logic write_answer;
   logic read_answer;
 
-  assign write_answer = ((bus_state == BUS_IDLE) & start_write & ~(~write_refused & (write_address == ADDR_COMMAND))) |
+  assign write_answer = ((bus_state == BUS_IDLE) & start_write & ~write_command) |
                         ((bus_state == BUS_WRITE_CORE) & (core_read_done | core_resetting));
   assign read_answer  = ((bus_state == BUS_IDLE) & start_read & (read_refused | bus_local)) |
                         ((bus_state == BUS_READ_WAIT) & (core_read_done | core_resetting));

@@ -8,8 +8,8 @@ Register interface
 The register interface ``reg_top`` is an AXI4-Lite slave on ``axil_clk`` with 8-bit byte
 addresses and 32-bit registers. It holds the configuration and the event register on the
 bus side, and the counters, statistics and frame information on the ``clk`` side. Bus-side
-registers are read at once. A read of a ``clk``-side register, and every command, is passed
-to the ``clk`` side and answered when that side has acted on it.
+registers are read at once. A read of a ``clk``-side register, and every COMMAND write that
+sets a command bit, is passed to the ``clk`` side and answered when that side has acted on it.
 
 The slave handles one access at a time. It takes an address and data whenever it is idle,
 and serves a waiting read before a waiting write. Every ``s_axil_*`` input ends at a
@@ -236,6 +236,8 @@ write to COMMAND while frame control is busy   clear commands act at once, the d
                                                and sets event 6
 clear counters in a cycle with an event        the clear wins, the event is not counted
 several COMMAND bits in one write              each acts once, in the same ``clk`` cycle
+COMMAND write with bits [2:0] at 0, or without no action, answered with OKAY at once
+the strobe of byte 0
 access refused around a core reset             SLVERR, read data 0, no write (section 5.1)
 ============================================== ==========================================================
 
