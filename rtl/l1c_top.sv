@@ -227,6 +227,7 @@ module l1c_top (
   logic [16:0] parity_sum;
   logic [15:0] parity_cells;
   logic        parity_cancel;
+  logic        later_bootstrap;
   logic [4:0]  parity_left;
   logic        parity_started;
   logic [1:0]  held_parity;
@@ -782,10 +783,12 @@ module l1c_top (
   assign parity_sum   = {1'b0, parity_total} + {1'b0, segment_parity};
   assign parity_cells = {1'b0, parity_total[15:1]} + {15'd0, parity_total[0]};
 
-  // A bootstrap before the capture starts belongs to the frame that the
-  // parity is meant for, which is dropped, so the capture is not started.
-  // From the capture pulse on, the decoder drops the parity itself.
-  assign parity_cancel = bootstrap_found
+  // Any bootstrap after the frame's own and before the capture starts belongs
+  // to the frame that the parity is meant for, which was not started, so the
+  // capture is not started either. This holds for a bootstrap during the
+  // segments and for one before a re-decode. From the capture pulse on, the
+  // decoder drops the parity itself.
+  assign parity_cancel = (bootstrap_found || later_bootstrap)
                       && (frame_state == FRAME_PARITY_SUM || frame_state == FRAME_PARITY_CELLS
                           || frame_state == FRAME_PARITY_CAPTURE);
 
@@ -795,6 +798,7 @@ module l1c_top (
       parity_left     <= '0;
       parity_started  <= 1'b0;
       held_parity     <= 2'd0;
+      later_bootstrap <= 1'b0;
       ldpc_ap_capture <= 1'b0;
     end else begin
       ldpc_ap_capture <= frame_state == FRAME_PARITY_CAPTURE && !parity_cancel;
@@ -811,6 +815,11 @@ module l1c_top (
         held_parity <= detail_parity;
       end else if (bootstrap_found && !bootstrap_taken) begin
         held_parity <= 2'd0;
+      end
+      if (bootstrap_taken) begin
+        later_bootstrap <= 1'b0;
+      end else if (bootstrap_found) begin
+        later_bootstrap <= 1'b1;
       end
       if (frame_state == FRAME_PARITY_EQUALIZER) begin
         parity_started <= 1'b0;

@@ -282,7 +282,8 @@ equalizer overrun                                the codeword whose range lost t
                                                  event 7, and later codewords are not affected. An overrun of
                                                  the parity capture fails no codeword (final revision)
 ``bootstrap_found`` before the parity capture    the new frame is dropped and counted, the frame in work ends
-                                                 without a capture (final revision)
+                                                 without a capture, also when the bootstrap came during its
+                                                 segments or before its ``cmd_redecode`` (final revision)
 ``bootstrap_found`` during the parity capture    the new frame is dropped and counted, the decoder abandons the
                                                  capture (``ap_discarded``) and drops the rest of the parity
                                                  stream, the frame in work ends when the equalizer is idle

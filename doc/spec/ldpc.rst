@@ -647,11 +647,13 @@ values, the width of ``cfg_ap_values``, and the cell request at 32,767 cells, th
 values only. The ``ap_discarded`` pulse is not connected to the register interface, so discarded
 frames are not counted outside the decoder.
 
-A bootstrap between the last segment and the capture pulse, a window of S + 3 cycles, belongs to
-the frame that the parity is meant for. That frame is dropped, so frame control ends the frame
-without a capture or an equalizer start and keeps K'. From the capture pulse on, a bootstrap is
-handled by the decoder (section 9.4), while frame control lets the equalizer finish the parity
-cells and ends the frame when it is idle.
+A bootstrap that comes after the frame's own bootstrap and before the capture pulse belongs to
+the frame that the parity is meant for, and that frame is not decoded. Frame control then ends
+the frame without a capture or an equalizer start. This holds for a bootstrap during the
+segments, in the S + 3 cycles between the last segment and the capture pulse, and before a
+``cmd_redecode``. Such a bootstrap starts no frame, so it sets K' to 0 like any other. From the
+capture pulse on, a bootstrap is handled by the decoder (section 9.4), while frame control lets
+the equalizer finish the parity cells and ends the frame when it is idle.
 
 9.8 Verification
 ----------------
