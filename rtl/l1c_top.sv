@@ -77,6 +77,7 @@ module l1c_top (
 
   // preamble_structure is the bootstrap symbol 3 byte of the signaling fields
   localparam int          STRUCTURE_LSB  = 16;
+  localparam int          CONFIDENCE_LSB = 24;
 
   localparam logic [1:0]  RECORD_BOOT    = 2'd0;
   localparam logic [1:0]  RECORD_BASIC   = 2'd1;
@@ -226,6 +227,7 @@ module l1c_top (
   logic [16:0] parity_sum;
   logic [15:0] parity_cells;
   logic        parity_cancel;
+  logic        later_bootstrap;
   logic [4:0]  parity_left;
   logic        parity_started;
   logic [1:0]  held_parity;
@@ -242,7 +244,8 @@ module l1c_top (
   logic [7:0]  structure_rest;
   logic [4:0]  structure_row;
   logic [2:0]  basic_mode;
-  logic        structure_bad;
+  logic        fields_failed;
+  logic        fields_bad;
   logic [1:0]  fft_size;
   logic        detail;
   logic [4:0]  segment;
@@ -253,6 +256,8 @@ module l1c_top (
   logic [3:0]  position_symbol;
   logic [14:0] position_cell;
   logic        overrun_seen;
+  logic        overrun_previous;
+  logic        overrun_rise;
   logic        decoder_finished;
 
   // L1-Basic fields that set up L1-Detail
@@ -336,10 +341,24 @@ module l1c_top (
                          ldpc_iterations & {6{codeword_supported}}};
 
   logic bootstrap_taken;
+  logic codeword_overrun;
+
+  // A confidence of 0 marks a failed signaling decode, and no preamble can be placed.
+  assign fields_failed = (fields_held[STRUCTURE_LSB +: 8] >= 8'd160) | (fields_held[CONFIDENCE_LSB +: 8] == 8'd0);
 
   // A bootstrap found while the fields of the previous one are still awaited replaces it.
   assign bootstrap_taken = bootstrap_found & cfg_frame_enable &
                            ((frame_state == FRAME_IDLE) | (frame_state == FRAME_WAIT_FIELDS));
+
+  // The equalizer holds overrun until it takes its next start, which comes after the
+  // next codeword has cleared overrun_seen. Only the rising edge is taken, so that the
+  // flag of a range that lost the macros does not fail the codeword after it.
+  assign overrun_rise = peq_overrun & ~overrun_previous;
+`ifdef TAKIN_FINAL
+  assign codeword_overrun = overrun_rise & (frame_state != FRAME_PARITY_WAIT);
+`else
+  assign codeword_overrun = overrun_rise;
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,7 +366,7 @@ module l1c_top (
       replay          <= 1'b0;
       have_fields     <= 1'b0;
       frame_number    <= 4'd0;
-      structure_bad   <= 1'b0;
+      fields_bad      <= 1'b0;
       detail          <= 1'b0;
       segment         <= 5'd0;
       segment_count   <= 5'd0;
@@ -360,6 +379,7 @@ module l1c_top (
       fft_req         <= 1'b0;
       fft_req_symbol  <= 4'd8;
       overrun_seen    <= 1'b0;
+      overrun_previous <= 1'b0;
       decoder_finished <= 1'b0;
       frame_events    <= 8'h00;
     end else begin
@@ -372,18 +392,19 @@ module l1c_top (
       frame_events[EVENT_BOOTSTRAP] <= bootstrap_found;
       frame_events[EVENT_DROPPED]   <= bootstrap_found & cfg_frame_enable & ~bootstrap_taken;
       frame_events[EVENT_REJECTED]  <= cmd_redecode & ((frame_state != FRAME_IDLE) | ~have_fields);
-      frame_events[EVENT_OVERRUN]   <= peq_overrun & ~overrun_seen & (frame_state == FRAME_DECODE);
+      frame_events[EVENT_OVERRUN]   <= codeword_overrun;
 
       if (peq_need_symbol) begin
         fft_req        <= 1'b1;
         fft_req_symbol <= peq_need_tag;
       end
 
-      if (peq_overrun) begin
+      overrun_previous <= peq_overrun;
+      if (codeword_overrun) begin
         overrun_seen <= 1'b1;
       end
 
-      // The decoder may finish while the header still waits for the stream.
+      // The decoder may finish while a record still waits for the stream.
       if (ldpc_done) begin
         decoder_finished <= 1'b1;
       end
@@ -413,15 +434,19 @@ module l1c_top (
           if (structure_rest >= 8'd5) begin
             frame_state <= FRAME_STRUCTURE;
           end else begin
-            structure_bad      <= (fields_held[STRUCTURE_LSB +: 8] >= 8'd160);
+            fields_bad         <= fields_failed;
             detail             <= 1'b0;
             segment            <= 5'd0;
             codeword_mode      <= structure_rest[2:0] + 3'd1;
             codeword_bits      <= BASIC_BITS;
-            codeword_supported <= (structure_rest < 8'd3) & (fields_held[STRUCTURE_LSB +: 8] < 8'd160);
+            codeword_supported <= (structure_rest < 8'd3) & ~fields_failed;
             position_symbol    <= 4'd8;
             position_cell      <= 15'd0;
-            frame_state        <= FRAME_BOOT_HEADER;
+            if (fields_failed) begin
+              frame_state <= FRAME_BOOT_HEADER;
+            end else begin
+              frame_state <= FRAME_CODEWORD;
+            end
           end
         end
 
@@ -439,22 +464,26 @@ module l1c_top (
 
         FRAME_BOOT_TIMING: begin
           if (push_ready) begin
-            if (structure_bad) begin
+            if (fields_bad) begin
               frame_state <= FRAME_IDLE;
             end else begin
-              frame_state <= FRAME_CODEWORD;
+              frame_state <= FRAME_HEADER;
             end
           end
         end
 
+        // L1-Basic is started ahead of the bootstrap record, because a held stream must
+        // not delay it past the first send of symbol 8.
         FRAME_CODEWORD: begin
           overrun_seen     <= 1'b0;
           decoder_finished <= 1'b0;
           if (codeword_supported) begin
             ldpc_start  <= 1'b1;
             frame_state <= FRAME_EQUALIZER;
-          end else begin
+          end else if (detail) begin
             frame_state <= FRAME_HEADER;
+          end else begin
+            frame_state <= FRAME_BOOT_HEADER;
           end
         end
 
@@ -466,7 +495,11 @@ module l1c_top (
             fft_req        <= 1'b1;
             fft_req_symbol <= position_symbol;
           end
-          frame_state <= FRAME_HEADER;
+          if (detail) begin
+            frame_state <= FRAME_HEADER;
+          end else begin
+            frame_state <= FRAME_BOOT_HEADER;
+          end
         end
 
         FRAME_HEADER: begin
@@ -750,10 +783,12 @@ module l1c_top (
   assign parity_sum   = {1'b0, parity_total} + {1'b0, segment_parity};
   assign parity_cells = {1'b0, parity_total[15:1]} + {15'd0, parity_total[0]};
 
-  // A bootstrap before the capture starts belongs to the frame that the
-  // parity is meant for, which is dropped, so the capture is not started.
-  // From the capture pulse on, the decoder drops the parity itself.
-  assign parity_cancel = bootstrap_found
+  // Any bootstrap after the frame's own and before the capture starts belongs
+  // to the frame that the parity is meant for, which was not started, so the
+  // capture is not started either. This holds for a bootstrap during the
+  // segments and for one before a re-decode. From the capture pulse on, the
+  // decoder drops the parity itself.
+  assign parity_cancel = (bootstrap_found || later_bootstrap)
                       && (frame_state == FRAME_PARITY_SUM || frame_state == FRAME_PARITY_CELLS
                           || frame_state == FRAME_PARITY_CAPTURE);
 
@@ -763,6 +798,7 @@ module l1c_top (
       parity_left     <= '0;
       parity_started  <= 1'b0;
       held_parity     <= 2'd0;
+      later_bootstrap <= 1'b0;
       ldpc_ap_capture <= 1'b0;
     end else begin
       ldpc_ap_capture <= frame_state == FRAME_PARITY_CAPTURE && !parity_cancel;
@@ -779,6 +815,11 @@ module l1c_top (
         held_parity <= detail_parity;
       end else if (bootstrap_found && !bootstrap_taken) begin
         held_parity <= 2'd0;
+      end
+      if (bootstrap_taken) begin
+        later_bootstrap <= 1'b0;
+      end else if (bootstrap_found) begin
+        later_bootstrap <= 1'b1;
       end
       if (frame_state == FRAME_PARITY_EQUALIZER) begin
         parity_started <= 1'b0;
@@ -968,18 +1009,18 @@ module l1c_top (
       FRAME_BOOT_HEADER: begin
         push_valid = 1'b1;
         push_data  = {4'd0, frame_number, 11'd0, 13'd64};
-        push_user  = {structure_bad, RECORD_BOOT};
+        push_user  = {fields_bad, RECORD_BOOT};
       end
       FRAME_BOOT_FIELDS: begin
         push_valid = 1'b1;
         push_data  = fields_held;
-        push_user  = {structure_bad, RECORD_BOOT};
+        push_user  = {fields_bad, RECORD_BOOT};
       end
       FRAME_BOOT_TIMING: begin
         push_valid = 1'b1;
         push_data  = {metric_held, sample_held};
         push_last  = 1'b1;
-        push_user  = {structure_bad, RECORD_BOOT};
+        push_user  = {fields_bad, RECORD_BOOT};
       end
       FRAME_HEADER: begin
         push_valid = 1'b1;

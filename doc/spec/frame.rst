@@ -95,7 +95,9 @@ A frame runs through the steps below.
 2. ``fields_valid`` gives the signaling fields. ``preamble_structure`` is divided by 5, one
    subtraction per cycle, into the row (FFT size, guard interval, Dx) and the L1-Basic FEC
    mode, as given in ATSC A/322, Physical Layer Protocol, Annex H.
-3. The bootstrap record is sent.
+3. The L1-Basic codeword is started as in step 4, and then the bootstrap record is sent
+   ahead of the codeword's header word. Nothing before the start waits for the stream, so a
+   held stream cannot make L1-Basic miss the first send of symbol 8.
 4. For each codeword the LDPC decoder is started, one cycle later the equalizer, and for a
    repeated symbol ``fft_req`` is sent at the same time. The codeword's header word is sent.
    When the equalizer asks for a symbol (``need_symbol``), ``fft_req`` follows one cycle
@@ -236,10 +238,11 @@ trailer        [31] failed, [30] BCH ok, [29] decoder converged, [28] equalizer 
 ============== ============================================================================
 
 A bootstrap record has no trailer and its second payload word carries ``m_axis_tlast``. Its
-``m_axis_tuser[2]`` is set on all three words when ``preamble_structure`` is 160 or above.
-A bootstrap record's header has FEC mode 0 and segment 0. A codeword that is not decoded
-(FEC mode 4 or above) gives its K_sig in the header, no payload, and a trailer with bits 31
-and 27 set. A codeword fails when the BCH decoder reports it uncorrectable, when the
+``m_axis_tuser[2]`` is set on all three words when ``preamble_structure`` is 160 or above or
+the confidence (``fields[31:24]``) is 0. A bootstrap record's header has FEC mode 0 and
+segment 0. A codeword that is not decoded (FEC mode 4 or above) gives its K_sig in the
+header, no payload, and a trailer with bits 31 and 27 set. A codeword fails when the BCH
+decoder reports it uncorrectable, when the
 equalizer overran, or when it is not decoded.
 
 8.2 Stream
@@ -266,6 +269,8 @@ Event                                            Outcome
 ``bootstrap_found`` with ``cfg_frame_enable`` 0  ignored (counted as a bootstrap only), in the final revision P'
                                                  set to 0
 ``preamble_structure`` 160 or above              bootstrap record with ``tuser[2]`` set, the frame ends
+failed signaling decode (confidence 0)           bootstrap record with ``tuser[2]`` set, the frame ends, because
+                                                 no preamble can be placed from invalid fields
 L1-Basic fails or is not decoded                 its record is failed, the frame ends without L1-Detail
 L1-Detail segment fails or is not decoded        its record is failed, the later segments are not decoded and no
                                                  additional parity is captured
@@ -277,9 +282,12 @@ long stream back-pressure                        decoding stops where it is and 
                                                  combines the held parity from its first share again (final
                                                  revision)
 ``cmd_redecode`` while busy or before any frame  rejected, event 6
-equalizer overrun                                the codeword fails (trailer bit 28), event 7
+equalizer overrun                                the codeword whose range lost the macros fails (trailer bit 28),
+                                                 event 7, and later codewords are not affected. An overrun of
+                                                 the parity capture fails no codeword (final revision)
 ``bootstrap_found`` before the parity capture    the new frame is dropped and counted, the frame in work ends
-                                                 without a capture (final revision)
+                                                 without a capture, also when the bootstrap came during its
+                                                 segments or before its ``cmd_redecode`` (final revision)
 ``bootstrap_found`` during the parity capture    the new frame is dropped and counted, the decoder abandons the
                                                  capture (``ap_discarded``) and drops the rest of the parity
                                                  stream, the frame in work ends when the equalizer is idle
