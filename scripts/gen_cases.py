@@ -99,13 +99,12 @@ CHAINS = {
         (395, 3, [3201] * 2, [10.0, 5.0], 0, True),
     ]),
 
-    # The longest 3/15 iteration: frame 1 captures 29,144 values for an L1-Detail segment
-    # of mode 1 with K_sig 2,144 (14,572 cells), and frame 2 combines the 8,560 that the
-    # store keeps into the same segment. At -6 dB frame 2 fails without them. Symbols of
-    # 4,801 carriers keep frame 1 within the eight preamble tags.
+    # The longest 3/15 iteration: frame 1 captures 10,164 values for an unshortened
+    # L1-Detail segment of mode 2 (K_sig 3,072, 5,082 cells), and frame 2 combines the 8,560
+    # that the store keeps into the same segment. At -6 dB frame 2 fails without them.
     "full_store": dict(structure=2, seed=41, max_iterations=30, sample_lead=100, frames=[
-        (268, 1, [4801] * 7, 20.0, 2, False),
-        (268, 1, [4801] * 4, [10.0] + [-6.0] * 3, 0, False),
+        (384, 2, [4801] * 4, 20.0, 2, False),
+        (384, 2, [4801] * 3, [10.0] + [-6.0] * 2, 0, False),
     ]),
 
     # Frame control cases. Frame 1 carries the parity of frame 2, whose bootstrap starts no

@@ -166,7 +166,14 @@ always @(negedge axil_clk) begin
       end
     end
 
-    // Counts of accepted requests and responses, taken at the coming edge
+  end
+end
+
+// Handshakes and the values held for the checks above are taken at the clk edge just
+// ahead of each rising edge of axil_clk. An access that starts in the second half of an
+// axil_clk cycle drives its valid after the falling edge, so the falling edge misses it.
+always @(posedge clk) begin
+  if (run_started && axil_cycle >= 2 && axil_clk === 1'b0) begin
     if (axil_rst_n) begin
       if (s_axil_awvalid && s_axil_awready) begin
         write_addresses++;

@@ -88,8 +88,8 @@ endtask
 // Full store combined at 3/15
 // ============================================================================
 
-// Frame 1 captures 29,144 values for an L1-Detail segment of mode 1 with K_sig 2,144
-// (14,572 cells), of which the store keeps 8,560. After a clear of the statistics, frame 2
+// Frame 1 captures 10,164 values for an L1-Detail segment of mode 2 with K_sig 3,072
+// (5,082 cells), of which the store keeps 8,560. After a clear of the statistics, frame 2
 // combines them into the same segment, the largest 3/15 iteration that parity can reach.
 // LDPC[31:16] is read after each frame. The samples of frame 2 go out while frame 1 is
 // decoded and stop short of its detection, as in the parity run.
