@@ -345,7 +345,7 @@ parity_saturated         two frames of L1-Detail mode 1 in five segments, K 1 an
 parity_cancelled         a bootstrap one cycle after the last segment's event, no capture, and the
                          next frame's shares 0
 parity_redecode          a frame with K 1, a bootstrap with ``cfg_frame_enable`` 0, then
-                         ``cmd_redecode`` with shares 0 and the capture again
+                         ``cmd_redecode`` with shares 0 and no capture
 ======================== =========================================================================
 
 The earlier RTL fails the last three cases with 18 errors. It announced 20,468 values for the

@@ -269,13 +269,15 @@ def final_cases():
     out.append("expect_events %s" % " ".join(str(n) for n in events))
 
     # A bootstrap that starts no frame moves the store on, so a re-decode asks for no share
+    # and captures nothing
     out.append("case parity_redecode")
     basic = basic_fields(rng, 800, 2, reduction=1, parity_mode=1)
     detail = rng.integers(0, 2, 8 * 800)
     frame = Frame(rng, 5 * 4 + 1, basic, detail_bits=detail, held_parity=0)
     emit_frame(out, frame, 0x123456, 200, 100)
     out += ["enable 0", "bootstrap 77 77", "gap 5", "enable 1"]
-    again = Frame(rng, 5 * 4 + 1, basic, detail_bits=detail, frame=2, replay=True, held_parity=0)
+    again = Frame(rng, 5 * 4 + 1, basic, detail_bits=detail, frame=2, replay=True, held_parity=0,
+                  cancel=True)
     out += again.lines
     out.append("redecode")
     out.append("wait_idle")
