@@ -1,5 +1,5 @@
 // ============================================================================
-// ldpc_load.sv: received LLRs into posterior memory, chunk by chunk
+// ldpc_load.sv: received LLRs into posterior memory, half chunk at a time
 // ============================================================================
 
 module ldpc_load
@@ -47,9 +47,10 @@ module ldpc_load
 
   // Cursor 0 takes the even stream values (FEC bits 0 to R - 1) and cursor 1
   // the odd ones (FEC bits R to N_sent - 1), R = N_sent / 2.
-  localparam int CURSORS = 2;
-  localparam int CHUNK   = CHUNK_VALUES;
-  localparam int CHUNKS  = GROUPS * MACROS;
+  localparam int CURSORS    = 2;
+  localparam int PIECE      = CHUNK_VALUES / 2;
+  localparam int PIECES     = 2 * MACROS;
+  localparam int HALF_LANES = MACRO_LANES / 2;
 
   // Cursor 1 cannot place a value before the sizes are known, 35 cycles after
   // start, so its queue also holds the values of that wait and of its seek.
@@ -126,7 +127,6 @@ module ldpc_load
   // Input queues
   // ==========================================================================
 
-  logic [3:0] queue       [CURSORS][64];
   logic [5:0] queue_head  [CURSORS];
   logic [6:0] queue_count [CURSORS];
   logic [2:0] take        [CURSORS];
@@ -151,23 +151,40 @@ module ldpc_load
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int cursor = 0; cursor < CURSORS; cursor++) begin
-      for (int value = 0; value < 4; value++) begin
+  // Four banks by index modulo 4, so that the four values at the head (the
+  // only ones a cycle can take) and the values pushed in a cycle each lie in
+  // different banks
+  for (genvar cursor = 0; cursor < CURSORS; cursor++) begin : g_queue
+    localparam int ROW_BITS = $clog2(QUEUE_DEPTH[cursor] / 4);
+
+    logic [3:0] rows [4][2**ROW_BITS];
+    logic [5:0] tail;
+    logic [3:0] bank_out [4];
+
+    assign tail = queue_head[cursor] + 6'(queue_count[cursor]);
+
+    always_ff @(posedge clk) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [1:0] value;
+        logic [5:0] index;
+        value = 2'(bank) - tail[1:0];
+        index = tail + 6'(value);
         if (3'(value) < push_count[cursor]) begin
-          queue[cursor][(queue_head[cursor] + 6'(queue_count[cursor]) + 6'(value))
-                        & 6'(QUEUE_DEPTH[cursor] - 1)] <= push_value[cursor][value];
+          rows[bank][index[ROW_BITS+1:2]] <= push_value[cursor][value];
         end
       end
     end
-  end
 
-  // The four values at the head of a queue, the only ones a cycle can take
-  always_comb begin
-    for (int cursor = 0; cursor < CURSORS; cursor++) begin
+    always_comb begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [1:0] value;
+        logic [5:0] index;
+        value = 2'(bank) - queue_head[cursor][1:0];
+        index = queue_head[cursor] + 6'(value);
+        bank_out[bank] = rows[bank][index[ROW_BITS+1:2]];
+      end
       for (int value = 0; value < 4; value++) begin
-        head_values[cursor][value] = queue[cursor][(queue_head[cursor] + 6'(value))
-                                                   & 6'(QUEUE_DEPTH[cursor] - 1)];
+        head_values[cursor][value] = bank_out[queue_head[cursor][1:0] + 2'(value)];
       end
     end
   end
@@ -176,32 +193,39 @@ module ldpc_load
   // Cursors
   // ==========================================================================
 
+  // A piece is half of a chunk, the values of four lanes of one macro in a
+  // column group, and a group holds ten pieces.
   section_t    section        [CURSORS];
   logic [14:0] section_left   [CURSORS];
   logic        section_final  [CURSORS];
+  logic        section_first  [CURSORS];
   logic [5:0]  group          [CURSORS];
   logic [5:0]  slot           [CURSORS];
-  logic [2:0]  chunk          [CURSORS];
-  logic [6:0]  position       [CURSORS];
-  logic [6:0]  chunk_low      [CURSORS];
-  logic        chunk_open     [CURSORS];
+  logic [3:0]  piece          [CURSORS];
+  logic [5:0]  position       [CURSORS];
+  logic [5:0]  piece_low      [CURSORS];
+  logic        piece_open     [CURSORS];
   logic        buffer_active  [CURSORS];
   logic        buffer_pending [CURSORS][2];
 
-  logic [6:0]  run_left        [CURSORS];
-  logic        chunk_full      [CURSORS];
+  logic [5:0]  run_left        [CURSORS];
+  logic        piece_full      [CURSORS];
   logic        section_end     [CURSORS];
   logic        cursor_end      [CURSORS];
   logic        need_sizes      [CURSORS];
   logic        continue_open   [CURSORS];
   logic [5:0]  next_info_group [CURSORS];
-  logic [5:0]  slot_group      [CURSORS];
-  logic [5:0]  current_group   [CURSORS];
+  logic [5:0]  current_unit    [CURSORS];
 
   logic [5:0]  parity_groups;
   logic [14:0] kept_total;
+  logic [3:0]  pad_piece;
+  logic [5:0]  pad_position;
+  logic [5:0]  constant_slot;
 
   assign parity_groups = code ? 6'd27 : 6'd36;
+  assign pad_piece     = 4'(pad_bits / 9'(PIECE));
+  assign pad_position  = 6'(pad_bits % 9'(PIECE));
 `ifdef TAKIN_FINAL
 
   // Stored parity continues the kept parity through the punctured part and
@@ -213,8 +237,7 @@ module ldpc_load
 
   always_comb begin
     for (int cursor = 0; cursor < CURSORS; cursor++) begin
-      slot_group[cursor]    = LDPC_PARITY_ORDER[int'(table_index) * 36 + int'(slot[cursor])];
-      current_group[cursor] = (section[cursor] == SECTION_INFO) ? group[cursor] : slot_group[cursor];
+      current_unit[cursor]  = (section[cursor] == SECTION_INFO) ? group[cursor] : slot[cursor];
       need_sizes[cursor]    = (section[cursor] == SECTION_INFO) ? !padding_ready : !sizes_ready;
 
       // First information group after the current one that carries sent bits
@@ -226,26 +249,26 @@ module ldpc_load
         end
       end
 
-      run_left[cursor] = 7'(CHUNK) - position[cursor];
+      run_left[cursor] = 6'(PIECE) - position[cursor];
       if (15'(run_left[cursor]) > section_left[cursor]) begin
-        run_left[cursor] = 7'(section_left[cursor]);
+        run_left[cursor] = 6'(section_left[cursor]);
       end
       take[cursor] = '0;
       if ((section[cursor] == SECTION_INFO || section[cursor] == SECTION_REPEAT
-           || section[cursor] == SECTION_KEPT) && chunk_open[cursor] && !need_sizes[cursor]) begin
+           || section[cursor] == SECTION_KEPT) && piece_open[cursor] && !need_sizes[cursor]) begin
         take[cursor] = (queue_count[cursor] < 7'd4) ? 3'(queue_count[cursor]) : 3'd4;
-        if (7'(take[cursor]) > run_left[cursor]) begin
+        if (6'(take[cursor]) > run_left[cursor]) begin
           take[cursor] = 3'(run_left[cursor]);
         end
       end
-      chunk_full[cursor]  = 7'(take[cursor]) == run_left[cursor] && chunk_open[cursor] && take[cursor] != '0;
-      section_end[cursor] = chunk_full[cursor] && section_left[cursor] == 15'(take[cursor]);
+      piece_full[cursor]  = 6'(take[cursor]) == run_left[cursor] && piece_open[cursor] && take[cursor] != '0;
+      section_end[cursor] = piece_full[cursor] && section_left[cursor] == 15'(take[cursor]);
       cursor_end[cursor]  = section_end[cursor]
                          && (section[cursor] == SECTION_KEPT || section_final[cursor]
                              || (section[cursor] == SECTION_REPEAT && kept_bits == '0)
                              || (repeat_bits == '0 && kept_bits == '0));
 
-      // A closing chunk hands over to the other buffer in the same cycle when
+      // A closing piece hands over to the other buffer in the same cycle when
       // it is free and the next section can start
       continue_open[cursor] = !buffer_pending[cursor][!buffer_active[cursor]] && !cursor_end[cursor]
                            && ((section[cursor] == SECTION_INFO && !section_end[cursor]) || sizes_ready);
@@ -256,7 +279,7 @@ module ldpc_load
   // Boundary between the cursors
   // --------------------------------------------------------------------------
 
-  // Cursor 1 finds the section, group or slot, chunk and position of stream
+  // Cursor 1 finds the section, group or slot, piece and position of stream
   // value R: a walk over the information groups, or a division by 360 into
   // the permuted parity.
   logic [14:0] split;
@@ -273,22 +296,23 @@ module ldpc_load
   section_t    seek_section;
   logic [8:0]  walk_count;
   logic        walk_partial;
-  logic [2:0]  place_chunk;
-  logic [6:0]  place_position;
+  logic [3:0]  place_piece;
+  logic [5:0]  place_position;
 
   assign seek_divisor = 15'd360 << seek_step;
   assign walk_partial = next_info_group[1] == partial_group && pad_bits != '0;
   assign walk_count   = walk_partial ? 9'd360 - pad_bits : 9'd360;
   assign seek_slot    = (seek_quotient >= parity_groups) ? seek_quotient - parity_groups : seek_quotient;
 
+  // The walk and the division leave less than 360 in seek_left
   always_comb begin
-    place_chunk = '0;
-    for (int part = 1; part < MACROS; part++) begin
-      if (seek_left >= 15'(part * CHUNK)) begin
-        place_chunk = 3'(part);
+    place_piece = '0;
+    for (int part = 1; part < PIECES; part++) begin
+      if (9'(seek_left) >= 9'(part * PIECE)) begin
+        place_piece = 4'(part);
       end
     end
-    place_position = 7'(seek_left - 15'(place_chunk) * 15'(CHUNK));
+    place_position = 6'(9'(seek_left) - 9'(place_piece) * 9'(PIECE));
   end
 
   // --------------------------------------------------------------------------
@@ -301,12 +325,13 @@ module ldpc_load
         section[cursor]       <= SECTION_IDLE;
         section_left[cursor]  <= '0;
         section_final[cursor] <= 1'b0;
+        section_first[cursor] <= 1'b0;
         group[cursor]         <= '0;
         slot[cursor]          <= '0;
-        chunk[cursor]         <= '0;
+        piece[cursor]         <= '0;
         position[cursor]      <= '0;
-        chunk_low[cursor]     <= '0;
-        chunk_open[cursor]    <= 1'b0;
+        piece_low[cursor]     <= '0;
+        piece_open[cursor]    <= 1'b0;
         buffer_active[cursor] <= 1'b0;
       end
       split         <= '0;
@@ -323,12 +348,13 @@ module ldpc_load
       for (int cursor = 0; cursor < CURSORS; cursor++) begin
         section_left[cursor]  <= '0;
         section_final[cursor] <= 1'b0;
+        section_first[cursor] <= 1'b0;
         group[cursor]         <= 6'd63;
         slot[cursor]          <= '0;
-        chunk[cursor]         <= '0;
+        piece[cursor]         <= '0;
         position[cursor]      <= '0;
-        chunk_low[cursor]     <= '0;
-        chunk_open[cursor]    <= 1'b0;
+        piece_low[cursor]     <= '0;
+        piece_open[cursor]    <= 1'b0;
         buffer_active[cursor] <= 1'b0;
       end
       section[0]    <= SECTION_INFO;
@@ -336,36 +362,37 @@ module ldpc_load
       split_adjust  <= 1'b0;
       share_left    <= '0;
       seek_quotient <= '0;
+      seek_section  <= SECTION_IDLE;
     end else begin
       for (int cursor = 0; cursor < CURSORS; cursor++) begin
         case (section[cursor])
           SECTION_INFO, SECTION_REPEAT, SECTION_KEPT: begin
-            if (!chunk_open[cursor]) begin
-              // Open the next chunk once its buffer is free
+            if (!piece_open[cursor]) begin
+              // Open the next piece once its buffer is free
               if (!buffer_pending[cursor][buffer_active[cursor]] && !need_sizes[cursor]) begin
-                chunk_open[cursor] <= 1'b1;
-                chunk_low[cursor]  <= position[cursor];
+                piece_open[cursor] <= 1'b1;
+                piece_low[cursor]  <= position[cursor];
                 if (section[cursor] == SECTION_INFO && group[cursor] == 6'd63) begin
                   section_left[cursor] <= 15'(outer_bits);
                   group[cursor]        <= next_info_group[cursor];
-                  chunk[cursor]        <= '0;
+                  piece[cursor]        <= '0;
                   position[cursor]     <= '0;
-                  chunk_low[cursor]    <= '0;
+                  piece_low[cursor]    <= '0;
                   if (next_info_group[cursor] == partial_group && pad_bits != '0) begin
-                    chunk[cursor]     <= 3'(pad_bits / 9'(CHUNK));
-                    position[cursor]  <= 7'(pad_bits % 9'(CHUNK));
-                    chunk_low[cursor] <= 7'(pad_bits % 9'(CHUNK));
+                    piece[cursor]     <= pad_piece;
+                    position[cursor]  <= pad_position;
+                    piece_low[cursor] <= pad_position;
                   end
                 end
               end
             end else begin
-              position[cursor]     <= position[cursor] + 7'(take[cursor]);
+              position[cursor]     <= position[cursor] + 6'(take[cursor]);
               section_left[cursor] <= section_left[cursor] - 15'(take[cursor]);
-              if (chunk_full[cursor]) begin
-                chunk_open[cursor]    <= continue_open[cursor];
+              if (piece_full[cursor]) begin
+                piece_open[cursor]    <= continue_open[cursor];
                 buffer_active[cursor] <= !buffer_active[cursor];
                 position[cursor]      <= '0;
-                chunk_low[cursor]     <= '0;
+                piece_low[cursor]     <= '0;
                 if (cursor_end[cursor]) begin
                   section[cursor] <= SECTION_END;
                 end else if (section_end[cursor]) begin
@@ -376,8 +403,9 @@ module ldpc_load
                     section[cursor]      <= SECTION_KEPT;
                     section_left[cursor] <= kept_total;
                   end
-                  slot[cursor]  <= '0;
-                  chunk[cursor] <= '0;
+                  section_first[cursor] <= 1'b0;
+                  slot[cursor]          <= '0;
+                  piece[cursor]         <= '0;
 
                   // Cursor 0 stops at stream value R
                   if (cursor == 0) begin
@@ -391,19 +419,25 @@ module ldpc_load
                       section_final[cursor] <= 1'b1;
                     end
                   end
-                end else if (chunk[cursor] != 3'(MACROS - 1)) begin
-                  chunk[cursor] <= chunk[cursor] + 3'd1;
+                end else if (piece[cursor] != 4'(PIECES - 1)) begin
+                  piece[cursor] <= piece[cursor] + 4'd1;
                 end else if (section[cursor] == SECTION_INFO) begin
                   group[cursor] <= next_info_group[cursor];
-                  chunk[cursor] <= '0;
+                  piece[cursor] <= '0;
                   if (next_info_group[cursor] == partial_group && pad_bits != '0) begin
-                    chunk[cursor]     <= 3'(pad_bits / 9'(CHUNK));
-                    position[cursor]  <= 7'(pad_bits % 9'(CHUNK));
-                    chunk_low[cursor] <= 7'(pad_bits % 9'(CHUNK));
+                    piece[cursor]     <= pad_piece;
+                    position[cursor]  <= pad_position;
+                    piece_low[cursor] <= pad_position;
                   end
                 end else begin
-                  chunk[cursor] <= '0;
-                  slot[cursor]  <= (slot[cursor] + 6'd1 == parity_groups) ? 6'd0 : slot[cursor] + 6'd1;
+                  // From the wrap on, a first section counts as one from slot 0
+                  piece[cursor] <= '0;
+                  if (slot[cursor] + 6'd1 == parity_groups) begin
+                    slot[cursor]          <= '0;
+                    section_first[cursor] <= 1'b0;
+                  end else begin
+                    slot[cursor] <= slot[cursor] + 6'd1;
+                  end
                 end
               end
             end
@@ -462,10 +496,11 @@ module ldpc_load
           end
         end
         SECTION_PLACE: begin
-          section[1]  <= seek_section;
-          slot[1]     <= seek_slot;
-          chunk[1]    <= place_chunk;
-          position[1] <= place_position;
+          section[1]       <= seek_section;
+          section_first[1] <= 1'b1;
+          slot[1]          <= seek_slot;
+          piece[1]         <= place_piece;
+          position[1]      <= place_position;
         end
         default: begin
         end
@@ -484,53 +519,89 @@ module ldpc_load
   end
 
   // ==========================================================================
-  // Chunk buffers
+  // Piece buffers
   // ==========================================================================
 
-  logic [3:0] buffer_data  [CURSORS][2][CHUNK];
-  logic [5:0] buffer_group [CURSORS][2];
-  logic [2:0] buffer_chunk [CURSORS][2];
-  logic [7:0] buffer_index [CURSORS][2];
-  logic [6:0] buffer_low   [CURSORS][2];
-  logic [6:0] buffer_high  [CURSORS][2];
+  logic [3:0] buffer_data  [CURSORS][2][PIECE];
+  logic [5:0] buffer_unit  [CURSORS][2];
+  logic [3:0] buffer_piece [CURSORS][2];
+  logic [7:0] buffer_chunk [CURSORS][2];
+  logic [5:0] buffer_low   [CURSORS][2];
+  logic [5:0] buffer_high  [CURSORS][2];
   logic       buffer_info  [CURSORS][2];
+  logic       buffer_first [CURSORS][2];
+  logic [3:0] aligned      [CURSORS][4];
 
-  // Only the values from buffer_low to buffer_high - 1 are written
+  // The head values turned so that value v of the piece takes aligned[v % 4]
+  always_comb begin
+    for (int cursor = 0; cursor < CURSORS; cursor++) begin
+      for (int value = 0; value < 4; value++) begin
+        aligned[cursor][value] = head_values[cursor][2'(value) - position[cursor][1:0]];
+      end
+    end
+  end
+
+  // Only the values from buffer_low to buffer_high - 1 are written. A piece
+  // names its group (information) or slot (parity), and its chunk is numbered
+  // by that and the macro.
   always_ff @(posedge clk) begin
     for (int cursor = 0; cursor < CURSORS; cursor++) begin
-      for (int value = 0; value < CHUNK; value++) begin
-        if (7'(value) >= position[cursor] && 7'(value) < position[cursor] + 7'(take[cursor])) begin
-          buffer_data[cursor][buffer_active[cursor]][value]
-            <= head_values[cursor][2'(7'(value) - position[cursor])];
+      for (int value = 0; value < PIECE; value++) begin
+        if (6'(value) >= position[cursor] && 6'(value) < position[cursor] + 6'(take[cursor])) begin
+          buffer_data[cursor][buffer_active[cursor]][value] <= aligned[cursor][value % 4];
         end
       end
-      if (chunk_full[cursor]) begin
-        buffer_group[cursor][buffer_active[cursor]] <= current_group[cursor];
-        buffer_chunk[cursor][buffer_active[cursor]] <= chunk[cursor];
-        buffer_index[cursor][buffer_active[cursor]] <= 8'(current_group[cursor]) * 8'(MACROS) + 8'(chunk[cursor]);
-        buffer_low[cursor][buffer_active[cursor]]   <= chunk_low[cursor];
-        buffer_high[cursor][buffer_active[cursor]]  <= position[cursor] + 7'(take[cursor]);
+      if (piece_full[cursor]) begin
+        buffer_unit[cursor][buffer_active[cursor]]  <= current_unit[cursor];
+        buffer_piece[cursor][buffer_active[cursor]] <= piece[cursor];
+        buffer_chunk[cursor][buffer_active[cursor]] <= 8'(current_unit[cursor]) * 8'(MACROS)
+                                                     + 8'(piece[cursor][3:1]);
+        buffer_low[cursor][buffer_active[cursor]]   <= piece_low[cursor];
+        buffer_high[cursor][buffer_active[cursor]]  <= position[cursor] + 6'(take[cursor]);
         buffer_info[cursor][buffer_active[cursor]]  <= section[cursor] == SECTION_INFO;
+        buffer_first[cursor][buffer_active[cursor]] <= section_first[cursor];
       end
     end
   end
 
   // ==========================================================================
-  // Chunk writer
+  // Written chunks
   // ==========================================================================
 
-  // Nine words of one macro per chunk, from the two cursors in turn. A chunk
-  // written before, by either cursor, is read back: parity values are added
-  // with saturation, and the values outside the chunk's range are kept.
+  // Cursor 0 writes the information chunks in increasing order up to R, and
+  // every repeat or kept section starts at slot 0, so the chunks written
+  // before are those below two marks and those of cursor 1's first section,
+  // which starts at R.
+  logic [7:0] info_mark;
+  logic [7:0] parity_mark;
+  logic [7:0] first_base;
+  logic [7:0] first_mark;
+  logic       first_info;
+
+  function automatic logic chunk_written(logic info, logic [7:0] chunk_number);
+    logic in_first;
+    in_first = info == first_info && chunk_number >= first_base && chunk_number < first_mark;
+    return in_first || (info ? chunk_number < info_mark : chunk_number < parity_mark);
+  endfunction
+
+  // ==========================================================================
+  // Piece writer
+  // ==========================================================================
+
+  // Nine words of one macro per piece, from the two cursors in turn. A chunk
+  // written before, by either cursor or by the other piece, is read back:
+  // parity values are added with saturation, and the values outside the
+  // piece's range are kept.
   logic              writer_active;
   logic              writer_cursor;
   logic              writer_buffer;
   logic              writer_rmw;
   logic              writer_info;
+  logic              writer_half;
   logic [5:0]        writer_group;
   logic [2:0]        writer_chunk;
-  logic [6:0]        writer_low;
-  logic [6:0]        writer_high;
+  logic [5:0]        writer_low;
+  logic [5:0]        writer_high;
   logic [3:0]        writer_word;
   logic              write_next [CURSORS];
   logic              served_last;
@@ -540,10 +611,15 @@ module ldpc_load
   logic [CURSORS-1:0] writer_ready;
   logic              pick;
   logic              pick_buffer;
+  logic [7:0]        pick_chunk;
+  logic              pick_info;
+  logic              pick_first;
+  logic [5:0]        pick_unit;
+  logic [5:0]        order_slot;
+  logic [5:0]        order_group;
   logic [1:0]        stage_valid;
   logic [3:0]        stage_word [2];
-  logic [MACRO_LANES-1:0] stage_inside;
-  logic [CHUNKS-1:0] written;
+  logic [HALF_LANES-1:0] stage_inside;
   logic [31:0]       merged_word;
 
   always_comb begin
@@ -557,6 +633,15 @@ module ldpc_load
   assign writer_release = stage_valid[1] && stage_word[1] == 4'(GROUP_WORDS - 1);
   assign pick           = writer_ready[1] && (!writer_ready[0] || !served_last);
   assign pick_buffer    = write_next[pick];
+  assign pick_chunk     = buffer_chunk[pick][pick_buffer];
+  assign pick_info      = buffer_info[pick][pick_buffer];
+  assign pick_first     = buffer_first[pick][pick_buffer];
+  assign pick_unit      = buffer_unit[pick][pick_buffer];
+
+  // One parity order lookup serves the writer and, after the stream, the
+  // constant groups
+  assign order_slot  = (load_state == LOAD_CONSTANT) ? constant_slot : pick_unit;
+  assign order_group = LDPC_PARITY_ORDER[int'(table_index) * 36 + int'(order_slot)];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -574,7 +659,7 @@ module ldpc_load
         buffer_pending[writer_cursor][writer_buffer] <= 1'b0;
       end
       for (int cursor = 0; cursor < CURSORS; cursor++) begin
-        if (chunk_full[cursor]) begin
+        if (piece_full[cursor]) begin
           buffer_pending[cursor][buffer_active[cursor]] <= 1'b1;
         end
       end
@@ -592,7 +677,11 @@ module ldpc_load
       write_next[1]  <= 1'b0;
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
-      written        <= '0;
+      info_mark      <= '0;
+      parity_mark    <= '0;
+      first_base     <= '0;
+      first_mark     <= '0;
+      first_info     <= 1'b0;
     end else if (start) begin
       writer_active  <= 1'b0;
       writer_word    <= '0;
@@ -603,7 +692,11 @@ module ldpc_load
       write_next[1]  <= 1'b0;
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
-      written        <= '0;
+      info_mark      <= '0;
+      parity_mark    <= '0;
+      first_base     <= '0;
+      first_mark     <= '0;
+      first_info     <= 1'b0;
     end else begin
       stage_valid[0] <= writer_active;
       stage_valid[1] <= stage_valid[0];
@@ -613,23 +706,39 @@ module ldpc_load
           writer_active <= 1'b0;
         end
       end else if (writer_idle && writer_ready != '0) begin
-        writer_active     <= 1'b1;
-        writer_word       <= '0;
-        writer_cursor     <= pick;
-        writer_buffer     <= pick_buffer;
-        served_last       <= pick;
-        write_next[pick]  <= !pick_buffer;
-        written[buffer_index[pick][pick_buffer]] <= 1'b1;
+        writer_active    <= 1'b1;
+        writer_word      <= '0;
+        writer_cursor    <= pick;
+        writer_buffer    <= pick_buffer;
+        served_last      <= pick;
+        write_next[pick] <= !pick_buffer;
+        if (pick_first) begin
+          first_mark <= pick_chunk + 8'd1;
+        end else if (pick_info) begin
+          info_mark <= pick_chunk + 8'd1;
+        end else if (pick_chunk >= parity_mark) begin
+          parity_mark <= pick_chunk + 8'd1;
+        end
+      end
+
+      // Cursor 1's first section starts at the chunk of R
+      if (section[1] == SECTION_PLACE) begin
+        first_base <= 8'((seek_section == SECTION_INFO) ? group[1] : seek_slot) * 8'(MACROS)
+                    + 8'(place_piece[3:1]);
+        first_mark <= 8'((seek_section == SECTION_INFO) ? group[1] : seek_slot) * 8'(MACROS)
+                    + 8'(place_piece[3:1]);
+        first_info <= seek_section == SECTION_INFO;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (writer_idle && writer_ready != '0) begin
-      writer_rmw   <= written[buffer_index[pick][pick_buffer]];
-      writer_info  <= buffer_info[pick][pick_buffer];
-      writer_group <= buffer_group[pick][pick_buffer];
-      writer_chunk <= buffer_chunk[pick][pick_buffer];
+      writer_rmw   <= chunk_written(pick_info, pick_chunk);
+      writer_info  <= pick_info;
+      writer_group <= pick_info ? pick_unit : order_group;
+      writer_chunk <= buffer_piece[pick][pick_buffer][3:1];
+      writer_half  <= buffer_piece[pick][pick_buffer][0];
       writer_low   <= buffer_low[pick][pick_buffer];
       writer_high  <= buffer_high[pick][pick_buffer];
     end
@@ -638,9 +747,9 @@ module ldpc_load
   always_ff @(posedge clk) begin
     stage_word[0] <= writer_word;
     stage_word[1] <= stage_word[0];
-    for (int lane = 0; lane < MACRO_LANES; lane++) begin
-      stage_inside[lane] <= 7'(lane * GROUP_WORDS) + 7'(stage_word[0]) >= writer_low
-                         && 7'(lane * GROUP_WORDS) + 7'(stage_word[0]) < writer_high;
+    for (int lane = 0; lane < HALF_LANES; lane++) begin
+      stage_inside[lane] <= 6'(lane * GROUP_WORDS) + 6'(stage_word[0]) >= writer_low
+                         && 6'(lane * GROUP_WORDS) + 6'(stage_word[0]) < writer_high;
     end
   end
 
@@ -656,15 +765,18 @@ module ldpc_load
     return 4'(sum);
   endfunction
 
-  // Outside its range a chunk keeps what was written before, or loads the
-  // fill value (+7 padded, 0 parity) when it is written first.
+  // Outside its range a piece keeps what was written before, or loads the
+  // fill value (+7 padded, 0 parity) when its chunk is written first.
   always_comb begin
     for (int lane = 0; lane < MACRO_LANES; lane++) begin
       logic [3:0] received;
       logic [3:0] stored;
-      received = buffer_data[writer_cursor][writer_buffer][lane * GROUP_WORDS + int'(stage_word[1])];
+      logic       in_range;
+      received = buffer_data[writer_cursor][writer_buffer][(lane % HALF_LANES) * GROUP_WORDS
+                                                           + int'(stage_word[1])];
       stored   = read_data[32*int'(writer_chunk) + 4*lane +: 4];
-      if (stage_inside[lane]) begin
+      in_range = (lane / HALF_LANES == int'(writer_half)) && stage_inside[lane % HALF_LANES];
+      if (in_range) begin
         merged_word[4*lane +: 4] = (writer_rmw && !writer_info) ? add_saturated(received, stored) : received;
       end else if (writer_rmw) begin
         merged_word[4*lane +: 4] = stored;
@@ -710,42 +822,78 @@ module ldpc_load
   // ==========================================================================
 
   // Padded groups load +7 and parity never sent loads 0, whole macro words at
-  // a time, once the stream has ended.
-  logic [5:0]        constant_group;
+  // a time, once the stream has ended. Each group is looked up in one cycle
+  // and written in the next nine, which keeps the parity order lookup and the
+  // written marks out of the write path.
+  logic [5:0]        constant_row;
+  logic              constant_lookup;
   logic [3:0]        constant_word;
-  logic [MACROS-1:0] constant_mask;
+  logic [7:0]        constant_base;
   logic              constant_info;
+  logic [MACROS-1:0] lookup_mask;
+  logic [MACROS-1:0] constant_mask;
+  logic [5:0]        constant_address;
+  logic              constant_fill;
+
+  assign constant_info = constant_row < 6'(info_groups);
 
   always_comb begin
-    constant_info = constant_group < 6'(info_groups);
-    constant_mask = '0;
+    lookup_mask = '0;
     for (int part = 0; part < MACROS; part++) begin
       if (constant_info) begin
-        if (shortened[constant_group]
-            || (constant_group == partial_group && 9'(CHUNK * (part + 1)) <= pad_bits)) begin
-          constant_mask[part] = 1'b1;
+        if (shortened[constant_row]
+            || (constant_row == partial_group && 9'(CHUNK_VALUES * (part + 1)) <= pad_bits)) begin
+          lookup_mask[part] = 1'b1;
         end
-      end else if (!written[int'(constant_group) * MACROS + part]) begin
-        constant_mask[part] = 1'b1;
+      end else if (!chunk_written(1'b0, constant_base + 8'(part))) begin
+        lookup_mask[part] = 1'b1;
       end
     end
   end
 
-  assign constant_done = load_state == LOAD_CONSTANT && constant_group == 6'(GROUPS - 1)
-                      && (constant_mask == '0 || constant_word == 4'(GROUP_WORDS - 1));
+  assign constant_done = load_state == LOAD_CONSTANT && constant_row == 6'(GROUPS - 1)
+                      && (constant_lookup ? lookup_mask == '0 : constant_word == 4'(GROUP_WORDS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      constant_group <= '0;
-      constant_word  <= '0;
+      constant_row    <= '0;
+      constant_lookup <= 1'b1;
+      constant_word   <= '0;
+      constant_base   <= '0;
+      constant_slot   <= '0;
+      constant_mask   <= '0;
     end else if (load_state != LOAD_CONSTANT) begin
-      constant_group <= '0;
-      constant_word  <= '0;
-    end else if (constant_mask == '0 || constant_word == 4'(GROUP_WORDS - 1)) begin
-      constant_group <= constant_group + 6'd1;
-      constant_word  <= '0;
+      constant_row    <= '0;
+      constant_lookup <= 1'b1;
+      constant_word   <= '0;
+      constant_base   <= '0;
+      constant_slot   <= '0;
+      constant_mask   <= '0;
+    end else if (constant_lookup) begin
+      constant_mask <= lookup_mask;
+      if (!constant_info) begin
+        constant_base <= constant_base + 8'(MACROS);
+        constant_slot <= constant_slot + 6'd1;
+      end
+      if (lookup_mask == '0) begin
+        constant_row <= constant_row + 6'd1;
+      end else begin
+        constant_lookup <= 1'b0;
+        constant_word   <= '0;
+      end
+    end else if (constant_word == 4'(GROUP_WORDS - 1)) begin
+      constant_row    <= constant_row + 6'd1;
+      constant_lookup <= 1'b1;
+      constant_mask   <= '0;
     end else begin
       constant_word <= constant_word + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (constant_lookup) begin
+      constant_address <= constant_info ? constant_row : order_group;
+      constant_fill    <= constant_info;
     end
   end
 
@@ -763,21 +911,26 @@ module ldpc_load
       write_enable <= '0;
       if (stage_valid[1]) begin
         write_enable[writer_chunk] <= 1'b1;
-      end else if (load_state == LOAD_CONSTANT && constant_mask != '0) begin
+      end else if (load_state == LOAD_CONSTANT && !constant_lookup) begin
         write_enable <= constant_mask;
       end
     end
   end
 
+  // Every macro sees the same word, and only the enabled ones take it
+  logic [31:0] write_word;
+
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
       write_address <= 9'(writer_group) * 9'(GROUP_WORDS) + 9'(stage_word[1]);
-      write_data    <= {MACROS{merged_word}};
+      write_word    <= merged_word;
     end else begin
-      write_address <= 9'(constant_group) * 9'(GROUP_WORDS) + 9'(constant_word);
-      write_data    <= constant_info ? {LANES{4'd7}} : '0;
+      write_address <= 9'(constant_address) * 9'(GROUP_WORDS) + 9'(constant_word);
+      write_word    <= constant_fill ? {MACRO_LANES{4'd7}} : '0;
     end
   end
+
+  assign write_data = {MACROS{write_word}};
 
 `ifdef TAKIN_FINAL
   // Replayed parity waits while the queue of cursor 1 is nearly full
