@@ -156,13 +156,26 @@ FEC bit of each stream value and ``l1fec.cell_fec_indices`` the FEC bits of each
 of cell r by r mod eta when eta is above 2. ``l1fec.position_sources`` gives the inverse map, and
 ``ldpc.load`` takes the stream with ``order="stream"``.
 
-The load runs two cursors over the FEC order. Cursor 0 takes the even stream values from FEC
-bit 0 and stops at bit R, and cursor 1 takes the odd values from bit R to the end. Each cursor
-has its own queue and two chunk buffers of 72 values (one macro's share of a column group). A
-chunk writer writes the closed chunks of both cursors in turn, 12 cycles per chunk whatever it
-holds. A chunk that was written before, by either cursor, is read back. Its values outside the
-chunk's range are kept, and received parity values are added with saturation. A chunk written
-for the first time fills the values outside its range with +7 (information) or 0 (parity).
+The load runs two cursors over the FEC order. Cursor 0 takes the even stream values from FEC bit
+0 and stops at bit R, and cursor 1 takes the odd values from bit R to the end. Each cursor has
+its own queue and two piece buffers of 36 values. A chunk is one macro's 72 values of a column
+group, and a piece is half of it, lanes 0 to 3 or 4 to 7, so a group holds ten pieces. A writer
+writes the closed pieces of both cursors in turn, nine words of one macro in 12 cycles whatever
+the piece holds. At two LLRs per cycle each cursor closes a piece every 36 cycles, against 24
+cycles of writing for both. A chunk that was written before, by either cursor or by its other
+piece, is read back. Its values outside the piece's range are kept, and received parity values
+are added with saturation. A chunk written for the first time fills the values outside the
+piece's range with +7 (information) or 0 (parity).
+
+The written chunks are kept as marks rather than as a map. Cursor 0 writes the information
+chunks in increasing order, and every repeat or kept section starts at slot 0 of the permuted
+parity, except the first section of cursor 1, which starts at the chunk of bit R. A chunk
+(numbered by its group or slot and its macro) was therefore written before when it lies below
+the information mark of cursor 0, below the parity mark of the sections from slot 0, or in the
+range of cursor 1's first section. When that section wraps from the last slot to slot 0 (kept
+and stored parity), it counts as a section from slot 0. After the stream, the padded chunks
+and the parity chunks never written are loaded a group at a time, one cycle to look the group
+up and nine to write its macros.
 
 Cursor 1 finds the place of FEC bit R once ``ldpc_config`` has the repetition and kept counts,
 35 cycles after ``cfg_start``. It then walks the information groups, one per cycle, or divides
