@@ -121,13 +121,17 @@ four-state runs start them unknown.
 ===================
 
 The checks of the block and their results are listed below. Each names the run or command
-that gave it. ``make ci`` runs the first four and the last three on every change.
+that gave it. ``make ci`` runs the bench, the repair runs, mutants, coverage and the design
+description and lock check of both revisions, and the floorplan check, the equivalence
+check and the early sign-off of the base revision, on every change.
 
 ======================================= ========================================================= ==================
 Check                                   Result                                                    Run
 ======================================= ========================================================= ==================
-Top-level bench, ten runs (eleven in    all pass; 1,370 cycles per iteration, 40 lanes            s13, s15
-the final revision)
+Top-level bench, ten runs (eleven in    all pass; at most 1,370 cycles per iteration (base) and   b01
+the final revision)                     1,380 with a full store combined (final), 40 lanes
+Repair runs, a second bench of seven    all pass in both revisions, and each failed on the RTL    b01
+                                        of commit c875a5b
 Mutants, 30 plus 20 in control          pass; six survivors in the final revision, four in the    s13, s15
                                         base, listed in ``tb/README.rst``
 Coverage of lines and branches          96.2% and 92.8% (at least 90% each)                       ``make ci``
@@ -138,23 +142,25 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          at ss 3.674 ns and 0.633 ns (base), 3.630 ns and          r83, r84
-                                        0.667 ns (final), extracted (insertion fails); typical
+Clock insertion delay and skew          at ss 3.992 ns and 0.654 ns (base), 3.992 ns and          r89, r88
+                                        0.633 ns (final), extracted (insertion fails); typical
                                         and fast pass in both
 Read-capture leaves rule                pass, and seen to fail on a capture register moved to     c12e
                                         an ordinary leaf
-Scan shift on the routed netlist        pass in both revisions                                    r83, r84
-Revision identity                       outline, pins, pin order, macros and grid identical;      r84
+Scan shift on the routed netlist        pass in both revisions                                    r89, r88
+Revision identity                       outline, pins, pin order, macros and grid identical;      r88
                                         fails only on the clock caps at ss
 Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
-Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s13
-Whole sign-off, final revision          SIGNOFF PASS, 30 pass; gate-level ``test=parity`` 759     s15
-                                        to 914 s of the 20 minutes
+Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s19
+Whole sign-off, final revision          SIGNOFF PASS, 30 pass; gate-level ``test=parity`` 297     s18
+                                        to 368 s of the 20 minutes
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%
 ======================================= ========================================================= ==================
 
-Runs s13 and s15 are the whole sign-offs of release 1.2 (commit 0eb4efc), made from a clean
-clone with an empty build. The rows named r23 give the run that first passed them, and ``make ci`` repeats them on
-every change.
+Runs s19 and s18 are whole sign-offs of the layouts of commit c875a5b (runs r89 and r88)
+with ``--record``, built in the working build. The RTL of this commit has not been laid out
+since the repairs of run b01, so the layout rows describe the RTL of c875a5b. The rows
+named r23 give the run that first passed them, and ``make ci`` repeats them on every
+change.
