@@ -33,6 +33,10 @@ south and north edges, so that the met1 rails do not reach the boundary. The die
 within the limits of 5,300,000 to 5,361,000 um2 and the aspect is 1.50. The base measures
 44.72% at its first global placement (run f12).
 
+The repairs of run b01 added 53,700 um2 (6.0%) of standard cells to the base netlist in the
+same outline. The base now measures 47.22% at its first global placement (run r91), and the
+final revision is expected at about 48%.
+
 2 Macro grid and orientation
 ============================
 
@@ -167,7 +171,8 @@ below.
 Region         Units                              Boxes
 ============== ================================== ================================================
 decoder        ``u_ldpc``                         middle of column 3, gaps 2/3 and 3/4 full
-                                                  height, band in front of column 4
+                                                  height, band in front of column 4 and the east
+                                                  150 um of the band in front of column 2
 interface      ``u_reg``, ``u_l1c``               gap 1/2 north half, under the AXI pins
 front          ``u_sig``, ``u_peq``               gap 1/2 south half above the FFT capture, band
                                                   in front of column 1 below its north third
@@ -175,7 +180,7 @@ fft            FFT capture registers of the top   the south 120 um of gap 1/2, o
                level
 bootstrap      ``u_bsd``                          north third of the band in front of column 1,
                                                   at the front end pins
-bch            ``u_bch``                          band in front of column 2
+bch            ``u_bch``                          band in front of column 2 but its east 150 um
 reset          ``u_core_reset``, ``u_axil_reset`` west end of the band, 160 um from its south
                                                   edge
 capture        each SRAM wrapper                  14 um strip beside its macro's read data pins:
@@ -204,7 +209,9 @@ decoder, such as its register files, made the route far worse (runs r02 and r08)
 not used.
 
 The densities at the first global placement of run f12 are given below. No region may
-start above 65%.
+start above 65%. With the repairs of run b01 the decoder's region reached 66.7% in the base
+(run r90), so it took the east 150 um of the band in front of column 2 from the BCH decoder.
+In run r91 the decoder's region then starts at 63.1% and the BCH decoder's at 51.7%.
 
 ============== ============ ============
 Region         Base, f12    Final, f12

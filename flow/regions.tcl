@@ -60,8 +60,13 @@ set last_flat  [lindex $flat_columns end]
 set decoder_west [lindex $channel_west $first_flat]
 set decoder_east [expr {[lindex $column_x [expr {$last_flat + 1}]] + [lindex $column_width [expr {$last_flat + 1}]]}]
 
+# The decoder also takes the east end of the band in front of column 2 from
+# the BCH decoder: without it the decoder's region started at 66.7% in the
+# base revision (run r90)
+set decoder_band_west [expr {$decoder_west - 150.0}]
+
 # Decoder: shifters, lanes, check-node logic and control
-set unit_boxes(u_ldpc) [list [list $decoder_west $band_low $decoder_east $band_high]]
+set unit_boxes(u_ldpc) [list [list $decoder_band_west $band_low $decoder_east $band_high]]
 for {set index $first_flat} {$index <= $last_flat + 1} {incr index} {
   lappend unit_boxes(u_ldpc) [channel_box $index $north_low $core_high] [channel_box $index $core_low $south_high]
 }
@@ -110,7 +115,7 @@ set unit_boxes(u_l1c) $unit_boxes(u_reg)
 # BCH decoder in the band in front of column 2, between the decoder and the
 # frame control: in the band east of the decoder its result reached the
 # frame control 2 mm away 0.11 ns late at placement (trial f10a).
-set unit_boxes(u_bch) [list [list $front_east $band_low $decoder_west $band_high]]
+set unit_boxes(u_bch) [list [list $front_east $band_low $decoder_band_west $band_high]]
 
 # Units that share boxes share one region
 set region_units {
