@@ -32,7 +32,9 @@ the working tree of commit 641f37c. Probe g03 used sign-off's gate-level model o
 Trials c15a to c15e ran the clock stage on r84's placement with the working tree after
 commit 5437c11. Runs r85 to r89 were built in the working build from the placements of r83
 and r84, from the clock stage on (r89 from the ECO stage, on r87's route), with the files
-of the commit that their row names; the sign-offs s18 and s19 judged r88 and r89 there.
+of the commit that their row names; the sign-offs s18 and s19 judged r88 and r89 there. Run
+b01 and runs r90 and r91 ran on the working tree after commit 3384c22, which holds the RTL
+repairs that they judged; r91's floorplan and check changes followed in the next commit.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

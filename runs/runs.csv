@@ -183,3 +183,6 @@ r88,2026-12-25,final,4947c82,final,0.157,0.00,0.098,,0,,,,"r86 with the reset fe
 r89,2026-12-25,base,c875a5b,final,0.194,0.00,0.108,,0,,,,"r87 with a held repeater for the detoured tree net reset_tree_39443 (2,354 um for a box of 685 um); clock at ss 3.992 / 0.654 ns as r87; sign-off preview: slack (setup +0.138 ns at ss, scan shift recovery +2.604), parasitics and electrical pass; c875a5b's ECO script on r88's routed database gave r88's DEF again"
 s18,2026-12-25,final,c875a5b,signoff,0.507,,0.093,,0,,,,"whole sign-off of r88 with --record (3,724 s): SIGNOFF PASS, 30 passed; gate-level check 22 of 22 in 1,447 s, parity runs 297 to 368 s; worst slew 1.366 ns, clock pin slew 107 ps at tt, power 181.1 mW (56.0 clock), drop 1.80% / 1.56%; a first start was killed by the out-of-memory handler after 14 minutes"
 s19,2026-12-25,base,c875a5b,signoff,0.138,,0.101,,0,,,,"whole sign-off of r89 with --record (4,019 s), after s18: SIGNOFF PASS, 30 passed; gate-level check 20 of 20 in 1,482 s; worst slew 1.468 ns, clock pin slew 114 ps at tt, power 179.4 mW (55.3 clock), drop 1.78% / 1.55%; worst setup path cell_valid to u_peq.magnitude_stage[7]"
+b01,2026-12-26,both,3384c22,bench,,,,,,,,,"repair runs on the RTL after the eleven port repairs: the seven runs of the second bench, registers and workload pass in both revisions and each failed on the RTL of c875a5b; final workload prints iteration_cycles 1380 (full store at 3/15, mode 2)"
+r90,2026-12-26,base,3384c22,place,0.261,0.00,-0.138,15962,,1139877,47.26,134870,"make ci-flow on the repaired RTL (synthesis 950,200 um2 of standard cells, +53,700): floorplan check fails utilization (43.7 to 46.7%) and decoder region density 66.7% against 65%"
+r91,2026-12-26,base,3384c22,place,0.316,0.00,-0.135,15267,,1138912,47.22,135012,"r90 with the decoder region taking the east 150 um of the band in front of column 2 and the final revision expected at 48%: decoder 63.1%, bch 51.7%, floorplan check passes"
