@@ -27,7 +27,6 @@ module ldpc_config
 
   // Repetition and puncturing, valid when ready
   output logic               ready,
-  output logic               sizes_ready,
   output logic [14:0]        repeat_bits,
   output logic [13:0]        kept_bits,
 `ifdef TAKIN_FINAL
@@ -173,10 +172,6 @@ module ldpc_config
 `endif
 
   assign trial = {remainder[13:0], dividend[14]} - 15'(divisor);
-
-  // repeat_bits and kept_bits hold from the kept division on, well before ready
-  assign sizes_ready = ready || phase == KEPT_DIVIDE || phase == LIMIT_DIVIDE
-                    || phase == LAYERS || phase == DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,9 +5,10 @@
 """Run from the repository root: python3 tests/unit/gen_ldpc_cases.py
 
 Each case is a random outer codeword (K_sig bits and their 168 BCH parity bits)
-sent over a noisy channel. The LLRs are written in the decoder's stream order
-(l1fec.stream_order, the QPSK cell order), and the expected hard-decision
-stream, mask, convergence and iteration count come from model/ldpc.py.
+sent over a noisy channel. The LLRs are written in FEC bit order (systematic,
+repeated parity, kept parity), the order in which the decoder takes them, and
+the expected hard-decision stream, mask, convergence and iteration count come
+from model/ldpc.py.
 """
 
 import os
@@ -49,7 +50,7 @@ def outer_codeword(p, rng):
 
 
 def channel(detail, mode, ksig, sigma, rng):
-    """Sent LLRs in stream order and the LDPC codeword."""
+    """Sent LLRs in FEC bit order and the LDPC codeword."""
     p = l1fec.parameters(detail, mode, ksig)
     info = np.zeros(p["k_ldpc"], dtype=np.uint8)
     info[~l1fec.padded_mask(p)] = outer_codeword(p, rng)
@@ -57,12 +58,12 @@ def channel(detail, mode, ksig, sigma, rng):
     sent = word[l1fec.sent_positions(p)].astype(np.float64)
     received = (1.0 - 2.0 * sent) + sigma * rng.standard_normal(sent.size)
     llrs = np.clip(np.rint(received * LLR_SCALE), -ldpc.LLR_MAX, ldpc.LLR_MAX).astype(np.int16)
-    return p, llrs[l1fec.stream_order(p)], word
+    return p, llrs, word
 
 
 def decode(p, llrs, detail, mode, ksig, limit):
-    """Model decode of LLRs given in stream order, added in that order."""
-    position = l1fec.sent_positions(p)[l1fec.stream_order(p)]
+    """Model decode of LLRs given in FEC bit order."""
+    position = l1fec.sent_positions(p)
     posterior = np.zeros(tables.N_LDPC, dtype=np.int16)
     posterior[:p["k_ldpc"]][l1fec.padded_mask(p)] = ldpc.LLR_MAX
     loaded = np.zeros(tables.N_LDPC, dtype=bool)
