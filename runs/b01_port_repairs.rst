@@ -11,25 +11,24 @@ b01 Repairs of behaviour at the ports
 
 Eleven faults were seen at the block's ports on the RTL of commit c875a5b, each with legal
 inputs. Each got a run of the top-level testbench, written from the specification, before
-the RTL was changed. Run b01 builds the bench of the repaired tree three times: with the RTL
-of this commit, with the RTL of c875a5b for the equalizer, frame control, signaling decoder
-and register interface but this commit's decoder, and, for the two decoder faults, with the
-RTL of c875a5b throughout. The runs were made on the working tree in both revisions, one
-bench build at a time, with Verilator 5.046.
+the RTL was changed. Run b01 builds the bench of this commit with its own RTL, and with the
+RTL of c875a5b for the equalizer, frame control, signaling decoder and register interface
+beside this commit's decoder. The failing lines of the ``interleave`` and ``workload`` runs
+on the decoder of c875a5b come from the first builds of those runs. The runs were made on
+the working tree in both revisions, one bench build at a time, with Verilator 5.046.
 
 2 Results
 =========
 
-Every run below passes on the RTL of this commit in both revisions. The failing lines are
-those of the older RTL.
+Every run below but ``interleave`` passes on the RTL of this commit in both revisions. The
+failing lines are those of the older RTL.
 
 ================ ======================== =====================================================
 Run              Fault                    First failing line on the older RTL
 ================ ======================== =====================================================
 interleave       L1 bit interleaving not  ``interleave, L1-Basic mode 1: L1-Basic trailer
-                 undone                   b8000001e, expected 360000001`` (modes 2 and 3 alike;
-                                          workload, decode, corner and parity fail the same
-                                          way on their first codeword)
+                 undone (open)            b8000001e, expected 360000001`` (modes 2 and 3
+                                          alike), on this commit as well
 peq_ranges       resend taken as the      ``ranges, decode 1: stream word 13 is 45da98238
                  continuation; a segment  (failed, type, last, data), expected 47ee3e658``,
                  from the last data cell  and ``no fft_req for symbol 9 after the segment
@@ -49,12 +48,12 @@ signaling_failed failed signaling decode  ``bootstrap symbol 1 missing: STATUS[0
                  255                      confidence 255, expected 0``
 registers        COMMAND write without a  ``COMMAND write of 0x00000008 with strobe 0xf asks
                  command not answered     for no command and got no response``
-parity_owner     parity combined into a   ``pass 1, frame 1 decoded again: 5 fft_req pulses, 3
-(final)          frame it was not         expected``, and ``pass 1, frame 3: stream word 13 is
-                 captured for             427b50d30``, expected 4e5352d30
-workload         an iteration with        ``full store, frame 2: LDPC[31:16] is 1567 cycles,
-(final)          combined parity over     more than 1400`` (mode 1 segment of K_sig 2,144, on
-                 1,400 cycles             the RTL of c875a5b throughout)
+parity_owner     final revision: parity   ``pass 1, frame 1 decoded again: 5 fft_req pulses, 3
+                 combined into a frame it expected``, and ``pass 1, frame 3: stream word 13 is
+                 was not captured for     427b50d30``, expected 4e5352d30
+workload         final revision: an       ``full store, frame 2: LDPC[31:16] is 1567 cycles,
+                 iteration with combined  more than 1400`` (mode 1 segment of K_sig 2,144, on
+                 parity over 1,400 cycles the RTL of c875a5b throughout)
 ================ ======================== =====================================================
 
 On the repaired RTL the final revision's ``workload`` run reads 1,370 cycles for its own
@@ -69,7 +68,29 @@ that a task started after that edge, and then reported its response as one witho
 request. The monitor now takes handshakes at the ``clk`` edge ahead of each rising edge of
 ``axil_clk``, and every run of both revisions passes with it.
 
-3 Not covered
+3 The load that undoes the interleaver
+======================================
+
+A load with two cursors over the FEC order (cursor 0 from FEC bit 0, cursor 1 from FEC bit
+R) undid the interleaver in every QPSK mode, with and without repetition, at the input
+limit of two LLRs per cycle. With the interleaver applied to every frame case it passed
+every run of both revisions, the LDPC unit bench at gaps of 0 to 50% and the
+additional-parity unit bench, and it added about 22,000 um2 of standard cells in its
+second form (66,000 um2 in its first). The equivalence check of synthesis against the RTL
+found no answer for it, as the table shows, so this commit keeps the load of c875a5b and
+builds the frame cases without the interleaver, except ``interleave_1`` to
+``interleave_3``.
+
+=========================================== ================= ==========================
+RTL                                         Time              Verdict
+=========================================== ================= ==========================
+c875a5b                                     56 s              equivalent
+c875a5b with the decoder's iteration change 58 s              equivalent
+the same with the two-cursor load (first)   600 s (budget)    no answer
+c875a5b with the two-cursor load (second)   1,210 s (budget)  no answer
+=========================================== ================= ==========================
+
+4 Not covered
 =============
 
 - A preamble more than about 33 dB under unit power gives LLRs that are mostly 0, and the
@@ -83,3 +104,6 @@ request. The monitor now takes handshakes at the ``clk`` edge ahead of each risi
   symbols 1 and 3 and a bootstrap with no symbol.
 - The runs were made at RTL only. The gate-level check, layout and sign-off of this RTL
   were not run.
+- The second form of the load left one survivor of the mutation check in the base revision
+  (``section_left[10]`` stuck at 0 in its ``section_end``), which that load would need a test
+  for.
