@@ -34,7 +34,9 @@ commit 5437c11. Runs r85 to r89 were built in the working build from the placeme
 and r84, from the clock stage on (r89 from the ECO stage, on r87's route), with the files
 of the commit that their row names; the sign-offs s18 and s19 judged r88 and r89 there. Run
 b01 and runs r90 and r91 ran on the working tree after commit 3384c22, which holds the RTL
-repairs that they judged; r91's floorplan and check changes followed in the next commit.
+repairs with a load that was later left out; r91's floorplan change followed in commit
+5942805. Run r92 ran on commit e478bf4, the repairs as merged, whose floorplan check
+expectation followed in commit ff67183.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.
