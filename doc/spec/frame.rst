@@ -241,9 +241,8 @@ A bootstrap record has no trailer and its second payload word carries ``m_axis_t
 ``m_axis_tuser[2]`` is set on all three words when ``preamble_structure`` is 160 or above or
 the confidence (``fields[31:24]``) is 0. A bootstrap record's header has FEC mode 0 and
 segment 0. A codeword that is not decoded (FEC mode 4 or above) gives its K_sig in the
-header, no payload, and a trailer with bits 31 and 27 set. A codeword fails when the BCH
-decoder reports it uncorrectable, when the
-equalizer overran, or when it is not decoded.
+header, no payload, and a trailer with only bits 31 and 27 set. A codeword fails when the
+BCH decoder reports it uncorrectable, when the equalizer overran, or when it is not decoded.
 
 8.2 Stream
 ----------
