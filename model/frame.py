@@ -39,21 +39,13 @@ def outer_codeword(info_bits, detail, mode):
     return np.concatenate([scrambled, np.asarray(parity, dtype=np.uint8)])
 
 
-# The block's load does not undo the L1 bit interleaver, so frames are built with the FEC
-# bits of cell r as 2 r and 2 r + 1 unless INTERLEAVED is set, which applies the
-# interleaver on the transmit side and undoes it before the decoder model
-INTERLEAVED = False
-
-
 def transmit_codeword(info_bits, detail, mode):
-    """QPSK cells of one codeword carrying info_bits.
+    """QPSK cells (L1 cell order) of one codeword carrying info_bits.
 
-    Shortening, puncturing and repetition follow model/l1fec.py. With INTERLEAVED the
-    cells take the L1 bit interleaver's order, cell r carrying FEC bits r and R + r (ATSC
-    A/322, section 6.5).
+    Shortening, puncturing, repetition and the L1 bit interleaver follow model/l1fec.py,
+    so cell r carries FEC bits r and R + r (ATSC A/322, section 6.5).
     """
-    order = "cell" if INTERLEAVED else "fec"
-    sent = l1fec.encode_l1(outer_codeword(info_bits, detail, mode), detail, mode, order=order)
+    sent = l1fec.encode_l1(outer_codeword(info_bits, detail, mode), detail, mode, order="cell")
     return preamble.qpsk_cells(sent)
 
 
@@ -67,12 +59,12 @@ def beat_values(beats):
 def receive_codeword(beats, detail, mode, ksig, max_iterations, parity=None):
     """Decoder and BCH results of one codeword from the equalizer's LLR beats.
 
-    The beats carry the LLRs in cell order, which is the FEC order unless INTERLEAVED is
-    set; then the decoder model takes them in its stream order (l1fec.stream_order).
-    parity holds the additional-parity values combined into the codeword, if any.
+    The beats carry the LLRs in cell order, which the decoder takes as its
+    stream order (l1fec.stream_order). parity holds the additional-parity
+    values combined into the codeword, if any.
     """
     llrs = beat_values(beats)
-    order = "stream" if INTERLEAVED else "fec"
+    order = "stream"
     if parity is not None and len(parity):
         hard, converged, iterations = ldpc_ap.decode(np.array(llrs), detail, mode, ksig, max_iterations, parity,
                                                      order=order)

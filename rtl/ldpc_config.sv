@@ -27,6 +27,7 @@ module ldpc_config
 
   // Repetition and puncturing, valid when ready
   output logic               ready,
+  output logic               sizes_ready,
   output logic [14:0]        repeat_bits,
   output logic [13:0]        kept_bits,
 `ifdef TAKIN_FINAL
@@ -44,6 +45,7 @@ module ldpc_config
   // ==========================================================================
 
   logic [3:0] mode_index;
+  logic [3:0] mode_entry;
   logic [3:0] bits_per_cell;
   logic [5:0] a_numerator;
   logic [3:0] a_shift;
@@ -62,16 +64,21 @@ module ldpc_config
     end
   end
 
-  assign code          = LDPC_MODE_CODE[mode_index];
-  assign table_index   = LDPC_MODE_TABLE[mode_index];
-  assign bits_per_cell = LDPC_MODE_BITS_PER_CELL[mode_index];
-  assign a_numerator   = LDPC_MODE_A_NUM[mode_index];
-  assign a_shift       = LDPC_MODE_A_SHIFT[mode_index];
-  assign b_constant    = LDPC_MODE_B[mode_index];
-  assign repeats       = LDPC_MODE_REPEAT[mode_index];
-  assign c_numerator   = LDPC_MODE_C_NUM[mode_index];
-  assign c_shift       = LDPC_MODE_C_SHIFT[mode_index];
-  assign d_constant    = LDPC_MODE_D[mode_index];
+  // An invalid mode reads entry 0. A read past the tables' end would leave
+  // code and table_index undefined into the load, and synthesis may then
+  // resolve each use of them differently.
+  assign mode_entry = (mode_index < 4'($size(LDPC_MODE_CODE))) ? mode_index : '0;
+
+  assign code          = LDPC_MODE_CODE[mode_entry];
+  assign table_index   = LDPC_MODE_TABLE[mode_entry];
+  assign bits_per_cell = LDPC_MODE_BITS_PER_CELL[mode_entry];
+  assign a_numerator   = LDPC_MODE_A_NUM[mode_entry];
+  assign a_shift       = LDPC_MODE_A_SHIFT[mode_entry];
+  assign b_constant    = LDPC_MODE_B[mode_entry];
+  assign repeats       = LDPC_MODE_REPEAT[mode_entry];
+  assign c_numerator   = LDPC_MODE_C_NUM[mode_entry];
+  assign c_shift       = LDPC_MODE_C_SHIFT[mode_entry];
+  assign d_constant    = LDPC_MODE_D[mode_entry];
   assign info_groups   = code ? 5'd18 : 5'd9;
   assign parity_bits   = code ? 14'd9720 : 14'd12960;
 
@@ -172,6 +179,10 @@ module ldpc_config
 `endif
 
   assign trial = {remainder[13:0], dividend[14]} - 15'(divisor);
+
+  // repeat_bits and kept_bits hold from the kept division on, well before ready
+  assign sizes_ready = ready || phase == KEPT_DIVIDE || phase == LIMIT_DIVIDE
+                    || phase == LAYERS || phase == DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

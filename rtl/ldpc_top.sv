@@ -70,6 +70,7 @@ module ldpc_top
   logic [8:0]        pad_bits;
   logic              padding_ready;
   logic              config_ready;
+  logic              sizes_ready;
   logic [14:0]       repeat_bits;
   logic [13:0]       kept_bits;
   logic [35:0]       layer_skip;
@@ -107,6 +108,7 @@ module ldpc_top
     .partial_group         (partial_group),
     .pad_bits              (pad_bits),
     .ready                 (config_ready),
+    .sizes_ready           (sizes_ready),
     .repeat_bits           (repeat_bits),
     .kept_bits             (kept_bits),
 `ifdef TAKIN_FINAL
@@ -297,7 +299,7 @@ module ldpc_top
     .partial_group (partial_group),
     .pad_bits      (pad_bits),
     .padding_ready (padding_ready),
-    .config_ready  (config_ready),
+    .sizes_ready   (sizes_ready),
     .repeat_bits   (repeat_bits),
     .code          (code),
     .kept_bits     (kept_bits),

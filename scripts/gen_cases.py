@@ -36,14 +36,14 @@ CASES = {
     "decode": dict(structure=0, seed=12, max_iterations=16, variants=[
         (25, 1, [1601] * 5, 3.0),
         (384, 2, [1601] * 6, 3.5),
-        (25, 2, [1601] * 4, 2.5),
-        (790, 3, [1601] * 8, 8.5),
+        (25, 2, [1601] * 4, 3.0),
+        (790, 3, [1601] * 8, 7.7),
     ]),
 
     # 32K with Dx 3 (equalizer decimation 3), L1-Basic mode 3. L1-Detail mode 3 at the
     # noise edge, where same-word pairs saturate and the segment fails, then mode 1 with
     # K_sig 296, whose kept parity ends four rows into a layer; the second L1-Basic
-    # codeword needs five BCH corrections
+    # codeword needs seven BCH corrections
     "corner": dict(structure=137, seed=24, max_iterations=16, variants=[
         (300, 3, [1603] * 8, 5.0),
         (37, 1, [1603] * 5, 3.0),
@@ -67,12 +67,11 @@ CASES = {
 }
 
 # One clean frame for each QPSK L1-Basic mode (preamble_structure 0 to 2), each with a short
-# L1-Detail segment of the same FEC mode, on a flat channel without noise, with the L1 bit
-# interleaver of ATSC A/322 on every codeword. The other cases leave it out. The stream
-# starts 100 samples ahead of symbol 0.
+# L1-Detail segment of the same FEC mode, on a flat channel without noise. The stream starts
+# 100 samples ahead of symbol 0.
 for basic_mode, carriers in ((1, [4001, 3201]), (2, [1601, 801]), (3, [801, 801])):
     CASES["interleave_%d" % basic_mode] = dict(structure=basic_mode - 1, seed=50 + basic_mode, max_iterations=30,
-                                               sample_lead=100, paths=((1.0, 0.0),), interleaved=True,
+                                               sample_lead=100, paths=((1.0, 0.0),),
                                                variants=[(25, basic_mode, carriers, None)])
 
 # Frames of the final revision, each from its own bootstrap: (L1-Detail bytes, FEC mode,
@@ -250,7 +249,6 @@ def main():
     if wanted:
         cases = [entry for entry in cases if entry[0] in wanted]
     for name, case, chain in cases:
-        frame.INTERLEAVED = case.get("interleaved", False)
         if chain:
             built = frame.build_chain(case["structure"], case["frames"], seed=case["seed"],
                                       max_iterations=case["max_iterations"],

@@ -60,6 +60,13 @@ MUTANTS = {
         "ldpc_ap_store.sv",
         [("request <= values;", "request <= values | 16'h0020;", 1)],
     ),
+    "ldpc_load_section": (
+        "bit 10 of section_left stuck at 0 for section_end",
+        "ldpc_load.sv",
+        [("section_end[cursor] = piece_full[cursor] && section_left[cursor] == 15'(take[cursor]);",
+          "section_end[cursor] = piece_full[cursor] && (section_left[cursor] & ~15'h0400) == 15'(take[cursor]);",
+          1)],
+    ),
     "ldpc_core_cursor": (
         "pending_lifo stuck at 0 for cursor_down",
         "ldpc_core.sv",

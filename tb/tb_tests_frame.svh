@@ -192,7 +192,7 @@ endtask
 
 // A 32K preamble with Dx 3, which the equalizer stores at decimation 3. The first decode
 // ends in a failed L1-Detail segment of mode 3, whose payload follows every rounding of the
-// same-word pairs; the second needs five BCH corrections in L1-Basic and decodes mode 1
+// same-word pairs; the second needs seven BCH corrections in L1-Basic and decodes mode 1
 // with its kept parity ending four rows into a layer.
 task automatic test_corner();
   start_frame_case("corner");

@@ -124,12 +124,16 @@ not been checked against the standard's text.
 3.3 Load mapping
 ----------------
 
-The decoder receives the LLRs in FEC order: the N_outer non-padded information positions in
-increasing position order, the N_repeat repeated parity bits, and the first 12,960 - N_punc
-(3/15) or 9,720 - N_punc (6/15) bits of the permuted parity sequence. The L1 bit interleaver
-of ATSC A/322 section 6.5 has to be undone before the decoder, so that for QPSK the two LLRs
-of cell r are FEC bits r and R + r (R = (N_FEC + N_repeat) / 2). The load of this design
-does not undo it and takes the two LLRs of cell r as FEC bits 2 r and 2 r + 1, which is open.
+The FEC order of a codeword is the N_outer non-padded information positions in increasing
+position order, the N_repeat repeated parity bits, and the first 12,960 - N_punc (3/15) or
+9,720 - N_punc (6/15) bits of the permuted parity sequence. The L1 bit interleaver of ATSC A/322,
+Physical Layer Protocol, section 6.5, writes these N_sent bits column by column into eta columns
+and reads them row by row, one row per cell, for every FEC mode and with or without repetition.
+The decoder receives the LLRs in cell order and undoes the interleaver as it loads them. With
+R = N_sent / 2, stream value 2 r is FEC bit r and stream value 2 r + 1 is FEC bit R + r, which for
+QPSK are label bits 0 and 1 of cell r. The decoder splits the stream in this way in every mode.
+The modes above QPSK reach it only as erasures (LLR 0), whose order does not matter.
+
 The positions of the codeword are loaded as follows.
 
 ============================== =====================================================
@@ -141,21 +145,50 @@ Received once                  the received LLR
 Received more than once        sat7 after each addition, in arrival order
 ============================== =====================================================
 
-``l1fec.fec_positions`` gives the codeword position of each stream index, and
-``l1fec.position_sources`` the inverse map. ``l1fec.cell_order`` gives the order on the cells
-(column-wise write, row-wise read over eta columns, with a cyclic shift of the bits of cell r
-by r mod eta when eta is above 2), for use by the equalizer and the testbench.
+Positions are received twice with repetition, and three times in L1-Detail mode 1 when
+N_outer is above 1,766. Only the third LLR of a position depends on the order. The last two LLRs
+of a position are taken by the same cursor (see below), or they arrive at least 2,134 cells
+apart, so the load adds them in stream order.
+
+``l1fec.fec_positions`` gives the codeword position of each FEC bit, ``l1fec.stream_order`` the
+FEC bit of each stream value and ``l1fec.cell_fec_indices`` the FEC bits of each cell.
+``l1fec.cell_order`` gives the order on the cells for every eta, with a cyclic shift of the bits
+of cell r by r mod eta when eta is above 2. ``l1fec.position_sources`` gives the inverse map, and
+``ldpc.load`` takes the stream with ``order="stream"``.
+
+The load runs two cursors over the FEC order. Cursor 0 takes the even stream values from FEC bit
+0 and stops at bit R, and cursor 1 takes the odd values from bit R to the end. Each cursor has
+its own queue and two piece buffers of 36 values. A chunk is one macro's 72 values of a column
+group, and a piece is half of it, lanes 0 to 3 or 4 to 7, so a group holds ten pieces. A writer
+writes the closed pieces of both cursors in turn, nine words of one macro in 12 cycles whatever
+the piece holds. At two LLRs per cycle each cursor closes a piece every 36 cycles, against 24
+cycles of writing for both. A chunk that was written before, by either cursor or by its other
+piece, is read back. Its values outside the piece's range are kept, and received parity values
+are added with saturation. A chunk written for the first time fills the values outside the
+piece's range with +7 (information) or 0 (parity).
+
+The written chunks are kept as marks rather than as a map. Cursor 0 writes the information
+chunks in increasing order, and every repeat or kept section starts at slot 0 of the permuted
+parity, except the first section of cursor 1, which starts at the chunk of bit R. A chunk
+(numbered by its group or slot and its macro) was therefore written before when it lies below
+the information mark of cursor 0, below the parity mark of the sections from slot 0, or in the
+range of cursor 1's first section. When that section wraps from the last slot to slot 0 (kept
+and stored parity), it counts as a section from slot 0. After the stream, the padded chunks
+and the parity chunks never written are loaded a group at a time, one cycle to look the group
+up and nine to write its macros.
+
+Cursor 1 finds the place of FEC bit R once ``ldpc_config`` has the repetition and kept counts,
+35 cycles after ``cfg_start``. It then walks the information groups, one per cycle, or divides
+the parity offset by 360 in 7 cycles. Its values wait in a 64-value queue until then, and
+cursor 0 uses a 32-value queue.
 
 The stream has no back-pressure. A beat carries one to four LLRs, and the beats of any n
 consecutive cycles carry at most 2 n + 2 LLRs. The limit allows two LLRs in every cycle or
 four in every other cycle, and the equalizer meets it with the two LLRs of one QPSK cell per
-cycle. The LLRs wait in a 32-value queue while a chunk buffer of 72 values (one macro's share
-of a column group) is written to memory, which takes 12 cycles whatever the chunk holds, and
-the queue covers the stall after a short chunk at a section or padding boundary. A stream of
-four LLRs in every cycle overflows the queue, which is asserted. At the limit the queue held
-at most 20 values in the unit bench runs, which covered every L1-Detail mode and L1-Basic
-modes 1, 3 and 7 with the LLRs sent from the cycle after ``cfg_start``. This figure is a
-measurement, not a bound.
+cycle. A faster stream overflows a queue, which is asserted. At the limit, with the LLRs sent
+from the cycle after ``cfg_start``, the queues held at most 8 and 50 values in the unit bench
+runs of ``tests/cases/ldpc`` (L1-Basic mode 1, L1-Detail modes 1, 2, 3 and 5). This figure is
+a measurement, not a bound.
 
 4 Memories
 ==========
@@ -673,8 +706,9 @@ from the end of the frame, so only its last segments lose values.
 
 The load's kept-parity section is lengthened by ``count``. After the received stream has ended
 (``llr_last``) the source reads the spare word of each pair of values on port 1, in the cycles in
-which the load does not read, and feeds the pair into the load queue two cycles later. It issues
-reads while the load queue holds at most 20 values. A 2-bit code is expanded to the value of
+which the load does not read, and feeds the pair two cycles later into the queue of cursor 1,
+which takes every value after the received stream. It issues reads while that queue holds at
+most 20 values. A 2-bit code is expanded to the value of
 section 9.3 before it enters the queue. The decoder's configuration keeps the check rows of the
 punctured positions that receive a value. At 3/15 the kept parity for the row rule of section 5.2
 is ``12,960 - N_punc + count``, at most 12,960.

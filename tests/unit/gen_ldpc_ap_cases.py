@@ -104,10 +104,12 @@ class Script:
         self.lines.append(f"A {values.size:04x} {beat:04x} {number:02x}  // {note}")
 
     def decode(self, mode, ksig, llrs, share, note, detail=1):
+        """llrs in FEC order, sent to the decoder in its stream order."""
         number = self.name()
         values = self.store.take(share) if detail else self.store.basic()
-        hard, converged, iterations = ldpc_ap.decode(llrs, detail, mode, ksig, LIMIT, values)
-        plain = ldpc.decode(llrs, detail, mode, ksig, LIMIT)
+        llrs = llrs[l1fec.stream_order(l1fec.parameters(detail, mode, ksig))]
+        hard, converged, iterations = ldpc_ap.decode(llrs, detail, mode, ksig, LIMIT, values, order="stream")
+        plain = ldpc.decode(llrs, detail, mode, ksig, LIMIT, order="stream")
         write_stream(f"stream{number}.llr", llrs)
         bits, mask_bits = ldpc.hard_stream(hard, detail, mode, ksig)
         data = pack_bytes(bits)

@@ -5,10 +5,9 @@
 """Run from the repository root: python3 tests/unit/gen_ldpc_cases.py
 
 Each case is a random outer codeword (K_sig bits and their 168 BCH parity bits)
-sent over a noisy channel. The LLRs are written in FEC bit order (systematic,
-repeated parity, kept parity), the order in which the decoder takes them, and
-the expected hard-decision stream, mask, convergence and iteration count come
-from model/ldpc.py.
+sent over a noisy channel. The LLRs are written in the decoder's stream order
+(l1fec.stream_order, the QPSK cell order), and the expected hard-decision
+stream, mask, convergence and iteration count come from model/ldpc.py.
 """
 
 import os
@@ -38,6 +37,15 @@ CASES = (
     ("detail_mode3_short", 1, 3, 3160, 0.40, 20),
 )
 
+# Kept apart so that the cases above keep their vectors. L1-Detail mode 1,
+# K_sig 1,216 (152 bytes): cursor 0 takes group 0 whole and then has exactly
+# 1,024 information values left at a piece end, in groups 2, 3 and 6.
+SECTION_OUTPUT = os.path.join("tests", "cases", "ldpc_section")
+SECTION_SEED = 1024
+SECTION_CASES = (
+    ("detail_mode1_section", 1, 1, 1216, 0.55, 20),
+)
+
 LLR_SCALE = 3.0
 
 
@@ -50,7 +58,7 @@ def outer_codeword(p, rng):
 
 
 def channel(detail, mode, ksig, sigma, rng):
-    """Sent LLRs in FEC bit order and the LDPC codeword."""
+    """Sent LLRs in stream order and the LDPC codeword."""
     p = l1fec.parameters(detail, mode, ksig)
     info = np.zeros(p["k_ldpc"], dtype=np.uint8)
     info[~l1fec.padded_mask(p)] = outer_codeword(p, rng)
@@ -58,12 +66,12 @@ def channel(detail, mode, ksig, sigma, rng):
     sent = word[l1fec.sent_positions(p)].astype(np.float64)
     received = (1.0 - 2.0 * sent) + sigma * rng.standard_normal(sent.size)
     llrs = np.clip(np.rint(received * LLR_SCALE), -ldpc.LLR_MAX, ldpc.LLR_MAX).astype(np.int16)
-    return p, llrs, word
+    return p, llrs[l1fec.stream_order(p)], word
 
 
 def decode(p, llrs, detail, mode, ksig, limit):
-    """Model decode of LLRs given in FEC bit order."""
-    position = l1fec.sent_positions(p)
+    """Model decode of LLRs given in stream order, added in that order."""
+    position = l1fec.sent_positions(p)[l1fec.stream_order(p)]
     posterior = np.zeros(tables.N_LDPC, dtype=np.int16)
     posterior[:p["k_ldpc"]][l1fec.padded_mask(p)] = ldpc.LLR_MAX
     loaded = np.zeros(tables.N_LDPC, dtype=bool)
@@ -84,11 +92,14 @@ def pack_bytes(bits):
     return [int(sum(int(b) << i for i, b in enumerate(row))) for row in bits]
 
 
-def main():
-    os.makedirs(OUTPUT, exist_ok=True)
-    rng = np.random.default_rng(SEED)
+def write_cases(output, seed, cases, marked):
+    """marked adds a line naming this script to each file. The bench reads
+    cases.txt up to its first line that is not a case."""
+    os.makedirs(output, exist_ok=True)
+    note = "// Written by tests/unit/gen_ldpc_cases.py\n" if marked else ""
+    rng = np.random.default_rng(seed)
     index_lines = []
-    for number, (name, detail, mode, ksig, sigma, limit) in enumerate(CASES):
+    for number, (name, detail, mode, ksig, sigma, limit) in enumerate(cases):
         p, llrs, word = channel(detail, mode, ksig, sigma, rng)
         hard, converged, iterations = decode(p, llrs, detail, mode, ksig, limit)
         bits, mask_bits = ldpc.hard_stream(hard, detail, mode, ksig)
@@ -101,19 +112,26 @@ def main():
         errors = int(np.count_nonzero(bits != sent_bits))
 
         padded_llrs = np.concatenate([llrs, np.zeros((-llrs.size) % 4, dtype=np.int16)])
-        with open(os.path.join(OUTPUT, f"case{number}.llr"), "w") as f:
+        with open(os.path.join(output, f"case{number}.llr"), "w") as f:
+            f.write(note)
             for beat in padded_llrs.reshape(-1, 4):
                 word = sum((int(v) & 0xF) << (4 * i) for i, v in enumerate(beat))
                 f.write(f"{word:04x}\n")
-        with open(os.path.join(OUTPUT, f"case{number}.hd"), "w") as f:
+        with open(os.path.join(output, f"case{number}.hd"), "w") as f:
+            f.write(note)
             for d, m in zip(data, mask):
                 f.write(f"{d:02x}{m:02x}\n")
         index_lines.append(f"{detail:x} {mode:x} {ksig:04x} {limit:02x} {llrs.size:04x} "
                            f"{len(data):04x} {iterations:02x} {int(converged):x}  // {name}")
         print(f"case{number} {name}: {llrs.size} LLRs, converged {converged} "
               f"after {iterations} iterations, {errors} bit errors in the stream")
-    with open(os.path.join(OUTPUT, "cases.txt"), "w") as f:
-        f.write("\n".join(index_lines) + "\n")
+    with open(os.path.join(output, "cases.txt"), "w") as f:
+        f.write("\n".join(index_lines) + "\n" + note)
+
+
+def main():
+    write_cases(OUTPUT, SEED, CASES, marked=False)
+    write_cases(SECTION_OUTPUT, SECTION_SEED, SECTION_CASES, marked=True)
 
 
 if __name__ == "__main__":

@@ -280,6 +280,8 @@ module ldpc_tb;
     $display("FIGURE iteration_cycles %0d", longest);
     $display("FIGURE decoder_lanes 40");
     $display("%0d passed, %0d failed", passed, failed);
+    $display("%s ldpc_tb %s: %0d of %0d cases", (failed == 0 && passed > 0) ? "PASS" : "FAIL", folder, passed,
+             passed + failed);
     $finish;
   end
 

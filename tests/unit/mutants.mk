@@ -20,6 +20,9 @@ CORE_MUTANT_FILES := ldpc_rom_pkg.sv ldpc_pkg.sv ldpc_cn_pkg.sv ldpc_rotator.sv 
                      ldpc_cn_store.sv ldpc_core.sv sram_512x32.sv clock_gate.sv
 CORE_MUTANT_MORE   = -DFUNCTIONAL -DUNIT_DELAY= $(MUTANT_CELLS)/primitives.v $(MUTANT_CELLS)/sky130_fd_sc_hd.v \
                      tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+LDPC_MUTANT_FILES := ldpc_rom_pkg.sv ldpc_pkg.sv ldpc_cn_pkg.sv ldpc_rotator.sv ldpc_lane.sv ldpc_regfile.sv \
+                     ldpc_cn_store.sv ldpc_core.sv ldpc_schedule.sv ldpc_config.sv ldpc_load.sv ldpc_output.sv \
+                     ldpc_top.sv sram_512x32.sv clock_gate.sv
 AP_MUTANT_FILES   := ldpc_rom_pkg.sv ldpc_pkg.sv ldpc_cn_pkg.sv ldpc_rotator.sv ldpc_lane.sv ldpc_regfile.sv \
                      ldpc_cn_store.sv ldpc_core.sv ldpc_schedule.sv ldpc_config.sv ldpc_load.sv ldpc_output.sv \
                      ldpc_ap_capture.sv ldpc_ap_source.sv ldpc_ap_store.sv ldpc_top.sv sram_512x32.sv clock_gate.sv
@@ -52,9 +55,9 @@ define mutant_pair
 endef
 
 .PHONY: mutants mutant-bsd_best_index mutant-l1c_bit_count mutant-ldpc_core_cursor mutant-ldpc_config_repeat \
-        mutant-ldpc_ap_request mutant-ldpc_ap_abort
+        mutant-ldpc_load_section mutant-ldpc_ap_request mutant-ldpc_ap_abort
 mutants: mutant-bsd_best_index mutant-l1c_bit_count mutant-ldpc_core_cursor mutant-ldpc_config_repeat \
-         mutant-ldpc_ap_request mutant-ldpc_ap_abort
+         mutant-ldpc_load_section mutant-ldpc_ap_request mutant-ldpc_ap_abort
 
 # 16.8 million samples from reset, through bit 22, bit 23 and the wrap of the
 # sample index
@@ -68,6 +71,11 @@ mutant-l1c_bit_count:
 # Reversed sub-layers that wait behind a longer one's update
 mutant-ldpc_core_cursor:
 	$(call mutant_pair,ldpc_core_cursor,ldpc_core_tb,$(CORE_MUTANT_FILES),$(CORE_MUTANT_MORE),)
+
+# L1-Detail mode 1, K_sig 1,216: cursor 0 has 1,024 information values left
+# at the end of group 0
+mutant-ldpc_load_section:
+	$(call mutant_pair,ldpc_load_section,ldpc_tb,$(LDPC_MUTANT_FILES),$(CORE_MUTANT_MORE),+cases=tests/cases/ldpc_section)
 
 # Two segments whose shares are below the values held
 mutant-ldpc_ap_request:
