@@ -33,9 +33,9 @@ south and north edges, so that the met1 rails do not reach the boundary. The die
 within the limits of 5,300,000 to 5,361,000 um2 and the aspect is 1.50. The base measures
 44.72% at its first global placement (run f12).
 
-The repairs of run b01 added 32,000 um2 (3.6%) of standard cells to the base netlist in the
-same outline. The base now measures 46.19% at its first global placement (run r92), and the
-final revision is expected at about 47%.
+The repairs of run b01 added 60,600 um2 (6.8%) of standard cells to the base netlist in the
+same outline. The base now measures 47.46% at its first global placement (run r93), and the
+final revision is expected at about 48%.
 
 2 Macro grid and orientation
 ============================
@@ -209,12 +209,10 @@ decoder, such as its register files, made the route far worse (runs r02 and r08)
 not used.
 
 The densities at the first global placement of run f12 are given below. No region may
-start above 65%. With the repairs of run b01, and a larger load that was left out again,
-the decoder's region reached 66.7% in the base (run r90), so it took the east 150 um of the
-band in front of column 2 from the BCH decoder (run r91). With the repairs as merged the
-decoder's region starts at 61.3% and the BCH decoder's at 51.6% (run r92), and the
-placement's route has 11,163 gcell edges over the derated capacity, against 15,962 in run
-r90.
+start above 65%. With the repairs of run b01 the decoder's region reached 66.7% in the base
+(run r90), so it took the east 150 um of the band in front of column 2 from the BCH decoder.
+The decoder's region then starts at 63.5% and the BCH decoder's at 51.9% (run r93).
+
 
 ============== ============ ============
 Region         Base, f12    Final, f12

@@ -61,8 +61,8 @@ set decoder_west [lindex $channel_west $first_flat]
 set decoder_east [expr {[lindex $column_x [expr {$last_flat + 1}]] + [lindex $column_width [expr {$last_flat + 1}]]}]
 
 # The decoder also takes the east end of the band in front of column 2 from
-# the BCH decoder, which has room to spare: with a larger load the decoder's
-# region started at 66.7% without it (run r90), and with it at 61.3% (r92)
+# the BCH decoder, which has room to spare: the decoder's region started at
+# 66.7% without it (run r90), and with it at 63.5% (run r93)
 set decoder_band_west [expr {$decoder_west - 150.0}]
 
 # Decoder: shifters, lanes, check-node logic and control

@@ -45,13 +45,13 @@ proc result {ok item value limit} {
 # ============================================================================
 
 # Utilization at the first placement. The outline was sized for 46% with the
-# final netlist; the repairs of run b01 added 3.6% of standard-cell area
-# (32,000 um2 in the base, synthesis), so the final revision starts at 47%
+# final netlist; the repairs of run b01 added 6.8% of standard-cell area
+# (60,600 um2 in the base, synthesis), so the final revision starts at 48%
 # with 1.9% more standard-cell area than the base (run r26). Taps grow with the
-# rows, not with the logic, so the base is expected at taps + (47 - taps) /
+# rows, not with the logic, so the base is expected at taps + (48 - taps) /
 # 1.019, the taps' share being measured below; either revision may stray 1.5
 # points.
-set final_utilization     47.0
+set final_utilization     48.0
 set final_logic_growth    1.019
 set utilization_tolerance 1.5
 set region_density_max    65.0
