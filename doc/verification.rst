@@ -130,10 +130,8 @@ Check                                   Result                                  
 ======================================= ========================================================= ==================
 Top-level bench, ten runs (eleven in    all pass; at most 1,370 cycles per iteration (base) and   b01
 the final revision)                     1,380 with a full store combined (final), 40 lanes
-Repair runs, a second bench of six      all pass in both revisions, and each failed on the RTL    b01
+Repair runs, a second bench of seven    all pass in both revisions, and each failed on the RTL    b01
                                         of commit c875a5b
-Run ``interleave`` (L1 bit order)       fails in both revisions: the load does not undo the       b01
-                                        L1 bit interleaver (open)
 Mutants, 30 plus 20 in control          pass; six survivors in the final revision, four in the    s13, s15
                                         base, listed in ``tb/README.rst``
 Coverage of lines and branches          96.2% and 92.8% (at least 90% each)                       ``make ci``

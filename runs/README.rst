@@ -33,10 +33,11 @@ Trials c15a to c15e ran the clock stage on r84's placement with the working tree
 commit 5437c11. Runs r85 to r89 were built in the working build from the placements of r83
 and r84, from the clock stage on (r89 from the ECO stage, on r87's route), with the files
 of the commit that their row names; the sign-offs s18 and s19 judged r88 and r89 there. Run
-b01 and runs r90 and r91 ran on the working tree after commit 3384c22, which holds the RTL
-repairs with a load that was later left out; r91's floorplan change followed in commit
-5942805. Run r92 ran on commit e478bf4, the repairs as merged, whose floorplan check
-expectation followed in commit ff67183.
+b01 and runs r90 and r91 ran on the working tree after commit 3384c22, with the first form
+of the decoder's load; r91's floorplan change followed in commit 5942805. Run r92 ran on
+commit e478bf4 with the load of c875a5b, and run r93 on the working tree after commit
+bde2531 with the second form of the load and the clamped mode index, which commit abfa427
+holds.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

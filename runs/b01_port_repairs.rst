@@ -20,15 +20,16 @@ the working tree in both revisions, one bench build at a time, with Verilator 5.
 2 Results
 =========
 
-Every run below but ``interleave`` passes on the RTL of this commit in both revisions. The
-failing lines are those of the older RTL.
+Every run below passes on the RTL of this commit in both revisions. The failing lines are
+those of the older RTL.
 
 ================ ======================== =====================================================
 Run              Fault                    First failing line on the older RTL
 ================ ======================== =====================================================
 interleave       L1 bit interleaving not  ``interleave, L1-Basic mode 1: L1-Basic trailer
-                 undone (open)            b8000001e, expected 360000001`` (modes 2 and 3
-                                          alike), on this commit as well
+                 undone                   b8000001e, expected 360000001`` (modes 2 and 3
+                                          alike; workload, decode, corner and parity fail the
+                                          same way on their first codeword)
 peq_ranges       resend taken as the      ``ranges, decode 1: stream word 13 is 45da98238
                  continuation; a segment  (failed, type, last, data), expected 47ee3e658``,
                  from the last data cell  and ``no fft_req for symbol 9 after the segment
@@ -71,24 +72,31 @@ request. The monitor now takes handshakes at the ``clk`` edge ahead of each risi
 3 The load that undoes the interleaver
 ======================================
 
-A load with two cursors over the FEC order (cursor 0 from FEC bit 0, cursor 1 from FEC bit
-R) undid the interleaver in every QPSK mode, with and without repetition, at the input
-limit of two LLRs per cycle. With the interleaver applied to every frame case it passed
-every run of both revisions, the LDPC unit bench at gaps of 0 to 50% and the
-additional-parity unit bench, and it added about 22,000 um2 of standard cells in its
-second form (66,000 um2 in its first). The equivalence check of synthesis against the RTL
-found no answer for it, as the table shows, so this commit keeps the load of c875a5b and
-builds the frame cases without the interleaver, except ``interleave_1`` to
-``interleave_3``.
+The load now runs two cursors over the FEC order (cursor 0 from FEC bit 0, cursor 1 from
+FEC bit R), at the input limit of two LLRs per cycle. Its first form added about 66,000 um2
+of standard cells and its second about 22,000 um2. With either form the equivalence check of
+synthesis against the RTL found no answer, as the table shows. The cause lay in the decoder's
+configuration: its mode index has no reset and reads past the end of its 14-entry tables
+for L1-Basic FEC mode 0 and at power-up, so ``code``, ``table_index`` and ``info_groups``
+were undefined in the reference. The old load used them in one lookup, the new one in many,
+and synthesis may resolve each use of an undefined value differently. The index now reads
+entry 0 past the tables' end, and the check answers again.
 
-=========================================== ================= ==========================
-RTL                                         Time              Verdict
-=========================================== ================= ==========================
-c875a5b                                     56 s              equivalent
-c875a5b with the decoder's iteration change 58 s              equivalent
-the same with the two-cursor load (first)   600 s (budget)    no answer
-c875a5b with the two-cursor load (second)   1,210 s (budget)  no answer
-=========================================== ================= ==========================
+================================================== ================= ==========================
+RTL                                                Time              Verdict
+================================================== ================= ==========================
+c875a5b                                            56 s              equivalent
+c875a5b with the decoder's iteration change        58 s              equivalent
+the same with the two-cursor load (first form)     600 s (budget)    no answer
+c875a5b with the two-cursor load (second form)     1,210 s (budget)  no answer
+the second form with the mode index clamped        53 s (4 threads)  equivalent
+================================================== ================= ==========================
+
+The second form left one survivor of the mutation check in the base revision
+(``section_left[10]`` stuck at 0 in its ``section_end``), which shows only when a piece
+closes with exactly 1,024 values of its section left. ``make mutant-ldpc_load_section``
+answers it with an L1-Detail mode 1 codeword of K_sig 1,216 in the LDPC unit bench
+(``tb/README.rst`` section 6).
 
 4 Not covered
 =============
@@ -104,6 +112,3 @@ c875a5b with the two-cursor load (second)   1,210 s (budget)  no answer
   symbols 1 and 3 and a bootstrap with no symbol.
 - The runs were made at RTL only. The gate-level check, layout and sign-off of this RTL
   were not run.
-- The second form of the load left one survivor of the mutation check in the base revision
-  (``section_left[10]`` stuck at 0 in its ``section_end``), which that load would need a test
-  for.

@@ -187,3 +187,4 @@ b01,2026-12-26,both,3384c22,bench,,,,,,,,,"repair runs on the RTL after the elev
 r90,2026-12-26,base,3384c22,place,0.261,0.00,-0.138,15962,,1139877,47.26,134870,"make ci-flow on the repaired RTL (synthesis 950,200 um2 of standard cells, +53,700): floorplan check fails utilization (43.7 to 46.7%) and decoder region density 66.7% against 65%"
 r91,2026-12-26,base,3384c22,place,0.316,0.00,-0.135,15267,,1138912,47.22,135012,"r90 with the decoder region taking the east 150 um of the band in front of column 2 and the final revision expected at 48%: decoder 63.1%, bch 51.7%, floorplan check passes"
 r92,2026-12-26,base,e478bf4,place,0.228,0.00,-0.131,11163,,1114060,46.19,132683,"make ci-flow on the repairs as merged (the load of c875a5b kept; synthesis 928,500 um2 of standard cells, +32,000) with r91's regions: decoder 61.3%, bch 51.6%, floorplan check passes"
+r93,2026-12-26,base,bde2531,place,0.645,0.00,-0.102,15535,,1144710,47.46,135337,"make ci-flow on the repairs with the two-cursor load and the clamped mode index (synthesis 957,100 um2 of standard cells, +60,600): decoder 63.5%, bch 51.9%, floorplan check passes, both equivalence proofs equivalent in 45 s"
