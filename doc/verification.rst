@@ -132,8 +132,8 @@ Top-level bench, ten runs (eleven in    all pass; at most 1,370 cycles per itera
 the final revision)                     1,380 with a full store combined (final), 40 lanes
 Repair runs, a second bench of seven    all pass in both revisions, and each failed on the RTL    b01
                                         of commit c875a5b
-Mutants, 30 plus 20 in control          pass; six survivors in the final revision, four in the    s13, s15
-                                        base, listed in ``tb/README.rst``
+Mutants, 30 plus 20 in control          pass; five survivors in each revision, each answered in   ``make ci``
+                                        ``tb/README.rst`` section 6
 Coverage of lines and branches          96.2% and 92.8% (at least 90% each)                       ``make ci``
 Design description and lock             pass                                                      r23
 Unit benches (``tests/unit``)           pass for every unit                                       unit README
