@@ -214,7 +214,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
 route: $(BUILD)/6_route.odb
 
 $(BUILD)/stamps/route: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.def $(FLOW_COMMON) flow/route.tcl flow/strips.tcl)
+	$(call stamp,$(BUILD)/5_cts.def $(FLOW_COMMON) flow/route.tcl flow/new_cells.tcl flow/strips.tcl)
 
 $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 	$(call run_stage,6_route,$(PNR_RUN) flow/route.tcl)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/new_cells.tcl
 
 define_corners slow fast
 read_liberty -corner slow $::env(SLOW_LIB)
@@ -45,6 +46,33 @@ pad_npc_cells
 
 set diode_cell   sky130_fd_sc_hd__diode_2
 set fill_cells   {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# ----------------------------------------------------------------------------
+# Slack on the tree's placement, read afresh
+# ----------------------------------------------------------------------------
+
+# The tree stage's session ends with wire estimates that it made before the
+# tree and its repairs filled the rows: read again from its database, the
+# same placement estimates longer detours, and the decoder core's paths into
+# u_records.queue_data and minima_bank lost up to 0.86 ns (+0.305 ns in the
+# tree stage's report, -0.551 ns read afresh, -0.319 ns once routed; base
+# revision, run r94). Setup and hold are repaired here on the fresh estimate,
+# before the routes are laid. The routes took another 0.06 to 0.08 ns from
+# these paths (trial r96: +0.143 ns on the placement, +0.064 routed, +0.148
+# after the ECO stage), and sign-off's extraction has read up to 0.06 ns
+# worse than the ECO stage (runs r89, s19), so setup is aimed 0.30 ns past
+# zero; hold keeps the tree stage's margin.
+set setup_margin 0.30
+set hold_margin  0.10
+estimate_parasitics -placement
+puts "route: on the tree's placement, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "route: after repair on the placement, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
 
 # ----------------------------------------------------------------------------
 # Global route
