@@ -586,9 +586,59 @@ foreach item $branch_latest {
     incr branch_pads
   }
 }
-unset_propagated_clock [get_clocks clk]
 join_fences [lrange $built $first_pad end]
 puts "clock trunk: $branch_pads branch pads, latest branch [format %.3f $target] ns"
+
+# ----------------------------------------------------------------------------
+# Leaf pads
+# ----------------------------------------------------------------------------
+
+# Within a padded branch the leaves still spread: with the decoder's register
+# files behind their gate clones, whole leaves of u_group0 and u_hold came
+# 0.7 to 0.8 ns before the latest sink at the slow corner, and the clock
+# check's skew read 0.807 ns on the base and 0.725 ns on the final revision
+# against 0.7 ns (runs r98 and r99). After the branch pads, each leaf is
+# timed again by its latest sink, and one that leads the latest sink by more
+# than leaf_lead gets clkbuf_16 pads ahead of it, one for each pad_step of
+# lead past leaf_lead, rounded up. A padded leaf then still leads by at least
+# leaf_lead less one pad_step, so that no leaf passes the latest. A lead of
+# 0.50 ns padded 75 and 42 leaves and left the final revision at 0.732 ns
+# (trials r100 and r101); 0.40 ns padded 416 and 348 leaves, and the skew
+# read 0.603 and 0.655 ns (trials r102 and r103).
+set leaf_lead 0.40
+estimate_parasitics -placement
+set leaf_latest {}
+foreach inst $built {
+  if {![string match clock_leaf_* [$inst getName]]} continue
+  set latest 0.0
+  foreach pin [branch_sinks $inst] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  if {$latest > 0.0} {
+    lappend leaf_latest [list $inst $latest]
+  }
+}
+set sink_latest [tcl::mathfunc::max {*}[lmap item $leaf_latest {lindex $item 1}]]
+set leaf_pads 0
+set padded_leaves 0
+set first_pad [llength $built]
+foreach item $leaf_latest {
+  lassign $item leaf latest
+  set lead [expr {$sink_latest - $latest}]
+  if {$lead <= $leaf_lead} continue
+  lassign [$leaf getLocation] x y
+  set x [um_of $x]
+  set y [um_of $y]
+  set input [list [$leaf findITerm A]]
+  for {set pad 0} {$pad < int(ceil(($lead - $leaf_lead) / $pad_step))} {incr pad} {
+    set input [list [[drive_group $input [expr {$x + 3.0}] $y $pad_cell clock_pad] findITerm A]]
+    incr leaf_pads
+  }
+  incr padded_leaves
+}
+unset_propagated_clock [get_clocks clk]
+join_fences [lrange $built $first_pad end]
+puts "clock trunk: $leaf_pads leaf pads ahead of $padded_leaves leaves, latest sink [format %.3f $sink_latest] ns"
 
 # The repairs would take the distribution for signal nets and buffer it
 set held 0
