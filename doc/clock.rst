@@ -42,6 +42,10 @@ Branch         pair                  for free registers, for gate clones and for
                                      macro's read leaves, driving the wire to one square of
                                      300 um: at most 6 middles or 8 clones
 Middle         clkbuf_16             at most 6 leaves within 200 um
+Leaf pads      clkbuf_16             ahead of each leaf that leads the latest sink by
+                                     more than 0.40 ns, one for each 0.28 ns past that,
+                                     rounded up, timed at the slow corner on the
+                                     placement's estimates after the branch pads
 Gate clone     sdlclkp_4             in the place of a middle buffer for gated registers:
                                      at most 3 leaves of one gate within 150 um
 Leaf           clkbuf_16             at most 16 register clock pins within 70 um, all free
@@ -220,6 +224,12 @@ Inverting, extracted, final      3.630        0.667        r84
 Whole pad steps, extracted, base 3.578        0.697        c14b
 Whole pad steps, extracted,      3.563        0.662        c14b
 final
+Clones ahead of leaves, base     3.992        0.654        r89
+Clones ahead of leaves, final    3.992        0.633        r88
+Port repairs, base               3.989        0.807        r98
+Port repairs, final              3.890        0.725        r99
+Leaf pads, base                  3.971        0.603        r104
+Leaf pads, final                 4.026        0.655        r105
 ================================ ============ ============ ========================
 
 The distribution of release 1.2 (runs r83 and r84, commit 0eb4efc) is the inverting one of
@@ -249,3 +259,23 @@ input, so it would come from pads on the early middles below a branch or a clock
 cell. The read of ``clk1`` and its capture registers stays within
 0.109 ns of skew at the slow corner on both. All figures rest on the SRAM's typical timing
 view, which serves every corner, and are estimates to that extent.
+
+The layouts of commit e1c5fb4 (runs r104 and r105) carry the port repairs, whose register
+files in the decoder core sit behind gate clones. Without leaf pads, whole leaves of them
+came 0.7 to 0.8 ns before the latest sink at the slow corner (runs r98 and r99, skew 0.807
+and 0.725 ns), since a branch pad times a branch by its latest sink only. The leaf pads of
+section 1 brought the skew back under the cap (``runs/r98_leaf_pads.rst``):
+
+=========== ==================== ====================
+Corner      Base, r104           Final, r105
+=========== ==================== ====================
+Slow        3.971, 0.603         4.026, 0.655
+Typical     2.224, 0.353         2.269, 0.395
+Fast        1.497, 0.240         1.513, 0.256
+=========== ==================== ====================
+
+Since the clones stand ahead of leaves (commit 9579d1d), the latest sinks lie behind gated
+branches whose sdlclkp_4 clone, driving three leaf inputs after about 1 mm of branch wire,
+takes up to 0.72 ns at the slow corner, and the insertion cap is missed there by 0.37 ns
+(base) and 0.43 ns (final); the leaf pads do not touch those branches. Both revisions meet
+the skew cap at every corner and the insertion cap at the typical and fast corners.

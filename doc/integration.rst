@@ -172,19 +172,20 @@ the block's registers. The chip balances ``clk`` at the block pin with the laten
 views and delivers ``axil_clk`` to its pin 0.2 to 0.7 ns after ``clk`` at every corner
 (section 4.1). The ``axil_clk`` latency of the views is not balanced on its own. The
 latencies for a rising clock at the smallest input transition of the tables, from the
-views of release 1.2 (runs r83 and r84, commit 0eb4efc), are given below, base / final.
+views of runs r104 (base) and r105 (final) of commit e1c5fb4, are given below, base /
+final.
 
 ======================================== =============== =============== ===============
 Clock tree path of the models (ns)       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ======================================== =============== =============== ===============
-``clk``, minimum                         2.964 / 2.893   1.666 / 1.616   1.127 / 1.091
-``clk``, maximum                         3.597 / 3.560   2.026 / 2.012   1.369 / 1.358
-``axil_clk``, minimum                    1.648 / 1.347   0.926 / 0.756   0.626 / 0.505
-``axil_clk``, maximum                    2.051 / 1.657   1.142 / 0.934   0.756 / 0.626
+``clk``, minimum                         3.298 / 3.303   1.834 / 1.838   1.232 / 1.233
+``clk``, maximum                         3.902 / 3.958   2.187 / 2.234   1.472 / 1.489
+``axil_clk``, minimum                    1.769 / 1.743   0.973 / 0.955   0.644 / 0.630
+``axil_clk``, maximum                    1.796 / 1.806   0.987 / 0.993   0.654 / 0.656
 ======================================== =============== =============== ===============
 
-The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r83
-(base) and r84 (final) at each corner, on wires extracted with the corner's rules. It
+The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r104
+(base) and r105 (final) at each corner, on wires extracted with the corner's rules. It
 takes the latest sink, macro clock pins included, as insertion delay, and the spread
 between the earliest and the latest sink as skew. Its figures are given below, base /
 final.
@@ -192,24 +193,20 @@ final.
 ======================================== ============== ============== ============== ========
 Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95   Limit
 ======================================== ============== ============== ============== ========
-``clk`` insertion delay                  3.674 / 3.630  2.066 / 2.049  1.395 / 1.383  3.6
-``clk`` mean insertion delay             3.355 / 3.323  1.893 / 1.876  1.281 / 1.271
-``clk`` skew                             0.633 / 0.667  0.359 / 0.396  0.241 / 0.267  0.7
-``axil_clk`` insertion delay             2.118 / 1.723  1.178 / 0.969  0.779 / 0.649  3.6
-``axil_clk`` skew                        0.403 / 0.311  0.217 / 0.177  0.130 / 0.121  0.7
+``clk`` insertion delay                  3.971 / 4.026  2.224 / 2.269  1.497 / 1.513  3.6
+``clk`` mean insertion delay             3.606 / 3.577  2.030 / 2.017  1.369 / 1.360
+``clk`` skew                             0.603 / 0.655  0.353 / 0.395  0.240 / 0.256  0.7
+``axil_clk`` insertion delay             1.862 / 1.873  1.022 / 1.028  0.677 / 0.679  3.6
+``axil_clk`` skew                        0.027 / 0.063  0.014 / 0.038  0.009 / 0.026  0.7
 ======================================== ============== ============== ============== ========
 
-Both revisions miss the specification's 3.6 ns at the slow corner, by 74 ps on the base and
-30 ps on the final revision, and meet every other cap. The cause, and a trial that met
-every cap, are in ``doc/clock.rst``
-section 5. The latest ``clk`` sinks are registers of the decoder's core behind the east
-branch point (``doc/clock.rst`` section 2). ``clk`` reaches 21,032 sinks in the base
-revision and 21,340 in the final one, ``axil_clk`` 135 in both. Every ``clk`` sink is
-reached through ten inverters, and the high phase at the macros' ``clk1`` pins is up to
-0.18 ns longer than half the period at the slow corner. In release 1.1, ``axil_clk`` had
-under 0.04 ns of skew. Release 1.2 has one outlier on each revision: on the base, the
-latest sink is the AXI4-Lite reset synchronizer's first stage; on the final revision, the
-earliest sink lies 0.29 ns before the mean. These outliers were not analysed further.
+Both revisions miss the specification's 3.6 ns at the slow corner, by 371 ps on the base
+and 426 ps on the final revision, and meet every other cap. The cause is given in
+``doc/clock.rst`` section 5: the latest ``clk`` sinks lie behind gated branches, whose
+gate clones are slower than the middle buffers they stand in for. ``clk`` reaches 22,353
+sinks in the base revision and 22,647 in the final one, ``axil_clk`` 135 in both. Every
+``clk`` sink is reached through ten inverters, and the high phase at the macros' ``clk1``
+pins is up to 0.20 ns longer than half the period at the slow corner.
 
 6 Resets
 ========

@@ -37,7 +37,14 @@ b01 and runs r90 and r91 ran on the working tree after commit 3384c22, with the 
 of the decoder's load; r91's floorplan change followed in commit 5942805. Run r92 ran on
 commit e478bf4 with the load of c875a5b, and run r93 on the working tree after commit
 bde2531 with the second form of the load and the clamped mode index, which commit abfa427
-holds.
+holds. Runs r94 and r95 were made from a clean clone of commit 38ee257 with an empty build;
+trials r96 and r97 ran the route and ECO stages of commit 7a549a3's route script (with a
+margin of 0.10 ns) on their tree databases in scratch folders. Runs r98 and r99 were made
+from a clean clone of commit 7a549a3, and trials r100 to r103 ran the tree, route and ECO
+stages of the working tree after that commit on their placements in scratch folders (r102
+and r103 with the leaf pads of commit e1c5fb4). Runs r104 and r105 were made from a clean
+clone of commit e1c5fb4 with an empty build, and the sign-offs s20 and s21 judged them
+there.
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

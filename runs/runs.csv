@@ -188,3 +188,15 @@ r90,2026-12-26,base,3384c22,place,0.261,0.00,-0.138,15962,,1139877,47.26,134870,
 r91,2026-12-26,base,3384c22,place,0.316,0.00,-0.135,15267,,1138912,47.22,135012,"r90 with the decoder region taking the east 150 um of the band in front of column 2 and the final revision expected at 48%: decoder 63.1%, bch 51.7%, floorplan check passes"
 r92,2026-12-26,base,e478bf4,place,0.228,0.00,-0.131,11163,,1114060,46.19,132683,"make ci-flow on the repairs as merged (the load of c875a5b kept; synthesis 928,500 um2 of standard cells, +32,000) with r91's regions: decoder 61.3%, bch 51.6%, floorplan check passes"
 r93,2026-12-26,base,bde2531,place,0.645,0.00,-0.102,15535,,1144710,47.46,135337,"make ci-flow on the repairs with the two-cursor load and the clamped mode index (synthesis 957,100 um2 of standard cells, +60,600): decoder 63.5%, bch 51.9%, floorplan check passes, both equivalence proofs equivalent in 45 s"
+r94,2026-12-26,base,38ee257,final,-0.026,-0.04,0.100,,0,,,,"make final from a clean clone, six flow threads, 12 minutes: placement as r93 (+0.645 ns); tree stage reports +0.305 ns, route -0.319 ns (fifo_head to minima_bank in the decoder core, capture clock 0.22 ns early), ECO stage -0.026 ns with round 6 undone; the tree database read afresh gives -0.551 ns on that path (runs/r94_fresh_estimate.rst)"
+r95,2026-12-26,final,38ee257,final,0.132,0.00,0.085,,0,,,,"make final from the same clone beside r94: tree +0.300 ns, route +0.124 ns, ECO stage +0.132 ns"
+r96,2026-12-26,base,38ee257,final,0.148,0.00,0.075,,0,,,,"trial: r94's tree database routed by route.tcl with setup and hold repaired first on a fresh placement estimate (margins 0.10 ns): -0.551 to +0.143 ns on the placement, +0.064 ns routed, 0 router violations, ECO stage +0.148 ns"
+r97,2026-12-26,final,38ee257,final,0.186,0.00,0.098,,0,,,,"the same on r95's tree: -0.272 to +0.244 ns on the placement, +0.186 ns routed and after the ECO stage"
+r98,2026-12-26,base,7a549a3,final,0.323,0.00,0.136,,0,,,,"make final from a clean clone: route stage -0.551 to +0.364 ns on the placement, +0.370 ns routed, ECO stage +0.323 ns; clock check at ss 3.989 ns insertion and 0.807 ns skew (u_group0 leaves 0.7 to 0.8 ns early), typical and fast pass; sign-off preview (slack, electrical) pass, setup +0.484 ns, hold +0.126 ns; scan shift and four-state checks pass"
+r99,2026-12-26,final,7a549a3,final,0.409,0.00,0.091,,0,,,,"the same for the final revision: +0.426 ns routed, ECO stage +0.409 ns; clock check at ss 3.890 ns and 0.725 ns skew; scan shift and four-state checks pass"
+r100,2026-12-26,base,7a549a3,final,0.426,0.00,0.107,,0,,,,"trial: tree, route and ECO stages on r98's placement with leaf pads at a lead of 0.50 ns (75 leaves): clock check at ss 4.021 ns and 0.668 ns skew"
+r101,2026-12-26,final,7a549a3,final,0.286,0.00,0.134,,0,,,,"the same on r99's placement (42 leaves): 4.034 ns and 0.732 ns skew at ss; latest sink behind clone clock_gate_clone_377 (0.72 ns step after a 1,005 um branch)"
+r102,2026-12-26,base,7a549a3,final,0.496,0.00,0.096,,0,,,,"trial: leaf pads at a lead of 0.40 ns (416 leaves): clock check at ss 3.971 ns and 0.603 ns skew, tt 2.224 / 0.353, ff 1.497 / 0.240"
+r103,2026-12-26,final,7a549a3,final,0.231,0.00,0.152,,0,,,,"the same (348 leaves): 4.026 ns and 0.655 ns at ss, tt 2.269 / 0.395, ff 1.513 / 0.256"
+r104,2026-12-26,base,e1c5fb4,final,0.496,0.00,0.096,,0,,47.46,135337,"make final from a clean clone, six flow threads, 679 s from synthesis to GDS: as trial r102 figure for figure (416 leaf pads; route stage +0.027 to +0.540 ns on the placement, +0.508 ns routed); clock check at ss 3.971 ns and 0.603 ns skew, tt 2.224 / 0.353, ff 1.497 / 0.240; floorplan, scan shift (966 s) and four-state checks pass, views built"
+r105,2026-12-26,final,e1c5fb4,final,0.231,0.00,0.152,,0,,48.11,137032,"the same for the final revision, 1,416 s beside r104 and the base's own checks (ECO stage 725 s): as trial r103 (348 leaf pads; route stage -0.311 to +0.387 ns on the placement, +0.356 ns routed); clock check at ss 4.026 ns and 0.655 ns skew, tt 2.269 / 0.395, ff 1.513 / 0.256; floorplan, scan shift and four-state checks pass, views built"
