@@ -229,6 +229,20 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 
 final: $(BUILD)/final/final.gds
 
+# Slew and load repair on sign-off's own extraction of the routed layout,
+# written back as the ECO stage's database, then the final stage again. It
+# changes nothing where no pin is over a limit.
+SIGNOFF_ECO = $(BUILD)/signoff_eco
+.PHONY: signoff_eco
+signoff_eco: $(BUILD)/final/final.gds
+	@mkdir -p $(SIGNOFF_ECO)
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only parasitics --out $(SIGNOFF_OUT).eco
+	cp $(SIGNOFF_OUT).eco/parasitics/ss_100C_1v60.spef $(SIGNOFF_ECO)/slow.spef
+	cp $(SIGNOFF_OUT).eco/parasitics/ff_n40C_1v95.spef $(SIGNOFF_ECO)/fast.spef
+	$(call run_stage,7_signoff_eco,ECO_SPEF_DIR=$(SIGNOFF_ECO) $(PNR_RUN) flow/signoff_eco.tcl)
+	@grep -h '^signoff eco: [0-9]* pins over a\|^signoff eco: nothing\|^signoff eco: after' $(BUILD)/logs/7_signoff_eco.log
+	$(MAKE) final
+
 $(BUILD)/stamps/final: $(BUILD)/7_eco.odb FORCE
 	$(call stamp,$(BUILD)/7_eco.def flow/setup.tcl flow/final.tcl flow/gds_merge.py)
 
@@ -245,7 +259,8 @@ check_scan: $(BUILD)/final/final.gds scripts/check_scan.py tb/models/sky130_sram
 	@tail -1 $(BUILD)/logs/check_scan.log
 
 # Whole sign-off of one revision from a clean build, with the project's own
-# checks. A check that fails (the clock check misses its caps at the slow
+# checks, after the slew and load repair on sign-off's extraction. A check
+# that fails (the clock check misses its caps at the slow
 # corner) does not hold back the others or the sign-off run; the target fails
 # at the end if any of them failed. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv. The final revision's run also compares the two
@@ -253,6 +268,7 @@ check_scan: $(BUILD)/final/final.gds scripts/check_scan.py tb/models/sky130_sram
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check_clock check_scan xprop views $(if $(filter final,$(REVISION)),check_revisions)
 signoff: final
+	$(MAKE) signoff_eco
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
