@@ -230,11 +230,22 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 final: $(BUILD)/final/final.gds
 
 # Slew and load repair on sign-off's own extraction of the routed layout,
-# written back as the ECO stage's database, then the final stage again. It
-# changes nothing where no pin is over a limit.
-SIGNOFF_ECO = $(BUILD)/signoff_eco
-.PHONY: signoff_eco
+# written back as the ECO stage's database, then the final stage again, in
+# rounds until no pin is over a limit (at most SIGNOFF_ECO_ROUNDS). A round
+# changes nothing where no pin is over a limit. The buffers of a round are
+# placed on estimated wires: after the first round on run r105, two pins were
+# still over (a new buffer's input at 1.649 ns, run r106).
+SIGNOFF_ECO        = $(BUILD)/signoff_eco
+SIGNOFF_ECO_ROUNDS ?= 3
+.PHONY: signoff_eco signoff_eco_round
 signoff_eco: $(BUILD)/final/final.gds
+	@for round in $$(seq $(SIGNOFF_ECO_ROUNDS)); do \
+	  $(MAKE) signoff_eco_round || exit 1; \
+	  if grep -q '^signoff eco: nothing over a limit' $(BUILD)/logs/7_signoff_eco.log; then exit 0; fi; \
+	done; \
+	echo "signoff_eco: pins still over a limit after $(SIGNOFF_ECO_ROUNDS) rounds"; exit 1
+
+signoff_eco_round: $(BUILD)/final/final.gds
 	@mkdir -p $(SIGNOFF_ECO)
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only parasitics --out $(SIGNOFF_OUT).eco
 	cp $(SIGNOFF_OUT).eco/parasitics/ss_100C_1v60.spef $(SIGNOFF_ECO)/slow.spef
