@@ -67,13 +67,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 
-# Pins over a limit, with the nets that they sit on
+# Pins over a limit; a report line that names a violation and does not parse
+# stops the stage
 proc limit_misses {} {
   sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      stop_stage "limit report line not understood: $line"
     }
   }
   return [lsort -unique $pins]
