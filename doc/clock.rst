@@ -230,6 +230,7 @@ Port repairs, base               3.989        0.807        r98
 Port repairs, final              3.890        0.725        r99
 Leaf pads, base                  3.971        0.603        r104
 Leaf pads, final                 4.026        0.655        r105
+Leaf pads and slew round, final  4.030        0.659        r107
 ================================ ============ ============ ========================
 
 The distribution of release 1.2 (runs r83 and r84, commit 0eb4efc) is the inverting one of
@@ -260,18 +261,19 @@ cell. The read of ``clk1`` and its capture registers stays within
 0.109 ns of skew at the slow corner on both. All figures rest on the SRAM's typical timing
 view, which serves every corner, and are estimates to that extent.
 
-The layouts of commit e1c5fb4 (runs r104 and r105) carry the port repairs, whose register
+The layouts of runs r104 and r107 carry the port repairs (r107 is the final revision's r105
+after two slew and load rounds on sign-off's extraction, ``runs/s20_signoff.rst``), whose register
 files in the decoder core sit behind gate clones. Without leaf pads, whole leaves of them
 came 0.7 to 0.8 ns before the latest sink at the slow corner (runs r98 and r99, skew 0.807
 and 0.725 ns), since a branch pad times a branch by its latest sink only. The leaf pads of
 section 1 brought the skew back under the cap (``runs/r98_leaf_pads.rst``):
 
 =========== ==================== ====================
-Corner      Base, r104           Final, r105
+Corner      Base, r104           Final, r107
 =========== ==================== ====================
-Slow        3.971, 0.603         4.026, 0.655
-Typical     2.224, 0.353         2.269, 0.395
-Fast        1.497, 0.240         1.513, 0.256
+Slow        3.971, 0.603         4.030, 0.659
+Typical     2.224, 0.353         2.272, 0.398
+Fast        1.497, 0.240         1.514, 0.257
 =========== ==================== ====================
 
 Since the clones stand ahead of leaves (commit 9579d1d), the latest sinks lie behind gated

@@ -172,20 +172,21 @@ the block's registers. The chip balances ``clk`` at the block pin with the laten
 views and delivers ``axil_clk`` to its pin 0.2 to 0.7 ns after ``clk`` at every corner
 (section 4.1). The ``axil_clk`` latency of the views is not balanced on its own. The
 latencies for a rising clock at the smallest input transition of the tables, from the
-views of runs r104 (base) and r105 (final) of commit e1c5fb4, are given below, base /
+views of runs r104 (base, commit e1c5fb4) and r107 (final, commit 10671e6), are given
+below, base /
 final.
 
 ======================================== =============== =============== ===============
 Clock tree path of the models (ns)       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ======================================== =============== =============== ===============
 ``clk``, minimum                         3.298 / 3.303   1.834 / 1.838   1.232 / 1.233
-``clk``, maximum                         3.902 / 3.958   2.187 / 2.234   1.472 / 1.489
-``axil_clk``, minimum                    1.769 / 1.743   0.973 / 0.955   0.644 / 0.630
-``axil_clk``, maximum                    1.796 / 1.806   0.987 / 0.993   0.654 / 0.656
+``clk``, maximum                         3.902 / 3.962   2.187 / 2.236   1.472 / 1.491
+``axil_clk``, minimum                    1.769 / 1.744   0.973 / 0.956   0.644 / 0.630
+``axil_clk``, maximum                    1.796 / 1.810   0.987 / 0.995   0.654 / 0.657
 ======================================== =============== =============== ===============
 
 The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r104
-(base) and r105 (final) at each corner, on wires extracted with the corner's rules. It
+(base) and r107 (final) at each corner, on wires extracted with the corner's rules. It
 takes the latest sink, macro clock pins included, as insertion delay, and the spread
 between the earliest and the latest sink as skew. Its figures are given below, base /
 final.
@@ -193,15 +194,15 @@ final.
 ======================================== ============== ============== ============== ========
 Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95   Limit
 ======================================== ============== ============== ============== ========
-``clk`` insertion delay                  3.971 / 4.026  2.224 / 2.269  1.497 / 1.513  3.6
-``clk`` mean insertion delay             3.606 / 3.577  2.030 / 2.017  1.369 / 1.360
-``clk`` skew                             0.603 / 0.655  0.353 / 0.395  0.240 / 0.256  0.7
-``axil_clk`` insertion delay             1.862 / 1.873  1.022 / 1.028  0.677 / 0.679  3.6
-``axil_clk`` skew                        0.027 / 0.063  0.014 / 0.038  0.009 / 0.026  0.7
+``clk`` insertion delay                  3.971 / 4.030  2.224 / 2.272  1.497 / 1.514  3.6
+``clk`` mean insertion delay             3.606 / 3.578  2.030 / 2.018  1.369 / 1.360
+``clk`` skew                             0.603 / 0.659  0.353 / 0.398  0.240 / 0.257  0.7
+``axil_clk`` insertion delay             1.862 / 1.877  1.022 / 1.030  0.677 / 0.680  3.6
+``axil_clk`` skew                        0.027 / 0.066  0.014 / 0.040  0.009 / 0.027  0.7
 ======================================== ============== ============== ============== ========
 
 Both revisions miss the specification's 3.6 ns at the slow corner, by 371 ps on the base
-and 426 ps on the final revision, and meet every other cap. The cause is given in
+and 430 ps on the final revision, and meet every other cap. The cause is given in
 ``doc/clock.rst`` section 5: the latest ``clk`` sinks lie behind gated branches, whose
 gate clones are slower than the middle buffers they stand in for. ``clk`` reaches 22,353
 sinks in the base revision and 22,647 in the final one, ``axil_clk`` 135 in both. Every
@@ -336,13 +337,13 @@ The static drop is limited to 3% of the supply per rail for the block alone, so 
 chip's grid must leave the block that share, and the analysis takes 4 mW in each SRAM
 macro.
 
-Sign-off's power estimate at its default corner and activity is 186.8 mW for the base
-revision, 62.7 mW of it in the clock network (run s13), and 188.7 mW for the final
-revision, 63.6 mW in the clock network (run s15), both of release 1.2 (commit 0eb4efc).
-These are estimates, since the SRAM views are typical only. The strap sizing assumed 83 mA
-per rail; at 188.7 mW and 1.8 V the block draws about 105 mA, and the drop analysis reads
-1.83% on ``VDD`` and 1.64% on ``VSS`` for the base (s13) and 1.85% and 1.66% for the final
-revision (s15), with the straps as built, against 3%.
+Sign-off's power estimate at its default corner and activity is 188.6 mW for the base
+revision, 60.2 mW of it in the clock network (run s20, layout r104), and 188.4 mW for the
+final revision, 58.6 mW in the clock network (run s22, layout r107). These are estimates,
+since the SRAM views are typical only. The strap sizing assumed 83 mA per rail; at 188.6
+mW and 1.8 V the block draws about 105 mA, and the drop analysis reads 1.86% on ``VDD`` and
+1.62% on ``VSS`` for the base (s20) and 1.87% and 1.62% for the final revision (s22), with
+the straps as built, against 3%.
 
 10 Layers
 =========

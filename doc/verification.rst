@@ -134,7 +134,9 @@ Repair runs, a second bench of seven    all pass in both revisions, and each fai
                                         of commit c875a5b
 Mutants, 30 plus 20 in control          pass; five survivors in each revision, each answered in   ``make ci``
                                         ``tb/README.rst`` section 6
-Coverage of lines and branches          96.2% and 92.8% (at least 90% each)                       ``make ci``
+Coverage of lines and branches          97.1% and 94.3% (base), 97.2% and 94.4% (final), at       s20, s22
+                                        least 90% each; 95.9% and 92.8% by the first bench        ``make ci``
+                                        alone (base)
 Design description and lock             pass                                                      r23
 Unit benches (``tests/unit``)           pass for every unit                                       unit README
 Four-state reset check                  pass, and seen to fail on a register without reset        ``make xprop``
@@ -142,25 +144,28 @@ Scan shift through 16 chains            pass on a placed netlist, seen to fail o
 Floorplan and scan targets              pass                                                      r23
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          at ss 3.992 ns and 0.654 ns (base), 3.992 ns and          r89, r88
-                                        0.633 ns (final), extracted (insertion fails); typical
+Clock insertion delay and skew          at ss 3.971 ns and 0.603 ns (base), 4.030 ns and          r104, r107
+                                        0.659 ns (final), extracted (insertion fails); typical
                                         and fast pass in both
 Read-capture leaves rule                pass, and seen to fail on a capture register moved to     c12e
                                         an ordinary leaf
-Scan shift on the routed netlist        pass in both revisions                                    r89, r88
-Revision identity                       outline, pins, pin order, macros and grid identical;      r88
+Scan shift on the routed netlist        pass in both revisions                                    r104, r107
+Revision identity                       outline, pins, pin order, macros and grid identical;      r107
                                         fails only on the clock caps at ss
 Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
-Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s19
-Whole sign-off, final revision          SIGNOFF PASS, 30 pass; gate-level ``test=parity`` 297     s18
-                                        to 368 s of the 20 minutes
+Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s20
+Whole sign-off, final revision          SIGNOFF PASS, 30 pass, after s21 failed the electrical    s22
+                                        check alone; gate-level ``test=parity`` 272 to 302 s
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%
 ======================================= ========================================================= ==================
 
-Runs s19 and s18 are whole sign-offs of the layouts of commit c875a5b (runs r89 and r88)
-with ``--record``, built in the working build. The RTL of this commit has not been laid out
-since the repairs of run b01, so the layout rows describe the RTL of c875a5b. The rows
-named r23 give the run that first passed them, and ``make ci`` repeats them on every
-change.
+Runs s20 and s22 are whole sign-offs with ``--record`` of the base layout of commit e1c5fb4
+(run r104) and the final layout of commit 10671e6 (run r107, r105 after two slew and load
+rounds on sign-off's extraction), built from a clean clone with an empty build; commits after
+10671e6 change documents and run records, and a parse guard of the slew and load round
+that changes no result of these runs (commit 9e4960e). The final revision's first sign-off, s21 of
+r105, failed its electrical check (``runs/s20_signoff.rst``). The four-state check and the scan shift check ran
+on the same layouts before the sign-offs. The rows named r23 give the run that first
+passed them, and ``make ci`` repeats them on every change.

@@ -44,7 +44,9 @@ from a clean clone of commit 7a549a3, and trials r100 to r103 ran the tree, rout
 stages of the working tree after that commit on their placements in scratch folders (r102
 and r103 with the leaf pads of commit e1c5fb4). Runs r104 and r105 were made from a clean
 clone of commit e1c5fb4 with an empty build, and the sign-offs s20 and s21 judged them
-there.
+there. Runs r106 and r107 are the final revision's slew and load rounds on sign-off's
+extraction, made in the same build by ``make signoff_eco`` of commits a1e8d4b (r106) and
+10671e6 (r107), and sign-off s22 judged r107 there (``runs/s20_signoff.rst``).
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.
