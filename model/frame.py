@@ -66,18 +66,19 @@ def receive_codeword(beats, detail, mode, ksig, max_iterations, parity=None):
     llrs = beat_values(beats)
     order = "stream"
     if parity is not None and len(parity):
-        hard, converged, iterations = ldpc_ap.decode(np.array(llrs), detail, mode, ksig, max_iterations, parity,
-                                                     order=order)
+        hard, converged, iterations, undecided = ldpc_ap.decode(np.array(llrs), detail, mode, ksig,
+                                                                max_iterations, parity, order=order, flags=True)
     else:
-        hard, converged, iterations = ldpc.decode(np.array(llrs), detail, mode, ksig, max_iterations,
-                                                  order=order)
+        hard, converged, iterations, undecided = ldpc.decode(np.array(llrs), detail, mode, ksig, max_iterations,
+                                                             order=order, flags=True)
     p = l1fec.parameters(detail, mode, ksig)
     outer = hard[~l1fec.padded_mask(p)]
     n_bch = l1.bch_bits(detail, mode)
     lead = n_bch - outer.size
     corrected, ok, count = bch.decode([0] * lead + [int(b) for b in outer])
     info = l1.descramble(np.asarray(corrected[lead:lead + ksig], dtype=np.uint8))
-    return dict(info=info, bch_ok=bool(ok), converged=converged, corrected=count, iterations=iterations)
+    return dict(info=info, bch_ok=bool(ok), converged=converged, corrected=count, iterations=iterations,
+                undecided=undecided, failed=not ok or undecided)
 
 
 # ============================================================================
@@ -105,11 +106,14 @@ def l1_order(count):
     return (np.arange(count) * PERMUTATION_STEP) % count
 
 
-def make_symbol(data_cells, fft, reduction, dx, boost_db, tag, carriers, channel, snr_db, rng):
+def make_symbol(data_cells, fft, reduction, dx, boost_db, tag, carriers, channel, snr_db, rng,
+                full_precision=False):
     """Cell stream of one preamble symbol with the cells of data_cells in L1 order.
 
     The data carriers take the L1 cells in the order of l1_order(); carriers left over
-    carry random QPSK.
+    carry random QPSK. Unless full_precision is set, each component keeps its upper 8
+    bits and the lower 4 are 0, since the cases store 8 bits and the testbench fills
+    the rest with a remainder that rounds back to them.
     """
     if (carriers - 1) % dx:
         raise ValueError("the last carrier must be a pilot")
@@ -132,6 +136,8 @@ def make_symbol(data_cells, fft, reduction, dx, boost_db, tag, carriers, channel
     fill[inverse[order]] = values
     symbol = preamble.transmit_symbol(fill, fft, reduction, dx, boost_db, tag, channel=channel,
                                       snr_db=snr_db, rng=rng, order_seed=0, carriers=carriers)
+    if not full_precision:
+        symbol["cells"] = [(c[0], c[1], (int(c[2]) >> 4) << 4, (int(c[3]) >> 4) << 4) for c in symbol["cells"]]
     by_carrier = {cell[0]: cell for cell in symbol["cells"]}
     pilots = [cell for cell in symbol["cells"] if cell[1]]
     data = [by_carrier[int(slots[slot])] for slot in order]
@@ -298,22 +304,23 @@ def decode_variant(variant, structure_info, frame_number, boot_words, max_iterat
         bits = result["info"]
         words += l1.codeword_record(frame_number, detail, codeword_mode, segment, ksig, bits,
                                     bch_ok=result["bch_ok"], converged=result["converged"],
-                                    corrected=result["corrected"], iterations=result["iterations"])
+                                    corrected=result["corrected"], iterations=result["iterations"],
+                                    undecided=result["undecided"])
         expected = variant["basic_bits"] if not detail else variant["segments"][segment]
         figure = dict(detail=detail, mode=codeword_mode, segment=segment, ksig=ksig,
                       bch_ok=result["bch_ok"], converged=result["converged"],
                       corrected=result["corrected"], iterations=result["iterations"],
-                      bit_errors=int(np.count_nonzero(bits != expected)))
+                      undecided=result["undecided"], bit_errors=int(np.count_nonzero(bits != expected)))
         if values is not None:
             plain = receive_codeword(beats, detail, codeword_mode, ksig, max_iterations)
             figure.update(combined=len(values), plain_ok=plain["bch_ok"], plain_iterations=plain["iterations"])
             others = other_parity(parity, first, len(values), parity["held"] * cells, detail, codeword_mode, ksig)
             for name, other in others.items():
-                result = receive_codeword(beats, detail, codeword_mode, ksig, max_iterations, other)
-                figure[name] = (result["bch_ok"], result["iterations"])
+                trial = receive_codeword(beats, detail, codeword_mode, ksig, max_iterations, other)
+                figure[name] = (trial["bch_ok"], trial["iterations"])
         figures.append(figure)
         position = end
-        if not result["bch_ok"]:
+        if result["failed"]:
             failed = True
             break
 

@@ -162,9 +162,9 @@ def header_word(frame, mode, segment, bits):
     return ((frame & 0xF) << 24) | ((mode & 0x7) << 18) | ((segment & 0x1F) << 13) | (bits & 0x1FFF)
 
 
-def trailer_word(failed, bch_ok, converged, overrun, skipped, corrected, iterations):
+def trailer_word(failed, bch_ok, converged, overrun, skipped, corrected, iterations, undecided=False):
     return ((int(failed) << 31) | (int(bch_ok) << 30) | (int(converged) << 29) | (int(overrun) << 28) |
-            (int(skipped) << 27) | ((corrected & 0x1F) << 16) | (iterations & 0x3F))
+            (int(skipped) << 27) | (int(undecided) << 26) | ((corrected & 0x1F) << 16) | (iterations & 0x3F))
 
 
 def payload_words(bits):
@@ -187,17 +187,17 @@ def boot_record(frame, fields, sample, metric, bad=False):
 
 
 def codeword_record(frame, detail, mode, segment, ksig, bits=None, bch_ok=True, converged=True,
-                    overrun=False, corrected=0, iterations=0):
+                    overrun=False, corrected=0, iterations=0, undecided=False):
     """Words of one L1-Basic or L1-Detail record. bits is None for a skipped codeword."""
     kind = RECORD_DETAIL if detail else RECORD_BASIC
     skipped = bits is None
-    failed = skipped or not bch_ok or overrun
+    failed = skipped or not bch_ok or overrun or undecided
     words = [(header_word(frame, mode, segment, ksig), 0, kind)]
     if not skipped:
         words += [(w, 0, kind) for w in payload_words(bits)]
     if skipped:
-        bch_ok, converged, corrected, iterations = False, False, 0, 0
-    last = trailer_word(failed, bch_ok, converged, overrun, skipped, corrected, iterations)
+        bch_ok, converged, corrected, iterations, undecided = False, False, 0, 0, False
+    last = trailer_word(failed, bch_ok, converged, overrun, skipped, corrected, iterations, undecided)
     words.append((last, 1, (int(failed) << 2) | kind))
     return words
 

@@ -216,15 +216,23 @@ def load(llrs_received, detail, mode, ksig, order="fec"):
     return p, posterior
 
 
-def decode(llrs_received, detail, mode, ksig, max_iterations, order="fec"):
+def undecided(final, p):
+    """True when a non-padded information position ends with a posterior of 0."""
+    outer = np.asarray(final)[:p["k_ldpc"]][~l1fec.padded_mask(p)]
+    return bool(np.any(outer == 0))
+
+
+def decode(llrs_received, detail, mode, ksig, max_iterations, order="fec", flags=False):
     """Hard decisions of the K_ldpc systematic positions in position order
-    (padded positions 0), converged, iterations. hard_stream() gives the
-    order in which the decoder streams them."""
+    (padded positions 0), converged, iterations, and with flags the undecided
+    flag. hard_stream() gives the order in which the decoder streams them."""
     p, posterior = load(llrs_received, detail, mode, ksig, order)
     _, layout = layout_for(detail, mode, ksig)
     final, converged, iterations = run(posterior[None, :], layout, max_iterations=max_iterations)
     hard = (final[0, :p["k_ldpc"]] < 0).astype(np.uint8)
     hard[l1fec.padded_mask(p)] = 0
+    if flags:
+        return hard, bool(converged[0]), int(iterations[0]), undecided(final[0], p)
     return hard, bool(converged[0]), int(iterations[0])
 
 

@@ -162,14 +162,17 @@ def combine(posterior, detail, mode, ksig, values):
     return filled
 
 
-def decode(llrs_received, detail, mode, ksig, max_iterations, values, order="fec"):
-    """Hard decisions of the N_bch systematic bits, converged, iterations."""
+def decode(llrs_received, detail, mode, ksig, max_iterations, values, order="fec", flags=False):
+    """Hard decisions of the N_bch systematic bits, converged, iterations, and
+    with flags the undecided flag."""
     p, posterior = ldpc.load(llrs_received, detail, mode, ksig, order)
     filled = combine(posterior, detail, mode, ksig, np.asarray(values, dtype=np.int16))
     _, layout = ldpc.layout_for(detail, mode, ksig, filled)
     final, converged, iterations = ldpc.run(posterior[None, :], layout, max_iterations=max_iterations)
     hard = (final[0, :p["k_ldpc"]] < 0).astype(np.uint8)
     hard[l1fec.padded_mask(p)] = 0
+    if flags:
+        return hard, bool(converged[0]), int(iterations[0]), ldpc.undecided(final[0], p)
     return hard, bool(converged[0]), int(iterations[0])
 
 

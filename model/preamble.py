@@ -160,6 +160,11 @@ def transmit_symbol(data_cells, fft, reduction, dx, boost_db, tag, channel=None,
 # Receive side (bit-exact with peq_top)
 # ----------------------------------------------------------------------------
 
+def round_component(value):
+    """8-bit component of a 12-bit one, rounded to nearest and saturated."""
+    return min((int(value) + 8) >> 4, 127)
+
+
 def _wrap(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -218,7 +223,7 @@ class Equalizer:
             if index != grid:
                 continue
             grid += self.dx
-            upper_i, upper_q = re >> 4, im >> 4
+            upper_i, upper_q = round_component(re), round_component(im)
             if state & 1:
                 upper_i = 127 if upper_i == -128 else -upper_i
                 upper_q = 127 if upper_q == -128 else -upper_q
@@ -287,7 +292,7 @@ class Equalizer:
                 low = low - (low >> 2)
                 step = step - (step >> 2)
             channel.append(_wrap(low + ((step * weight) >> 6), 8))
-        cell_i, cell_q = re >> 4, im >> 4
+        cell_i, cell_q = round_component(re), round_component(im)
         metric_i = cell_i * channel[0] + cell_q * channel[1]
         metric_q = cell_q * channel[0] - cell_i * channel[1]
         return llr_round(metric_q, shift), llr_round(metric_i, shift)

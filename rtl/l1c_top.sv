@@ -39,6 +39,7 @@ module l1c_top (
   output logic [12:0] ldpc_ksig,
   input  logic        ldpc_done,
   input  logic        ldpc_converged,
+  input  logic        ldpc_undecided,
   input  logic [5:0]  ldpc_iterations,
 `ifdef TAKIN_FINAL
   output logic        ldpc_ap_capture,
@@ -335,10 +336,10 @@ module l1c_top (
   logic [31:0] trailer_word;
 
   assign header_word  = {4'd0, frame_number, 3'd0, codeword_mode, segment, codeword_bits};
-  assign codeword_failed = ~codeword_supported | ~bch_good | overrun_seen;
+  assign codeword_failed = ~codeword_supported | ~bch_good | overrun_seen | (ldpc_undecided & codeword_supported);
   assign trailer_word = {codeword_failed, bch_good & codeword_supported, ldpc_converged & codeword_supported,
-                         overrun_seen, ~codeword_supported, 6'd0, bch_fixed & {5{codeword_supported}}, 10'd0,
-                         ldpc_iterations & {6{codeword_supported}}};
+                         overrun_seen, ~codeword_supported, ldpc_undecided & codeword_supported, 5'd0,
+                         bch_fixed & {5{codeword_supported}}, 10'd0, ldpc_iterations & {6{codeword_supported}}};
 
   logic bootstrap_taken;
   logic codeword_overrun;
@@ -858,8 +859,14 @@ module l1c_top (
   assign boot_fields   = fields_held;
   assign boot_sample   = sample_held;
   assign boot_metric   = metric_held;
-  assign basic_summary = {3'd0, basic_mode, preamble_symbols, preamble_reduction, detail_parity, detail_fec,
-                          detail_bytes, fft_size};
+
+  // A failed L1-Basic leaves the summary of the last one decoded
+  always_ff @(posedge clk) begin
+    if (frame_state == FRAME_NEXT && !detail && !codeword_failed) begin
+      basic_summary <= {3'd0, basic_mode, preamble_symbols, preamble_reduction, detail_parity, detail_fec,
+                        detail_bytes, fft_size};
+    end
+  end
 
   // ==========================================================================
   // Decoded bits: descrambling and word packing

@@ -25,7 +25,8 @@ module ldpc_output
   output logic [7:0]        hd_data,
   output logic [7:0]        hd_mask,
   output logic              hd_first,
-  output logic              hd_last
+  output logic              hd_last,
+  output logic              undecided
 );
 
   localparam int BEATS = 360 / 8;
@@ -88,6 +89,48 @@ module ldpc_output
     if (capture[1]) begin
       for (int lane = 0; lane < LANES; lane++) begin
         signs[lane * GROUP_WORDS + int'(capture_word[1])] <= read_data[lane*LLR_BITS + LLR_BITS - 1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Undecided positions
+  // ==========================================================================
+
+  // A posterior of 0 decides its bit by the tie rule alone. The lanes' zero
+  // flags are registered first, off the memory's read path, and the padded
+  // head of the partial group is left out.
+  logic [LANES-1:0] zero_lanes;
+  logic             zero_check;
+  logic [3:0]       zero_word;
+  logic             zero_partial;
+  logic [LANES-1:0] zero_counted;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      zero_lanes[lane] <= read_data[lane*LLR_BITS +: LLR_BITS] == '0;
+    end
+    zero_word    <= capture_word[1];
+    zero_partial <= 6'(group) == partial_group;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      zero_counted[lane] = zero_lanes[lane] &
+                           ~(zero_partial && 9'(lane * GROUP_WORDS) + 9'(zero_word) < pad_bits);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_check <= 1'b0;
+      undecided  <= 1'b0;
+    end else begin
+      zero_check <= capture[1];
+      if (start && state == IDLE) begin
+        undecided <= 1'b0;
+      end else if (zero_check && zero_counted != '0) begin
+        undecided <= 1'b1;
       end
     end
   end

@@ -31,6 +31,7 @@ module ldpc_top
 
   output logic        done,
   output logic        converged,
+  output logic        undecided,
   output logic [5:0]  iterations,
   output logic [15:0] iteration_cycles,
 `ifdef TAKIN_FINAL
@@ -425,7 +426,8 @@ module ldpc_top
     .hd_data       (hd_data),
     .hd_mask       (hd_mask),
     .hd_first      (hd_first),
-    .hd_last       (hd_last)
+    .hd_last       (hd_last),
+    .undecided     (undecided)
   );
 
   // ==========================================================================

@@ -187,8 +187,8 @@ module peq_top (
   logic        data_first;
   logic        symbol_last_cell;
 
-  logic signed [7:0] upper_i;
-  logic signed [7:0] upper_q;
+  logic signed [7:0] cell8_i;
+  logic signed [7:0] cell8_q;
   logic signed [7:0] channel_i;
   logic signed [7:0] channel_q;
   logic [8:0]        channel_magnitude;
@@ -226,11 +226,17 @@ module peq_top (
   assign data_first = data_cell & ~data_started;
   assign symbol_last_cell = data_cell & (data_left == 15'd1);
 
-  // Cells are cut to 8 bits, and stored pilots also have their reference sign removed.
-  assign upper_i   = cell_data[23:16];
-  assign upper_q   = cell_data[11:4];
-  assign channel_i = ~reference_now[0] ? upper_i : ((upper_i == -8'sd128) ? 8'sd127 : -upper_i);
-  assign channel_q = ~reference_now[0] ? upper_q : ((upper_q == -8'sd128) ? 8'sd127 : -upper_q);
+  // Cells are rounded to 8 bits, and stored pilots also have their reference sign removed.
+  function automatic logic signed [7:0] round_component(input logic signed [11:0] value);
+    logic signed [8:0] rounded;
+    rounded = 9'((13'(value) + 13'sd8) >>> 4);
+    return (rounded > 9'sd127) ? 8'sd127 : rounded[7:0];
+  endfunction
+
+  assign cell8_i   = round_component(cell_data[23:12]);
+  assign cell8_q   = round_component(cell_data[11:0]);
+  assign channel_i = ~reference_now[0] ? cell8_i : ((cell8_i == -8'sd128) ? 8'sd127 : -cell8_i);
+  assign channel_q = ~reference_now[0] ? cell8_q : ((cell8_q == -8'sd128) ? 8'sd127 : -cell8_q);
   assign channel_magnitude = 9'(channel_i[7] ? -channel_i : channel_i) + 9'(channel_q[7] ? -channel_q : channel_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -483,12 +489,12 @@ module peq_top (
     slot_erase <= {slot_erase[STAGES-1:1], erase};
     slot_scale <= {slot_scale[12:1], data_first};
 
-    // Cells and pilots alike keep the upper 8 bits of I and Q.
+    // Cells and pilots alike keep the rounded 8 bits of I and Q.
     if (group_pilot) begin
       slot_data[1]     <= {channel_i, channel_q};
       slot_position[1] <= {9'd0, keep_pilot ? stored_count_now : stored_count_now - 12'd1};
     end else begin
-      slot_data[1]     <= {upper_i, upper_q};
+      slot_data[1]     <= {cell8_i, cell8_q};
       slot_position[1] <= position_scaled;
     end
     slot_remainder[1] <= 2'd0;

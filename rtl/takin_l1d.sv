@@ -298,6 +298,7 @@ module takin_l1d (
   logic        hd_first;
   logic        hd_last;
   logic        ldpc_converged;
+  logic        ldpc_undecided;
   logic        ldpc_busy;
 `ifdef TAKIN_FINAL
   logic        ldpc_ap_capture;
@@ -327,6 +328,7 @@ module takin_l1d (
     .hd_last            (hd_last),
     .done               (ldpc_done),
     .converged          (ldpc_converged),
+    .undecided          (ldpc_undecided),
     .iterations         (ldpc_iterations),
     .iteration_cycles   (ldpc_iteration_cycles),
 `ifdef TAKIN_FINAL
@@ -418,6 +420,7 @@ module takin_l1d (
     .ldpc_ksig        (ldpc_cfg_ksig),
     .ldpc_done        (ldpc_done),
     .ldpc_converged   (ldpc_converged),
+    .ldpc_undecided   (ldpc_undecided),
     .ldpc_iterations  (ldpc_iterations),
 `ifdef TAKIN_FINAL
     .ldpc_ap_capture  (ldpc_ap_capture),

@@ -152,7 +152,8 @@ FEC mode     L1-Basic cells      Decoded
 =================
 
 The descrambled L1-Basic (ATSC A/322 section 9.2) is sent whole in its record. The fields
-below are taken from it. Bit 0 is the first bit of L1-Basic.
+below are taken from it when it does not fail (section 8.1). A failed L1-Basic leaves
+``basic_summary`` as it was. Bit 0 is the first bit of L1-Basic.
 
 ==================================== ======== ======= ============================
 Field                                Bits     Width   ``basic_summary`` bits
@@ -234,7 +235,8 @@ header         [27:24] frame number (counts frames modulo 16, from 1 after reset
 payload        32 decoded bits each, the first bit in bit 31, the last word zero-filled
 bootstrap      two payload words, ``fields`` and then {``tim_metric``, ``tim_sample``}
 trailer        [31] failed, [30] BCH ok, [29] decoder converged, [28] equalizer overrun,
-               [27] not decoded, [20:16] bits corrected, [5:0] decoder iterations
+               [27] not decoded, [26] undecided bits, [20:16] bits corrected, [5:0] decoder
+               iterations
 ============== ============================================================================
 
 A bootstrap record has no trailer and its second payload word carries ``m_axis_tlast``. Its
@@ -242,7 +244,9 @@ A bootstrap record has no trailer and its second payload word carries ``m_axis_t
 the confidence (``fields[31:24]``) is 0. A bootstrap record's header has FEC mode 0 and
 segment 0. A codeword that is not decoded (FEC mode 4 or above) gives its K_sig in the
 header, no payload, and a trailer with only bits 31 and 27 set. A codeword fails when the
-BCH decoder reports it uncorrectable, when the equalizer overran, or when it is not decoded.
+BCH decoder reports it uncorrectable, when the LDPC decoder leaves a bit of the outer codeword
+undecided (posterior 0, LDPC decoder specification, section 6.2), when the equalizer overran,
+or when it is not decoded.
 
 8.2 Stream
 ----------

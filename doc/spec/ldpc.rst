@@ -333,6 +333,18 @@ negative posteriors on its valid edges and no written posterior changed sign (co
 a position is 1 when its posterior is negative, and the decisions are streamed as given in
 section 6.3.
 
+A position whose posterior is 0 at the stop is undecided. Its hard decision is 0, but no
+received LLR decided it, and an all-zero word satisfies every parity check and the BCH
+code. ``undecided`` is set when any of the N_outer non-padded information positions of
+section 6.3 is undecided. It is cleared by ``hd_request`` and is valid from ``hd_last`` until
+the next decode, and frame control fails the codeword on it (frame control specification,
+section 8.1). In the model, codewords that the decoder or the BCH decoder brought to the sent
+bits had no undecided position from 0 to 6 dB SNR (40 codewords each of L1-Basic modes 1
+and 3 and L1-Detail modes 1 to 3 at four noise levels, 30 iterations). A decode cut short by a
+low ``cfg_max_iterations`` can stop with undecided positions that the BCH decoder would have
+corrected. The unit case of L1-Detail mode 3 at a limit of 4 stops with 3 of them and 4 wrong
+bits, and fails, and the same LLRs converge after 8 iterations.
+
 6.3 Hard-decision stream
 ------------------------
 
@@ -359,7 +371,8 @@ of 8, so the parity starts on a beat boundary, and the first information bit is 
 (K_bch - K_sig) mod 8 of its beat.
 
 The output reads one column group at a time, 9 words, into a 360-bit register of signs, and
-skips the fully padded groups. It first sends (K_bch - K_sig) div 8 zero beats. The bits of the
+skips the fully padded groups. As each word arrives, a zero posterior in a lane that holds a
+non-padded position sets ``undecided``. It first sends (K_bch - K_sig) div 8 zero beats. The bits of the
 groups that precede the partial group pi_S(N_pad) in position order then lie s = pad_bits mod 8
 bits behind the beat grid, so the first s bits of each of their beats are the last s bits of the
 byte sent before. The partial group starts at its byte pad_bits div 8, and its first beat joins
@@ -368,7 +381,8 @@ to the beat grid. K_sig is a multiple of 8 for L1-Basic and every L1-Detail segm
 in a received frame, and the carried bits serve other values of ``cfg_ksig``.
 
 The decisions of ``model/ldpc.py`` ``decode`` are in position order, with padded positions as
-0, and ``hard_stream`` turns them into the stream bits and the mask.
+0, and ``hard_stream`` turns them into the stream bits and the mask. ``undecided`` gives the
+flag from the posteriors at the stop.
 
 7 Model figures
 ===============

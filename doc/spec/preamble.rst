@@ -87,7 +87,7 @@ stored.
 3.2 Channel estimates
 ---------------------
 
-The grid pilots of a symbol are cut to the upper 8 bits of I and Q, negated where the
+The grid pilots of a symbol are rounded to 8 bits of I and Q (section 4.3), negated where the
 reference bit is 1 (section 3.3), and summed in groups of 2^n consecutive pilots, where n is
 the decimation below. The group mean G[g] (the sum shifted right by n) is an estimate of
 the channel at the
@@ -153,15 +153,17 @@ below 4        1                 no
 C = 0          4                 no
 ============== ================= =================
 
-G = 12 is a mean pilot magnitude of 64, the level of unit power after the cut to 8 bits.
+G = 12 is a mean pilot magnitude of 64, the level of unit power after the rounding to 8 bits.
 The correlation grows with the data level as well as with the pilot level, and the data
 cells fall with the pilots, so below that level the shift falls by a whole step for each
 half step of G and weak cells get the LLRs of G = 14. The scale follows the received level
 and does not estimate the noise, which a min-sum decoder does not need. In the model at
 0 dB SNR the mean LLR magnitude lies between about 2.6 and 3.1 for 8K, 16K and 32K
-preambles with one- and two-path channels. Cells more than about 33 dB under unit power
-keep little more than their sign after the cut to 8 bits, and most of their LLRs are then
-0 even at k = 1.
+preambles with one- and two-path channels. QPSK cells more than about 33 dB under unit
+power keep little more than their sign after the rounding to 8 bits, and beyond about 39 dB
+their components round to 0. Their LLRs are then 0 at any k, and the LDPC decoder reports
+the positions that they leave without information as undecided (LDPC decoder
+specification, section 6.2), which fails the codeword.
 
 4 Data cells
 ============
@@ -204,7 +206,9 @@ itself, so every read finds a written entry.
 4.3 Demapping
 -------------
 
-A cell is reduced to the upper 8 bits of I and Q (y). The correlation with the channel is
+Each 12-bit component x of a cell or pilot is rounded to 8 bits, y = floor((x + 8) / 16),
+and a result of 128 is saturated to 127. Components of magnitude 7 or less give 0.
+The correlation with the channel is
 
     z_I = y_I * H_I + y_Q * H_Q,   z_Q = y_Q * H_I - y_I * H_Q
 

@@ -28,7 +28,7 @@ class Frame:
 
     def __init__(self, rng, structure, basic, detail_bits=None, basic_ok=True, frame=1,
                  sample=0x123456, metric=200, fields_rest=0x5A00A5, replay=False,
-                 held_parity=None, cancel=False):
+                 held_parity=None, cancel=False, basic_undecided=False):
         self.rng = rng
         self.held_parity = held_parity
         self.captured = False
@@ -53,11 +53,11 @@ class Frame:
             return
         cells = l1.codeword_cells(False, mode, 200)
         self.expect_codeword(False, mode, 200, position, cells, dx, decimation, seeds, replay, 0)
-        self.serve(basic_bits, basic_ok, 3, 9)
+        self.serve(basic_bits, basic_ok, 3, 9, basic_undecided)
         self.words += l1.codeword_record(frame, False, mode, 0, 200, basic_bits, bch_ok=basic_ok,
-                                         corrected=3, iterations=9)
+                                         corrected=3, iterations=9, undecided=basic_undecided)
         position[1] += cells
-        if not basic_ok:
+        if not basic_ok or basic_undecided:
             self.events[3] += 1
             return
         self.events[2] += 1
@@ -105,7 +105,7 @@ class Frame:
         if replay:
             self.lines.append("expect_fft %d" % position[0])
 
-    def serve(self, bits, ok, corrected, iterations):
+    def serve(self, bits, ok, corrected, iterations, undecided=False):
         """Decoded stream of one codeword: scrambled information bits among masked-out bits."""
         sent = l1.scramble(bits)
         stream = []
@@ -116,7 +116,8 @@ class Frame:
         stream += [(int(self.rng.integers(0, 2)), 0) for _ in range(168)]
         stream += [(0, 0)] * (-len(stream) % 8)
         beats = len(stream) // 8
-        self.lines.append("codeword %d %d %d %d" % (int(ok), corrected, iterations, beats))
+        line = "codeword %d %d %d %d" % (int(ok), corrected, iterations, beats)
+        self.lines.append(line + " 1" if undecided else line)
         for n in range(beats):
             data = sum(stream[8 * n + b][0] << b for b in range(8))
             mask = sum(stream[8 * n + b][1] << b for b in range(8))
@@ -218,6 +219,13 @@ def main():
         frame = Frame(rng, 5 * (9 + number) + 2, basic, frame=number)
         emit_frame(out, frame, 0x123456, 200, 90)
     out.append("expect_events 6 0 6 0 9 0 0 0")
+
+    # An L1-Basic with undecided bits fails although the BCH decoder accepts it
+    out.append("case basic_undecided")
+    basic = basic_fields(rng, 100, 2)
+    frame = Frame(rng, 5 * 10 + 0, basic, basic_undecided=True)
+    emit_frame(out, frame, 0x123456, 200, 100)
+    out.append("expect_events 1 0 0 1 0 0 0 0")
 
     os.makedirs(os.path.dirname(OUTPUT), exist_ok=True)
     with open(OUTPUT, "w") as handle:

@@ -42,7 +42,7 @@ class LongBasicFrame(cases.Frame):
         self.words[start:stop + 1] = l1.codeword_record(options.get("frame", 1), False, mode, 0, l1.BASIC_BITS,
                                                         self.long_bits, corrected=3, iterations=9)
 
-    def serve(self, bits, ok, corrected, iterations):
+    def serve(self, bits, ok, corrected, iterations, undecided=False):
         if self.long_bits is None:
             tail = self.rng.integers(0, 2, self.total_bits - bits.size).astype(np.uint8)
             bits = np.concatenate([bits, tail])
@@ -50,7 +50,7 @@ class LongBasicFrame(cases.Frame):
             for offset in self.decoys:
                 bits[offset + FIELD_FIRST:offset + FIELD_FIRST + FIELD_BITS] = decoy
             self.long_bits = bits
-        super().serve(bits, ok, corrected, iterations)
+        super().serve(bits, ok, corrected, iterations, undecided)
 
 
 def expect_events(frame):

@@ -35,6 +35,7 @@ CASES = (
     ("detail_mode3_limit", 1, 3, 6312, 0.50, 4),
     ("detail_mode5_offset", 1, 5, 4508, 0.40, 20),
     ("detail_mode3_short", 1, 3, 3160, 0.40, 20),
+    ("basic_mode3_empty", 0, 3, 200, None, 20),
 )
 
 # Kept apart so that the cases above keep their vectors. L1-Detail mode 1,
@@ -64,6 +65,8 @@ def channel(detail, mode, ksig, sigma, rng):
     info[~l1fec.padded_mask(p)] = outer_codeword(p, rng)
     word = tables.encode(p["code"], info)[0]
     sent = word[l1fec.sent_positions(p)].astype(np.float64)
+    if sigma is None:
+        return p, np.zeros(sent.size, dtype=np.int16), word
     received = (1.0 - 2.0 * sent) + sigma * rng.standard_normal(sent.size)
     llrs = np.clip(np.rint(received * LLR_SCALE), -ldpc.LLR_MAX, ldpc.LLR_MAX).astype(np.int16)
     return p, llrs[l1fec.stream_order(p)], word
@@ -84,7 +87,7 @@ def decode(p, llrs, detail, mode, ksig, limit):
     _, layout = ldpc.layout_for(detail, mode, ksig)
     final, converged, iterations = ldpc.run(posterior[None, :], layout, max_iterations=limit)
     hard = (final[0, :p["k_ldpc"]] < 0).astype(np.uint8)
-    return hard, bool(converged[0]), int(iterations[0])
+    return hard, bool(converged[0]), int(iterations[0]), ldpc.undecided(final[0], p)
 
 
 def pack_bytes(bits):
@@ -101,7 +104,7 @@ def write_cases(output, seed, cases, marked):
     index_lines = []
     for number, (name, detail, mode, ksig, sigma, limit) in enumerate(cases):
         p, llrs, word = channel(detail, mode, ksig, sigma, rng)
-        hard, converged, iterations = decode(p, llrs, detail, mode, ksig, limit)
+        hard, converged, iterations, undecided = decode(p, llrs, detail, mode, ksig, limit)
         bits, mask_bits = ldpc.hard_stream(hard, detail, mode, ksig)
         data = pack_bytes(bits)
         mask = pack_bytes(mask_bits)
@@ -122,8 +125,8 @@ def write_cases(output, seed, cases, marked):
             for d, m in zip(data, mask):
                 f.write(f"{d:02x}{m:02x}\n")
         index_lines.append(f"{detail:x} {mode:x} {ksig:04x} {limit:02x} {llrs.size:04x} "
-                           f"{len(data):04x} {iterations:02x} {int(converged):x}  // {name}")
-        print(f"case{number} {name}: {llrs.size} LLRs, converged {converged} "
+                           f"{len(data):04x} {iterations:02x} {int(converged):x} {int(undecided):x}  // {name}")
+        print(f"case{number} {name}: {llrs.size} LLRs, converged {converged}, undecided {undecided} "
               f"after {iterations} iterations, {errors} bit errors in the stream")
     with open(os.path.join(output, "cases.txt"), "w") as f:
         f.write("\n".join(index_lines) + "\n" + note)

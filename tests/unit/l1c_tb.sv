@@ -40,6 +40,7 @@ module l1c_tb;
   logic [12:0] ldpc_ksig;
   logic        ldpc_done;
   logic        ldpc_converged;
+  logic        ldpc_undecided;
   logic [5:0]  ldpc_iterations;
 `ifdef TAKIN_FINAL
   logic        ldpc_ap_capture;
@@ -100,6 +101,7 @@ module l1c_tb;
     .ldpc_ksig        (ldpc_ksig),
     .ldpc_done        (ldpc_done),
     .ldpc_converged   (ldpc_converged),
+    .ldpc_undecided   (ldpc_undecided),
     .ldpc_iterations  (ldpc_iterations),
 `ifdef TAKIN_FINAL
     .ldpc_ap_capture  (ldpc_ap_capture),
@@ -152,6 +154,7 @@ module l1c_tb;
   int          codeword_count;
   int          codeword_served;
   int          codeword_ok [MAX_ITEMS];
+  int          codeword_undecided [MAX_ITEMS];
   int          codeword_fixed [MAX_ITEMS];
   int          codeword_iterations [MAX_ITEMS];
   int          codeword_first [MAX_ITEMS];
@@ -251,6 +254,7 @@ module l1c_tb;
         if (ldpc_timer == 0) begin
           ldpc_done       <= 1'b1;
           ldpc_converged  <= 1'b1;
+          ldpc_undecided  <= 1'(codeword_undecided[codeword_served]);
           ldpc_iterations <= 6'(codeword_iterations[codeword_served]);
         end
       end
@@ -423,8 +427,10 @@ module l1c_tb;
         fft_want[fft_expected] = a;
         fft_expected++;
       end else if (word == "codeword") begin
-        void'($sscanf(line, "codeword %d %d %d %d", a, b, c, d));
+        e = 0;
+        void'($sscanf(line, "codeword %d %d %d %d %d", a, b, c, d, e));
         codeword_ok[codeword_count]         = a;
+        codeword_undecided[codeword_count]  = e;
         codeword_fixed[codeword_count]      = b;
         codeword_iterations[codeword_count] = c;
         codeword_beats[codeword_count]      = d;

@@ -62,6 +62,7 @@ module ldpc_ap_tb;
     .hd_last            (hd_last),
     .done               (done),
     .converged          (converged),
+    .undecided          (),
     .iterations         (iterations),
     .iteration_cycles   (iteration_cycles),
     .busy               (busy),

@@ -26,6 +26,7 @@ module ldpc_tb;
   logic        hd_last;
   logic        done;
   logic        converged;
+  logic        undecided;
   logic [5:0]  iterations;
   logic [15:0] iteration_cycles;
   logic        busy;
@@ -58,6 +59,7 @@ module ldpc_tb;
     .hd_last            (hd_last),
     .done               (done),
     .converged          (converged),
+    .undecided          (undecided),
     .iterations         (iterations),
     .iteration_cycles   (iteration_cycles),
     .busy               (busy)
@@ -180,6 +182,7 @@ module ldpc_tb;
     int    beats;
     int    expected_iterations;
     int    expected_converged;
+    int    expected_undecided;
     int    errors;
     int    longest;
     string comment;
@@ -214,8 +217,8 @@ module ldpc_tb;
       $finish;
     end
     number = 0;
-    while ($fscanf(file, "%h %h %h %h %h %h %h %h", detail, mode, ksig, limit, llr_total, beats,
-                   expected_iterations, expected_converged) == 8) begin
+    while ($fscanf(file, "%h %h %h %h %h %h %h %h %h", detail, mode, ksig, limit, llr_total, beats,
+                   expected_iterations, expected_converged, expected_undecided) == 9) begin
       void'($fgets(comment, file));
       $readmemh($sformatf("%s/case%0d.llr", folder, number), llr_words);
       $readmemh($sformatf("%s/case%0d.hd", folder, number), hd_words);
@@ -261,6 +264,10 @@ module ldpc_tb;
           collect($sformatf("case%0d", number), beats, 2, hd_errors);
           errors += hd_errors;
         end
+      end
+      if (undecided != expected_undecided[0]) begin
+        $display("case%0d: undecided %0d, expected %0d", number, undecided, expected_undecided);
+        errors++;
       end
       if (32'(iteration_cycles) > longest && detail == 1 && ksig == 6312) begin
         longest = 32'(iteration_cycles);
