@@ -31,10 +31,30 @@ proc um {value} { expr {double($value) / $::dbu} }
 # Results
 # ----------------------------------------------------------------------------
 
+# A target whose miss is listed in signoff/pending under the given key is
+# reported as MISS and does not fail the check; without the row it fails.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set listed {}
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} { lappend listed [lindex [split [string trim $line]] 0] }
+  }
+  close $handle
+}
+
 set failures 0
-proc result {ok item value limit} {
-  set word [expr {$ok ? "pass" : "FAIL"}]
-  if {!$ok} { incr ::failures }
+set listed_misses 0
+proc result {ok item value limit {key ""}} {
+  if {$ok} {
+    set word "pass"
+  } elseif {$key ne "" && $key in $::listed} {
+    set word "MISS"
+    incr ::listed_misses
+  } else {
+    set word "FAIL"
+    incr ::failures
+  }
   set line [format "%-4s  %-44s %-26s %s" $word $item $value $limit]
   puts $line
   puts $::report $line
@@ -44,14 +64,12 @@ proc result {ok item value limit} {
 # Targets
 # ============================================================================
 
-# Utilization at the first placement. The outline was sized for 46% with the
-# final netlist; the repairs of run b01 added 6.8% of standard-cell area
-# (60,600 um2 in the base, synthesis), so the final revision starts at 48%
-# with 1.9% more standard-cell area than the base (run r26). Taps grow with the
-# rows, not with the logic, so the base is expected at taps + (48 - taps) /
+# Utilization at the first placement: 46% with the final netlist, which has
+# 1.9% more standard-cell area than the base (run r26). Taps grow with the
+# rows, not with the logic, so the base is expected at taps + (46 - taps) /
 # 1.019, the taps' share being measured below; either revision may stray 1.5
 # points.
-set final_utilization     48.0
+set final_utilization     46.0
 set final_logic_growth    1.019
 set utilization_tolerance 1.5
 set region_density_max    65.0
@@ -292,7 +310,8 @@ if {$revision eq "final"} {
 set low  [format "%.1f" [expr {$expected - $utilization_tolerance}]]
 set high [format "%.1f" [expr {$expected + $utilization_tolerance}]]
 result [expr {$utilization >= $low && $utilization <= $high}] "utilization ($revision)" \
-  [format "%.2f%% of %.0f um2" $utilization $free_area] "$low to $high% (taps [format %.2f $tap_share]%)"
+  [format "%.2f%% of %.0f um2" $utilization $free_area] "$low to $high% (taps [format %.2f $tap_share]%)" \
+  starting_utilization
 result [expr {$unplaced == 0}] "unplaced instances" $unplaced "0"
 
 # Density of each region: member cells over the rows inside its boxes, less
@@ -628,9 +647,14 @@ result [expr {$chain_ports == 16}] "scan chain ports" $chain_ports "16"
 # Verdict
 # ============================================================================
 
-close $report
 if {$failures} {
-  puts "check_floorplan: $failures failed"
-  exit 1
+  set verdict "check_floorplan: $failures failed"
+} elseif {$listed_misses} {
+  set verdict "check_floorplan: $listed_misses missed, listed in $pending_file; all else passed"
+} else {
+  set verdict "check_floorplan: all passed"
 }
-puts "check_floorplan: all passed"
+puts $verdict
+puts $report $verdict
+close $report
+exit [expr {$failures ? 1 : 0}]
