@@ -66,6 +66,27 @@ CASES = {
                  variants=[(25, 3, [1601], 30.0)]),
 }
 
+# Preambles whose L1 cells carry little or no information: 8K, Dx 8, L1-Basic mode 3 and one
+# L1-Detail segment of mode 3 in symbol 8, flat channel. Each variant adds the levels of the
+# pilots and the data cells per component of the 12-bit range, a data level of 0 sending
+# every data cell as exactly 0. Variant 1 is the same frame at the normal level. The cells
+# keep all 12 bits.
+LEVEL_CASES = {
+    # Pilots at the normal level, every data cell 0
+    "zero_cells": dict(structure=7, seed=44, max_iterations=30, sample_lead=100, variants=[
+        (25, 3, [1601], 30.0, (1400, 0)),
+        (25, 3, [1601], 30.0, (1400, 724)),
+    ]),
+
+    # Every preamble cell 36 dB under unit power, 30 dB over the noise. Cut to the upper 8
+    # bits, the pilots of 16 keep a symmetric channel estimate and the data cells keep only
+    # their sign, and the LDPC decoder stops unconverged on a word that passes the BCH check.
+    "faint_cells": dict(structure=7, seed=45, max_iterations=30, sample_lead=100, variants=[
+        (25, 3, [1601], 30.0, (16, 11)),
+        (25, 3, [1601], 30.0, (1400, 724)),
+    ]),
+}
+
 # One clean frame for each QPSK L1-Basic mode (preamble_structure 0 to 2), each with a short
 # L1-Detail segment of the same FEC mode, on a flat channel without noise. The stream starts
 # 100 samples ahead of symbol 0.
@@ -141,8 +162,9 @@ def write_case(name, built):
         handle.write(BANNER)
         handle.write(hex_lines([cell_word(i, q) for i, q in zip(samples_i, samples_q)], 6))
 
-    # Bootstrap cells keep all 12 bits; preamble cells keep the upper 8 bits of I and Q,
-    # the only bits that the equalizer uses, and the testbench fills the rest at random.
+    # Bootstrap cells keep all 12 bits. Preamble cells keep the upper 8 bits of I and Q,
+    # which the testbench widens again, unless the case asks for all 12 bits.
+    full_cells = built.get("full_cells", False)
     boot_cells = []
     cells = []
     symbols = []
@@ -153,13 +175,16 @@ def write_case(name, built):
         for symbol in decode["variant"]["symbols"]:
             symbols.append((symbol["tag"] << 56) | (number << 52) | (len(cells) << 32) |
                            (symbol["carriers"] << 16) | (symbol["dx"] << 8))
-            cells += [(((c[2] >> 4) & 0xFF) << 8) | ((c[3] >> 4) & 0xFF) for c in symbol["cells"]]
+            if full_cells:
+                cells += [cell_word(c[2], c[3]) for c in symbol["cells"]]
+            else:
+                cells += [(((c[2] >> 4) & 0xFF) << 8) | ((c[3] >> 4) & 0xFF) for c in symbol["cells"]]
     with open(os.path.join(folder, "boot_cells.hex"), "w") as handle:
         handle.write(BANNER)
         handle.write(hex_lines(boot_cells, 6))
     with open(os.path.join(folder, "cells.hex"), "w") as handle:
         handle.write(BANNER)
-        handle.write(hex_lines(cells, 4))
+        handle.write(hex_lines(cells, 6 if full_cells else 4))
     with open(os.path.join(folder, "symbols.hex"), "w") as handle:
         handle.write(BANNER)
         handle.write(hex_lines(symbols, 16))
@@ -171,6 +196,8 @@ def write_case(name, built):
 
     settings = [len(samples_i), len(built["decodes"]), built["tim_sample"], built["tim_metric"],
                 built["fields"], len(words), built["max_iterations"], frame.FRAME_THRESHOLD]
+    if full_cells:
+        settings.append(1)
     with open(os.path.join(folder, "case.hex"), "w") as handle:
         handle.write(BANNER)
         handle.write(hex_lines(settings, 8))
@@ -217,6 +244,56 @@ def level_settings(case):
     return ((gain, 0.0),), boost_db, -20.0 * np.log10(gain)
 
 
+def place_full_precision(plan, structure_info, symbol_carriers, snr_db, paths, rng):
+    """Symbols of one decode as frame.place_variant places them, with cells of 12 bits."""
+    dx = structure_info["dx"]
+    detail_mode = plan["basic"]["detail_fec_type"] + 1
+    stream = np.concatenate([frame.transmit_codeword(plan["basic_bits"], False, structure_info["basic_mode"])] +
+                            [frame.transmit_codeword(bits, True, detail_mode) for bits in plan["segments"]])
+    symbols = []
+    used = 0
+    for index, carriers in enumerate(symbol_carriers):
+        if index == len(symbol_carriers) - 1:
+            carriers = frame.fitted_carriers(stream.size - used, dx, carriers)
+        part = stream[used:used + frame.data_carriers(carriers, dx).size]
+        used += part.size
+        channel = preamble.channel_response(carriers, paths, phase=0.3 * index)
+        symbols.append(frame.make_symbol(part, structure_info["fft"], 4 if index == 0 else 0, dx,
+                                         structure_info["boost_db"], 8 + index, carriers, channel, snr_db, rng,
+                                         full_precision=True))
+    if used < stream.size:
+        raise ValueError("the symbols hold %d of %d cells" % (used, stream.size))
+    return dict(plan, symbols=symbols)
+
+
+def build_level_case(case):
+    """A frame whose variants each have their own pilot and data levels. The model's
+    transmit side builds every variant, and the data cells of a variant with data level 0
+    are then set to 0."""
+    rng = np.random.default_rng(case["seed"])
+    structure_info = preamble.structure(case["structure"])
+    built = frame.bootstrap_part(case["structure"], case["seed"], None, case["sample_lead"])
+    decodes = []
+    words = []
+    for number, (size, mode, carriers, snr_db, (pilot, data)) in enumerate(case["variants"], start=1):
+        gain = (data if data else preamble.QPSK_LEVEL) / preamble.QPSK_LEVEL
+        boost_db = 20.0 * np.log10(pilot / (preamble.CELL_SCALE * gain))
+        info = dict(structure_info, boost_db=boost_db)
+        plan = frame.plan_variant(size, mode, rng)
+        variant = place_full_precision(plan, info, carriers, snr_db - 20.0 * np.log10(gain), ((gain, 0.0),), rng)
+        if data == 0:
+            for symbol in variant["symbols"]:
+                symbol["cells"] = [cell if cell[1] else (cell[0], 0, 0, 0) for cell in symbol["cells"]]
+        boot_words = l1.boot_record(number, built["fields"], built["tim_sample"], built["tim_metric"])
+        variant_words, figures = frame.decode_variant(variant, info, number, boot_words, case["max_iterations"])
+        words += variant_words
+        decodes.append(dict(variant=variant, figures=figures))
+    built = dict(built, decodes=decodes, words=words, structure=structure_info,
+                 max_iterations=case["max_iterations"], full_cells=True)
+    built["sent_words"] = sent_words(built)
+    return built
+
+
 def report_figures(built):
     for number, decode in enumerate(built["decodes"], start=1):
         if decode.get("reset"):
@@ -227,10 +304,10 @@ def report_figures(built):
                       (number, figure["capture"], figure["stored"], 2 if figure["two_bit"] else 4))
                 continue
             line = ("  decode %d %s mode %d segment %d K_sig %5d: bch %d converged %d corrected %2d "
-                    "iterations %2d bit errors %d" %
+                    "iterations %2d undecided %d bit errors %d" %
                     (number, "detail" if figure["detail"] else "basic ", figure["mode"], figure["segment"],
                      figure["ksig"], figure["bch_ok"], figure["converged"], figure["corrected"],
-                     figure["iterations"], figure["bit_errors"]))
+                     figure["iterations"], figure.get("undecided", False), figure["bit_errors"]))
             if "combined" in figure:
                 line += ", %d parity values combined (without them: bch %d, iterations %d)" % (
                     figure["combined"], figure["plain_ok"], figure["plain_iterations"])
@@ -246,10 +323,13 @@ def main():
     total = 0
     cases = [(name, case, False) for name, case in CASES.items()]
     cases += [(name, case, True) for name, case in CHAINS.items()]
+    cases += [(name, case, None) for name, case in LEVEL_CASES.items()]
     if wanted:
         cases = [entry for entry in cases if entry[0] in wanted]
     for name, case, chain in cases:
-        if chain:
+        if chain is None:
+            built = build_level_case(case)
+        elif chain:
             built = frame.build_chain(case["structure"], case["frames"], seed=case["seed"],
                                       max_iterations=case["max_iterations"],
                                       sample_lead=case.get("sample_lead", frame.SAMPLE_LEAD))
@@ -269,7 +349,7 @@ def main():
                 built["sent_words"] = sent_words(built)
         size = write_case(name, built)
         total += size
-        print("%-10s %7d bytes, tim_sample %d, metric %d, fields 0x%08x, %d record words" %
+        print("%-11s %7d bytes, tim_sample %d, metric %d, fields 0x%08x, %d record words" %
               (name, size, built["tim_sample"], built["tim_metric"], built["fields"], len(built["words"])))
         if report:
             report_figures(built)

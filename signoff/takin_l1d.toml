@@ -77,7 +77,7 @@ top       = "takin_l1d_tb"
 files     = ["tb/takin_l1d_tb.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=parity_owner", "+test=held_overrun", "+test=interleave", "+test=signaling_failed", "+test=peq_ranges", "+test=peq_lost", "+test=peq_weak"]
+plusargs  = ["+test=parity_owner", "+test=held_overrun", "+test=interleave", "+test=signaling_failed", "+test=peq_ranges", "+test=peq_lost", "+test=peq_weak", "+test=no_information"]
 
 # ----------------------------------------------------------------------------
 # scan
@@ -117,4 +117,4 @@ reason = "no register has a writable bit above bit 15, so the upper data bits an
 [[allow]]
 what   = "unread_input"
 names  = ["fft_cell[0]", "fft_cell[1]", "fft_cell[2]", "fft_cell[12]", "fft_cell[13]", "fft_cell[14]", "smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_q[0]", "smp_q[1]", "smp_q[2]"]
-reason = "the bootstrap detector and the signaling decoder round each 12-bit component to 8 bits as (x + 8) >> 4, which reads bit 3 and up, and the equalizer reads the upper 8 bits only"
+reason = "the bootstrap detector, the signaling decoder and the equalizer round each 12-bit component to 8 bits as (x + 8) >> 4, which reads bit 3 and up"

@@ -186,17 +186,17 @@ module takin_l1d_tb;
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
 `ifdef TAKIN_FINAL
-  localparam string RUN_NAMES [17] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [18] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner", "parity",
                                        "interleave", "peq_ranges", "peq_lost", "peq_weak",
-                                       "signaling_failed", "held_overrun", "parity_owner"};
+                                       "signaling_failed", "held_overrun", "parity_owner", "no_information"};
 `else
-  localparam string RUN_NAMES [16] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [17] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner",
                                        "interleave", "peq_ranges", "peq_lost", "peq_weak",
-                                       "signaling_failed", "held_overrun", "parity_owner"};
+                                       "signaling_failed", "held_overrun", "parity_owner", "no_information"};
 `endif
-  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 7;
+  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 8;
   int run_number = -1;
 
   initial begin wait (run_number == 0); test_workload();     test_done = 1'b1; end
@@ -218,6 +218,7 @@ module takin_l1d_tb;
   initial begin wait (run_number == REPAIR_RUNS + 4); test_signaling_failed();  test_done = 1'b1; end
   initial begin wait (run_number == REPAIR_RUNS + 5); test_held_overrun();      test_done = 1'b1; end
   initial begin wait (run_number == REPAIR_RUNS + 6); test_parity_owner();      test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 7); test_no_information();    test_done = 1'b1; end
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));

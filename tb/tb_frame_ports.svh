@@ -9,24 +9,26 @@
 // A case is a folder of tests/cases/frame written by scripts/gen_cases.py:
 //   samples.hex     one sample a line, {i[11:0], q[11:0]}
 //   boot_cells.hex  bootstrap cells, {i[11:0], q[11:0]}, symbols 0 to 3 in index order
-//   cells.hex       preamble cells, {i[11:4], q[11:4]}, pilots in carrier order, then data
-//                   cells in L1 order
+//   cells.hex       preamble cells, {i[11:4], q[11:4]}, or {i[11:0], q[11:0]} where case.hex
+//                   sets the cell format, pilots in carrier order, then data cells in L1 order
 //   symbols.hex     one symbol a line, {tag[7:0], variant[3:0], first cell[19:0],
 //                   carriers[15:0], dx[7:0], 8'h0}; dx 0 marks a bootstrap symbol
 //   records.hex     one stream word a line, {failed, type[1:0], last, data[31:0]}
 //   case.hex        samples, variants, tim_sample, tim_metric, fields, record words,
-//                   maximum iterations, detector threshold
+//                   maximum iterations, detector threshold, and optionally the cell
+//                   format (1 for 12-bit cells)
 localparam int SAMPLE_CAPACITY    = 16384;
 localparam int BOOT_CELL_CAPACITY = 8192;
 localparam int CELL_CAPACITY      = 65536;
 localparam int SYMBOL_CAPACITY    = 64;
 localparam int RECORD_CAPACITY    = 4096;
-localparam int CASE_FIELDS        = 8;
+localparam int CASE_FIELDS        = 9;
+localparam int CASE_REQUIRED      = 8;
 localparam int PERMUTATION_STEP   = 97;
 
 logic [23:0] sample_memory    [SAMPLE_CAPACITY];
 logic [23:0] boot_cell_memory [BOOT_CELL_CAPACITY];
-logic [15:0] cell_memory      [CELL_CAPACITY];
+logic [23:0] cell_memory      [CELL_CAPACITY];
 logic [63:0] symbol_memory    [SYMBOL_CAPACITY];
 logic [35:0] record_memory    [RECORD_CAPACITY];
 logic [31:0] case_memory      [CASE_FIELDS];
@@ -39,6 +41,7 @@ logic [7:0]  case_tim_metric;
 logic [31:0] case_fields;
 logic [5:0]  case_max_iterations;
 logic [15:0] case_threshold;
+bit          case_full_cells;
 
 task automatic load_case(input string name);
   string folder = {"tests/cases/frame/", name, "/"};
@@ -46,6 +49,7 @@ task automatic load_case(input string name);
   for (int k = 0; k < SYMBOL_CAPACITY; k++)    symbol_memory[k]    = 'x;
   for (int k = 0; k < RECORD_CAPACITY; k++)    record_memory[k]    = 'x;
   for (int k = 0; k < CASE_FIELDS; k++)        case_memory[k]      = 'x;
+  case_memory[CASE_REQUIRED] = '1;
   $readmemh({folder, "samples.hex"},    sample_memory);
   $readmemh({folder, "boot_cells.hex"}, boot_cell_memory);
   $readmemh({folder, "cells.hex"},      cell_memory);
@@ -53,7 +57,7 @@ task automatic load_case(input string name);
   $readmemh({folder, "records.hex"},    record_memory);
   $readmemh({folder, "case.hex"},       case_memory);
 
-  if ($isunknown(case_memory[CASE_FIELDS - 1])) begin
+  if ($isunknown(case_memory[CASE_REQUIRED - 1])) begin
     fail($sformatf("case %s is missing or incomplete", name));
     return;
   end
@@ -65,6 +69,10 @@ task automatic load_case(input string name);
   record_word_total   = int'(case_memory[5]);
   case_max_iterations = case_memory[6][5:0];
   case_threshold      = case_memory[7][15:0];
+  case_full_cells     = case_memory[CASE_REQUIRED] === 32'd1;
+  if (case_memory[CASE_REQUIRED] !== 32'd1 && case_memory[CASE_REQUIRED] !== '1) begin
+    fail($sformatf("case %s: unknown cell format %0d", name, case_memory[CASE_REQUIRED]));
+  end
   if (sample_total > SAMPLE_CAPACITY || record_word_total > RECORD_CAPACITY ||
       $isunknown(sample_memory[sample_total - 1]) || $isunknown(record_memory[record_word_total - 1])) begin
     fail($sformatf("case %s does not fit the testbench memories", name));
@@ -72,6 +80,15 @@ task automatic load_case(input string name);
   note($sformatf("case %s: %0d samples, %0d variants, %0d record words", name, sample_total, case_variants,
                  record_word_total));
 endtask
+
+// Widens an 8-bit component v of a case to 12 bits, x = 16 v + r with r at random in -8 to 7,
+// which the equalizer's rounding, floor((x + 8) / 16), takes back to v. For v = -128, r is
+// kept to 0 to 7 so that x stays in range.
+function automatic logic [11:0] widen_component(input logic [7:0] value);
+  int low   = value == 8'h80 ? int'($urandom_range(7, 0)) : int'($urandom_range(15, 0)) - 8;
+  int whole = int'($signed(value)) * 16 + low;
+  return whole[11:0];
+endfunction
 
 // ============================================================================
 // Sample source
@@ -302,11 +319,11 @@ task automatic send_symbol(input logic [3:0] tag, input int variant);
       fft_index = 15'(k);
       fft_cell  = boot_cell_memory[first_cell + k];
     end else begin
-      logic [15:0] word = cell_memory[first_cell + k];
+      logic [23:0] word = cell_memory[first_cell + k];
       int          slot = ((k - pilots) * PERMUTATION_STEP) % (data == 0 ? 1 : data);
       fft_pilot = k < pilots;
       fft_index = k < pilots ? 15'(k * dx) : 15'((slot / (dx - 1)) * dx + slot % (dx - 1) + 1);
-      fft_cell  = {word[15:8], 4'($urandom), word[7:0], 4'($urandom)};
+      fft_cell  = case_full_cells ? word : {widen_component(word[15:8]), widen_component(word[7:0])};
     end
     cells_sent++;
     clk_drive();
