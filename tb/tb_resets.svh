@@ -36,28 +36,18 @@ end
 // that the release meets both phases of axil_clk.
 task automatic hold_reset(input bit core, input bit axil, input int clk_edges, input int axil_edges,
                          input bit odd_release = 1'b0);
-  int clk_seen  = 0;
-  int axil_seen = 0;
+  longint clk_start  = clk_cycle;
+  longint axil_start = axil_cycle;
   if (core) begin
     rst_n = 1'b0;
   end
   if (axil) begin
     axil_rst_n = 1'b0;
   end
-  fork
-    begin
-      while (clk_seen < clk_edges) begin
-        @(posedge clk);
-        clk_seen++;
-      end
-    end
-    begin
-      while (axil_seen < axil_edges) begin
-        @(posedge axil_clk);
-        axil_seen++;
-      end
-    end
-  join
+
+  // Edges counted by the clock processes; a fork here broke the coverage build of the
+  // final revision's bench in Verilator 5.046 (an undeclared fork handle)
+  wait (clk_cycle - clk_start >= longint'(clk_edges) && axil_cycle - axil_start >= longint'(axil_edges));
   if (odd_release) begin
     @(posedge clk);
   end
