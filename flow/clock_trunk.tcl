@@ -20,8 +20,11 @@ set hub_cell        sky130_fd_sc_hd__clkinv_16
 set leaf_count      16
 set leaf_size       70.0
 set gate_count      3
-set gate_size       150.0
+set clone_load      40.0
 set clone_branch    8
+set gated_load      200.0
+set leaf_input_cap  7.5
+set clone_input_cap 4.0
 set square_size     300.0
 set middle_count    6
 set middle_size     200.0
@@ -34,6 +37,7 @@ set inverter_cap    38.0
 set pad_pairs       1
 set pad_cell        sky130_fd_sc_hd__clkbuf_16
 set pad_step        0.28
+set pad_rounds      5
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -80,6 +84,18 @@ proc square_of {x y} {
   format "%d %d" [expr {int(floor($x / $::square_size))}] [expr {int(floor($y / $::square_size))}]
 }
 
+# Estimated load of a net in fF: the pins, and the half perimeter of the
+# pins and the driver's place as wire
+proc group_load {members pin_cap driver} {
+  set points [lmap member $members {lrange $member 1 2}]
+  if {[llength $driver]} { lappend points $driver }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {[llength $members] * $pin_cap + $::wire_cap * $span}
+}
+
 # ----------------------------------------------------------------------------
 # Grouping and buffers
 # ----------------------------------------------------------------------------
@@ -102,6 +118,40 @@ proc group_items {items count size} {
       set part [lrange $members $first [expr {$first + $share - 1}]]
       lappend groups [list [lmap member $part {lindex $member 0}] {*}[centre_of $part]]
     }
+  }
+  return $groups
+}
+
+# Items {key x y} are gathered from the southmost free item outwards,
+# nearest to the group's centre first, while the group has at most count
+# members and its estimated load stays within the limit. A driver at a
+# fixed place ({x y}) counts in the wire; without one, the driver stands
+# at the group's centre. Each group is returned as its keys and centre.
+proc group_by_load {items count limit pin_cap {driver {}}} {
+  set free [lsort -real -index 2 $items]
+  set groups {}
+  while {[llength $free]} {
+    set free [lassign $free seed]
+    set members [list $seed]
+    while {[llength $members] < $count && [llength $free]} {
+      lassign [centre_of $members] centre_x centre_y
+      set nearest 0
+      set nearest_distance 1e12
+      set index 0
+      foreach item $free {
+        set distance [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      set candidate [lindex $free $nearest]
+      if {[group_load [concat $members [list $candidate]] $pin_cap $driver] > $limit} break
+      lappend members $candidate
+      set free [lreplace $free $nearest $nearest]
+    }
+    lappend groups [list [lmap member $members {lindex $member 0}] {*}[centre_of $members]]
   }
   return $groups
 }
@@ -182,13 +232,18 @@ puts "clock trunk: [dict size $square_sinks] squares"
 # and both rows of channels, so one gate's branch crossed the whole decoder
 # and came late. A gate's registers get clkbuf_16 leaves of their own, as
 # the free registers do, and the gate is cloned for every group of at most
-# gate_count of its leaves within gate_size: a clone is a stronger cell of
-# the same kind with the same enables, and takes the place of the free
-# registers' middle buffer. With each clone as the leaf of at most 5
-# registers within 70 um (release 1.2), the slew limit of 150 ps at the
-# typical corner needed 3,104 clones, and the gate-level model of sign-off
-# spent more than nine tenths of its time in their latches (probe g03);
-# behind leaves, 1,018 to 1,397 clones served (trials c15a to c15e).
+# gate_count of its leaves: a clone is a stronger cell of the same kind with
+# the same enables, and takes the place of the free registers' middle
+# buffer. With each clone as the leaf of at most 5 registers within 70 um
+# (release 1.2), the slew limit of 150 ps at the typical corner needed
+# 3,104 clones, and the gate-level model of sign-off spent more than nine
+# tenths of its time in their latches (probe g03); behind leaves, 1,018 to
+# 1,397 clones served (trials c15a to c15e).
+# An sdlclkp_4 is about three times as weak as a clkbuf_16, so its step
+# follows its wire: 0.41 ns under 40 um of leaves and 0.58 ns over 160 um
+# at ss on the placement's estimates, with three leaves in 150 um (trial
+# c16a). The leaves of a clone are gathered by load instead, within
+# clone_load fF, which keeps the clone count near 1,200.
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set clones 0
 set gated_leaves 0
@@ -227,7 +282,7 @@ foreach gate $gates {
   }
   lappend built $gate
   set first 1
-  foreach group [group_items $items $gate_count $gate_size] {
+  foreach group [group_by_load $items $gate_count $clone_load $leaf_input_cap] {
     lassign $group keys x y
     if {$first} {
       set clone $gate
@@ -380,27 +435,37 @@ foreach iterm [net_loads $root_net] {
 }
 
 # A branch is a pair at its point that drives up to 1 mm of wire and the
-# loads of one square, bounded so that its clkinv_16 keeps about 0.25 pF:
-# 6 middles, clone_branch clones or the read leaves of one macro.
+# loads of one square: at most 6 middles, the read leaves of one macro, or
+# at most clone_branch clones within gated_load fF, wire from the point
+# included. Eight clones behind 1,016 um of branch read 0.257 pF of wire
+# on extraction and a 0.398 ns edge at their inputs, and the clone of the
+# latest sink took 0.697 ns (run r107), so the clones of a far square
+# are split over more branches. A bound of 180 fF gave 318 gated branches,
+# and on their crowded hubs the latest sink came 0.11 ns later (trial c16c).
 set branches [dict create 0 {} 1 {}]
 set gated_branches [dict create 0 {} 1 {}]
 foreach key [lsort [dict keys $by_square]] {
   set items [dict get $by_square $key]
-  set count $branch_count
-  if {[lindex $key 1] eq "gated"} {
-    set count $clone_branch
-  } elseif {[lindex $key 1] eq "read"} {
-    set count 1e6
+  lassign [centre_of $items] x y
+  set point [expr {$x < $split_x ? 0 : 1}]
+  lassign [lindex $points $point] point_x point_y
+  switch [lindex $key 1] {
+    gated {
+      set groups [group_by_load $items $clone_branch $gated_load $clone_input_cap [list $point_x $point_y]]
+    }
+    read {
+      set groups [group_items $items 1e6 1e6]
+    }
+    default {
+      set groups [group_items $items $branch_count 1e6]
+    }
   }
-  foreach group [group_items $items $count 1e6] {
-    lassign $group keys x y
-    set point [expr {$x < $split_x ? 0 : 1}]
-    lassign [lindex $points $point] point_x point_y
+  foreach group $groups {
+    set keys [lindex $group 0]
+    set branch [drive_pair $keys $point_x $point_y clock_branch]
     if {[lindex $key 1] eq "gated"} {
-      set branch [drive_pair $keys $point_x $point_y clock_branch]
       dict lappend gated_branches $point [list [$branch findITerm A] $point_x $point_y]
     } else {
-      set branch [drive_pair $keys $point_x $point_y clock_branch]
       dict lappend branches $point [list [$branch findITerm A] $point_x $point_y]
     }
   }
@@ -524,13 +589,15 @@ puts "clock trunk: [join_fences $built] cells joined the region they stand in"
 # Branch pads
 # ----------------------------------------------------------------------------
 
-# Each branch is timed by its late arrival, which is the slow corner's, on
-# the legal placement's estimates, and one that reaches its latest sink early gets clkbuf_16 pads
-# ahead of it, one for each pad_step of lead on the latest branch. A lead
-# of under 0.8 pad_step gets no pad, so that no branch passes the latest:
-# rounded to the nearest, pads made the latest sink a padded one. A short
-# branch of the west point came up to 0.9 ns before a gated branch of 1 mm
-# at the east point (trial c13a). The latest branches get none.
+# Each branch is timed by its latest sink, late arrival at the slow corner
+# on the placement's estimates, and one that leads the latest branch by
+# pad_step or more gets a clkbuf_16 pad ahead of it. The branches are timed
+# again after each round of pads, against the first round's latest branch,
+# so a pad is added only where the lead that is left covers it. With pads
+# counted at once from the lead, rounded up from 0.8 steps, a padded branch
+# passed the latest, and the latest sink of r107 sat behind such a pad
+# (0.276 ns). A short branch of the west point came up to 0.9 ns before a
+# gated branch of 1 mm at the east point (trial c13a).
 proc branch_sinks {inst} {
   set found {}
   set stack [list $inst]
@@ -561,30 +628,41 @@ foreach leaf $read_leaves {
 detailed_placement
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
-set branch_latest {}
+set branch_heads [dict create]
+set branch_pins [dict create]
 foreach point {0 1} {
   foreach item [concat [dict get $branches $point] [dict get $gated_branches $point]] {
-    lassign $item input x y
-    set latest 0.0
-    foreach pin [branch_sinks [$input getInst]] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    lappend branch_latest [list $input $x $y $latest]
+    set input [lindex $item 0]
+    dict set branch_heads [$input getInst] $input
+    dict set branch_pins [$input getInst] [branch_sinks [$input getInst]]
   }
 }
-set target [tcl::mathfunc::max {*}[lmap item $branch_latest {lindex $item 3}]]
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 set branch_pads 0
 set first_pad [llength $built]
-foreach item $branch_latest {
-  lassign $item input x y latest
-  lassign [[$input getInst] getLocation] x y
-  set x [um_of $x]
-  set y [um_of $y]
-  set input [list $input]
-  for {set pad 0} {$pad < int(($target - $latest) / $pad_step + 0.2)} {incr pad} {
-    set input [list [[drive_group $input [expr {$x + 3.0}] $y $pad_cell clock_pad] findITerm A]]
-    incr branch_pads
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set latest [dict map {inst pins} $branch_pins {latest_arrival $pins}]
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
   }
+  set added 0
+  dict for {inst head} $branch_heads {
+    if {$target - [dict get $latest $inst] < $pad_step} continue
+    lassign [$inst getLocation] x y
+    set pad [drive_group [list $head] [expr {[um_of $x] + 3.0}] [um_of $y] $pad_cell clock_pad]
+    dict set branch_heads $inst [$pad findITerm A]
+    incr added
+  }
+  incr branch_pads $added
+  if {$added == 0} break
 }
 join_fences [lrange $built $first_pad end]
 puts "clock trunk: $branch_pads branch pads, latest branch [format %.3f $target] ns"
