@@ -145,6 +145,66 @@ foreach region [$block getRegions] {
 }
 
 global_route -start_incremental
+
+# A load over the slew limit behind a net that the router led round a macro
+# gets a repeater at the detour's far point, so that each half is driven on
+# its own. The repair below buffers on estimated wires, which take the short
+# way: on run r108 a buffer_6 drove 2,109 um round a macro to a load 205 um
+# away, and three rounds each moved the miss without ending it.
+proc detour_point {net} {
+  set ends {}
+  foreach iterm [$net getITerms] {
+    lappend ends [[$iterm getInst] getLocation]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set best {}
+  set best_distance -1
+  set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $points} continue
+    lassign [$decoder getPoint] x y
+    set distance 1e18
+    foreach end $ends {
+      lassign $end end_x end_y
+      set distance [expr {min($distance, abs($x - $end_x) + abs($y - $end_y))}]
+    }
+    if {$distance > $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set detours 0
+foreach pin $misses {
+  set sta_pin [get_pins -quiet $pin]
+  if {[get_property $sta_pin direction] ne "input"} continue
+  set db_net [$block findNet [get_full_name [get_nets -of_objects $sta_pin]]]
+  if {$db_net eq "NULL" || [$db_net getWire] eq "NULL" || [$db_net isDoNotTouch]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set box [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set length [[$db_net getWire] getLength]
+  if {$length < 3 * $box || $length < 800 * $dbu} continue
+  lassign [detour_point $db_net] x y
+  insert_buffer -load_pins $sta_pin -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name detour_repeater -net_name detour_repeater
+  puts [format "signoff eco: %s routed %.0f um for a box of %.0f um, repeater at %.1f %.1f" \
+    [$db_net getName] [expr {double($length) / $dbu}] [expr {double($box) / $dbu}] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr detours
+}
+puts "signoff eco: $detours detoured nets got a repeater"
+
 repair_design {*}[constant_port_options] -slew_margin $margin -cap_margin $margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 0.10
