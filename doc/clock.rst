@@ -35,19 +35,23 @@ Pad pair       clkinv_8, clkinv_16   one pair ahead of the west point's hub, whi
                                      spine stage nearer the root
 Hub            clkinv_16             two levels at each branch point, at most 6 loads each
 Branch pads    clkbuf_16             ahead of each branch that reaches its latest sink
-                                     early, one for each 0.28 ns of lead on the latest
-                                     branch, timed at the slow corner on the placement's
-                                     estimates
+                                     early, added one at a time in rounds while the branch
+                                     still leads the first round's latest branch by 0.28
+                                     ns or more, timed at the slow corner on the
+                                     placement's estimates after each round
 Branch         pair                  for free registers, for gate clones and for each
                                      macro's read leaves, driving the wire to one square of
-                                     300 um: at most 6 middles or 8 clones
+                                     300 um: at most 6 middles, or at most 8 clones within
+                                     200 fF of estimated load with the wire from the branch
+                                     point
 Middle         clkbuf_16             at most 6 leaves within 200 um
 Leaf pads      clkbuf_16             ahead of each leaf that leads the latest sink by
                                      more than 0.40 ns, one for each 0.28 ns past that,
                                      rounded up, timed at the slow corner on the
                                      placement's estimates after the branch pads
 Gate clone     sdlclkp_4             in the place of a middle buffer for gated registers:
-                                     at most 3 leaves of one gate within 150 um
+                                     at most 3 leaves of one gate within 40 fF of
+                                     estimated load, gathered nearest first
 Leaf           clkbuf_16             at most 16 register clock pins within 70 um, all free
                                      or all of one gate, or one macro's ``clk0`` just
                                      outside the macro
@@ -59,7 +63,9 @@ Every sink (register, clock gate and clone, and both clock pins of every macro) 
 ten inverters, which the clock check counts on the database. Each of the 42 clock gates of
 the design clocks 160 to 240 registers spread over the band and both rows of channels. A
 gate's registers get leaves of their own, and the gate is cloned for every group of at most
-3 of its leaves within 150 um (about 1,200 clones). A clone is the same cell kind in a
+3 of its leaves within 40 fF of estimated load (about 1,200 clones). The estimate counts
+7.5 fF for each leaf input (4.0 fF for each clone input on a branch) and 0.156 fF per um
+of the half perimeter of the group and its driver. A clone is the same cell kind in a
 stronger size, with the same enable, and stands among its leaves in the place of the free
 registers' middle buffer, so every sink below a branch point has the same count of stages.
 The clones are logically the gate: their clock is the gate's net, their enable is the
@@ -73,8 +79,11 @@ time in those latches, so that the final revision's ``parity`` run took up to 91
 (``runs/c15_clone_leaves.rst``). Clones ahead of leaves cut the clones to about a third,
 for 0.32 to 0.36 ns more insertion delay at the slow corner on extracted wires (runs r87
 and r88 against r83 and r84): an sdlclkp_4 that drives three leaf inputs is slower than
-the clkbuf_16 middle buffer it stands in for. The stage tables of section 2 are those of
-trial c13c, before this change; those of r87 are in ``runs/c15_clone_leaves.rst``.
+the clkbuf_16 middle buffer it stands in for. An sdlclkp_4 has about three times the drive
+resistance of a clkbuf_16, so its step follows its output wire, and the load bounds on
+clones and gated branches hold that wire and the clones' input edge short
+(``runs/c16_clone_load.rst``). The stage tables of section 2 are those of trial c13c,
+before clones stood ahead of leaves; those of r87 are in ``runs/c15_clone_leaves.rst``.
 
 The leaf sizes come from the slew limit of 150 ps at the typical corner, which sign-off
 applies to every register and macro clock pin. The output transition of clkbuf_16 and
@@ -231,6 +240,8 @@ Port repairs, final              3.890        0.725        r99
 Leaf pads, base                  3.971        0.603        r104
 Leaf pads, final                 4.026        0.655        r105
 Leaf pads and slew round, final  4.030        0.659        r107
+Clones bounded by load, base     3.861        0.480        r108
+Clones bounded by load, final    3.927        0.554        r109
 ================================ ============ ============ ========================
 
 The distribution of release 1.2 (runs r83 and r84, commit 0eb4efc) is the inverting one of
@@ -276,8 +287,20 @@ Typical     2.224, 0.353         2.272, 0.398
 Fast        1.497, 0.240         1.514, 0.257
 =========== ==================== ====================
 
-Since the clones stand ahead of leaves (commit 9579d1d), the latest sinks lie behind gated
-branches whose sdlclkp_4 clone, driving three leaf inputs after about 1 mm of branch wire,
-takes up to 0.72 ns at the slow corner, and the insertion cap is missed there by 0.37 ns
-(base) and 0.43 ns (final); the leaf pads do not touch those branches. Both revisions meet
-the skew cap at every corner and the insertion cap at the typical and fast corners.
+The layouts of runs r108 and r109 (commit 159f281, after the slew and load rounds on
+sign-off's extraction) bound each clone and each gated branch by its estimated load and add
+branch pads in rounds (section 1, ``runs/c16_clone_load.rst``):
+
+=========== ==================== ====================
+Corner      Base, r108           Final, r109
+=========== ==================== ====================
+Slow        3.861, 0.480         3.927, 0.554
+Typical     2.189, 0.313         2.236, 0.361
+Fast        1.473, 0.208         1.498, 0.238
+=========== ==================== ====================
+
+Both revisions meet the skew cap at every corner and the insertion cap at the typical and
+fast corners, and miss it at the slow corner by 0.26 ns (base) and 0.33 ns (final). Root,
+spine and hubs take about 2.45 ns at ss before any branch, and the clone of the latest sink
+still takes about 0.65 ns behind a branch wire of about 1.1 mm. Splitting the gated branches
+further loaded the hubs and made the latest sink later (trial c16c).

@@ -559,9 +559,11 @@ reports (s18), to break with concrete cases. Its findings follow, on extracted w
        490 of 2,712 leaf inputs behind clones are over 150 ps; at ss a leaf input reaches
        0.401 ns against the 0.30 ns aim.
      - minor
-     - Not changed here; it is the cause that the ``clock_insertion`` row names, whose next
-       step bounds each clone's leaves by load.
-     - sign-off's clocks check (s18); clock check's level table
+     - Clones and gated branches are bounded by estimated load since commit 159f281
+       (``runs/c16_clone_load.rst``). On r108 and r109 the worst leaf input reads 0.224 and
+       0.211 ns at tt and the worst clone input 0.237 and 0.246 ns; the counts over 150 ps
+       were not taken again.
+     - sign-off's clocks check (s18); clock check's level table (r108, r109)
    * - L4
      - Hold at ff across gated and free registers: worst data path 0.158 ns, worst scan
        path 0.093 ns (gated to gated across gates, 3,967 of 7,426 such endpoints under

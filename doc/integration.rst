@@ -172,21 +172,19 @@ the block's registers. The chip balances ``clk`` at the block pin with the laten
 views and delivers ``axil_clk`` to its pin 0.2 to 0.7 ns after ``clk`` at every corner
 (section 4.1). The ``axil_clk`` latency of the views is not balanced on its own. The
 latencies for a rising clock at the smallest input transition of the tables, from the
-views of runs r104 (base, commit e1c5fb4) and r107 (final, commit 10671e6), are given
-below, base /
-final.
+views of runs r108 (base) and r109 (final), commit 990b32e, are given below, base / final.
 
 ======================================== =============== =============== ===============
 Clock tree path of the models (ns)       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ======================================== =============== =============== ===============
-``clk``, minimum                         3.298 / 3.303   1.834 / 1.838   1.232 / 1.233
-``clk``, maximum                         3.902 / 3.962   2.187 / 2.236   1.472 / 1.491
-``axil_clk``, minimum                    1.769 / 1.744   0.973 / 0.956   0.644 / 0.630
-``axil_clk``, maximum                    1.796 / 1.810   0.987 / 0.995   0.654 / 0.657
+``clk``, minimum                         3.312 / 3.301   1.839 / 1.837   1.240 / 1.235
+``clk``, maximum                         3.792 / 3.856   2.153 / 2.198   1.449 / 1.473
+``axil_clk``, minimum                    1.708 / 1.792   0.947 / 0.976   0.626 / 0.643
+``axil_clk``, maximum                    1.750 / 1.827   0.970 / 1.002   0.641 / 0.664
 ======================================== =============== =============== ===============
 
-The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r104
-(base) and r107 (final) at each corner, on wires extracted with the corner's rules. It
+The clock check (``scripts/check_clock.tcl``) was run on the final databases of runs r108
+(base) and r109 (final) at each corner, on wires extracted with the corner's rules. It
 takes the latest sink, macro clock pins included, as insertion delay, and the spread
 between the earliest and the latest sink as skew. Its figures are given below, base /
 final.
@@ -194,20 +192,21 @@ final.
 ======================================== ============== ============== ============== ========
 Figure (ns)                              ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95   Limit
 ======================================== ============== ============== ============== ========
-``clk`` insertion delay                  3.971 / 4.030  2.224 / 2.272  1.497 / 1.514  3.6
-``clk`` mean insertion delay             3.606 / 3.578  2.030 / 2.018  1.369 / 1.360
-``clk`` skew                             0.603 / 0.659  0.353 / 0.398  0.240 / 0.257  0.7
-``axil_clk`` insertion delay             1.862 / 1.877  1.022 / 1.030  0.677 / 0.680  3.6
-``axil_clk`` skew                        0.027 / 0.066  0.014 / 0.040  0.009 / 0.027  0.7
+``clk`` insertion delay                  3.861 / 3.927  2.189 / 2.236  1.473 / 1.498  3.6
+``clk`` mean insertion delay             3.616 / 3.627  2.039 / 2.042  1.378 / 1.375
+``clk`` skew                             0.480 / 0.554  0.313 / 0.361  0.208 / 0.238  0.7
+``axil_clk`` insertion delay             1.817 / 1.894  1.005 / 1.037  0.664 / 0.687  3.6
+``axil_clk`` skew                        0.042 / 0.034  0.023 / 0.026  0.015 / 0.021  0.7
 ======================================== ============== ============== ============== ========
 
-Both revisions miss the specification's 3.6 ns at the slow corner, by 371 ps on the base
-and 430 ps on the final revision, and meet every other cap. The cause is given in
-``doc/clock.rst`` section 5: the latest ``clk`` sinks lie behind gated branches, whose
-gate clones are slower than the middle buffers they stand in for. ``clk`` reaches 22,353
-sinks in the base revision and 22,647 in the final one, ``axil_clk`` 135 in both. Every
-``clk`` sink is reached through ten inverters, and the high phase at the macros' ``clk1``
-pins is up to 0.20 ns longer than half the period at the slow corner.
+Both revisions miss the specification's 3.6 ns at the slow corner, by 261 ps on the base
+and 327 ps on the final revision, and meet every other cap. The cause is given in
+``doc/clock.rst`` section 5: root, spine and hubs take about 2.45 ns before any branch, and
+the latest ``clk`` sinks lie behind gated branches, whose gate clones are slower than the
+middle buffers they stand in for. ``clk`` reaches 22,432 sinks in the base revision and
+22,726 in the final one, ``axil_clk`` 135 in both. Every ``clk`` sink is reached through
+ten inverters, and the high phase at the macros' ``clk1`` pins is longer than half the
+period at the slow corner (up to 0.20 ns on the layouts of r104 and r107).
 
 6 Resets
 ========
@@ -337,12 +336,12 @@ The static drop is limited to 3% of the supply per rail for the block alone, so 
 chip's grid must leave the block that share, and the analysis takes 4 mW in each SRAM
 macro.
 
-Sign-off's power estimate at its default corner and activity is 188.6 mW for the base
-revision, 60.2 mW of it in the clock network (run s20, layout r104), and 188.4 mW for the
-final revision, 58.6 mW in the clock network (run s22, layout r107). These are estimates,
-since the SRAM views are typical only. The strap sizing assumed 83 mA per rail; at 188.6
-mW and 1.8 V the block draws about 105 mA, and the drop analysis reads 1.86% on ``VDD`` and
-1.62% on ``VSS`` for the base (s20) and 1.87% and 1.62% for the final revision (s22), with
+Sign-off's power estimate at its default corner and activity is 189.9 mW for the base
+revision, 61.1 mW of it in the clock network (run s23, layout r108), and 188.2 mW for the
+final revision, 58.1 mW in the clock network (run s24, layout r109). These are estimates,
+since the SRAM views are typical only. The strap sizing assumed 83 mA per rail; at 189.9
+mW and 1.8 V the block draws about 105 mA, and the drop analysis reads 1.84% on ``VDD`` and
+1.65% on ``VSS`` for the base (s23) and 1.87% and 1.63% for the final revision (s24), with
 the straps as built, against 3%.
 
 10 Layers

@@ -130,42 +130,44 @@ Check                                   Result                                  
 ======================================= ========================================================= ==================
 Top-level bench, ten runs (eleven in    all pass; at most 1,370 cycles per iteration (base) and   b01
 the final revision)                     1,380 with a full store combined (final), 40 lanes
-Repair runs, a second bench of seven    all pass in both revisions, and each failed on the RTL    b01
-                                        of commit c875a5b
+Repair runs, a second bench of eight    all pass in both revisions; the first seven failed on     b01, b02
+                                        the RTL of commit c875a5b, ``no_information`` on that of
+                                        commit 152c661
 Mutants, 30 plus 20 in control          pass; five survivors in each revision, each answered in   ``make ci``
                                         ``tb/README.rst`` section 6
-Coverage of lines and branches          97.1% and 94.3% (base), 97.2% and 94.4% (final), at       s20, s22
-                                        least 90% each; 95.9% and 92.8% by the first bench        ``make ci``
-                                        alone (base)
+Coverage of lines and branches          97.2% and 94.4% (base), 97.3% and 94.5% (final), at       ``make ci``
+                                        least 90% each; 95.8% and 92.8% (base), 95.7% and 92.9%
+                                        (final) by the first bench alone
 Design description and lock             pass                                                      r23
-Unit benches (``tests/unit``)           pass for every unit                                       unit README
+Unit benches (``tests/unit``)           pass for every unit; the decoder's all-zero case and      unit README,
+                                        frame control's ``basic_undecided`` case seen to fail on  b02
+                                        RTL that ignores the undecided flag
 Four-state reset check                  pass, and seen to fail on a register without reset        ``make xprop``
 Scan shift through 16 chains            pass on a placed netlist, seen to fail on swapped links   ``make check_scan``
-Floorplan and scan targets              pass                                                      r23
+Floorplan and scan targets              pass, except the starting utilization, a listed miss      r23, ``make ci``
+                                        (``signoff/pending``), which fails without its row
 Equivalence, RTL to placed netlist      pass in two chained proofs                                r23
 Early sign-off (constraints and taps)   pass in both modes at every corner                        r23
-Clock insertion delay and skew          at ss 3.971 ns and 0.603 ns (base), 4.030 ns and          r104, r107
-                                        0.659 ns (final), extracted (insertion fails); typical
+Clock insertion delay and skew          at ss 3.861 ns and 0.480 ns (base), 3.927 ns and          r108, r109
+                                        0.554 ns (final), extracted (insertion fails); typical
                                         and fast pass in both
 Read-capture leaves rule                pass, and seen to fail on a capture register moved to     c12e
                                         an ordinary leaf
-Scan shift on the routed netlist        pass in both revisions                                    r104, r107
-Revision identity                       outline, pins, pin order, macros and grid identical;      r107
+Scan shift on the routed netlist        pass in both revisions                                    r108, r109
+Revision identity                       outline, pins, pin order, macros and grid identical;      r109
                                         fails only on the clock caps at ss
 Mutants that short runs miss            each killed by a unit bench or settled by a proof         ``make mutants``
-Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s20
-Whole sign-off, final revision          SIGNOFF PASS, 30 pass, after s21 failed the electrical    s22
-                                        check alone; gate-level ``test=parity`` 272 to 302 s
+Whole sign-off, base revision           SIGNOFF PASS, 30 pass                                     s23
+Whole sign-off, final revision          SIGNOFF PASS, 30 pass; gate-level ``test=parity`` 252     s24
+                                        to 301 s
 Final revision's parity run             pass (``test=parity``)                                    bench
 Two frames' parity over the spare words pass, its 11 checks and the script's other 45, in 3.2     ``ldpc_ap_tb``
                                         to 4.0 s at gaps of 0 to 50%
 ======================================= ========================================================= ==================
 
-Runs s20 and s22 are whole sign-offs with ``--record`` of the base layout of commit e1c5fb4
-(run r104) and the final layout of commit 10671e6 (run r107, r105 after two slew and load
-rounds on sign-off's extraction), built from a clean clone with an empty build; commits after
-10671e6 change documents and run records, and a parse guard of the slew and load round
-that changes no result of these runs (commit 9e4960e). The final revision's first sign-off, s21 of
-r105, failed its electrical check (``runs/s20_signoff.rst``). The four-state check and the scan shift check ran
-on the same layouts before the sign-offs. The rows named r23 give the run that first
-passed them, and ``make ci`` repeats them on every change.
+Runs s23 and s24 are whole sign-offs with ``--record`` of the base layout r108 and the final
+layout r109, built from a clean clone of commit 159f281 with an empty build; the base's last
+two slew and load rounds ran with the script of commit 990b32e (``runs/s23_signoff.rst``).
+Commits after 990b32e change documents and run records. The four-state check and the scan
+shift check ran on the same layouts before the sign-offs. The rows named r23 give the run
+that first passed them, and ``make ci`` repeats them on every change.

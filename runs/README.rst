@@ -46,7 +46,13 @@ and r103 with the leaf pads of commit e1c5fb4). Runs r104 and r105 were made fro
 clone of commit e1c5fb4 with an empty build, and the sign-offs s20 and s21 judged them
 there. Runs r106 and r107 are the final revision's slew and load rounds on sign-off's
 extraction, made in the same build by ``make signoff_eco`` of commits a1e8d4b (r106) and
-10671e6 (r107), and sign-off s22 judged r107 there (``runs/s20_signoff.rst``).
+10671e6 (r107), and sign-off s22 judged r107 there (``runs/s20_signoff.rst``). Run b02
+built the bench in the working tree after commit 4e6551e, and the RTL of commit 152c661 in
+a worktree of it. Trials c16a to c16f ran the tree stage, and c16b, c16e and c16f also the
+route stage, of the working tree after commit 152c661 on fresh placements of that commit in
+a worktree. Runs r108 and r109 were made from a clean clone of commit 159f281 with an empty
+build; the base's slew and load rounds 6 and 7 ran after the clone was brought to commit
+990b32e, and the sign-offs s23 and s24 judged both layouts there (``runs/s23_signoff.rst``).
 
 Each run that decided something has a record here, named after the run. A record gives the
 cause, the fix that followed, report lines, and the figures before and after.

@@ -60,33 +60,33 @@ through the route stage and checked on its extraction. The table gives the clone
 branches, the branch pads with the leaf pads in parentheses, and the check's insertion
 delay and skew.
 
-======== ========================================= ======== ====== ====== ===== ============
-Trial    Change                                    Revision Clones Gated  Pads  ss insertion
+======== ========================================= ======== ====== ====== ====== ============
+Trial    Change                                    Revision Clones Gated  Pads   ss insertion
                                                                    branch (leaf) and skew
                                                                                  (ns)
-======== ========================================= ======== ====== ====== ===== ============
-c16a     commit 152c661                            final    1,168  158    211   3.837, 0.489
+======== ========================================= ======== ====== ====== ====== ============
+c16a     commit 152c661                            final    1,168  158    211    3.837, 0.489
                                                                           (348)
-c16a     commit 152c661                            base     1,213  164    239   3.911, 0.535
+c16a     commit 152c661                            base     1,213  164    239    3.911, 0.535
                                                                           (416)
-c16b     clones 40 fF, gated branches 200 fF,      final    1,162  180    200   3.776, 0.415
+c16b     clones 40 fF, gated branches 200 fF,      final    1,162  180    200    3.776, 0.415
          pads in rounds                                                   (30)
-c16b     as above                                  base     1,218  188    169   3.725, 0.409
+c16b     as above                                  base     1,218  188    169    3.725, 0.409
                                                                           (22)
-c16c     clones 32 fF, gated branches 180 fF,      final    1,383  318    292   3.887, 0.404
+c16c     clones 32 fF, gated branches 180 fF,      final    1,383  318    292    3.887, 0.404
          middles 60 fF                                                    (24)
-c16d     clones 36 fF, middles 60 fF               final    1,290  196    247   3.785, 0.415
+c16d     clones 36 fF, middles 60 fF               final    1,290  196    247    3.785, 0.415
                                                                           (16)
-c16e     c16b with wires of twice the width and    final    1,162  180    200   3.669, 0.381
+c16e     c16b with wires of twice the width and    final    1,162  180    200    3.669, 0.381
          spacing on the nets that span 300 um or                          (30)
          more (229 and 238), given after the pads
-c16e     as above                                  base     1,218  188    169   3.626, 0.391
+c16e     as above                                  base     1,218  188    169    3.626, 0.391
                                                                           (22)
-c16f     c16b with spine stages of at most 900 um  final    1,162  180    210   3.792, 0.408
+c16f     c16b with spine stages of at most 900 um  final    1,162  180    210    3.792, 0.408
          instead of 1,000 um                                              (45)
-c16f     as above                                  base     1,218  188    188   3.740, 0.426
+c16f     as above                                  base     1,218  188    188    3.740, 0.426
                                                                           (23)
-======== ========================================= ======== ====== ====== ===== ============
+======== ========================================= ======== ====== ====== ====== ============
 
 c16c shows the limit of splitting. Its 318 gated branches needed six top hubs at the east
 point instead of four, the last spine stage took 0.33 ns instead of 0.27 ns, and a top hub
