@@ -66,10 +66,10 @@ def receive_codeword(beats, detail, mode, ksig, max_iterations, parity=None):
     llrs = beat_values(beats)
     order = "stream"
     if parity is not None and len(parity):
-        hard, converged, iterations, undecided = ldpc_ap.decode(np.array(llrs), detail, mode, ksig,
+        hard, converged, iterations, undecided_count = ldpc_ap.decode(np.array(llrs), detail, mode, ksig,
                                                                 max_iterations, parity, order=order, flags=True)
     else:
-        hard, converged, iterations, undecided = ldpc.decode(np.array(llrs), detail, mode, ksig, max_iterations,
+        hard, converged, iterations, undecided_count = ldpc.decode(np.array(llrs), detail, mode, ksig, max_iterations,
                                                              order=order, flags=True)
     p = l1fec.parameters(detail, mode, ksig)
     outer = hard[~l1fec.padded_mask(p)]
@@ -77,8 +77,9 @@ def receive_codeword(beats, detail, mode, ksig, max_iterations, parity=None):
     lead = n_bch - outer.size
     corrected, ok, count = bch.decode([0] * lead + [int(b) for b in outer])
     info = l1.descramble(np.asarray(corrected[lead:lead + ksig], dtype=np.uint8))
+    undecided = undecided_count >= ldpc.UNDECIDED_LIMIT
     return dict(info=info, bch_ok=bool(ok), converged=converged, corrected=count, iterations=iterations,
-                undecided=undecided, failed=not ok or undecided)
+                undecided=undecided, undecided_count=undecided_count, failed=not ok or undecided)
 
 
 # ============================================================================
@@ -310,7 +311,8 @@ def decode_variant(variant, structure_info, frame_number, boot_words, max_iterat
         figure = dict(detail=detail, mode=codeword_mode, segment=segment, ksig=ksig,
                       bch_ok=result["bch_ok"], converged=result["converged"],
                       corrected=result["corrected"], iterations=result["iterations"],
-                      undecided=result["undecided"], bit_errors=int(np.count_nonzero(bits != expected)))
+                      undecided=result["undecided"], undecided_count=result["undecided_count"],
+                      bit_errors=int(np.count_nonzero(bits != expected)))
         if values is not None:
             plain = receive_codeword(beats, detail, codeword_mode, ksig, max_iterations)
             figure.update(combined=len(values), plain_ok=plain["bch_ok"], plain_iterations=plain["iterations"])

@@ -8,6 +8,7 @@ from model import l1fec
 from model import ldpc_tables as tables
 
 LLR_MAX = 7
+UNDECIDED_LIMIT = 64
 GROUP = tables.GROUP
 LANES = tables.LANES
 WORDS = tables.WORDS_PER_GROUP
@@ -216,23 +217,33 @@ def load(llrs_received, detail, mode, ksig, order="fec"):
     return p, posterior
 
 
+def undecided_count(final, p):
+    """Count of undecided positions: positions of the streamed information groups (every
+    group that is not wholly shortened, the padded head of the partial group included)
+    that end with a posterior of 0."""
+    streamed = np.ones(p["k_ldpc"], dtype=bool)
+    for group in p["shortening"][:p["n_pad"]]:
+        streamed[group * tables.GROUP:(group + 1) * tables.GROUP] = False
+    return int(np.count_nonzero(np.asarray(final)[:p["k_ldpc"]][streamed] == 0))
+
+
 def undecided(final, p):
-    """True when a non-padded information position ends with a posterior of 0."""
-    outer = np.asarray(final)[:p["k_ldpc"]][~l1fec.padded_mask(p)]
-    return bool(np.any(outer == 0))
+    """True when the codeword has at least UNDECIDED_LIMIT undecided positions
+    (doc/spec/ldpc.rst section 6.2)."""
+    return undecided_count(final, p) >= UNDECIDED_LIMIT
 
 
 def decode(llrs_received, detail, mode, ksig, max_iterations, order="fec", flags=False):
     """Hard decisions of the K_ldpc systematic positions in position order
-    (padded positions 0), converged, iterations, and with flags the undecided
-    flag. hard_stream() gives the order in which the decoder streams them."""
+    (padded positions 0), converged, iterations, and with flags the count of
+    undecided positions. hard_stream() gives the order in which the decoder streams them."""
     p, posterior = load(llrs_received, detail, mode, ksig, order)
     _, layout = layout_for(detail, mode, ksig)
     final, converged, iterations = run(posterior[None, :], layout, max_iterations=max_iterations)
     hard = (final[0, :p["k_ldpc"]] < 0).astype(np.uint8)
     hard[l1fec.padded_mask(p)] = 0
     if flags:
-        return hard, bool(converged[0]), int(iterations[0]), undecided(final[0], p)
+        return hard, bool(converged[0]), int(iterations[0]), undecided_count(final[0], p)
     return hard, bool(converged[0]), int(iterations[0])
 
 

@@ -164,7 +164,7 @@ def combine(posterior, detail, mode, ksig, values):
 
 def decode(llrs_received, detail, mode, ksig, max_iterations, values, order="fec", flags=False):
     """Hard decisions of the N_bch systematic bits, converged, iterations, and
-    with flags the undecided flag."""
+    with flags the count of undecided positions."""
     p, posterior = ldpc.load(llrs_received, detail, mode, ksig, order)
     filled = combine(posterior, detail, mode, ksig, np.asarray(values, dtype=np.int16))
     _, layout = ldpc.layout_for(detail, mode, ksig, filled)
@@ -172,7 +172,7 @@ def decode(llrs_received, detail, mode, ksig, max_iterations, values, order="fec
     hard = (final[0, :p["k_ldpc"]] < 0).astype(np.uint8)
     hard[l1fec.padded_mask(p)] = 0
     if flags:
-        return hard, bool(converged[0]), int(iterations[0]), ldpc.undecided(final[0], p)
+        return hard, bool(converged[0]), int(iterations[0]), ldpc.undecided_count(final[0], p)
     return hard, bool(converged[0]), int(iterations[0])
 
 

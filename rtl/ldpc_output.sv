@@ -97,40 +97,54 @@ module ldpc_output
   // Undecided positions
   // ==========================================================================
 
-  // A posterior of 0 decides its bit by the tie rule alone. The lanes' zero
-  // flags are registered first, off the memory's read path, and the padded
-  // head of the partial group is left out.
+  // A posterior of 0 decides its bit by the tie rule alone. The codeword is
+  // undecided once 64 positions of the streamed groups end that way (LDPC
+  // decoder specification, section 6.2). The lanes' zero flags are registered
+  // first, off the memory's read path. Each word's count is added to a 6-bit
+  // total, whose carry out (the 64th position) sets the flag and stops the
+  // count.
   logic [LANES-1:0] zero_lanes;
   logic             zero_check;
-  logic [3:0]       zero_word;
-  logic             zero_partial;
-  logic [LANES-1:0] zero_counted;
+  logic [5:0]       zero_sum;
+  logic [5:0]       zero_total;
+  logic [6:0]       zero_next;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       zero_lanes[lane] <= read_data[lane*LLR_BITS +: LLR_BITS] == '0;
     end
-    zero_word    <= capture_word[1];
-    zero_partial <= 6'(group) == partial_group;
   end
 
+  // Count of the word's zero flags: sums of 8 lanes, then of the 5 sums
+  logic [3:0] zero_octet [LANES/8];
+
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      zero_counted[lane] = zero_lanes[lane] &
-                           ~(zero_partial && 9'(lane * GROUP_WORDS) + 9'(zero_word) < pad_bits);
+    for (int octet = 0; octet < LANES / 8; octet++) begin
+      zero_octet[octet] = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        zero_octet[octet] = zero_octet[octet] + 4'(zero_lanes[octet * 8 + lane]);
+      end
     end
+    zero_sum = '0;
+    for (int octet = 0; octet < LANES / 8; octet++) begin
+      zero_sum = zero_sum + 6'(zero_octet[octet]);
+    end
+    zero_next = 7'(zero_total) + 7'(zero_sum);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_check <= 1'b0;
+      zero_total <= '0;
       undecided  <= 1'b0;
     end else begin
       zero_check <= capture[1];
       if (start && state == IDLE) begin
-        undecided <= 1'b0;
-      end else if (zero_check && zero_counted != '0) begin
-        undecided <= 1'b1;
+        zero_total <= '0;
+        undecided  <= 1'b0;
+      end else if (zero_check && !undecided) begin
+        zero_total <= zero_next[5:0];
+        undecided  <= zero_next[6];
       end
     end
   end

@@ -66,11 +66,12 @@ CASES = {
                  variants=[(25, 3, [1601], 30.0)]),
 }
 
-# Preambles whose L1 cells carry little or no information: 8K, Dx 8, L1-Basic mode 3 and one
-# L1-Detail segment of mode 3 in symbol 8, flat channel. Each variant adds the levels of the
-# pilots and the data cells per component of the 12-bit range, a data level of 0 sending
-# every data cell as exactly 0. Variant 1 is the same frame at the normal level. The cells
-# keep all 12 bits.
+# Preambles whose L1 cells carry little or no information, and one whose decoder leaves ties:
+# 8K, Dx 8, L1-Basic mode 3 and one L1-Detail segment of mode 3 in symbol 8, flat channel
+# unless a slope is given. Each variant adds the levels of the pilots and the data cells per
+# component of the 12-bit range, a data level of 0 sending every data cell as exactly 0. In
+# the cases of little information, variant 1 is the same frame at the normal level. The
+# cells keep all 12 bits.
 LEVEL_CASES = {
     # Pilots at the normal level, every data cell 0
     "zero_cells": dict(structure=7, seed=44, max_iterations=30, sample_lead=100, variants=[
@@ -84,6 +85,17 @@ LEVEL_CASES = {
     "faint_cells": dict(structure=7, seed=45, max_iterations=30, sample_lead=100, variants=[
         (25, 3, [1601], 30.0, (16, 11)),
         (25, 3, [1601], 30.0, (1400, 724)),
+    ]),
+
+    # Ties at the iteration limit: one frame at the normal level (pilots of 1,400 and data
+    # cells of 900) through a sloped channel (gain 0.65 at the lowest carrier, 30% less at the
+    # highest, phase turning by 0.5 rad), 15 dB over the noise, in a full symbol 8 of 6,529
+    # carriers, with one L1-Detail segment of 76 bytes. The decoder stops at 30 iterations
+    # with 1 undecided position in L1-Basic and 22 in L1-Detail, and the BCH decoder brings
+    # both to the bits sent.
+    "tied_cells": dict(structure=7, seed=3041, max_iterations=30, sample_lead=100, slope=(0.65, 0.3, 0.5),
+                       full_symbol=True, variants=[
+        (76, 3, [6529], 15.0, (1400, 900)),
     ]),
 }
 
@@ -244,8 +256,18 @@ def level_settings(case):
     return ((gain, 0.0),), boost_db, -20.0 * np.log10(gain)
 
 
-def place_full_precision(plan, structure_info, symbol_carriers, snr_db, paths, rng):
-    """Symbols of one decode as frame.place_variant places them, with cells of 12 bits."""
+def sloped_channel(carriers, slope):
+    """Gain start at the lowest carrier, falling by the fraction fall across the band, and
+    a phase that turns by turn rad: slope = (start, fall, turn)."""
+    start, fall, turn = slope
+    k = np.arange(carriers) / (carriers - 1)
+    return start * (1.0 - fall * k) * np.exp(1j * turn * k)
+
+
+def place_full_precision(plan, structure_info, symbol_carriers, snr_db, paths, rng, slope=None, cut=True):
+    """Symbols of one decode as frame.place_variant places them, with cells of 12 bits,
+    through the sloped channel of slope if given. Without cut the last symbol keeps its
+    carriers."""
     dx = structure_info["dx"]
     detail_mode = plan["basic"]["detail_fec_type"] + 1
     stream = np.concatenate([frame.transmit_codeword(plan["basic_bits"], False, structure_info["basic_mode"])] +
@@ -253,11 +275,13 @@ def place_full_precision(plan, structure_info, symbol_carriers, snr_db, paths, r
     symbols = []
     used = 0
     for index, carriers in enumerate(symbol_carriers):
-        if index == len(symbol_carriers) - 1:
+        if cut and index == len(symbol_carriers) - 1:
             carriers = frame.fitted_carriers(stream.size - used, dx, carriers)
         part = stream[used:used + frame.data_carriers(carriers, dx).size]
         used += part.size
         channel = preamble.channel_response(carriers, paths, phase=0.3 * index)
+        if slope is not None:
+            channel = channel * sloped_channel(carriers, slope)
         symbols.append(frame.make_symbol(part, structure_info["fft"], 4 if index == 0 else 0, dx,
                                          structure_info["boost_db"], 8 + index, carriers, channel, snr_db, rng,
                                          full_precision=True))
@@ -280,7 +304,8 @@ def build_level_case(case):
         boost_db = 20.0 * np.log10(pilot / (preamble.CELL_SCALE * gain))
         info = dict(structure_info, boost_db=boost_db)
         plan = frame.plan_variant(size, mode, rng)
-        variant = place_full_precision(plan, info, carriers, snr_db - 20.0 * np.log10(gain), ((gain, 0.0),), rng)
+        variant = place_full_precision(plan, info, carriers, snr_db - 20.0 * np.log10(gain), ((gain, 0.0),), rng,
+                                       case.get("slope"), not case.get("full_symbol", False))
         if data == 0:
             for symbol in variant["symbols"]:
                 symbol["cells"] = [cell if cell[1] else (cell[0], 0, 0, 0) for cell in symbol["cells"]]
@@ -304,10 +329,11 @@ def report_figures(built):
                       (number, figure["capture"], figure["stored"], 2 if figure["two_bit"] else 4))
                 continue
             line = ("  decode %d %s mode %d segment %d K_sig %5d: bch %d converged %d corrected %2d "
-                    "iterations %2d undecided %d bit errors %d" %
+                    "iterations %2d undecided %d (%d positions) bit errors %d" %
                     (number, "detail" if figure["detail"] else "basic ", figure["mode"], figure["segment"],
                      figure["ksig"], figure["bch_ok"], figure["converged"], figure["corrected"],
-                     figure["iterations"], figure.get("undecided", False), figure["bit_errors"]))
+                     figure["iterations"], figure.get("undecided", False), figure.get("undecided_count", 0),
+                     figure["bit_errors"]))
             if "combined" in figure:
                 line += ", %d parity values combined (without them: bch %d, iterations %d)" % (
                     figure["combined"], figure["plain_ok"], figure["plain_iterations"])

@@ -70,14 +70,14 @@ reason = "the macro's Liberty sets a 0.04 ns input slew limit that no sky130hd c
 
 # Runs of the same testbench for the block's behaviour at symbol ends, lost
 # sends, weak cells, failed signaling, held streams, overruns, parity
-# ownership and the L1 bit interleaver, kept out of the design description
-# to hold the gate-level check to its length
+# ownership, the L1 bit interleaver and undecided positions, kept out of the
+# design description to hold the gate-level check to its length
 [[extra_bench]]
 top       = "takin_l1d_tb"
 files     = ["tb/takin_l1d_tb.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=parity_owner", "+test=held_overrun", "+test=interleave", "+test=signaling_failed", "+test=peq_ranges", "+test=peq_lost", "+test=peq_weak", "+test=no_information"]
+plusargs  = ["+test=parity_owner", "+test=held_overrun", "+test=interleave", "+test=signaling_failed", "+test=peq_ranges", "+test=peq_lost", "+test=peq_weak", "+test=no_information", "+test=undecided_ties"]
 
 # ----------------------------------------------------------------------------
 # scan

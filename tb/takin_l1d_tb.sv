@@ -186,17 +186,19 @@ module takin_l1d_tb;
 
   // Each run is its own process, so that Verilator builds each as a function of its own.
 `ifdef TAKIN_FINAL
-  localparam string RUN_NAMES [18] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [19] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner", "parity",
                                        "interleave", "peq_ranges", "peq_lost", "peq_weak",
-                                       "signaling_failed", "held_overrun", "parity_owner", "no_information"};
+                                       "signaling_failed", "held_overrun", "parity_owner", "no_information",
+                                       "undecided_ties"};
 `else
-  localparam string RUN_NAMES [17] = '{"workload", "decode", "backpressure", "registers", "reset_core",
+  localparam string RUN_NAMES [18] = '{"workload", "decode", "backpressure", "registers", "reset_core",
                                        "reset_axil", "reset_both", "reset_sweep", "corner",
                                        "interleave", "peq_ranges", "peq_lost", "peq_weak",
-                                       "signaling_failed", "held_overrun", "parity_owner", "no_information"};
+                                       "signaling_failed", "held_overrun", "parity_owner", "no_information",
+                                       "undecided_ties"};
 `endif
-  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 8;
+  localparam int REPAIR_RUNS = $size(RUN_NAMES) - 9;
   int run_number = -1;
 
   initial begin wait (run_number == 0); test_workload();     test_done = 1'b1; end
@@ -219,6 +221,7 @@ module takin_l1d_tb;
   initial begin wait (run_number == REPAIR_RUNS + 5); test_held_overrun();      test_done = 1'b1; end
   initial begin wait (run_number == REPAIR_RUNS + 6); test_parity_owner();      test_done = 1'b1; end
   initial begin wait (run_number == REPAIR_RUNS + 7); test_no_information();    test_done = 1'b1; end
+  initial begin wait (run_number == REPAIR_RUNS + 8); test_undecided_ties();    test_done = 1'b1; end
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));

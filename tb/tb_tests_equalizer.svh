@@ -563,3 +563,28 @@ task automatic test_no_information();
   play_level_case("zero_cells", 1'b1);
   play_level_case("faint_cells", 1'b0);
 endtask
+
+// A frame at the normal level whose decoder stops at the iteration limit with a few undecided
+// positions (1 in L1-Basic, 22 in L1-Detail) that the BCH decoder brings to the bits sent:
+// every codeword must be delivered with the bits sent and BCH ok, and every stream word must
+// be the model's.
+task automatic test_undecided_ties();
+  string name    = "tied_cells";
+  int good [2]   = '{0, 0};
+  int failed [2] = '{0, 0};
+  int errors     = error_count;
+
+  restart_frame_case(name);
+  load_sent(name);
+  sample_rate_msps = 1.0e3 / period_ns;
+  ready_pattern    = 0;
+  check_count++;
+  if (!case_full_cells || case_variants != 1 || sent_variant_first(0) < 0) begin
+    fail($sformatf("%s: case needs 12-bit cells, one variant and sent.hex", name));
+    return;
+  end
+  check_level_decode({name, ", decode 1"}, 1, 0, 1'b1, 1'b0, good, failed);
+  if (error_count == errors) begin
+    check_records(name);
+  end
+endtask

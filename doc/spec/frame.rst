@@ -235,7 +235,7 @@ header         [27:24] frame number (counts frames modulo 16, from 1 after reset
 payload        32 decoded bits each, the first bit in bit 31, the last word zero-filled
 bootstrap      two payload words, ``fields`` and then {``tim_metric``, ``tim_sample``}
 trailer        [31] failed, [30] BCH ok, [29] decoder converged, [28] equalizer overrun,
-               [27] not decoded, [26] undecided bits, [20:16] bits corrected, [5:0] decoder
+               [27] not decoded, [26] undecided, [20:16] bits corrected, [5:0] decoder
                iterations
 ============== ============================================================================
 
@@ -244,9 +244,12 @@ A bootstrap record has no trailer and its second payload word carries ``m_axis_t
 the confidence (``fields[31:24]``) is 0. A bootstrap record's header has FEC mode 0 and
 segment 0. A codeword that is not decoded (FEC mode 4 or above) gives its K_sig in the
 header, no payload, and a trailer with only bits 31 and 27 set. A codeword fails when the
-BCH decoder reports it uncorrectable, when the LDPC decoder leaves a bit of the outer codeword
-undecided (posterior 0, LDPC decoder specification, section 6.2), when the equalizer overran,
-or when it is not decoded.
+BCH decoder reports it uncorrectable, when the LDPC decoder reports it undecided (64 or more
+positions at posterior 0, the mark of cells without received information; LDPC decoder
+specification, section 6.2), when the equalizer overran, or when it is not decoded. A decode
+that stops with fewer undecided positions is judged by the BCH check alone: in the model
+study of that section, every codeword delivered had at most 30 of them, and every codeword
+of cells without information had 195 or more.
 
 8.2 Stream
 ----------

@@ -333,17 +333,42 @@ negative posteriors on its valid edges and no written posterior changed sign (co
 a position is 1 when its posterior is negative, and the decisions are streamed as given in
 section 6.3.
 
-A position whose posterior is 0 at the stop is undecided. Its hard decision is 0, but no
-received LLR decided it, and an all-zero word satisfies every parity check and the BCH
-code. ``undecided`` is set when any of the N_outer non-padded information positions of
-section 6.3 is undecided. It is cleared by ``hd_request`` and is valid from ``hd_last`` until
-the next decode, and frame control fails the codeword on it (frame control specification,
-section 8.1). In the model, codewords that the decoder or the BCH decoder brought to the sent
-bits had no undecided position from 0 to 6 dB SNR (40 codewords each of L1-Basic modes 1
-and 3 and L1-Detail modes 1 to 3 at four noise levels, 30 iterations). A decode cut short by a
-low ``cfg_max_iterations`` can stop with undecided positions that the BCH decoder would have
-corrected. The unit case of L1-Detail mode 3 at a limit of 4 stops with 3 of them and 4 wrong
-bits, and fails, and the same LLRs converge after 8 iterations.
+A position whose posterior is 0 at the stop is undecided: its hard decision, 0, comes from the
+tie rule and not from a received LLR. The output counts the undecided positions of the groups
+that it reads (section 6.3): every information group that is not wholly padded, the padded
+head of the partial group included, whose posteriors start at +7. ``undecided`` is set when
+the count reaches 64, and frame control then fails the codeword (frame control
+specification, section 8.1), also where the BCH check passes. It is cleared by ``hd_request``
+and is valid from ``hd_last`` until the next decode.
+
+The limit of 64 tells a codeword without received information from one that stops with a few
+ties. Cells of 0 leave every position at 0, and an all-zero word satisfies every parity check
+and the BCH code. A decode that reaches ``cfg_max_iterations`` unconverged can leave a few
+positions at 0 that the BCH decoder, correcting up to 12 bits, still brings to the sent word.
+``model/undecided_study.py`` counts both with the bit-exact models (run b03): 8K preambles
+(``preamble_structure`` 7) with L1-Basic mode 3 and one L1-Detail segment of mode 3 and 76
+bytes, pilots of 1,400 and data cells of 900 per component, 100 frames per channel and SNR
+for flat, two-path and sloped channels at 6, 8, 10, 12, 15, 17, 20, 25 and 30 dB.
+
+=================================================== =========================================
+Codewords                                           Undecided positions
+=================================================== =========================================
+brought to the sent bits, limit 30                  0 in most; at most 18 (sloped channel,
+                                                    12 and 15 dB); 42 of 5,400 with any
+brought to the sent bits, limits 2 and 4            at most 30
+cells of 0, or data cells 30 to 46 dB under unit    all positions: 368 (L1-Basic) and 776
+power (40 frames each)                              (L1-Detail)
+the bench's ``faint_cells`` case (pilots and data   195 of 368
+36 dB under unit power)
+=================================================== =========================================
+
+No codeword with signal passed the BCH check with bits other than those sent, and every
+codeword without information passed it with other bits. The limit lies 2.1 times over the
+largest count of a delivered codeword and 3 times under the smallest count without
+information. A codeword with 1 to 63 undecided positions is judged by the BCH check alone. The
+unit case of L1-Detail
+mode 3 at a limit of 4 stops with 3 undecided positions and 4 wrong bits and does not set
+``undecided``, and the same LLRs converge after 8 iterations.
 
 6.3 Hard-decision stream
 ------------------------
@@ -371,8 +396,8 @@ of 8, so the parity starts on a beat boundary, and the first information bit is 
 (K_bch - K_sig) mod 8 of its beat.
 
 The output reads one column group at a time, 9 words, into a 360-bit register of signs, and
-skips the fully padded groups. As each word arrives, a zero posterior in a lane that holds a
-non-padded position sets ``undecided``. It first sends (K_bch - K_sig) div 8 zero beats. The bits of the
+skips the fully padded groups. As each word arrives, its zero posteriors are counted
+(section 6.2). It first sends (K_bch - K_sig) div 8 zero beats. The bits of the
 groups that precede the partial group pi_S(N_pad) in position order then lie s = pad_bits mod 8
 bits behind the beat grid, so the first s bits of each of their beats are the last s bits of the
 byte sent before. The partial group starts at its byte pad_bits div 8, and its first beat joins
@@ -381,8 +406,8 @@ to the beat grid. K_sig is a multiple of 8 for L1-Basic and every L1-Detail segm
 in a received frame, and the carried bits serve other values of ``cfg_ksig``.
 
 The decisions of ``model/ldpc.py`` ``decode`` are in position order, with padded positions as
-0, and ``hard_stream`` turns them into the stream bits and the mask. ``undecided`` gives the
-flag from the posteriors at the stop.
+0, and ``hard_stream`` turns them into the stream bits and the mask. ``undecided_count``
+gives the count from the posteriors at the stop, and ``undecided`` the flag.
 
 7 Model figures
 ===============

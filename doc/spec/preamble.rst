@@ -161,9 +161,9 @@ and does not estimate the noise, which a min-sum decoder does not need. In the m
 0 dB SNR the mean LLR magnitude lies between about 2.6 and 3.1 for 8K, 16K and 32K
 preambles with one- and two-path channels. QPSK cells more than about 33 dB under unit
 power keep little more than their sign after the rounding to 8 bits, and beyond about 39 dB
-their components round to 0. Their LLRs are then 0 at any k, and the LDPC decoder reports
-the positions that they leave without information as undecided (LDPC decoder
-specification, section 6.2), which fails the codeword.
+their components round to 0. Their LLRs are then 0 at any k, and the LDPC decoder counts
+the positions that they leave without information as undecided; 64 or more fail the codeword
+(LDPC decoder specification, section 6.2).
 
 4 Data cells
 ============
