@@ -57,7 +57,7 @@ What the ECO does
   without a load (312 cells in the synthesized netlist, 321 in the routed layout of r109,
   repair buffers included). ``group == partial_group``, which the beat logic shares,
   stays.
-- The 63 cells of the patch come in (6 registers). Its inputs are the Q nets of
+- The 151 cells of the patch come in (6 registers). Its inputs are the Q nets of
   ``zero_lanes[39:0]``, ``zero_check``, ``undecided``, ``hd_valid``, ``u_output.state``,
   ``u_ldpc.state`` and ``u_bch.hd_request`` (``ldpc_output``'s ``start && state == IDLE``
   is ``hd_request && u_ldpc.state == IDLE && u_output.state == IDLE && !hd_valid``), and
