@@ -130,9 +130,9 @@ Check                                   Result                                  
 ======================================= ========================================================= ==================
 Top-level bench, ten runs (eleven in    all pass; at most 1,370 cycles per iteration (base) and   b01
 the final revision)                     1,380 with a full store combined (final), 40 lanes
-Repair runs, a second bench of eight    all pass in both revisions; the first seven failed on     b01, b02
+Repair runs, a second bench of nine     all pass in both revisions; the first seven failed on     b01, b02, b03
                                         the RTL of commit c875a5b, ``no_information`` on that of
-                                        commit 152c661
+                                        commit 152c661, ``undecided_ties`` on that of 2e42305
 Mutants, 30 plus 20 in control          pass; five survivors in each revision, each answered in   ``make ci``
                                         ``tb/README.rst`` section 6
 Coverage of lines and branches          97.2% and 94.4% (base), 97.3% and 94.5% (final), at       ``make ci``
@@ -140,8 +140,10 @@ Coverage of lines and branches          97.2% and 94.4% (base), 97.3% and 94.5% 
                                         (final) by the first bench alone
 Design description and lock             pass                                                      r23
 Unit benches (``tests/unit``)           pass for every unit; the decoder's all-zero case and      unit README,
-                                        frame control's ``basic_undecided`` case seen to fail on  b02
-                                        RTL that ignores the undecided flag
+                                        frame control's ``basic_undecided`` case seen to fail on  b02, b03
+                                        RTL that ignores the undecided flag, the decoder's
+                                        limit-4 case (3 undecided positions) on RTL that flags
+                                        any undecided position
 Four-state reset check                  pass, and seen to fail on a register without reset        ``make xprop``
 Scan shift through 16 chains            pass on a placed netlist, seen to fail on swapped links   ``make check_scan``
 Floorplan and scan targets              pass, except the starting utilization, a listed miss      r23, ``make ci``
