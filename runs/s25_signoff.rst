@@ -55,7 +55,7 @@ Router violations        0                         0
 A first patch, synthesized with 2 ns at each end for wires, had 63 cells; on the base
 layout its count took 11 ns of full adders at ss, and the path from ``zero_lanes[21]`` to
 ``undecided`` missed setup by 0.53 ns on sign-off's extraction (behind a register output
-on a long wire and 0.44 ns of adverse skew). Commit faa7cbe leaves a third of the period
+on a long wire and 0.44 ns of adverse skew). Commit 418bad8 leaves a third of the period
 at each end, and the patch of 151 cells is the one delivered.
 
 The patched synthesized netlist of the final revision was proved equal to the RTL of
@@ -126,7 +126,7 @@ difference up to 1 ps.
 5 Sign-offs
 ===========
 
-Both whole sign-offs ran from a clone of commit faa7cbe with ``--record``, one
+Both whole sign-offs ran from a clone of commit 418bad8 with ``--record``, one
 at a time with twelve jobs, after the scan shift checks had ended, with nothing heavy
 beside them.
 

@@ -36,7 +36,7 @@ Steps
 1. A build folder holds a routed layout of commit 990b32e: its synthesized netlist, its
    ECO stage's database after the slew and load rounds, the final stage and its scan
    chain list.
-2. At commit faa7cbe or later, ``make -f Makefile -f tools/eco_undecided.mk REVISION=base
+2. At commit 418bad8 or later, ``make -f Makefile -f tools/eco_undecided.mk REVISION=base
    eco_undecided`` synthesizes the patch, keeps the synthesized netlist as
    ``synth/synth_990b32e.v`` and writes the patched one as ``synth/synth.v``, keeps the ECO
    stage's database as ``7_eco_990b32e.odb`` and the chain list as
